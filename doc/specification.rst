@@ -1,0 +1,632 @@
+.. ============================================================================
+.. specification.rst : design specification of oeiras_iommu
+.. ============================================================================
+
+==============================
+oeiras_iommu specification
+==============================
+
+1. Design
+=========
+
+oeiras_iommu is the checked I/O translation unit of the server I/O die. It
+translates 48-bit I/O virtual addresses (IOVA) from four PCIe Gen5 x16 root
+ports into 40-bit physical page numbers (PPN) of 4 KB pages. Hits are served
+by a two-bank IOTLB at up to two translations per cycle, one per bank. Misses
+are served by a walker that reads four-level page tables over the coherent
+fabric. Every stored word carries SEC-DED, the walk address adders are
+checked by residue, and every uncorrectable fault is contained by a poisoned
+response.
+
+The block is one flat level, ``oeiras_iommu``, built in ASAP7 at 1.0 GHz
+with OpenROAD-flow-scripts. It holds about 50,000 standard cells (an estimate
+before synthesis) and 19 SRAM macros. The ports, registers and every outcome
+visible at them are given in the oeiras_iommu interface document, which this
+specification does not repeat.
+
+The size parameter is ``WALKERS``, the number of concurrent walks, planned at
+8 within the accepted range of 6 to 12. Its final value is set from the first
+cell count. The other sizes are fixed in the package (``oeiras_pkg``) and
+derived in sections 3 and 8.
+
+2. Units
+========
+
+The block contains the units in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Unit
+     - Count
+     - Function
+   * - Port intake (``port_intake``)
+     - 4
+     - 2-entry request queue, bank select by IOVA[12], a credit counter for
+       its arrival queue at each bank, the count of outstanding requests, and
+       the local answer path that serves bypass
+   * - Port response (``port_response``)
+     - 4
+     - output register loaded directly when free, and a queue, which together
+       hold ``RSP_DEPTH`` responses
+   * - IOTLB bank (``iotlb_bank``)
+     - 2
+     - four 3-entry arrival queues, a round-robin arbiter over them and over
+       fill and invalidate operations, 1,024 valid flops, replacement state and
+       the lookup pipeline
+   * - IOTLB way slice (``iotlb_way_slice``)
+     - 8
+     - tag and data macro wrappers, (64,56) SEC-DED encode and decode, tag
+       compare
+   * - Walker (``walker``)
+     - 1
+     - miss queue of 40 entries, ``WALKERS`` walk slots with stale and
+       answered bits, fabric read port, residue-checked address adders
+   * - Walk caches (``walk_cache``)
+     - 3
+     - context cache, level-1 and level-2 walk caches, each one 64x256 macro
+       holding two (128,120) SEC-DED ways, with one fill path
+   * - Invalidation and flush controller (``flush_controller``)
+     - 1
+     - runs register-issued commands, stalls and drains both banks, clears
+       valid bits, marks walk slots stale
+   * - Register block (``reg_block``)
+     - 1
+     - AXI4-Lite slave on axi_clk over core_clk registers for control,
+       commands, injection, the error log and counters, and ``err_irq``
+
+3. Hit pipeline
+===============
+
+3.1 Stages
+----------
+
+A hit passes the stages in the following table. Cycle 0 is the cycle of the
+request handshake. Each stage ends in a register, and R0 loads the port's
+output register directly when it is free, so the response is valid in cycle 7.
+
+===== ===== ====================== ==============================================
+Stage Cycle Placed at              Work
+===== ===== ====================== ==============================================
+I0    0     port, south band       request captured in the intake queue
+I1    1     port to bank           bank select, credit check, dispatch across
+                                   the block into the arrival queue
+B0    2     bank, south band       arbitration, valid bits of the set, SRAM
+                                   address and enable to the bank's 8 macros
+B1    3     way slice              SRAM read, syndrome, way register
+B2    4     way slice              correction, tag compare, hit and
+                                   uncorrectable flags
+B3    5     bank                   way select, permission and quarantine check,
+                                   status, miss hand-off
+R0    6     bank to port           transport into the port's output register,
+                                   or into its queue when the register is taken
+===== ===== ====================== ==============================================
+
+The hit latency is 7 cycles against the specification's limit of 8. The spare
+cycle is held in reserve for transport if placement needs it. The longest hit
+wire, from port 0 to bank 1, is about 350 um, and I1 and R0 are given to it.
+Each bank starts one operation per cycle at B0, so two hits per cycle are
+sustained when each bank receives one request per cycle.
+
+3.2 Arrival queues and the credit loop
+--------------------------------------
+
+A grant made at B0 never crosses the block in the cycle it is made. Instead
+each intake keeps a credit counter for each bank, and the bank returns a
+credit through a register when it takes an entry from its arrival queue. The
+credit loop is traced in the following table for a request dispatched in
+cycle t.
+
+====== ===================================================================
+Cycle  Event
+====== ===================================================================
+t      I1 dispatches and takes one credit, and the entry is written into
+       the arrival queue at the end of the cycle
+t+1    B0 takes the entry, and the credit return register is loaded
+t+2    the credit crosses to the intake, whose counter takes it at the end
+       of the cycle
+t+3    the credit can be used again
+====== ===================================================================
+
+A credit is away from the intake for 3 cycles, so 3 entries
+(``ARRIVAL_DEPTH`` = 3) let each port dispatch one request per cycle to one
+bank. With one entry, each port and bank pair would carry one request every
+three cycles, or need a grant and a request to cross 350 um in one cycle.
+
+3.3 Response slots
+------------------
+
+Each request holds a response slot from its acceptance in cycle 0 to the end
+of cycle 7, when its response leaves the port. A port accepting one request
+per cycle therefore holds 8 slots in steady state. ``rpN_req_ready`` is
+registered and is computed as if the current cycle accepts, so 8 slots are the
+least that sustain one request per cycle. ``RSP_DEPTH`` = 10 leaves 2 slots of
+margin, which covers the reserve transport cycle and one cycle of contention.
+The output register counts as one slot, so the response queue has 9 entries.
+
+Up to three sources (bank 0, bank 1 and the local answer path) can deliver a
+response to one port in one cycle. One goes to the output register and the
+others to the queue, which cannot overflow because every response has a slot
+reserved at acceptance.
+
+3.4 Miss queue
+--------------
+
+A miss at B3 enters the walker's miss queue. Each port has at most
+``RSP_DEPTH`` requests outstanding, so no more than 4 x 10 = 40 misses can
+wait at once, and the 40-entry queue never refuses a miss. B3 never stalls on
+the walker for that reason.
+
+4. Miss, fill and invalidation
+==============================
+
+4.1 Walks
+---------
+
+A free walk slot takes the oldest queued miss. The walk looks up the context
+cache by requester ID, then probes the level-1 and level-2 walk caches, and
+reads the remaining levels from the fabric with one read outstanding per
+slot. The read's ``fab_req_id`` is the slot number, and responses may return
+in any order. Levels 3 and 4 are always read from the fabric. Each entry
+address is a 52-bit adder, {table PPN, 12'b0} + index * 8 or CTX_BASE +
+rid * 8, whose result is checked by residue mod 3 against the residues of its
+operands. Permissions accumulate as the AND of the read and write bits of
+levels 1 to 4.
+
+Every present entry read from the fabric at the context, level-1 or level-2
+step fills its cache. A not-present or poisoned entry fills nothing, and ends
+the walk. The walk result then enters the owning bank as a fill operation.
+
+4.2 IOTLB fills
+---------------
+
+A fill takes priority over lookups at B0. It first probes the set, so that a
+tag filled by an earlier walk is overwritten rather than duplicated, and then
+writes the tag and data macros of the chosen way in one cycle. A bank starts
+a fill's probe only after the previous fill has written or been dropped.
+Without that rule, two fills of one page could both probe before either
+wrote, and place the page in two ways.
+
+The way is chosen in the order below.
+
+1. The way whose tag matches the fill's page, when it is not quarantined.
+2. An invalid way.
+3. The way that the set's 3-bit tree pseudo-LRU names among the ways that are
+   not quarantined.
+
+Quarantined ways are never replaced. When all four ways are quarantined, the
+fill writes nothing and its request is answered from the walk result. A fill
+whose probe finds the page's entry quarantined, or finds an uncorrectable tag
+in the set, does not write, and its request is answered poisoned. The
+uncorrectable tag's valid bit is cleared as in section 5. Otherwise the
+waiting request is answered from the walk result through B3.
+
+Each walk slot has an answered bit, set when the slot's request is answered.
+The slot stays allocated until its fill has written or been dropped, with the
+outcomes in the following table.
+
+==================================== =======================================
+Fill outcome                         Slot
+==================================== =======================================
+written                              freed
+dropped, request already answered    freed
+dropped, request not yet answered    walk restarts from the context lookup
+==================================== =======================================
+
+4.3 Walk-cache fills
+--------------------
+
+The 64x256 macros have no write mask, so each walk-cache macro has exactly
+one fill path, whose read and write are back to back with no other access
+between them. The way is chosen at that read, in the order below.
+
+1. A valid way whose tag matches the fill's key.
+2. An invalid way, from the valid flops.
+3. Either way.
+
+The other way's 128 bits are written back exactly as read, never re-encoded,
+so an uncorrectable word stays detectable and an invalidated word stays
+invalid. The walk-cache words hold the fields in the following table, with
+the full key stored as the tag.
+
+================ ================================ ============ ==============
+Cache            Key and tag                      Set          Content
+================ ================================ ============ ==============
+context          rid (16 bits)                    rid[5:0]     root table PPN
+level 1          rid, IOVA[47:39] (25 bits)       rid[5:0] XOR level-2 table
+                                                  IOVA[44:39]  PPN, read,
+                                                               write
+level 2          rid, IOVA[47:30] (34 bits)       rid[5:0] XOR level-3 table
+                                                  IOVA[35:30]  PPN, read,
+                                                               write
+================ ================================ ============ ==============
+
+The set index mixes in the requester ID so that requesters whose tables start
+at the same IOVA do not all meet in one set. The largest word (level 2) holds
+76 of the 120 data bits.
+
+4.4 Invalidation
+----------------
+
+The flush controller runs the three commands of the interface document
+(section 8.3) in the steps below.
+
+1. The command is accepted, and CMD_BUSY is set.
+2. The controller waits until every walk restarted by the previous command
+   has answered its request. Without this wait, a stream of commands could
+   restart the same walks forever and starve every miss.
+3. The stall is issued. In that cycle the stale bit of every busy walk slot
+   is set, and from then on the walker starts no walk and no walk-cache
+   access. The stall and the clear are registered once near each bank before
+   they fan out, and the controller counts that cycle.
+4. The controller waits until the bank pipelines, and the responses of
+   lookups made before the stall, have left the block.
+5. The valid bits in scope are cleared in the IOTLB, the context cache and the
+   walk caches, including every way in scope whose tag is uncorrectable.
+   Invalidate all clears the valid flops at once, and the other commands
+   sweep the sets that they cover.
+6. The stall is released and the command completes.
+
+Every IOTLB and walk-cache write checks its slot's stale bit in its own write
+cycle and is dropped if the bit is set. That covers fills waiting at B0 and
+fills between probe and write. A stale walk waits for its outstanding fabric
+read, discards the data and restarts from the context lookup after the clear.
+No translation read before a command can therefore be returned or filled
+after it completes.
+
+5. Containment
+==============
+
+An uncorrectable ECC error in any macro, a residue mismatch in a walk address
+adder, or poisoned fabric data gives the requester a poisoned response. The
+action on the stored entry is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Entry
+   * - uncorrectable IOTLB data on a tag hit
+     - data word rewritten as a clean word with the quarantine bit set and the
+       PPN and permissions zero
+   * - uncorrectable IOTLB tag
+     - valid bit cleared, because the owner is unknown. The request is
+       poisoned only if no other way hits.
+   * - hit on a quarantined entry
+     - kept until software invalidates it
+   * - uncorrectable context or walk-cache word
+     - cache way invalidated, and no IOTLB entry is filled
+   * - residue mismatch, or poisoned fabric data
+     - IOTLB entry filled with the quarantine bit set
+
+Corrected errors are repaired in the read path and counted. The stored word
+is not rewritten.
+
+The first error is logged with its kind, source, requester ID, IOVA page,
+set and way, and later ones are counted. The log and all counters are
+core_clk flops cleared only by ``core_rst_n``, so an AXI reset loses no error,
+and a core_clk counter sees every event of a cycle. ``err_irq`` is an axi_clk
+register that follows the log's valid bit. The injection register inverts
+chosen check bits on the next write of a chosen macro, and forces the next
+residue comparison to mismatch, so that each containment path can be
+exercised at the ports.
+
+6. Memories
+===========
+
+6.1 Macros
+----------
+
+The block holds 19 macros of two kinds, listed in the following table. The
+sizes are those of the kit's LEF views. Both macros have typical-corner
+Liberty only, so their timing carries a 10% derate and every figure that
+rests on it is an estimate.
+
+=================================== ================= ===== ============= =========================
+Use                                 Macro             Count Size (um)     Word
+=================================== ================= ===== ============= =========================
+IOTLB tag, one per way and bank     fakeram_256x64    8     16.72 x 42.0  (64,56) SEC-DED
+IOTLB data, one per way and bank    fakeram_256x64    8     16.72 x 42.0  (64,56) SEC-DED
+context cache, level-1, level-2     fakeram7_64x256   3     33.25 x 46.8  two (128,120) SEC-DED
+=================================== ================= ===== ============= =========================
+
+Every macro is instantiated through a wrapper (``sram_256x64``,
+``sram_64x256``). The kit ships no behavioural model of fakeram7_64x256, so
+the project keeps its own. Valid bits of every cache are flops, so that
+invalidate all clears them in one cycle.
+
+The IOTLB words are laid out as in the following table.
+
+====== ===================================================================
+Word   56 data bits, MSB first
+====== ===================================================================
+tag    13 zero bits, requester ID [15:0], IOVA[47:21]
+data   9 zero bits, quarantine, attributes [3:0], write, read, PPN[39:0]
+====== ===================================================================
+
+6.2 SRAM read budget at B1
+--------------------------
+
+B1 holds the macro read, the syndrome and the way register. Its budget at the
+slow corner is set out in the following table. The clock-to-output is the
+0.218 ns of the kit's fakeram_256x64 Liberty (typical only, the same at every
+slew and load), and the XOR2 delay is read from the kit's slow-corner RVT
+Liberty at 20 to 40 ps input slew and about 3 fF of load.
+
+========================================================== =========
+Item                                                       ps
+========================================================== =========
+clock period                                               1000
+setup uncertainty                                          -30
+macro clock-to-output, 218 ps with the 10% derate          -240
+syndrome, five XOR2 levels at about 50 ps with 5% derate   -262
+left for wire, clock skew and the way register's setup     about 470
+========================================================== =========
+
+About 450 ps remain for wire once skew and setup are taken, an estimate
+because the macro timing is typical only. The way slice therefore stands
+directly under its own two macros.
+
+7. Clocks
+=========
+
+The block has the clocks in the following table. There are no asynchronous
+clocks.
+
+=========== ===================== ======== =====================================
+Clock       Pin                   Period   Use
+=========== ===================== ======== =====================================
+core_clk    south edge, centre    1.0 ns   all translation logic and macros
+axi_clk     west edge             2.0 ns   AXI4-Lite port and ``err_irq``
+=========== ===================== ======== =====================================
+
+axi_clk is divided from core_clk outside the block, with rising edges aligned
+at the pins, and the two are timed as one synchronous pair. The register
+crossing is therefore a plain registered path in each direction, without a
+synchronizer. axi_clk's tree is delayed to meet core_clk's mean insertion
+within 30 ps at the registers that cross between them. Both clocks run at
+10 ns in scan shift. Uncertainty is 30 ps for setup and 8 ps for hold.
+
+8. Resets
+=========
+
+8.1 Structure
+-------------
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous at the pins, active low,
+and each passes a two-stage synchronizer in its own domain
+(``reset_sync``). The synchronizer has no asynchronous path, because ASAP7
+scan flops have no reset pin, so assertion needs two running clock edges.
+Every other flop has a synchronous reset. The clock-gate wrapper ORs the
+synchronized reset into its enable, so a gated register still takes its
+reset. ``test_mode`` bypasses the synchronizers.
+
+Translation control (MODE and the context base), the error log and every
+counter are core_clk flops cleared only by ``core_rst_n``. The axi_clk domain
+holds only the AXI4-Lite handshake state and ``err_irq``. What each reset
+alone does at the ports is given in the interface document (section 10).
+
+8.2 Core reset length
+---------------------
+
+A core reset must clear every core flop, and the AXI side must see it and
+end any transfer that crosses into the core before the core leaves reset.
+Otherwise a crossing request launched before the reset could be taken by the
+core after it. The count, in core_clk cycles from the pin falling, is given
+in the following table.
+
+================================================================= ============
+Step                                                              core cycles
+================================================================= ============
+synchronizer, two stages                                          2
+first edge with reset asserted, which clears every flop           1
+AXI side samples the core reset at its next axi_clk edge          up to 2
+AXI side answers SLVERR and drops its crossing request            2
+core samples the dropped request while still in reset             1
+total                                                             8
+================================================================= ============
+
+Gated registers take the reset on the same edge, through the reset term of
+the clock-gate enable.
+
+The minimum of 16 core_clk cycles is twice that count, so it still holds if
+a register stage is added on either crossing path. Pipelines and queues need
+no extra cycles, because every flop takes the synchronous reset on one edge.
+
+8.3 AXI reset length
+--------------------
+
+An AXI reset must clear every axi_clk flop, and the core side must drop any
+crossing acknowledge before the AXI side leaves reset. The count, in axi_clk
+cycles, is given in the following table.
+
+============================================================ ============
+Step                                                         axi cycles
+============================================================ ============
+synchronizer, two stages                                     2
+first edge with reset asserted clears every axi_clk flop     1
+core side sees the AXI reset and drops its acknowledge       1
+AXI side samples the dropped acknowledge while in reset      1
+total                                                        5
+============================================================ ============
+
+The minimum of 8 axi_clk cycles leaves 3 cycles of margin for a register
+stage on either crossing path.
+
+8.4 Core reset against fabric reads
+-----------------------------------
+
+Walk reads may be outstanding when a core reset starts. During the reset
+``fab_rsp_ready`` is low, so the fabric keeps those responses. Without
+further care, slot 0 would issue a context read with id 0 after the reset and
+take the old id 0 response as its answer. After a core reset the walker
+therefore holds ``fab_req_valid`` low for ``FAB_DRAIN`` = 256 cycles, keeps
+``fab_rsp_ready`` high, and drops every response in that time.
+
+``FAB_DRAIN`` must be at least the mesh stop's longest read latency, an
+integration limit. A read accepted before the reset is answered at most that
+latency after its acceptance, and the reset lasts at least 16 cycles, so every
+such response is offered by ``FAB_DRAIN`` - 16 cycles after the reset ends.
+At most ``WALKERS`` reads (12 at the top of the range) are outstanding, and
+they are accepted at one per cycle, so the last is dropped within
+``FAB_DRAIN`` - 4 cycles.
+
+9. Modes
+========
+
+The block has the test modes in the following table.
+
+======== ============ ============== ==========================================
+Mode     ``scan_en``  ``test_mode``  Operation
+======== ============ ============== ==========================================
+func     0            0              normal operation at 1.0 GHz and 500 MHz
+shift    1            1              scan shift at 10 ns on both clocks
+======== ============ ============== ==========================================
+
+Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, whose test
+enable is ``scan_en``. Scan has 8 chains, chains 0 to 6 on core_clk and
+chain 7 on axi_clk, stitched by location after global placement.
+
+Within the functional mode, CTRL.MODE selects OFF, TRANSLATE or BYPASS. OFF
+is the value after a core reset, so the root ports stay closed until software
+has set up the context base and selected a mode.
+
+10. Ports
+=========
+
+Ports are grouped by interface and edge in the following table. Every port is
+registered at the block edge, and each budget is the external delay against
+the port's own clock, counted from the mean clock arrival at the port
+registers.
+
+=========================== ======= ============= ===========================
+Interface                   Edge    Clock         Input and output delay
+=========================== ======= ============= ===========================
+root-port request N (0-3)   south   core_clk      400 ps
+root-port response N (0-3)  south   core_clk      400 ps
+fabric walk reads           north   core_clk      500 ps
+AXI4-Lite                   west    axi_clk       900 ps
+``err_irq``                 west    axi_clk       900 ps
+scan                        west    shift clocks  30% of 10 ns
+core clock and reset        south   \-            \-
+=========================== ======= ============= ===========================
+
+11. Floorplan and clocking
+==========================
+
+11.1 Outline
+------------
+
+The outline is 5:1, long from east to west, between the root-port
+controllers to the south and the fabric mesh stop to the north. Its area
+follows from the macros and the cell area at 54% starting utilization, as in
+the following table. The cell area is the 7,000 um2 estimated before
+synthesis, so the outline below is an estimate. The outline is fixed from the
+cell area that synthesis measures at RTL freeze.
+
+================================================== ===============
+Item                                               Value
+================================================== ===============
+16 x fakeram_256x64 at 16.72 x 42.0 um             11,236 um2
+3 x fakeram7_64x256 at 33.25 x 46.8 um             4,668 um2
+standard cells (estimate)                          7,000 um2
+total                                              22,904 um2
+core at 54% utilization                            42,415 um2
+core at 5:1                                        460.5 x 92.1 um
+================================================== ===============
+
+11.2 Macro row
+--------------
+
+All 19 macros stand in one row along the north edge, unrotated (R0 or MY).
+From west to east the row holds bank 0, the three walk-cache macros and
+bank 1. Each way's tag and data macros face each other across a 4 um routing
+channel, and neighbouring ways stand back to back. The walk-cache macros
+stand around a 15 um channel that holds their decoders. The row's length is
+set out in the following table.
+
+================================================== ===============
+Item                                               Length (um)
+================================================== ===============
+bank 0, 8 x 16.72 plus 4 channels of 4             149.8
+walk caches, 3 x 33.25 plus one channel of 15      114.8
+bank 1                                             149.8
+joints between the three groups                    about 10
+row                                                424
+================================================== ===============
+
+The row starts 20 um from the west edge, so that the rows beside it are long
+enough to get a tap. The row therefore needs a core at least 444 um wide, and
+450 um is kept as the limit. Channels and end gaps narrower than 14 um are
+blocked for cells, because their rows would get no tap.
+
+11.3 South band
+---------------
+
+Below the row, a band 45 to 50 um high holds the logic (92.1 um less the
+macro heights of 42.0 and 46.8 um). Each port's intake and response stand
+over its own pin group, with the groups centred at 1/8, 3/8, 5/8 and 7/8 of
+the width. Each bank's arbiter, arrival queues, valid bits and merge stand
+under its macros, and each way slice under its own two macros. The register
+block stands at the west end of the band, and the walker and flush controller
+in the centre under the walk caches. Fabric pins sit on the north edge over
+the walker, and their wires pass over the macros on M5 to M7.
+
+If the measured core is narrower than 450 um, the walk-cache macros move to
+the south edge centre, and port groups 1 and 2 move to 1/4 and 3/4 of the
+width to clear them. The freeze check states which of the two floorplans
+applies.
+
+11.4 Clock entry and high-fanout nets
+-------------------------------------
+
+core_clk enters at the south edge centre, under the walker, and axi_clk at
+the west edge beside the register block. The flush controller's stall and the
+valid-bit clear run the full length of the block. Each is registered once
+near each bank before it fans out, and the controller counts that cycle.
+
+12. Power
+=========
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid uses M1
+and M2 rails and straps on M5 to M9, with M5 straps over each macro joining
+its M4 supply pins. The block's supply pins are its M9 straps, where the
+die's grid lands, and static IR drop is measured from them. The limit is 3%
+of the supply on each rail, which is 21 mV at the nominal 0.7 V.
+
+The grid's pitches are set from an IR estimate at the floorplan, before
+placement, with the inputs in the following table. The SRAM figures are the
+specification's assumed full-activity power, and the logic figure is an
+estimate before synthesis.
+
+================================================== ===============
+Input                                              Value
+================================================== ===============
+16 x fakeram_256x64 at 4 mW                        64 mW
+3 x fakeram7_64x256 at 5 mW                        15 mW
+logic at 1 GHz (estimate)                          60 mW
+total                                              139 mW
+current at 0.7 V                                   about 200 mA
+density over the core (42,415 um2)                 3.3 W/mm2
+density over the macros (15,904 um2)               5.0 W/mm2
+================================================== ===============
+
+13. Late change
+===============
+
+Requester blocking is added by ECO after freeze and closure, with the
+outline, pins and hit latency unchanged. A requester ID that has received a
+poisoned response from the containment rules of section 5 enters a 16-entry
+table of blocked requesters. The table is checked at I1 in each port, and a
+blocked request is answered poisoned by the intake's local answer path, the
+one that serves bypass. Responses poisoned at intake do not enter the table.
+Software reads and clears entries through registers in 0x300 to 0x3FF, which
+the frozen register map reserves.
+
+A new ID that finds the table full sets a sticky overflow bit. While the bit
+is set, every request is answered poisoned at intake, because the block can
+no longer tell which requesters are blocked. Software can read the bit and
+clear it. The frozen layout leaves spare cells and free rows next to each
+intake and the register block.
