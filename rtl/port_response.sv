@@ -1,0 +1,200 @@
+// ============================================================================
+// port_response.sv : root-port response register and queue
+// ============================================================================
+
+module port_response
+  import oeiras_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        bank_valid    [BANKS],
+  input  response_t   bank_response [BANKS],
+  input  logic        local_valid,
+  input  response_t   local_response,
+
+  output logic        rsp_valid,
+  output logic [39:0] rsp_ppn,
+  output logic [7:0]  rsp_tag,
+  output logic [1:0]  rsp_status,
+  output logic        rsp_sent,
+  output logic        idle
+);
+
+  // At most RSP_DEPTH - 1 responses are held here, one of them in the output
+  // register. A full intake count in a cycle after an accept includes that
+  // request, which cannot be answered yet, and in any other cycle the count
+  // has just dropped by the response that left.
+  localparam int DEPTH   = RSP_DEPTH - 2;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int SOURCES = 3;
+
+  // ==========================================================================
+  // Sources
+  // ==========================================================================
+  logic      source_valid    [SOURCES];
+  response_t source_response [SOURCES];
+
+  assign source_valid[0]    = bank_valid[0];
+  assign source_valid[1]    = bank_valid[1];
+  assign source_valid[2]    = local_valid;
+  assign source_response[0] = bank_response[0];
+  assign source_response[1] = bank_response[1];
+  assign source_response[2] = local_response;
+
+  // ==========================================================================
+  // Queue state
+  // ==========================================================================
+  logic [COUNT_W-1:0] count;
+  logic [DEPTH-1:0]   head;
+  logic [DEPTH-1:0]   tail;
+  logic               empty;
+  response_t          selected [DEPTH];
+  response_t          head_response;
+
+  assign empty = count == '0;
+
+  always_comb begin
+    head_response = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_response = head_response | selected[index];
+    end
+  end
+
+  // ==========================================================================
+  // Output selection
+  // ==========================================================================
+  // A waiting response goes out first. With the queue empty the first valid
+  // source loads the output register and the others are queued.
+  logic      bypass_first [SOURCES];
+  logic      push         [SOURCES];
+  logic      any_source;
+  response_t first_response;
+
+  assign bypass_first[0] = empty & source_valid[0];
+  assign bypass_first[1] = empty & source_valid[1] & !source_valid[0];
+  assign bypass_first[2] = empty & source_valid[2] & !source_valid[0] & !source_valid[1];
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_push
+    assign push[source] = source_valid[source] & !bypass_first[source];
+  end
+
+  assign any_source     = source_valid[0] | source_valid[1] | source_valid[2];
+  assign first_response = source_valid[0] ? source_response[0] : source_valid[1] ? source_response[1] : source_response[2];
+
+  // ==========================================================================
+  // Queue writes
+  // ==========================================================================
+  // Each pushed source takes the tail slot offset by the pushes ahead of it.
+  logic [1:0]       offset [SOURCES];
+  logic [DEPTH-1:0] slot   [SOURCES];
+  logic [DEPTH-1:0] write_enable;
+  logic [1:0]       push_count;
+
+  assign offset[0] = 2'd0;
+  assign offset[1] = {1'b0, push[0]};
+  assign offset[2] = {1'b0, push[0]} + {1'b0, push[1]};
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_slot
+    for (genvar index = 0; index < DEPTH; index++) begin : g_index
+      assign slot[source][index] = push[source] & (offset[source] == 2'd0 ? tail[index] : offset[source] == 2'd1 ? tail[(index + DEPTH - 1) % DEPTH] : tail[(index + DEPTH - 2) % DEPTH]);
+    end
+  end
+
+  assign push_count = offset[2] + {1'b0, push[2]};
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic      entry_clk;
+    response_t stored;
+
+    assign write_enable[index] = slot[0][index] | slot[1][index] | slot[2][index];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable[index]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= slot[0][index] ? source_response[0] : slot[1][index] ? source_response[1] : source_response[2];
+    end
+
+    assign selected[index] = head[index] ? stored : '0;
+  end
+
+  // ==========================================================================
+  // Pointers and count
+  // ==========================================================================
+  logic pop;
+
+  assign pop = !empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      head  <= DEPTH'(1);
+      tail  <= DEPTH'(1);
+    end else begin
+      count <= count + COUNT_W'(push_count) - COUNT_W'(pop);
+      if (pop) begin
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+      end
+      case (push_count)
+        2'd1:    tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
+        2'd2:    tail <= {tail[DEPTH-3:0], tail[DEPTH-1:DEPTH-2]};
+        2'd3:    tail <= {tail[DEPTH-4:0], tail[DEPTH-1:DEPTH-3]};
+        default: tail <= tail;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+  // The response fields hold their last value while rsp_valid is low.
+  logic      load;
+  logic      output_clk;
+  response_t output_response;
+
+  assign load = pop | any_source;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      output_response <= '0;
+    end else begin
+      output_response <= pop ? head_response : first_response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= load;
+    end
+  end
+
+  assign rsp_ppn    = output_response.ppn;
+  assign rsp_tag    = output_response.tag;
+  assign rsp_status = output_response.status;
+  assign rsp_sent   = rsp_valid;
+  assign idle       = empty & !rsp_valid;
+
+  // Queue bound
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (count + COUNT_W'(push_count) - COUNT_W'(pop) <= COUNT_W'(DEPTH))
+        else $error("response queue overflow");
+    end
+  end
+
+endmodule
