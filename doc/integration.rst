@@ -1,0 +1,187 @@
+.. ============================================================================
+.. integration.rst : integration notes for oeiras_iommu
+.. ============================================================================
+
+================================
+oeiras_iommu integration notes
+================================
+
+1. Design
+=========
+
+oeiras_iommu is one flat hard block of the server I/O die, with one instance.
+It sits between the four root-port controllers to its south and the fabric
+mesh stop to its north, and serves translation requests of the four x16
+root ports. Its ports and registers are given in the oeiras_iommu interface
+document, and its design in the oeiras_iommu specification. These notes
+give what the die must provide and what it receives.
+
+2. Clocks
+=========
+
+The block needs the clocks in the following table.
+
+=========== ======== =====================================================
+Clock       Period   Source and alignment
+=========== ======== =====================================================
+core_clk    1.0 ns   from the Gen5 PIPE rate (32 GT/s over 32-bit lanes)
+axi_clk     2.0 ns   core_clk divided by two outside the block, rising
+                     edges aligned with core_clk at the block's pins
+=========== ======== =====================================================
+
+The two clocks are timed as one synchronous pair, and the register crossing
+has no synchronizer. axi_clk must therefore reach the block's pin with its
+rising edges aligned with those of core_clk at core_clk's pin. Inside the
+block, axi_clk's tree is balanced to core_clk's mean insertion within 30 ps
+at the registers that cross between them. The AXI4-Lite ports and
+``err_irq`` are timed against axi_clk at the boundary, so the AXI master must
+be clocked by axi_clk or a clock of the same phase.
+
+Both clocks must run while their resets are low, because the reset
+synchronizers have no asynchronous path. In scan shift both clocks run at
+10 ns, driven by the die's test clock.
+
+3. Resets
+=========
+
+3.1 Pins and lengths
+--------------------
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low, with the
+minimum lengths in the following table. The derivation is in the
+specification, section 8.
+
+============== =========================== ==================================
+Pin            Minimum low time            Clears
+============== =========================== ==================================
+``core_rst_n`` 16 core_clk cycles          every translation state, register,
+                                           error log and counter
+``axi_rst_n``  8 axi_clk cycles            the AXI4-Lite handshake and
+                                           ``err_irq`` only
+============== =========================== ==================================
+
+Either reset may be applied alone, and the two may overlap in any way.
+An AXI reset alone leaves translation running. A core reset alone completes
+any AXI transfer in progress with SLVERR and holds the AXI readies low until
+the core is out of reset.
+
+3.2 Core reset against the fabric
+---------------------------------
+
+The mesh stop must meet the conditions below around a core reset.
+
+* ``fab_req_valid`` falls at the start of a core reset, also while a read is
+  offered and not yet accepted. The mesh stop must not treat that as a
+  protocol error.
+* ``fab_rsp_ready`` is low during the reset. The mesh stop keeps the
+  responses to reads accepted before the reset and offers them afterwards.
+* For ``FAB_DRAIN`` = 256 core_clk cycles after the reset the block issues no
+  read and accepts and drops every response. ``FAB_DRAIN`` must be at least
+  the mesh stop's longest read latency, which is an integration limit of the
+  block. A mesh stop whose latency can exceed 256 cycles needs the block
+  rebuilt with a larger ``FAB_DRAIN``.
+
+The mesh stop itself may be reset with the block or not. If it is reset, it
+must discard the responses of reads that the block issued before the reset.
+
+3.3 Software bring-up
+---------------------
+
+After a core reset every root-port ready stays low until software selects a
+mode. The bring-up order is listed below.
+
+1. Write CTX_BASE_LO and CTX_BASE_HI with the context table base.
+2. Write CTRL.MODE to 1 (TRANSLATE), or 2 (BYPASS).
+3. After any later change of CTX_BASE or of a page table, issue the matching
+   invalidation command and wait until STATUS.CMD_BUSY reads 0.
+
+4. Port timing budgets
+======================
+
+Every port is registered at the block edge. The budgets in the following
+table are the specification's limits, counted from the mean clock arrival at
+the port registers. The column "inside" is what remains in the block for the
+path between pin and register after the external delay and the 30 ps setup
+uncertainty.
+
+=================== ========== ============= ========== ======== ==========
+Interface           Clock      External      Inside     Driver   Load
+=================== ========== ============= ========== ======== ==========
+root ports          core_clk   400 ps        570 ps     BUFx4    10 fF
+fabric              core_clk   500 ps        470 ps     BUFx4    15 fF
+AXI4-Lite, err_irq  axi_clk    900 ps        1070 ps    BUFx4    10 fF
+scan, test, reset   core_clk   500 ps        470 ps     BUFx4    10 fF
+=================== ========== ============= ========== ======== ==========
+
+In scan shift every port has 30% of the 10 ns period outside the block. The
+root-port budgets assume the controllers stand next to the block's south
+edge, and the fabric budget assumes the mesh stop across one channel to the
+north.
+
+5. Pins
+=======
+
+5.1 Order by edge
+-----------------
+
+The outline is 5:1, long from east to west. Pins stand on three edges, as in
+the following table, and the east edge has none. Signal pins are on M5 (south
+and north) and M4 (west).
+
+======== ======================================================================
+Edge     Pins, in order
+======== ======================================================================
+south    root ports 0 to 3 from west to east, each group centred at 1/8, 3/8,
+         5/8 and 7/8 of the width, with ``core_clk`` and ``core_rst_n`` at
+         the centre
+north    the fabric walk port, centred over the walker
+west     scan pins at the south end, then ``axi_clk``, ``axi_rst_n``, the
+         AXI4-Lite channels and ``err_irq`` northwards
+======== ======================================================================
+
+Within a root-port group the pins run from west to east in the order of the
+port list: request valid, ready, IOVA, requester ID, tag, write, then
+response valid, PPN, tag and status, each bus from bit 0 upwards. Root port 0
+must face the westmost controller. If the fallback floorplan applies (a core
+narrower than 450 um), port groups 1 and 2 stand at 1/4 and 3/4 of the
+width. The hand-off LEF carries the exact coordinates.
+
+5.2 Power pins
+--------------
+
+The block's supply pins are its M9 straps, where the die's grid lands. Inside
+the block M8 and M9 carry power only, and signals use M1 to M7.
+
+6. Power
+========
+
+Static IR drop inside the block is held to 3% of the supply on each rail,
+measured from the block's M9 pins. That 3% is the block's own share. The
+die's grid drop from its bumps down to those pins adds to it and must fit the
+die's remaining budget. The power behind the block's grid is given in the
+specification, section 12 (139 mW, of which 79 mW is the SRAMs' assumed
+full-activity power and 60 mW an estimate of the logic).
+
+7. Hand-off views
+=================
+
+The block is handed over twice, as the frozen database and as the database
+after the requester-blocking ECO, with the same outline, pins and limits.
+Each hand-off holds the views in the following table, built by the Makefile
+from a clean checkout.
+
+================================ ============================================
+View                             Use
+================================ ============================================
+GDS                              die assembly and physical verification
+netlist (Verilog)                die netlist and gate-level simulation
+parasitics (SPEF)                die timing with the block flat
+constraints (SDC)                die timing in the func and shift modes
+LEF abstract                     die floorplan and routing
+Liberty, slow and fast corners   die timing with the block as a cell
+pin order                        the die's controller and mesh-stop pins
+================================ ============================================
+
+Each Liberty view is written with one corner loaded, because a view written
+with several corners loaded carries the slow clock-to-output at the fast
+corner and hides hold misses at the die.
