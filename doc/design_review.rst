@@ -1,0 +1,211 @@
+.. ============================================================================
+.. design_review.rst : design review findings and their cover
+.. ============================================================================
+
+=============================
+oeiras_iommu design review
+=============================
+
+1. Scope
+========
+
+The plan of oeiras_iommu was reviewed against the requirements before any
+design work, by working concrete cases through it and recomputing its
+budgets. Findings R1 to R13 come from that review. A second reading of the
+plan found R14 to R19. Every finding was fixed in the plan before the RTL,
+except R13, which is resolved without a change. The fixed rules stand in the
+oeiras_iommu specification and the oeiras_iommu interface document.
+
+A finding is serious when its case gives a wrong or lost translation, a
+deadlock, or a missed target, and minor otherwise.
+
+2. Findings
+===========
+
+The findings are listed in the following table. The last column names the
+bench run (``+test=``) or the flow run that covers each one. Where the case
+is not yet written in the bench, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A walk reads the old leaf and hands its fill to a bank. Software
+       rewrites the entry and issues invalidate page. The stall holds the
+       fill in front of B0, the command finds nothing and completes, and the
+       fill then writes the old PPN and answers from it. A fill between its
+       probe and its write does the same.
+     - serious
+     - Each walk slot has a stale bit, set by every command in the cycle it
+       issues its stall. Every IOTLB and walk-cache write checks it in its
+       own write cycle, and the slot stays allocated until its fill has
+       written or been dropped.
+     - ``make model``, message model. Bench case in ``+test=invalidate``: not
+       in the bench yet.
+   * - R2
+     - The plan cleared the walk caches and then marked walks stale. A walk
+       that read a level-2 entry before the change fills the walk cache after
+       the clear has passed that set.
+     - serious
+     - Stale bits are set at the stall, and the walker starts no walk and no
+       walk-cache access until the clear has ended.
+     - ``make model``, message model. Bench case of invalidate by requester
+       during walks of that requester: not in the bench yet.
+   * - R3
+     - Two walk-cache fills read one set a cycle apart. The first writes way 0,
+       and the second's merged word writes back the old, invalid contents of
+       way 0 with its valid bit set.
+     - serious
+     - One fill path per walk-cache macro, read and write back to back, the
+       way chosen at that read, and the other way written back as read.
+     - Murphi pipeline model: not written yet. Bench case of two walks under
+       one level-2 entry a cycle apart: not in the bench yet.
+   * - R4
+     - With one arrival register per port at each bank, a grant must cross
+       350 um and back in one cycle, or each port and bank pair carries one
+       request every two or three cycles, below two hits per cycle.
+     - serious
+     - A 3-entry arrival queue for each port at each bank, with credits
+       returned through a register (specification, section 3.2).
+     - ``+test=workload``, goal bench_hits_per_kcycle of at least 2000, and
+       placed timing of I1: neither run yet.
+   * - R5
+     - Eight registered stages made the response valid in cycle 8, with no
+       reserve, and the response slots then filled ``RSP_DEPTH`` exactly.
+     - serious
+     - R0 loads the port's output register directly, so the response is
+       valid in cycle 7. ``RSP_DEPTH`` rose from 8 to 10 and the miss queue
+       to 40.
+     - ``+test=workload``, goal bench_hit_latency_cycles of at most 8: not
+       run yet.
+   * - R6
+     - After a core reset, slot 0 issues a context read with id 0 and takes
+       the response to an id 0 read from before the reset, filling a wrong
+       PPN without poison.
+     - serious
+     - After a core reset the walker issues no read for ``FAB_DRAIN`` cycles
+       and drops every response in that time. ``FAB_DRAIN`` is an
+       integration limit.
+     - ``make model``, message model. ``+test=resets`` case with reads
+       outstanding returned at the longest latency: not in the bench yet.
+   * - R7
+     - A double-bit upset in one tag makes every lookup of its set unable to
+       rule that way out, so every requester of the set is poisoned, and no
+       selective command can clear the unreadable tag.
+     - serious
+     - An uncorrectable tag clears its way's valid bit and is logged. The
+       request is poisoned only if no other way hits, and every command
+       clears ways in scope whose tag is uncorrectable.
+     - ``+test=containment`` case injecting a double-bit tag error, then
+       requests of two other requesters to that set: not in the bench yet.
+   * - R8
+     - Two walks run for one page. The first reads poisoned data and fills
+       the entry quarantined, and the second, clean, overwrites it.
+     - serious
+     - A fill whose probe finds the entry quarantined, or an uncorrectable
+       tag, does not write, and its request is answered poisoned.
+     - ``+test=containment`` case with two walks of one page, the first
+       poisoned: not in the bench yet.
+   * - R9
+     - With the log on axi_clk, an error during an AXI reset alone is
+       neither logged nor signalled, and a counter at 2 ns misses events that
+       come three to a core cycle.
+     - minor
+     - The log and counters are core_clk flops cleared only by
+       ``core_rst_n``.
+     - ``+test=resets`` case with an AXI reset alone while an injected error
+       is taken: not in the bench yet.
+   * - R10
+     - In functional mode a clock gate whose enable is low during reset
+       passes no clock, so its registers never take the synchronous reset.
+     - minor
+     - The clock-gate wrapper ORs the synchronized reset into its enable.
+     - Four-state reset simulation (Icarus): not written yet.
+   * - R11
+     - A 12 um zone beside the first macro gives rows under 14 um, which get
+       no tap.
+     - minor
+     - The macro row starts 20 um from the west edge, and the register block
+       stands at the west end of the south band.
+     - ``signoff run --early`` on the placed floorplan, and the floorplan
+       check: not run yet.
+   * - R12
+     - In the fallback floorplan the walk-cache macros at the south edge
+       centre cover the intake logic of port groups 1 and 2.
+     - minor
+     - Port groups 1 and 2 move to 1/4 and 3/4 of the width, and the freeze
+       check states which floorplan applies.
+     - Floorplan check at RTL freeze: not run yet.
+   * - R13
+     - Drop measured with every M9 strap as a source reads under 1% and
+       shows little, while bump points would exceed 3% at 3.3 W/mm2.
+     - minor
+     - No change. The M9 pins are the boundary of the block, where the die's
+       grid lands, and the die's own drop above them is outside the block.
+       The grid's pitches are set from an IR estimate at the floorplan at the
+       full estimated power.
+     - IR estimate at the floorplan, then the ir check of ``signoff run``:
+       not run yet.
+   * - R14
+     - An AXI reset alone cleared MODE and the context base, which lived on
+       axi_clk, while root ports kept sending requests. A core reset alone
+       left the AXI readies high, so a CMD write was accepted and answered
+       OKAY while the core dropped it.
+     - serious
+     - MODE and the context base are core_clk flops cleared only by
+       ``core_rst_n``. AXI readies stay low while the core is in reset, a
+       transfer caught by it completes with SLVERR, and root-port readies
+       stay low after a core reset until software writes MODE.
+     - ``+test=resets`` cases for each reset alone in mid-traffic: not in the
+       bench yet.
+   * - R15
+     - Two walks of one page both probed the set before either wrote, so
+       the page took two ways, which could differ. Two walk-cache fills of
+       one requester's context could likewise take both ways.
+     - serious
+     - A bank starts a fill's probe only after the previous fill has written
+       or been dropped. A walk-cache fill reuses a valid way whose tag
+       already matches.
+     - Bench case with two walks of one page from two ports: not in the
+       bench yet.
+   * - R16
+     - A fill dropped as stale after its request was answered restarted the
+       walk and answered again. A fill dropped before the answer freed its
+       slot, and the request was never answered.
+     - serious
+     - Each slot has an answered bit. A stale fill dropped after the answer
+       frees the slot, and one dropped before it restarts the walk.
+     - ``make model``, message model. ``+test=invalidate`` case: not in the
+       bench yet.
+   * - R17
+     - Every command marks every walk stale, so a series of page
+       invalidations issued back to back restarts the same walks forever and
+       starves every miss in the block.
+     - serious
+     - The flush controller issues the next command's stall only after every
+       walk restarted by the previous command has answered its request.
+     - ``make model``, message model. ``+test=invalidate`` case: not in the
+       bench yet.
+   * - R18
+     - Replacement could evict a quarantined entry, which lifted the
+       quarantine without software. A fill into a set of four quarantined
+       ways had no defined outcome, and its slot waited forever.
+     - serious
+     - Quarantined ways are excluded from replacement. With all four
+       quarantined, the request is answered from the walk result, nothing is
+       written and the slot is freed.
+     - ``+test=containment`` case: not in the bench yet.
+   * - R19
+     - The late change gives a 16-entry table of blocked requesters, and
+       the seventeenth poisoned requester had no defined blocking.
+     - serious
+     - Rule in the specification, section 13: a sticky overflow bit is set
+       when a new ID finds the table full, and while it is set every request
+       is answered poisoned at intake. Not built before the ECO.
+     - Case in the test plan of the ECO: not built yet.
