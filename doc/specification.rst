@@ -496,22 +496,19 @@ has set up the context base and selected a mode.
 10. Ports
 =========
 
-Ports are grouped by interface and edge in the following table. Every port is
-registered at the block edge, and each budget is the external delay against
-the port's own clock, counted from the mean clock arrival at the port
-registers.
+Ports are grouped by interface and edge in the following table. Every port
+is registered at the block edge. The port budgets are given in the
+oeiras_iommu integration notes, section 4.
 
-=========================== ======= ============= ===========================
-Interface                   Edge    Clock         Input and output delay
-=========================== ======= ============= ===========================
-root-port request N (0-3)   south   core_clk      400 ps
-root-port response N (0-3)  south   core_clk      400 ps
-fabric walk reads           north   core_clk      500 ps
-AXI4-Lite                   west    axi_clk       900 ps
-``err_irq``                 west    axi_clk       900 ps
-scan                        west    shift clocks  30% of 10 ns
-core clock and reset        south   \-            \-
-=========================== ======= ============= ===========================
+=============================== ============= =============
+Interface                       Edge          Clock
+=============================== ============= =============
+root-port request and response  south         core_clk
+fabric walk reads               north         core_clk
+AXI4-Lite and ``err_irq``       west          axi_clk
+scan and test                   west          shift clocks
+core clock and reset            south centre  core_clk
+=============================== ============= =============
 
 11. Floorplan and clocking
 ==========================
