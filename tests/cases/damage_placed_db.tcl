@@ -1,0 +1,35 @@
+# ============================================================================
+# damage_placed_db.tcl : copy of a placed database with one planted fault
+# ============================================================================
+
+set source_db $::env(DAMAGE_IN)
+set damaged_db $::env(DAMAGE_OUT)
+set fault $::env(DAMAGE_FAULT)
+
+read_db $source_db
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+switch $fault {
+  rotated_macro {
+    set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+      [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+    set victim [lindex $macros 0]
+    $victim setPlacementStatus PLACED
+    $victim setOrient R180
+    $victim setPlacementStatus FIRM
+    puts "rotated [$victim getName] to R180"
+  }
+  moved_pin {
+    set die [$block getDieArea]
+    set x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu + 30.0}]
+    set y [expr {[$die yMax] / double($dbu)}]
+    place_pin -pin_name rp0_req_valid -layer M5 -location [list $x $y] -pin_size {0.024 0.384} -force_to_die_boundary
+    puts "moved rp0_req_valid to the north edge"
+  }
+  default {
+    error "unknown fault $fault"
+  }
+}
+
+write_db $damaged_db
