@@ -31,10 +31,12 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# Both SRAMs are simulated from the project's own models, which corrupt the
+# array on an unknown enable or address. The kit ships none for the 64x256.
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
 
-# The kit ships no behavioural model of this SRAM.
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
