@@ -327,16 +327,22 @@ measure walk_channel {
 # ----------------------------------------------------------------------------
 # A channel is a gap under the tap distance between neighbouring macros, or
 # between a macro and the core edge, over the height that both sides share.
-# It must hold no row that a blockage leaves open, and no cell.
-proc open_length {lx ly ux uy blockages} {
-  set spans {}
-  foreach row [[ord::get_db_block] getRows] {
-    lassign [box_um [$row getBBox]] rlx rly rux ruy
-    if {$ruy <= $ly || $rly >= $uy || $rux <= $lx || $rlx >= $ux} { continue }
-    set pieces [list [list [expr {max($rlx, $lx)}] [expr {min($rux, $ux)}]]]
+# Hard placement blockages must cover all of it. Cells are not counted,
+# because global placement still overlaps blockages that legalization clears.
+proc uncovered_area {lx ly ux uy blockages} {
+  set cuts [list $ly $uy]
+  foreach blockage $blockages {
+    foreach y [list [lindex $blockage 1] [lindex $blockage 3]] {
+      if {$y > $ly && $y < $uy} { lappend cuts $y }
+    }
+  }
+  set cuts [lsort -real -unique $cuts]
+  set area 0.0
+  foreach bottom [lrange $cuts 0 end-1] top [lrange $cuts 1 end] {
+    set pieces [list [list $lx $ux]]
     foreach blockage $blockages {
       lassign $blockage blx bly bux buy
-      if {$bly > max($rly, $ly) || $buy < min($ruy, $uy)} { continue }
+      if {$bly > $bottom || $buy < $top} { continue }
       set cut {}
       foreach piece $pieces {
         lassign $piece from to
@@ -346,9 +352,11 @@ proc open_length {lx ly ux uy blockages} {
       }
       set pieces $cut
     }
-    foreach piece $pieces { lappend spans [expr {[lindex $piece 1] - [lindex $piece 0]}] }
+    foreach piece $pieces {
+      set area [expr {$area + ([lindex $piece 1] - [lindex $piece 0]) * ($top - $bottom)}]
+    }
   }
-  return [expr {[llength $spans] ? [tcl::mathop::+ {*}$spans] : 0.0}]
+  return $area
 }
 
 measure keepouts {
@@ -373,17 +381,12 @@ measure keepouts {
   set misses {}
   foreach channel $channels {
     lassign $channel lx ly ux uy
-    set open [open_length $lx $ly $ux $uy $blockages]
-    set inside 0
-    foreach inst $cells {
-      lassign [box_um [$inst getBBox]] clx cly cux cuy
-      if {$cux > $lx + 0.001 && $clx < $ux - 0.001 && $cuy > $ly + 0.001 && $cly < $uy - 0.001} { incr inside }
-    }
-    if {$open > 0.001 || $inside > 0} {
-      lappend misses [format "x %.2f to %.2f: %.1f um of open row, %d cells" $lx $ux $open $inside]
+    set open [uncovered_area $lx $ly $ux $uy $blockages]
+    if {$open > 0.001} {
+      lappend misses [format "x %.2f to %.2f: %.2f um2 unblocked" $lx $ux $open]
     }
   }
-  report keepouts [expr {[llength $misses] == 0}] [format "%d channels under %.0f um, %d open%s" \
+  report keepouts [expr {[llength $misses] == 0}] [format "%d channels under %.0f um, %d not fully blocked%s" \
     [llength $channels] $tap_channel_um [llength $misses] [expr {[llength $misses] ? "; [join $misses {, }]" : ""}]]
 }
 

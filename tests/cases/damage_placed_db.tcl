@@ -27,6 +27,13 @@ switch $fault {
     place_pin -pin_name rp0_req_valid -layer M5 -location [list $x $y] -pin_size {0.024 0.384} -force_to_die_boundary
     puts "moved rp0_req_valid to the north edge"
   }
+  softened_blockage {
+    set hard [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : $blockage}}]
+    if {![llength $hard]} { error "the database has no hard blockage" }
+    set victim [lindex $hard 0]
+    $victim setSoft
+    puts "made the blockage at [[$victim getBBox] xMin] soft"
+  }
   default {
     error "unknown fault $fault"
   }
