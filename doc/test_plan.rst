@@ -1,0 +1,299 @@
+.. ============================================================================
+.. test_plan.rst : bench runs and cases of oeiras_iommu
+.. ============================================================================
+
+=========================
+oeiras_iommu test plan
+=========================
+
+1. Bench
+========
+
+The top-level testbench (``oeiras_iommu_tb``) is self-checking and is
+written from the oeiras_iommu interface document. It drives the four root
+ports, the AXI4-Lite port and a fabric model that answers reads from page
+tables held by a reference model, in any order and at a random latency. Each
+run is selected by ``+test=NAME`` and ends with BENCH PASS or BENCH FAIL, and
+a watchdog ends a run that hangs. A run is made up of named cases, and a
+failure message names its case.
+
+The checks in the following table are made in every cycle of every run,
+whatever the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Fails when
+   * - responses
+     - a response differs from the reference model, has status 3, carries a
+       nonzero PPN with a status other than OK, or has a tag with no request
+       outstanding
+   * - exactly once
+     - a request is answered twice, or not within the run's limit
+   * - response slots
+     - a port accepts a request while ``RSP_DEPTH`` are outstanding
+   * - core reset
+     - a root-port ready or response valid, ``fab_rsp_ready``, or an AXI
+       ready is high during a core reset, or a fabric read is accepted
+   * - fabric drain
+     - a read is issued within ``FAB_DRAIN`` cycles after a core reset, or
+       ``fab_rsp_ready`` is low in that time
+   * - fabric protocol
+     - a read is unaligned, reuses an id with a read outstanding, or is
+       withdrawn or changed before it is accepted, or a response waits more
+       than 2,000 cycles
+   * - AXI reset
+     - an AXI ready, ``axi_bvalid``, ``axi_rvalid`` or ``err_irq`` is high
+       during an AXI reset
+   * - AXI protocol
+     - a response comes without a transfer, SLVERR read data is nonzero, or a
+       transfer is not accepted or answered in time
+
+2. Runs and cases
+=================
+
+2.1 workload
+------------
+
+This run measures throughput and hit latency, and its activity gives power.
+It prints ``FIGURE hits_per_kcycle`` and ``FIGURE hit_latency_cycles``,
+which the goals bench_hits_per_kcycle (at least 2000) and
+bench_hit_latency_cycles (at most 8) judge. Its cases are listed in the
+following table.
+
+============= ================================================================
+Case          Checks
+============= ================================================================
+warm          64 pages a port are walked and filled, four requesters
+two_ports     ports 0 and 1 at full rate on banks 0 and 1, all hits, 30%
+              writes, over a 1,000-cycle window. HIT_COUNT rises by the
+              accepted count and MISS_COUNT not at all
+four_ports    all four ports, two a bank, give at least 90% of the two-port
+              rate
+============= ================================================================
+
+2.2 mixed
+---------
+
+This run sends random traffic over shared tables with holes, missing
+permissions and poisoned entries at every level, with the cases in the
+following table. An even seed also changes tables without invalidation, and
+either translation is then accepted.
+
+============= ================================================================
+Case          Checks
+============= ================================================================
+tables        six requesters, including 0x0000 and 0xFFFF, one with no
+              context entry, and pages with no tables
+traffic       500 or 900 requests a port, 60% to a hot set, 40% writes
+counters      HIT_COUNT + MISS_COUNT equals the translated requests, and
+              WALK_COUNT equals MISS_COUNT with no command, no error logged
+bypass        BYPASS answers OK with {4'b0, IOVA[47:12]} within 8 cycles and
+              changes no counter
+mode_off      MODE 3 and MODE 0 accept nothing, and MODE 1 opens the ports
+============= ================================================================
+
+2.3 invalidate
+--------------
+
+This run issues 24 commands in mid-traffic, all three kinds in turn, each
+after changing the tables in its scope. Requests sent right after each
+command completes must see the new tables. The cases are listed in the
+following table.
+
+=================== ==========================================================
+Case                Checks
+=================== ==========================================================
+tables              four requesters over shared level-1 to level-3 tables
+page_N              a leaf remapped, made read-only or not present, then
+                    invalidate page
+rid_N               a requester's context or level-2 table replaced, then
+                    invalidate by requester
+all_N               pages remapped and a level-1 table replaced, then
+                    invalidate all
+last_command        CMD reads back the last command
+=================== ==========================================================
+
+2.4 containment
+---------------
+
+This run drives every fault of the interface document, section 9, with the
+cases in the following table.
+
+============================== ==============================================
+Case                           Checks
+============================== ==============================================
+clean_start                    no error logged after reset
+fabric_poison                  poisoned leaf answered POISONED, logged (KIND
+                               5, walker), then a quarantined hit
+second_error_counted           a second error leaves the log and counts
+clear_ignored                  ERR_CLEAR without bit 0, or without strobe 0,
+                               keeps the log
+quarantine_lifted              invalidate page and invalidate by requester
+                               lift the quarantine
+tlb_data_corrected             one-bit data injection, corrected, CE_COUNT
+                               + 1, arm bit clears when taken
+tlb_tag_corrected              one-bit tag injection, likewise
+tlb_data_uncorrectable         two-bit data error: POISONED, logged with
+                               set, entry quarantined until invalidated
+tlb_tag_other_way_hits         two-bit tag error beside a hitting way: the
+                               hit stays OK, the bad way walks again
+tlb_tag_cleared_by_command     invalidate all clears an uncorrectable tag
+CACHE_cache_B_bits             for the context, level-1 and level-2 caches,
+                               one bit corrected, two bits POISONED and
+                               logged with the cache's set, then walked
+                               again
+residue                        forced residue mismatch: POISONED, logged
+                               (KIND 4), quarantined until invalidated
+============================== ==============================================
+
+2.5 registers
+-------------
+
+This run covers the register map and the AXI4-Lite port, with the cases in
+the following table.
+
+===================== ========================================================
+Case                  Checks
+===================== ========================================================
+reset_values          every register at its reset value
+read_write            read-write fields read back, unnamed bits read zero
+strobes               each byte lane alone, no lane, and lanes 0 and 2
+read_only             writes ignored with OKAY, ERR_CLEAR reads zero
+unmapped              SLVERR on 16 unmapped addresses, nothing changed
+reserved              0x300 to 0x3FF read zero and ignore writes
+address_low_bits      address bits [1:0] ignored
+orders                address first, data first and together, with slow
+                      readies
+back_to_back          writes and reads back to back, a read beside a write
+counters              one miss, one walk, one hit, a not-present page never
+                      cached, bypass counts nothing
+cmd_without_command   CMD without strobe 0 or with KIND 0 issues nothing
+cmd_while_busy        a command waits for walks restarted by the previous
+                      one, with CMD_BUSY set, and a third CMD gets SLVERR
+mode_off_in_flight    MODE 0 written in traffic: nothing accepted after the
+                      write response, every accepted request answered
+===================== ========================================================
+
+2.6 resets
+----------
+
+This run applies each reset alone, both together, at the minimum lengths
+(16 core_clk and 8 axi_clk cycles) and in each cycle of a transfer, with the
+cases in the following table.
+
+=================================== =========================================
+Case                                Checks
+=================================== =========================================
+core_reset_mid_traffic              core reset in traffic: ports stay closed
+                                    until MODE, every register at reset value
+axi_reset_mid_traffic               AXI reset with every port busy: responses
+                                    continue, a residue error in the reset is
+                                    logged and counted, registers kept
+first_access_after_core_reset_D     an AXI write offered at the release, or
+                                    2 core cycles after it, completes
+first_access_after_axi_reset_D      an AXI read offered at the release, or
+                                    one axi_clk cycle after it, completes
+minimum_length_KIND_N               core, AXI or both at minimum length from
+                                    a random state, with an AXI read caught
+core_reset_in_transfer_A_O          a core reset at each of 14 core cycles
+                                    of a CTRL write, ID read or CMD write:
+                                    SLVERR once caught, no surviving effect
+translation_after_transfer_resets   translation runs after those resets
+axi_reset_in_write_O                an AXI reset at each of 6 cycles of a
+                                    write: all or nothing, never SLVERR
+r6_fab_drain                        8 reads outstanding at a core reset,
+                                    answered after it at the longest latency,
+                                    none reaches a new walk
+=================================== =========================================
+
+2.7 review
+----------
+
+This run holds the cases of the design review findings in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Finding and check
+   * - ``r1_fill_against_page_command``
+     - R1: the old leaf is taken at 16 offsets into the CMD write and never
+       seen after completion
+   * - ``r2_walk_cache_fill_against_requester_command``
+     - R2: a level-2 walk-cache fill against invalidate by requester
+   * - ``r3_level2_fills_one_set_N``
+     - R3: two level-2 fills of one set a cycle or two apart, and the
+       invalidated entry never returns
+   * - ``r3_context_fills_one_set_N``
+     - R3 and R15: the same for the context cache
+   * - ``r7_uncorrectable_tag_other_requesters``
+     - R7: only the lookup that meets the bad tag is poisoned
+   * - ``r8_poisoned_and_clean_walk_N``
+     - R8: two walks of one page, one poisoned, and the quarantine stays
+   * - ``two_clean_walks_one_entry``
+     - R15: two walks of one page leave one entry
+   * - ``two_poisoned_walks_one_entry``
+     - R15: two poisoned walks leave one quarantined way
+   * - ``fill_dropped_by_flush``
+     - R16: fills dropped by invalidate all answer once
+   * - ``ten_outstanding_after_flushes``
+     - R16: every port still holds 10 requests, so no slot leaked
+   * - ``page_commands_with_misses``
+     - R17: misses finish within 4,000 cycles under a stream of page
+       commands
+   * - ``quarantine_never_replaced``
+     - R18: six fills into the set leave the quarantined way
+   * - ``four_quarantined_ways``
+     - R18: a set of four quarantined ways answers from the walk and caches
+       nothing
+
+3. Cases not in the bench
+=========================
+
+The cases in the following table follow from the interface document or the
+design review and are not yet written in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Check
+   * - seventeenth requester (R19, ECO bench)
+     - sixteen requesters poisoned fill the blocking table, a seventeenth
+       sets the overflow bit, every request is then answered POISONED at
+       intake, and clearing the bit restores translation
+   * - CTX_BASE changed with walks in flight
+     - after invalidate all completes, every walk uses the new base
+   * - INJECT write meeting an arm take
+     - the written value stands
+   * - ERR_CLEAR meeting a new error
+     - the new error is the first of the new log
+   * - errors of several sources in one cycle
+     - the lowest SOURCE is logged, the others counted
+   * - ERR_COUNT and CE_COUNT saturation
+     - both hold at 0xFFFF
+
+4. Other runs
+=============
+
+The checks in the following table run outside the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Run
+     - Checks
+   * - ``make model``
+     - Murphi message model of the invalidation protocol (R1, R2, R6, R16,
+       R17) and pipeline model of one IOTLB set (R8, R15, R18)
+   * - four-state reset simulation (Icarus)
+     - no control output is unknown after reset (R10), not written yet
+   * - scan shift simulation
+     - every chain shifts, not written yet
