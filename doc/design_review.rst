@@ -17,7 +17,9 @@ except R13, which is resolved without a change. The fixed rules stand in the
 oeiras_iommu specification and the oeiras_iommu interface document.
 
 A finding is serious when its case gives a wrong or lost translation, a
-deadlock, or a missed target, and minor otherwise.
+deadlock, or a missed target, and minor otherwise. The bench cases named in
+the table are written. None of them has yet been run on the complete RTL, and
+no figure is claimed for them here.
 
 2. Findings
 ===========
@@ -46,8 +48,8 @@ is not yet written in the bench, the table says so.
        issues its stall. Every IOTLB and walk-cache write checks it in its
        own write cycle, and the slot stays allocated until its fill has
        written or been dropped.
-     - ``make model``, message model. Bench case in ``+test=invalidate``: not
-       in the bench yet.
+     - ``make model``, message model. ``+test=review``, case
+       ``r1_fill_against_page_command``.
    * - R2
      - The plan cleared the walk caches and then marked walks stale. A walk
        that read a level-2 entry before the change fills the walk cache after
@@ -55,8 +57,8 @@ is not yet written in the bench, the table says so.
      - serious
      - Stale bits are set at the stall, and the walker starts no walk and no
        walk-cache access until the clear has ended.
-     - ``make model``, message model. Bench case of invalidate by requester
-       during walks of that requester: not in the bench yet.
+     - ``make model``, message model. ``+test=review``, case
+       ``r2_walk_cache_fill_against_requester_command``.
    * - R3
      - Two walk-cache fills read one set a cycle apart. The first writes way 0,
        and the second's merged word writes back the old, invalid contents of
@@ -64,8 +66,9 @@ is not yet written in the bench, the table says so.
      - serious
      - One fill path per walk-cache macro, read and write back to back, the
        way chosen at that read, and the other way written back as read.
-     - Murphi pipeline model: not written yet. Bench case of two walks under
-       one level-2 entry a cycle apart: not in the bench yet.
+     - ``+test=review``, cases ``r3_level2_fills_one_set_N`` and
+       ``r3_context_fills_one_set_N``. No Murphi model of the walk-cache
+       fill path is written.
    * - R4
      - With one arrival register per port at each bank, a grant must cross
        350 um and back in one cycle, or each port and bank pair carries one
@@ -73,8 +76,8 @@ is not yet written in the bench, the table says so.
      - serious
      - A 3-entry arrival queue for each port at each bank, with credits
        returned through a register (specification, section 3.2).
-     - ``+test=workload``, goal bench_hits_per_kcycle of at least 2000, and
-       placed timing of I1: neither run yet.
+     - ``+test=workload``, case ``two_ports``, goal bench_hits_per_kcycle of
+       at least 2000. Placed timing of I1.
    * - R5
      - Eight registered stages made the response valid in cycle 8, with no
        reserve, and the response slots then filled ``RSP_DEPTH`` exactly.
@@ -82,8 +85,8 @@ is not yet written in the bench, the table says so.
      - R0 loads the port's output register directly, so the response is
        valid in cycle 7. ``RSP_DEPTH`` rose from 8 to 10 and the miss queue
        to 40.
-     - ``+test=workload``, goal bench_hit_latency_cycles of at most 8: not
-       run yet.
+     - ``+test=workload``, case ``two_ports``, goal
+       bench_hit_latency_cycles of at most 8, expected 7.
    * - R6
      - After a core reset, slot 0 issues a context read with id 0 and takes
        the response to an id 0 read from before the reset, filling a wrong
@@ -92,8 +95,8 @@ is not yet written in the bench, the table says so.
      - After a core reset the walker issues no read for ``FAB_DRAIN`` cycles
        and drops every response in that time. ``FAB_DRAIN`` is an
        integration limit.
-     - ``make model``, message model. ``+test=resets`` case with reads
-       outstanding returned at the longest latency: not in the bench yet.
+     - ``make model``, message model. ``+test=resets``, case
+       ``r6_fab_drain``, and the first-access cases after a core reset.
    * - R7
      - A double-bit upset in one tag makes every lookup of its set unable to
        rule that way out, so every requester of the set is poisoned, and no
@@ -102,16 +105,17 @@ is not yet written in the bench, the table says so.
      - An uncorrectable tag clears its way's valid bit and is logged. The
        request is poisoned only if no other way hits, and every command
        clears ways in scope whose tag is uncorrectable.
-     - ``+test=containment`` case injecting a double-bit tag error, then
-       requests of two other requesters to that set: not in the bench yet.
+     - ``+test=review``, case ``r7_uncorrectable_tag_other_requesters``.
+       ``+test=containment``, cases ``tlb_tag_other_way_hits`` and
+       ``tlb_tag_cleared_by_command``.
    * - R8
      - Two walks run for one page. The first reads poisoned data and fills
        the entry quarantined, and the second, clean, overwrites it.
      - serious
      - A fill whose probe finds the entry quarantined, or an uncorrectable
        tag, does not write, and its request is answered poisoned.
-     - ``+test=containment`` case with two walks of one page, the first
-       poisoned: not in the bench yet.
+     - ``+test=review``, case ``r8_poisoned_and_clean_walk_N``. ``make
+       model``, pipeline model.
    * - R9
      - With the log on axi_clk, an error during an AXI reset alone is
        neither logged nor signalled, and a counter at 2 ns misses events that
@@ -119,8 +123,7 @@ is not yet written in the bench, the table says so.
      - minor
      - The log and counters are core_clk flops cleared only by
        ``core_rst_n``.
-     - ``+test=resets`` case with an AXI reset alone while an injected error
-       is taken: not in the bench yet.
+     - ``+test=resets``, case ``axi_reset_mid_traffic``.
    * - R10
      - In functional mode a clock gate whose enable is low during reset
        passes no clock, so its registers never take the synchronous reset.
@@ -162,8 +165,8 @@ is not yet written in the bench, the table says so.
        ``core_rst_n``. AXI readies stay low while the core is in reset, a
        transfer caught by it completes with SLVERR, and root-port readies
        stay low after a core reset until software writes MODE.
-     - ``+test=resets`` cases for each reset alone in mid-traffic: not in the
-       bench yet.
+     - ``+test=resets``, cases ``core_reset_mid_traffic``,
+       ``axi_reset_mid_traffic`` and ``core_reset_in_transfer_A_O``.
    * - R15
      - Two walks of one page both probed the set before either wrote, so
        the page took two ways, which could differ. Two walk-cache fills of
@@ -172,8 +175,9 @@ is not yet written in the bench, the table says so.
      - A bank starts a fill's probe only after the previous fill has written
        or been dropped. A walk-cache fill reuses a valid way whose tag
        already matches.
-     - Bench case with two walks of one page from two ports: not in the
-       bench yet.
+     - ``+test=review``, cases ``two_clean_walks_one_entry``,
+       ``two_poisoned_walks_one_entry`` and ``r3_context_fills_one_set_N``.
+       ``make model``, pipeline model.
    * - R16
      - A fill dropped as stale after its request was answered restarted the
        walk and answered again. A fill dropped before the answer freed its
@@ -181,8 +185,8 @@ is not yet written in the bench, the table says so.
      - serious
      - Each slot has an answered bit. A stale fill dropped after the answer
        frees the slot, and one dropped before it restarts the walk.
-     - ``make model``, message model. ``+test=invalidate`` case: not in the
-       bench yet.
+     - ``make model``, message model. ``+test=review``, cases
+       ``fill_dropped_by_flush`` and ``ten_outstanding_after_flushes``.
    * - R17
      - Every command marks every walk stale, so a series of page
        invalidations issued back to back restarts the same walks forever and
@@ -190,8 +194,9 @@ is not yet written in the bench, the table says so.
      - serious
      - The flush controller issues the next command's stall only after every
        walk restarted by the previous command has answered its request.
-     - ``make model``, message model. ``+test=invalidate`` case: not in the
-       bench yet.
+     - ``make model``, message model. ``+test=review``, case
+       ``page_commands_with_misses``. ``+test=registers``, case
+       ``cmd_while_busy``.
    * - R18
      - Replacement could evict a quarantined entry, which lifted the
        quarantine without software. A fill into a set of four quarantined
@@ -200,7 +205,8 @@ is not yet written in the bench, the table says so.
      - Quarantined ways are excluded from replacement. With all four
        quarantined, the request is answered from the walk result, nothing is
        written and the slot is freed.
-     - ``+test=containment`` case: not in the bench yet.
+     - ``+test=review``, cases ``quarantine_never_replaced`` and
+       ``four_quarantined_ways``. ``make model``, pipeline model.
    * - R19
      - The late change gives a 16-entry table of blocked requesters, and
        the seventeenth poisoned requester had no defined blocking.
@@ -208,4 +214,5 @@ is not yet written in the bench, the table says so.
      - Rule in the specification, section 13: a sticky overflow bit is set
        when a new ID finds the table full, and while it is set every request
        is answered poisoned at intake. Not built before the ECO.
-     - Case in the test plan of the ECO: not built yet.
+     - Seventeenth-requester case in the test plan: not in the bench yet,
+       and the ECO is not built.
