@@ -30,6 +30,11 @@ module port_response
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int SOURCES = 3;
 
+  // Every data select below is one-hot, so it is built as AND-OR
+  function automatic response_t mask(input logic select, input response_t value);
+    return select ? value : '0;
+  endfunction
+
   // ==========================================================================
   // Sources
   // ==========================================================================
@@ -50,10 +55,12 @@ module port_response
   logic [DEPTH-1:0]   head;
   logic [DEPTH-1:0]   tail;
   logic               empty;
+  logic               pop;
   response_t          selected [DEPTH];
   response_t          head_response;
 
   assign empty = count == '0;
+  assign pop   = !empty;
 
   always_comb begin
     head_response = '0;
@@ -81,7 +88,7 @@ module port_response
   end
 
   assign any_source     = source_valid[0] | source_valid[1] | source_valid[2];
-  assign first_response = source_valid[0] ? source_response[0] : source_valid[1] ? source_response[1] : source_response[2];
+  assign first_response = mask(bypass_first[0], source_response[0]) | mask(bypass_first[1], source_response[1]) | mask(bypass_first[2], source_response[2]);
 
   // ==========================================================================
   // Queue writes
@@ -118,18 +125,15 @@ module port_response
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= slot[0][index] ? source_response[0] : slot[1][index] ? source_response[1] : source_response[2];
+      stored <= mask(slot[0][index], source_response[0]) | mask(slot[1][index], source_response[1]) | mask(slot[2][index], source_response[2]);
     end
 
-    assign selected[index] = head[index] ? stored : '0;
+    assign selected[index] = mask(head[index] & pop, stored);
   end
 
   // ==========================================================================
   // Pointers and count
   // ==========================================================================
-  logic pop;
-
-  assign pop = !empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,7 +175,7 @@ module port_response
     if (!rst_n) begin
       output_response <= '0;
     end else begin
-      output_response <= pop ? head_response : first_response;
+      output_response <= head_response | first_response;
     end
   end
 
