@@ -1,0 +1,73 @@
+// ============================================================================
+// iotlb_arrival_queue.sv : per-port request queue at a bank
+// ============================================================================
+
+module iotlb_arrival_queue
+  import oeiras_pkg::*;
+(
+  input  logic     clk,
+  input  logic     rst_n,
+  input  logic     scan_en,
+
+  input  logic     push,
+  input  request_t push_request,
+  input  logic     pop,
+  output logic     not_empty,
+  output request_t head,
+  output logic     credit_return
+);
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+  // The intake holds one credit per entry, so a push never finds the
+  // queue full.
+  logic [1:0] write_index;
+  logic [1:0] read_index;
+  logic [1:0] count;
+  request_t   entries [ARRIVAL_DEPTH];
+
+  for (genvar index = 0; index < ARRIVAL_DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push && (write_index == 2'(index))) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    request_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_request;
+    end
+
+    assign entries[index] = entry;
+  end
+
+  assign head      = entries[read_index];
+  assign not_empty = (count != 2'd0);
+
+  // ==========================================================================
+  // Pointers and credit
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index   <= 2'd0;
+      read_index    <= 2'd0;
+      count         <= 2'd0;
+      credit_return <= 1'b0;
+    end else begin
+      if (push) begin
+        write_index <= (write_index == 2'(ARRIVAL_DEPTH - 1)) ? 2'd0 : write_index + 2'd1;
+      end
+      if (pop) begin
+        read_index <= (read_index == 2'(ARRIVAL_DEPTH - 1)) ? 2'd0 : read_index + 2'd1;
+      end
+      count         <= count + 2'(push) - 2'(pop);
+      credit_return <= pop;
+    end
+  end
+
+endmodule
