@@ -202,7 +202,7 @@ proc macro_role {inst} {
   set master [[$inst getMaster] getName]
   if {$master eq "fakeram7_64x256"} { return walk }
   if {$master ne "fakeram_256x64"} { return other }
-  if {![regexp {bank\[?(\d)} $name -> bank] || ![regexp {way\[?(\d)} $name -> way]} { return other }
+  if {![regexp {bank\\?\[?(\d)} $name -> bank] || ![regexp {way\\?\[?(\d)} $name -> way]} { return other }
   if {[string match *tag* $name]} { return [list bank $bank $way tag] }
   if {[string match *data* $name]} { return [list bank $bank $way data] }
   return other
