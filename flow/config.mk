@@ -1,0 +1,86 @@
+# ==============================================================================
+#  config.mk  ORFS settings for oeiras_iommu
+# ==============================================================================
+# OEIRAS_ROOT is the repository root, passed in by flow.mk.
+
+export DESIGN_NAME     = oeiras_iommu
+export DESIGN_NICKNAME = oeiras_iommu
+export PLATFORM        = asap7
+
+FLOW_SCRIPTS = $(OEIRAS_ROOT)/flow
+MACRO_LEF    = $(PLATFORM_DIR)/lef
+MACRO_LIB    = $(PLATFORM_DIR)/lib/NLDM
+
+# ------------------------------------------------------------------------------
+#  Sources and constraints
+# ------------------------------------------------------------------------------
+DESIGN_JSON = $(OEIRAS_ROOT)/design.json
+json_list   = $(shell $(PYTHON_EXE) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(sys.argv[2] + "/" + f for f in (d.get(sys.argv[3]) or [])))' $(DESIGN_JSON) $(OEIRAS_ROOT) $(1) 2>/dev/null)
+
+export VERILOG_FILES        ?= $(call json_list,files)
+export VERILOG_INCLUDE_DIRS ?= $(call json_list,inc)
+export SDC_FILE             ?= $(OEIRAS_ROOT)/constraints/func.sdc
+
+# The SDC is sourced again after the clock tree, when ORFS no longer sets SDC_FILE.
+export OEIRAS_SDC = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+#  Libraries and corners
+# ------------------------------------------------------------------------------
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export ADDITIONAL_LEFS = $(MACRO_LEF)/fakeram_256x64.lef \
+                         $(MACRO_LEF)/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB)/fakeram_256x64.lib \
+                         $(MACRO_LIB)/fakeram7_64x256.lib
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+#  Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_AREA               = 0
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# ------------------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------------------
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.2
+export CORE_MARGIN       = 2.16
+
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X   = 0.5
+export MACRO_ROWS_HALO_Y   = 0.54
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+#  Clock tree and repair
+# ------------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 20
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+#  Routing and reports
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

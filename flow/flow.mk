@@ -1,0 +1,113 @@
+# ==============================================================================
+#  flow.mk  physical flow stages, synthesis to GDS
+# ==============================================================================
+# Each stage runs OpenROAD-flow-scripts on its own database and is redone only
+# when the content of its inputs changes: a stage's checksum file is rewritten
+# only when the sums differ, and make follows that file's time.
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_VARIANT ?= base
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+FLOW_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
+ifndef FLOW_RTL
+FLOW_RTL := $(shell python3 -c 'import json,sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json $(FLOW_ROOT) 2>/dev/null)
+endif
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/oeiras_iommu/$(FLOW_VARIANT)
+PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
+FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/oeiras_iommu/$(FLOW_VARIANT)
+FLOW_SUMS    = $(FLOW_WORK)/sums/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
+# scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  OEIRAS_ROOT=$(FLOW_ROOT) \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  VERILOG_FILES="$(FLOW_RTL)" \
+  SDC_FILE=$(FLOW_SDC) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  NUM_CORES=8
+
+FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC)
+
+# Every stage's sum also covers the ORFS command line and any variable given
+# to make, so a changed setting redoes the stages from the first it reaches.
+FLOW_COMMAND = $(ORFS) $(filter-out FLOW_STAGE=%,$(MAKEOVERRIDES))
+
+# ------------------------------------------------------------------------------
+#  Stage inputs
+# ------------------------------------------------------------------------------
+SYNTH_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RTL)
+FLOORPLAN_INPUTS = $(FLOW_SETTINGS) $(FLOW_RESULTS)/1_synth.odb \
+                   $(addprefix $(FLOW_ROOT)/flow/,pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
+PLACE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_ROOT)/flow/scan_stitch.tcl
+CTS_INPUTS       = $(FLOW_SETTINGS) $(FLOW_RESULTS)/3_place.odb \
+                   $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
+ROUTE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/4_cts.odb
+FINAL_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/final_pre.tcl
+
+# $(1) stage, $(2) its inputs
+define flow_sum
+$(FLOW_SUMS)/$(1).sum: $(filter $(FLOW_RESULTS)/%,$(2)) FORCE
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' '$$(FLOW_COMMAND)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_sum,synth,$(SYNTH_INPUTS)))
+$(eval $(call flow_sum,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call flow_sum,place,$(PLACE_INPUTS)))
+$(eval $(call flow_sum,cts,$(CTS_INPUTS)))
+$(eval $(call flow_sum,route,$(ROUTE_INPUTS)))
+$(eval $(call flow_sum,final,$(FINAL_INPUTS)))
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+#  Stages
+# ------------------------------------------------------------------------------
+.PHONY: synth floorplan place cts route final
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_SUMS)/synth.sum
+	@test -n "$(FLOW_RTL)" || { echo "flow: no RTL files (design.json)"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_SUMS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_SUMS)/place.sum
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_SUMS)/cts.sum
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_SUMS)/route.sum
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_SUMS)/final.sum
+	$(ORFS) do-finish do-gds
+
+# ------------------------------------------------------------------------------
+#  Reports and pictures
+# ------------------------------------------------------------------------------
+FLOW_STAGE ?= 3_place
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/oeiras_iommu/$(FLOW_VARIANT)
+
+.PHONY: flow-report
+flow-report: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
+	rm -f $(FLOW_REPORTS)/flow_$(FLOW_STAGE).txt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl FLOW_REPORT_STAGE=$(FLOW_STAGE) \
+	  RUN_LOG_NAME_STEM=flow_$(FLOW_STAGE)
+	@test -s $(FLOW_REPORTS)/flow_$(FLOW_STAGE).txt
