@@ -54,6 +54,11 @@ whatever the case.
 2. Runs and cases
 =================
 
+The bench has eight runs: ``+test=workload``, ``+test=mixed`` with seeds 1
+and 2, ``+test=invalidate +seed=1``, ``+test=containment``,
+``+test=registers``, ``+test=resets +seed=3`` and ``+test=review +seed=4``.
+Together they must stay under the 40 seconds that sign-off allows the bench.
+
 2.1 workload
 ------------
 
@@ -89,7 +94,8 @@ tables        six requesters, including 0x0000 and 0xFFFF, one with no
               context entry, and pages with no tables
 traffic       500 or 900 requests a port, 60% to a hot set, 40% writes
 counters      HIT_COUNT + MISS_COUNT equals the translated requests, and
-              WALK_COUNT equals MISS_COUNT with no command, no error logged
+              WALK_COUNT equals MISS_COUNT with no command. Only fabric
+              poison may be logged
 bypass        BYPASS answers OK with {4'b0, IOVA[47:12]} within 8 cycles and
               changes no counter
 mode_off      MODE 3 and MODE 0 accept nothing, and MODE 1 opens the ports
