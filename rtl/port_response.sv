@@ -27,7 +27,6 @@ module port_response
   // request, which cannot be answered yet, and in any other cycle the count
   // has just dropped by the response that left.
   localparam int DEPTH   = RSP_DEPTH - 2;
-  localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int SOURCES = 3;
 
   // Every data select below is one-hot, so it is built as AND-OR
@@ -51,7 +50,7 @@ module port_response
   // ==========================================================================
   // Queue state
   // ==========================================================================
-  logic [COUNT_W-1:0] count;
+  logic [DEPTH-1:0]   occupied;
   logic [DEPTH-1:0]   head;
   logic [DEPTH-1:0]   tail;
   logic               empty;
@@ -59,7 +58,7 @@ module port_response
   response_t          selected [DEPTH];
   response_t          head_response;
 
-  assign empty = count == '0;
+  assign empty = occupied == '0;
   assign pop   = !empty;
 
   always_comb begin
@@ -132,16 +131,16 @@ module port_response
   end
 
   // ==========================================================================
-  // Pointers and count
+  // Pointers and occupancy
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      occupied <= '0;
       head  <= DEPTH'(1);
       tail  <= DEPTH'(1);
     end else begin
-      count <= count + COUNT_W'(push_count) - COUNT_W'(pop);
+      occupied <= write_enable | (occupied & ~(head & {DEPTH{pop}}));
       if (pop) begin
         head <= {head[DEPTH-2:0], head[DEPTH-1]};
       end
@@ -196,7 +195,7 @@ module port_response
   // Queue bound
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (count + COUNT_W'(push_count) - COUNT_W'(pop) <= COUNT_W'(DEPTH))
+      assert ((write_enable & occupied & ~(head & {DEPTH{pop}})) == '0)
         else $error("response queue overflow");
     end
   end

@@ -122,8 +122,8 @@ module reg_axi_front
   // Request to the core
   // ==========================================================================
   // The request is held until its acknowledge is seen. The acknowledge
-  // follows the request one core_clk cycle later, so it has fallen before a
-  // request can rise again one axi_clk cycle after it was dropped.
+  // falls one core_clk cycle after the request, so it is low again before a
+  // new request can rise one axi_clk cycle later.
   logic write_wanted;
   logic read_wanted;
   logic issue;

@@ -39,19 +39,78 @@ module reg_core
   // ==========================================================================
   // Access
   // ==========================================================================
-  // The request and its address and data come straight from axi_clk flops,
-  // which hold them until the acknowledge is seen.
-  logic        start;
-  logic        write;
-  logic [11:0] address;
-  logic [31:0] wdata;
-  logic [3:0]  wstrb;
+  // The request and its address and data come from axi_clk flops, which hold
+  // them until the acknowledge is seen. The address is decoded into flops in
+  // the first core cycle and the access is made in the second.
+  localparam int SEL_ID            = 0;
+  localparam int SEL_CTRL          = 1;
+  localparam int SEL_STATUS        = 2;
+  localparam int SEL_CTX_BASE_LO   = 3;
+  localparam int SEL_CTX_BASE_HI   = 4;
+  localparam int SEL_CMD           = 5;
+  localparam int SEL_CMD_IOVA_LO   = 6;
+  localparam int SEL_CMD_IOVA_HI   = 7;
+  localparam int SEL_INJECT        = 8;
+  localparam int SEL_ERR_STATUS    = 9;
+  localparam int SEL_ERR_IOVA_LO   = 10;
+  localparam int SEL_ERR_IOVA_HI   = 11;
+  localparam int SEL_ERR_COUNT     = 12;
+  localparam int SEL_CE_COUNT      = 13;
+  localparam int SEL_HIT_COUNT     = 14;
+  localparam int SEL_MISS_COUNT    = 15;
+  localparam int SEL_WALK_COUNT    = 16;
+  localparam int SEL_ERR_CLEAR     = 17;
+  localparam int SEL_RESERVED      = 18;
+  localparam int SELECTS           = 19;
 
-  assign start   = request & !ack;
-  assign write   = start & request_write;
+  logic               start;
+  logic               accessing;
+  logic               access_write;
+  logic               write;
+  logic [11:0]        address;
+  logic [SELECTS-1:0] decode;
+  logic [SELECTS-1:0] select;
+  logic [31:0]        wdata;
+  logic [3:0]         wstrb;
+
+  assign start   = request & !ack & !accessing;
   assign address = {request_address, 2'b00};
   assign wdata   = request_wdata;
   assign wstrb   = request_wstrb;
+
+  assign decode[SEL_ID]          = address == REG_ID;
+  assign decode[SEL_CTRL]        = address == REG_CTRL;
+  assign decode[SEL_STATUS]      = address == REG_STATUS;
+  assign decode[SEL_CTX_BASE_LO] = address == REG_CTX_BASE_LO;
+  assign decode[SEL_CTX_BASE_HI] = address == REG_CTX_BASE_HI;
+  assign decode[SEL_CMD]         = address == REG_CMD;
+  assign decode[SEL_CMD_IOVA_LO] = address == REG_CMD_IOVA_LO;
+  assign decode[SEL_CMD_IOVA_HI] = address == REG_CMD_IOVA_HI;
+  assign decode[SEL_INJECT]      = address == REG_INJECT;
+  assign decode[SEL_ERR_STATUS]  = address == REG_ERR_STATUS;
+  assign decode[SEL_ERR_IOVA_LO] = address == REG_ERR_IOVA_LO;
+  assign decode[SEL_ERR_IOVA_HI] = address == REG_ERR_IOVA_HI;
+  assign decode[SEL_ERR_COUNT]   = address == REG_ERR_COUNT;
+  assign decode[SEL_CE_COUNT]    = address == REG_CE_COUNT;
+  assign decode[SEL_HIT_COUNT]   = address == REG_HIT_COUNT;
+  assign decode[SEL_MISS_COUNT]  = address == REG_MISS_COUNT;
+  assign decode[SEL_WALK_COUNT]  = address == REG_WALK_COUNT;
+  assign decode[SEL_ERR_CLEAR]   = address == REG_ERR_CLEAR;
+  assign decode[SEL_RESERVED]    = address[11:8] == REG_RSVD_LO[11:8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accessing    <= 1'b0;
+      access_write <= 1'b0;
+      select       <= '0;
+    end else begin
+      accessing    <= start;
+      access_write <= request_write;
+      select       <= decode;
+    end
+  end
+
+  assign write = accessing & access_write;
 
   function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] strobe);
     for (int lane = 0; lane < 4; lane++) begin
@@ -62,7 +121,7 @@ module reg_core
     return old_value;
   endfunction
 
-  // Address decode
+  // Write strobes
   logic at_ctrl;
   logic at_ctx_low;
   logic at_ctx_high;
@@ -72,14 +131,14 @@ module reg_core
   logic at_inject;
   logic at_err_clear;
 
-  assign at_ctrl          = address == REG_CTRL;
-  assign at_ctx_low       = address == REG_CTX_BASE_LO;
-  assign at_ctx_high      = address == REG_CTX_BASE_HI;
-  assign at_cmd           = address == REG_CMD;
-  assign at_cmd_iova_low  = address == REG_CMD_IOVA_LO;
-  assign at_cmd_iova_high = address == REG_CMD_IOVA_HI;
-  assign at_inject        = address == REG_INJECT;
-  assign at_err_clear     = address == REG_ERR_CLEAR;
+  assign at_ctrl          = select[SEL_CTRL];
+  assign at_ctx_low       = select[SEL_CTX_BASE_LO];
+  assign at_ctx_high      = select[SEL_CTX_BASE_HI];
+  assign at_cmd           = select[SEL_CMD];
+  assign at_cmd_iova_low  = select[SEL_CMD_IOVA_LO];
+  assign at_cmd_iova_high = select[SEL_CMD_IOVA_HI];
+  assign at_inject        = select[SEL_INJECT];
+  assign at_err_clear     = select[SEL_ERR_CLEAR];
 
   // ==========================================================================
   // Control registers
@@ -262,40 +321,44 @@ module reg_core
   // ==========================================================================
   // Read data and response
   // ==========================================================================
+  logic [31:0] read_value [SELECTS];
   logic [31:0] read_data;
   logic        mapped;
 
+  assign read_value[SEL_ID]          = ID_VALUE;
+  assign read_value[SEL_CTRL]        = {30'b0, mode};
+  assign read_value[SEL_STATUS]      = {30'b0, err_valid, busy};
+  assign read_value[SEL_CTX_BASE_LO] = ctx_low_word;
+  assign read_value[SEL_CTX_BASE_HI] = ctx_high_word;
+  assign read_value[SEL_CMD]         = {cmd.rid, 14'b0, cmd.kind};
+  assign read_value[SEL_CMD_IOVA_LO] = cmd_iova_low_word;
+  assign read_value[SEL_CMD_IOVA_HI] = cmd_iova_high_word;
+  assign read_value[SEL_INJECT]      = inject_word;
+  assign read_value[SEL_ERR_STATUS]  = {8'b0, log_entry.set, 6'b0, log_entry.way, 1'b0, log_entry.source, log_entry.kind, err_valid};
+  assign read_value[SEL_ERR_IOVA_LO] = {log_entry.vpn[19:0], 12'b0};
+  assign read_value[SEL_ERR_IOVA_HI] = {log_entry.rid, log_entry.vpn[35:20]};
+  assign read_value[SEL_ERR_COUNT]   = {16'b0, log_count};
+  assign read_value[SEL_CE_COUNT]    = {16'b0, ce_count};
+  assign read_value[SEL_HIT_COUNT]   = hit_count;
+  assign read_value[SEL_MISS_COUNT]  = miss_count;
+  assign read_value[SEL_WALK_COUNT]  = walk_count;
+  assign read_value[SEL_ERR_CLEAR]   = '0;
+  assign read_value[SEL_RESERVED]    = '0;
+
   always_comb begin
     read_data = '0;
-    mapped    = 1'b1;
-    case (address)
-      REG_ID:          read_data = ID_VALUE;
-      REG_CTRL:        read_data = {30'b0, mode};
-      REG_STATUS:      read_data = {30'b0, err_valid, busy};
-      REG_CTX_BASE_LO: read_data = ctx_low_word;
-      REG_CTX_BASE_HI: read_data = ctx_high_word;
-      REG_CMD:         read_data = {cmd.rid, 14'b0, cmd.kind};
-      REG_CMD_IOVA_LO: read_data = cmd_iova_low_word;
-      REG_CMD_IOVA_HI: read_data = cmd_iova_high_word;
-      REG_INJECT:      read_data = inject_word;
-      REG_ERR_STATUS:  read_data = {8'b0, log_entry.set, 6'b0, log_entry.way, 1'b0, log_entry.source, log_entry.kind, err_valid};
-      REG_ERR_IOVA_LO: read_data = {log_entry.vpn[19:0], 12'b0};
-      REG_ERR_IOVA_HI: read_data = {log_entry.rid, log_entry.vpn[35:20]};
-      REG_ERR_COUNT:   read_data = {16'b0, log_count};
-      REG_ERR_CLEAR:   read_data = '0;
-      REG_CE_COUNT:    read_data = {16'b0, ce_count};
-      REG_HIT_COUNT:   read_data = hit_count;
-      REG_MISS_COUNT:  read_data = miss_count;
-      REG_WALK_COUNT:  read_data = walk_count;
-      default:         mapped    = address[11:8] == REG_RSVD_LO[11:8];
-    endcase
+    for (int index = 0; index < SELECTS; index++) begin
+      read_data = read_data | (select[index] ? read_value[index] : '0);
+    end
   end
+
+  assign mapped = select != '0;
 
   logic response_clk;
 
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (start | !rst_n),
+    .enable      (accessing | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
@@ -305,18 +368,18 @@ module reg_core
       ack_rdata <= '0;
       ack_error <= 1'b0;
     end else begin
-      ack_rdata <= (request_write | !mapped) ? 32'b0 : read_data;
+      ack_rdata <= access_write ? 32'b0 : read_data;
       ack_error <= !mapped | cmd_refused;
     end
   end
 
-  // The acknowledge follows the request by one cycle, the cycle in which the
-  // access took effect, and falls once the request is dropped.
+  // The acknowledge rises after the access and falls one cycle after the
+  // request is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
     end else begin
-      ack <= request;
+      ack <= accessing | (ack & request);
     end
   end
 
