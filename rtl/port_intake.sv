@@ -128,6 +128,16 @@ module port_intake
 
   assign lookup_request = head.request;
 
+  // Credit bound
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (!(credit[bank] == 2'(ARRIVAL_DEPTH) & credit_return[bank] & !dispatch[bank]))
+          else $error("credit returned beyond the arrival queue depth");
+      end
+    end
+  end
+
   // ==========================================================================
   // Bypass answer
   // ==========================================================================
