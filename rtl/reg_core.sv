@@ -220,8 +220,8 @@ module reg_core
   // ==========================================================================
   // Commands
   // ==========================================================================
-  // Busy covers the cycles between the issue and the flush controller's own
-  // busy, so a second command can never slip in between.
+  // Busy also covers the cycles between the issue and the flush controller's
+  // own busy, so a second command cannot start in that gap.
   logic busy;
   logic issue_pending;
   logic cmd_refused;
