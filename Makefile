@@ -1,0 +1,51 @@
+# ============================================================================
+# Makefile : build, test and sign-off entry points
+# ============================================================================
+
+SHELL          := /bin/bash
+CONFIG         := signoff/oeiras_iommu.toml
+SIGNOFF_CORES  ?= 8
+
+.PHONY: all help ci ci-function ci-early ci-targets signoff signoff-own
+
+all: help
+
+help:
+	@echo "make bench      testbench runs on the RTL (Verilator)"
+	@echo "make model      Murphi models of the invalidation protocol and bank pipeline"
+	@echo "make place      synthesis, floorplan and global placement"
+	@echo "make final      the flow to the routed database and GDS"
+	@echo "make ci         the checks that CI runs"
+	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"
+
+# ----------------------------------------------------------------------------
+# Areas
+# ----------------------------------------------------------------------------
+-include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+-include scripts/scripts.mk
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# Function checks need only the sources; mutants join once the bench passes.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+ci: ci-function ci-early ci-targets
+
+ci-function:
+	signoff run $(CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci-function
+
+ci-early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff-ci-early
+
+ci-targets: place
+	scripts/check_targets.tcl $(PLACED_ODB)
+	tests/cases/check_targets_bad_input.sh $(PLACED_ODB)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff: final signoff-own
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/oeiras_iommu
