@@ -46,8 +46,7 @@ module iotlb_arrival_queue
     assign entries[index] = entry;
   end
 
-  assign head      = entries[read_index];
-  assign not_empty = (count != 2'd0);
+  assign head = entries[read_index];
 
   // ==========================================================================
   // Pointers and credit
@@ -57,6 +56,7 @@ module iotlb_arrival_queue
       write_index   <= 2'd0;
       read_index    <= 2'd0;
       count         <= 2'd0;
+      not_empty     <= 1'b0;
       credit_return <= 1'b0;
     end else begin
       if (push) begin
@@ -66,6 +66,7 @@ module iotlb_arrival_queue
         read_index <= (read_index == 2'(ARRIVAL_DEPTH - 1)) ? 2'd0 : read_index + 2'd1;
       end
       count         <= count + 2'(push) - 2'(pop);
+      not_empty     <= push || (count > 2'(pop));
       credit_return <= pop;
     end
   end

@@ -100,9 +100,12 @@ module iotlb_bank
   // ==========================================================================
   logic [PORTS-1:0] waiting;
   logic [PORTS-1:0] grant;
-  request_t         heads [PORTS];
+  request_t         heads     [PORTS];
+  logic [SET_W-1:0] head_sets [PORTS];
 
   for (genvar port = 0; port < PORTS; port++) begin : g_arrival
+    request_t head;
+
     iotlb_arrival_queue u_queue (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -111,28 +114,41 @@ module iotlb_bank
       .push_request  (arrival_request[port]),
       .pop           (grant[port]),
       .not_empty     (waiting[port]),
-      .head          (heads[port]),
+      .head          (head),
       .credit_return (credit_return[port])
     );
+
+    assign heads[port]     = head;
+    assign head_sets[port] = head.vpn[SET_W:1];
   end
 
-  // Round robin from the port after the last one served
-  logic [PORT_W-1:0] last_port;
-  logic [PORTS-1:0]  rotation_pick;
+  // Round robin. The ports from the one after the last served upwards are
+  // marked in a register, so the pick is the lowest waiting port among them,
+  // or else the lowest waiting port of all.
+  logic [PORTS-1:0] priority_ports;
+  logic [PORTS-1:0] preferred;
+  logic [PORTS-1:0] preferred_pick;
+  logic [PORTS-1:0] any_pick;
+  logic [PORTS-1:0] rotation_pick;
+
+  assign preferred = waiting & priority_ports;
 
   always_comb begin
-    logic [PORT_W-1:0] candidate;
-    logic              found;
-    rotation_pick = '0;
-    found = 1'b0;
-    for (int offset = 1; offset <= PORTS; offset++) begin
-      candidate = last_port + PORT_W'(offset);
-      if (!found && waiting[candidate]) begin
-        rotation_pick[candidate] = 1'b1;
-        found = 1'b1;
+    preferred_pick = '0;
+    any_pick       = '0;
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      if (preferred[port]) begin
+        preferred_pick       = '0;
+        preferred_pick[port] = 1'b1;
+      end
+      if (waiting[port]) begin
+        any_pick       = '0;
+        any_pick[port] = 1'b1;
       end
     end
   end
+
+  assign rotation_pick = (|preferred) ? preferred_pick : any_pick;
 
   // ==========================================================================
   // Fill register
@@ -207,7 +223,6 @@ module iotlb_bank
   logic                   write_drop;
   logic                   write_go;
   operation_t             b0_operation;
-  logic [SET_W-1:0]       b0_set;
 
   assign start_allowed   = !write_pending && errors_empty;
   assign probe_start     = start_allowed && !stall_q && fill_waiting;
@@ -240,8 +255,6 @@ module iotlb_bank
     end
   end
 
-  assign b0_set = b0_operation.request.vpn[SET_W:1];
-
   // Macro controls
   logic              read_tags;
   logic              read_data;
@@ -253,9 +266,25 @@ module iotlb_bank
   logic [63:0]       tag_wdata;
   logic [63:0]       data_wdata;
 
-  assign read_tags  = probe_start || scan_start || lookup_start;
-  assign read_data  = probe_start || lookup_start;
-  assign macro_addr = write_pending ? write_set : b0_set;
+  assign read_tags = probe_start || scan_start || lookup_start;
+  assign read_data = probe_start || lookup_start;
+
+  // The address has the longest wires of the bank, so it is chosen from
+  // registered state alone, ahead of the start conditions. When nothing
+  // starts the enables are low and the address is unused.
+  logic [SET_W-1:0] lookup_set;
+
+  always_comb begin
+    lookup_set = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      lookup_set = lookup_set | (head_sets[port] & {SET_W{rotation_pick[port]}});
+    end
+  end
+
+  assign macro_addr = write_pending ? write_set
+                    : (fill_waiting && !stall_q) ? fill_q.request.vpn[SET_W:1]
+                    : scan_active ? scan_vpn[SET_W:1]
+                    : lookup_set;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_enable
     assign tag_ce[way]  = read_tags || (write_go && write_fill && write_way[way]);
@@ -353,6 +382,20 @@ module iotlb_bank
   logic [WAYS-1:0] way_data_error;
   logic [WAYS-1:0] way_data_fixed;
   tlb_data_t       way_entry [WAYS];
+  logic [WAYS-1:0] way_quarantine;
+  logic [WAYS-1:0] way_read;
+  logic [WAYS-1:0] way_write;
+  logic [PPN_W-1:0] way_ppn [WAYS];
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_entry
+    tlb_data_t entry;
+
+    assign entry               = way_entry[way];
+    assign way_quarantine[way] = entry.quarantine;
+    assign way_read[way]       = entry.read;
+    assign way_write[way]      = entry.write;
+    assign way_ppn[way]        = entry.ppn;
+  end
 
   iotlb_way_slice way0 (
     .clk              (clk),
@@ -441,12 +484,17 @@ module iotlb_bank
   // ==========================================================================
   // Pipeline registers
   // ==========================================================================
-  // Valid bits are read in B1, one cycle after the macros. A fill write sets
-  // its bit at the end of its own B0, so the bits read in B1 always agree
-  // with the words read in the cycle before. Ways cleared at B3 and words
-  // due for a quarantine rewrite are forwarded into the operations already
-  // past the point where they would have seen the change.
+  // The valid array's read select is decoded from the macro address at B0,
+  // so B1 starts from one-hot flops. Valid bits are read in B1, one cycle
+  // after the macros, and a fill's bit
+  // is set one cycle after its write, so the bits read always agree with the
+  // words read. Ways cleared at B3, also while the clear waits in the
+  // array's update register, and words due for a quarantine rewrite are
+  // forwarded into the operations already past the point where they would
+  // have seen the change.
   logic              s1_valid;
+  logic [15:0]       s1_read_group;
+  logic [15:0]       s1_read_member;
   logic              s1_rid_only;
   logic              s1_last;
   operation_t        s1_operation;
@@ -486,12 +534,17 @@ module iotlb_bank
   logic [WAYS-1:0] s1_forward_quarantine;
   logic [WAYS-1:0] s2_forward_quarantine;
   logic [WAYS-1:0] s1_forward_clear;
+  logic [WAYS-1:0] s1_forward_pending;
   logic [WAYS-1:0] s2_forward_clear;
+  logic            pending_clear;
+  logic [SET_W-1:0] pending_clear_set;
+  logic [WAYS-1:0] pending_clear_ways;
 
-  assign b0_forward_quarantine = (rewrite_now && (b0_set == s3_set)) ? hit_select : '0;
+  assign b0_forward_quarantine = (rewrite_now && (macro_addr == s3_set)) ? hit_select : '0;
   assign s1_forward_quarantine = (rewrite_now && (s1_set == s3_set)) ? hit_select : '0;
   assign s2_forward_quarantine = (rewrite_now && (s2_set == s3_set)) ? hit_select : '0;
   assign s1_forward_clear      = (clear_now && (s1_set == s3_set)) ? clear_ways : '0;
+  assign s1_forward_pending    = (pending_clear && (s1_set == pending_clear_set)) ? pending_clear_ways : '0;
   assign s2_forward_clear      = (clear_now && (s2_set == s3_set)) ? clear_ways : '0;
 
   logic s1_clk;
@@ -522,11 +575,15 @@ module iotlb_bank
   always_ff @(posedge s1_clk) begin
     if (!rst_n) begin
       s1_operation   <= '0;
+      s1_read_group  <= '0;
+      s1_read_member <= '0;
       s1_rid_only    <= 1'b0;
       s1_last        <= 1'b0;
       s1_quarantined <= '0;
     end else begin
       s1_operation   <= b0_operation;
+      s1_read_group  <= 16'd1 << macro_addr[7:4];
+      s1_read_member <= 16'd1 << macro_addr[3:0];
       s1_rid_only    <= scan_start && scan_rid;
       s1_last        <= scan_start && scan_last;
       s1_quarantined <= b0_forward_quarantine;
@@ -546,7 +603,7 @@ module iotlb_bank
       s2_rid_only    <= s1_rid_only;
       s2_last        <= s1_last;
       s2_quarantined <= s1_quarantined | s1_forward_quarantine;
-      s2_ways        <= array_valid & ~s1_forward_clear;
+      s2_ways        <= array_valid & ~s1_forward_clear & ~s1_forward_pending;
       s2_tree        <= array_tree;
     end
   end
@@ -592,22 +649,26 @@ module iotlb_bank
   logic [WAY_W-1:0] touch_way;
 
   iotlb_valid_array u_valid (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .read_set    (s1_set),
-    .read_valid  (array_valid),
-    .read_tree   (array_tree),
-    .fill_write  (write_go && write_fill),
-    .fill_set    (write_set),
-    .fill_way    (write_way),
-    .clear       (clear_now),
-    .clear_set   (s3_set),
-    .clear_ways  (clear_ways),
-    .touch       (touch_now),
-    .touch_set   (s3_set),
-    .touch_way   (touch_way),
-    .flash_clear (flash_clear)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read_group         (s1_read_group),
+    .read_member        (s1_read_member),
+    .read_valid         (array_valid),
+    .read_tree          (array_tree),
+    .fill_write         (write_go && write_fill),
+    .fill_set           (write_set),
+    .fill_way           (write_way),
+    .clear              (clear_now),
+    .clear_set          (s3_set),
+    .clear_ways         (clear_ways),
+    .touch              (touch_now),
+    .touch_set          (s3_set),
+    .touch_way          (touch_way),
+    .pending_clear      (pending_clear),
+    .pending_clear_set  (pending_clear_set),
+    .pending_clear_ways (pending_clear_ways),
+    .flash_clear        (flash_clear)
   );
 
   // ==========================================================================
@@ -657,10 +718,10 @@ module iotlb_bank
         hit_select      = '0;
         hit_select[way] = 1'b1;
         hit_index       = WAY_W'(way);
-        hit_quarantine  = way_entry[way].quarantine;
-        hit_read        = way_entry[way].read;
-        hit_write       = way_entry[way].write;
-        hit_ppn         = way_entry[way].ppn;
+        hit_quarantine  = way_quarantine[way];
+        hit_read        = way_read[way];
+        hit_write       = way_write[way];
+        hit_ppn         = way_ppn[way];
         hit_data_error  = way_data_error[way];
         hit_data_fixed  = way_data_fixed[way];
         hit_forced      = s3_quarantined[way];
@@ -709,7 +770,7 @@ module iotlb_bank
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       free_ways[way]     = !s3_ways[way];
-      eligible_ways[way] = s3_ways[way] && !way_entry[way].quarantine && !way_data_error[way] && !s3_quarantined[way];
+      eligible_ways[way] = s3_ways[way] && !way_quarantine[way] && !way_data_error[way] && !s3_quarantined[way];
     end
   end
 
@@ -801,7 +862,7 @@ module iotlb_bank
       fill_busy       <= 1'b0;
       fill_waiting    <= 1'b0;
       fill_ready_q    <= 1'b0;
-      last_port       <= PORT_W'(PORTS - 1);
+      priority_ports  <= '1;
       scan_active     <= 1'b0;
       scan_set        <= '0;
       clear_done      <= 1'b0;
@@ -818,7 +879,7 @@ module iotlb_bank
 
       for (int port = 0; port < PORTS; port++) begin
         if (grant[port]) begin
-          last_port <= PORT_W'(port);
+          priority_ports <= ~((PORTS'(2) << port) - PORTS'(1));
         end
       end
 

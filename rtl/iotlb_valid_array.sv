@@ -9,8 +9,9 @@ module iotlb_valid_array
   input  logic             rst_n,
   input  logic             scan_en,
 
-  // Read at B1
-  input  logic [SET_W-1:0] read_set,
+  // Read at B1, one-hot group and member of the set
+  input  logic [15:0]      read_group,
+  input  logic [15:0]      read_member,
   output logic [WAYS-1:0]  read_valid,
   output logic [2:0]       read_tree,
 
@@ -29,8 +30,59 @@ module iotlb_valid_array
   input  logic [SET_W-1:0] touch_set,
   input  logic [WAY_W-1:0] touch_way,
 
+  // Clear registered and not yet applied
+  output logic             pending_clear,
+  output logic [SET_W-1:0] pending_clear_set,
+  output logic [WAYS-1:0]  pending_clear_ways,
+
   input  logic             flash_clear
 );
+
+  // ==========================================================================
+  // Update registers
+  // ==========================================================================
+  // Fill, clear and touch are registered here and applied one cycle later,
+  // so the B3 logic and the slot stale check do not also drive the nets
+  // that run across the whole array. A fill's valid bit still lands before
+  // any read of its set's words, because its own B0 holds off every read.
+  // A late clear is forwarded by the bank through the pending outputs.
+  logic             fill_q;
+  logic [SET_W-1:0] fill_set_q;
+  logic [WAYS-1:0]  fill_way_q;
+  logic             clear_q;
+  logic [SET_W-1:0] clear_set_q;
+  logic [WAYS-1:0]  clear_ways_q;
+  logic             touch_q;
+  logic [SET_W-1:0] touch_set_q;
+  logic [WAY_W-1:0] touch_way_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_q       <= 1'b0;
+      fill_set_q   <= '0;
+      fill_way_q   <= '0;
+      clear_q      <= 1'b0;
+      clear_set_q  <= '0;
+      clear_ways_q <= '0;
+      touch_q      <= 1'b0;
+      touch_set_q  <= '0;
+      touch_way_q  <= '0;
+    end else begin
+      fill_q       <= fill_write;
+      fill_set_q   <= fill_set;
+      fill_way_q   <= fill_way;
+      clear_q      <= clear;
+      clear_set_q  <= clear_set;
+      clear_ways_q <= clear_ways;
+      touch_q      <= touch;
+      touch_set_q  <= touch_set;
+      touch_way_q  <= touch_way;
+    end
+  end
+
+  assign pending_clear      = clear_q;
+  assign pending_clear_set  = clear_set_q;
+  assign pending_clear_ways = clear_ways_q;
 
   // ==========================================================================
   // Set decoders
@@ -55,14 +107,14 @@ module iotlb_valid_array
 
   always_comb begin
     for (int index = 0; index < GROUPS; index++) begin
-      fill_group[index]  = fill_write && rst_n && (fill_set[7:4] == 4'(index));
-      clear_group[index] = (clear && (clear_set[7:4] == 4'(index))) || wipe;
-      touch_group[index] = touch && (touch_set[7:4] == 4'(index));
+      fill_group[index]  = fill_q && rst_n && (fill_set_q[7:4] == 4'(index));
+      clear_group[index] = (clear_q && (clear_set_q[7:4] == 4'(index))) || wipe;
+      touch_group[index] = touch_q && (touch_set_q[7:4] == 4'(index));
     end
     for (int index = 0; index < GROUP_SETS; index++) begin
-      fill_member[index]  = (fill_set[3:0] == 4'(index)) ? fill_way : '0;
-      clear_member[index] = ((clear_set[3:0] == 4'(index)) ? clear_ways : '0) | {WAYS{wipe}};
-      touch_member[index] = (touch_set[3:0] == 4'(index));
+      fill_member[index]  = (fill_set_q[3:0] == 4'(index)) ? fill_way_q : '0;
+      clear_member[index] = ((clear_set_q[3:0] == 4'(index)) ? clear_ways_q : '0) | {WAYS{wipe}};
+      touch_member[index] = (touch_set_q[3:0] == 4'(index));
     end
   end
 
@@ -77,9 +129,9 @@ module iotlb_valid_array
   logic [2:0]      touch_tree;
 
   // Point every tree bit on the path away from the way touched
-  assign touch_tree[0] = !touch_way[1];
-  assign touch_tree[1] = !touch_way[0];
-  assign touch_tree[2] = !touch_way[0];
+  assign touch_tree[0] = !touch_way_q[1];
+  assign touch_tree[1] = !touch_way_q[0];
+  assign touch_tree[2] = !touch_way_q[0];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic group_clk;
@@ -112,7 +164,7 @@ module iotlb_valid_array
           valid <= (valid & ~cleared) | filled;
           if (touched) begin
             tree[0] <= touch_tree[0];
-            if (!touch_way[1]) begin
+            if (!touch_way_q[1]) begin
               tree[1] <= touch_tree[1];
             end else begin
               tree[2] <= touch_tree[2];
@@ -129,20 +181,8 @@ module iotlb_valid_array
   // ==========================================================================
   // Read
   // ==========================================================================
-  // Written as an AND-OR over a decoded select, which maps to a shallower and
-  // smaller tree than a 256-way index.
-  logic [GROUPS-1:0]     read_group;
-  logic [GROUP_SETS-1:0] read_member;
-
-  always_comb begin
-    for (int index = 0; index < GROUPS; index++) begin
-      read_group[index] = (read_set[7:4] == 4'(index));
-    end
-    for (int index = 0; index < GROUP_SETS; index++) begin
-      read_member[index] = (read_set[3:0] == 4'(index));
-    end
-  end
-
+  // Written as an AND-OR over the one-hot select, which maps to a shallower
+  // and smaller tree than a 256-way index.
   always_comb begin
     logic selected;
     read_valid = '0;
