@@ -111,3 +111,18 @@ flow-report: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl FLOW_REPORT_STAGE=$(FLOW_STAGE) \
 	  RUN_LOG_NAME_STEM=flow_$(FLOW_STAGE)
 	@test -s $(FLOW_REPORTS)/flow_$(FLOW_STAGE).txt
+
+FLOW_IMAGE ?= $(FLOW_REPORTS)/$(FLOW_STAGE).png
+
+.PHONY: flow-image
+flow-image: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
+	IMAGE_ODB=$< IMAGE_RECTS=$(FLOW_REPORTS)/$(FLOW_STAGE).rects \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/layout_image.tcl
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/layout_image.py $(FLOW_REPORTS)/$(FLOW_STAGE).rects $(FLOW_IMAGE)
+
+.PHONY: flow-ir
+flow-ir: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
+	rm -f $(FLOW_REPORTS)/flow_ir_$(FLOW_STAGE).txt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ir_estimate.tcl FLOW_REPORT_STAGE=$(FLOW_STAGE) \
+	  RUN_LOG_NAME_STEM=flow_ir_$(FLOW_STAGE)
+	@test -s $(FLOW_REPORTS)/flow_ir_$(FLOW_STAGE).txt
