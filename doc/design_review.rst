@@ -67,8 +67,8 @@ is not yet written in the bench, the table says so.
      - One fill path per walk-cache macro, read and write back to back, the
        way chosen at that read, and the other way written back as read.
      - ``+test=review``, cases ``r3_level2_fills_one_set_N`` and
-       ``r3_context_fills_one_set_N``. No Murphi model of the walk-cache
-       fill path is written.
+       ``r3_context_fills_one_set_N``. ``make model``, walk-cache fill
+       model.
    * - R4
      - With one arrival register per port at each bank, a grant must cross
        350 um and back in one cycle, or each port and bank pair carries one

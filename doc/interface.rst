@@ -509,11 +509,13 @@ that section 8.6 names are checked.
      - 5, walker
      - POISONED until invalidated
 
-A fill whose probe finds the entry for its page quarantined, or finds an
-uncorrectable tag in its set, does not write, and its request is answered
-POISONED. Quarantined entries are never replaced. When all four ways of a set
-are quarantined, the request is answered from its walk result and no entry is
-written.
+A fill probe checks the set as a lookup does, and errors that it meets are
+handled and logged as above. A fill does not write, and its request is
+answered POISONED, when its probe finds the entry for its page quarantined or
+with uncorrectable data, or finds no entry for its page and an uncorrectable
+tag in the set. Quarantined entries and entries with uncorrectable data are
+never replaced. When no way of the set can be replaced, the request is
+answered from its walk result and no entry is written.
 
 10. Resets
 ==========

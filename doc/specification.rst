@@ -193,14 +193,16 @@ The way is chosen in the order below.
 1. The way whose tag matches the fill's page, when it is not quarantined.
 2. An invalid way.
 3. The way that the set's 3-bit tree pseudo-LRU names among the ways that are
-   not quarantined.
+   neither quarantined nor holding uncorrectable data.
 
-Quarantined ways are never replaced. When all four ways are quarantined, the
-fill writes nothing and its request is answered from the walk result. A fill
-whose probe finds the page's entry quarantined, or finds an uncorrectable tag
-in the set, does not write, and its request is answered poisoned. The
-uncorrectable tag's valid bit is cleared as in section 5. Otherwise the
-waiting request is answered from the walk result through B3.
+Quarantined ways, and ways whose data is uncorrectable (which are about to be
+quarantined), are never replaced. When no way can be replaced, the fill
+writes nothing and its request is answered from the walk result. A fill whose
+probe finds the page's entry quarantined or with uncorrectable data, or finds
+no entry for the page and an uncorrectable tag in the set, does not write,
+and its request is answered poisoned. The probe's errors are handled as a
+lookup's (section 5). Otherwise the waiting request is answered from the walk
+result through B3.
 
 Each walk slot has an answered bit, set when the slot's request is answered.
 The slot stays allocated until its fill has written or been dropped, with the
@@ -301,8 +303,11 @@ action on the stored entry is given in the following table.
    * - residue mismatch, or poisoned fabric data
      - IOTLB entry filled with the quarantine bit set
 
-Corrected errors are repaired in the read path and counted. The stored word
-is not rewritten.
+The quarantine rewrite and the clear of an uncorrectable tag are decided at
+B3 and land at B0 of a later cycle. Each is dropped when a fill has written
+that way since the lookup read it, because the way then holds a new, clean
+entry. Corrected errors are repaired in the read path and counted, and the
+stored word is not rewritten.
 
 The first error is logged with its kind, source, requester ID, IOVA page,
 set and way, and later ones are counted. The log and all counters are
