@@ -498,7 +498,6 @@ module iotlb_bank
   logic              s1_rid_only;
   logic              s1_last;
   operation_t        s1_operation;
-  logic [WAYS-1:0]   s1_quarantined;
   logic [SET_W-1:0]  s1_set;
 
   logic              s2_valid;
@@ -530,7 +529,7 @@ module iotlb_bank
   assign s3_set = s3_operation.request.vpn[SET_W:1];
 
   // Forwarding from B3
-  logic [WAYS-1:0] b0_forward_quarantine;
+  logic [WAYS-1:0] s1_forward_rewrite;
   logic [WAYS-1:0] s1_forward_quarantine;
   logic [WAYS-1:0] s2_forward_quarantine;
   logic [WAYS-1:0] s1_forward_clear;
@@ -540,7 +539,7 @@ module iotlb_bank
   logic [SET_W-1:0] pending_clear_set;
   logic [WAYS-1:0] pending_clear_ways;
 
-  assign b0_forward_quarantine = (rewrite_now && (macro_addr == s3_set)) ? hit_select : '0;
+  assign s1_forward_rewrite    = (write_pending && !write_fill && (write_set == s1_set)) ? write_way : '0;
   assign s1_forward_quarantine = (rewrite_now && (s1_set == s3_set)) ? hit_select : '0;
   assign s2_forward_quarantine = (rewrite_now && (s2_set == s3_set)) ? hit_select : '0;
   assign s1_forward_clear      = (clear_now && (s1_set == s3_set)) ? clear_ways : '0;
@@ -579,14 +578,12 @@ module iotlb_bank
       s1_read_member <= '0;
       s1_rid_only    <= 1'b0;
       s1_last        <= 1'b0;
-      s1_quarantined <= '0;
     end else begin
       s1_operation   <= b0_operation;
       s1_read_group  <= 16'd1 << macro_addr[7:4];
       s1_read_member <= 16'd1 << macro_addr[3:0];
       s1_rid_only    <= scan_start && scan_rid;
       s1_last        <= scan_start && scan_last;
-      s1_quarantined <= b0_forward_quarantine;
     end
   end
 
@@ -602,7 +599,7 @@ module iotlb_bank
       s2_operation   <= s1_operation;
       s2_rid_only    <= s1_rid_only;
       s2_last        <= s1_last;
-      s2_quarantined <= s1_quarantined | s1_forward_quarantine;
+      s2_quarantined <= s1_forward_rewrite | s1_forward_quarantine;
       s2_ways        <= array_valid & ~s1_forward_clear & ~s1_forward_pending;
       s2_tree        <= array_tree;
     end

@@ -68,7 +68,6 @@ module iotlb_error_queue
     assign records[index] = record;
   end
 
-  assign empty = (count == 3'd0);
 
   // ==========================================================================
   // Serializer
@@ -106,6 +105,7 @@ module iotlb_error_queue
       write_index <= 2'd0;
       read_index  <= 2'd0;
       count       <= 3'd0;
+      empty       <= 1'b1;
       sent        <= '0;
       error_valid <= 1'b0;
       error       <= '0;
@@ -120,6 +120,7 @@ module iotlb_error_queue
         sent <= sent | pick;
       end
       count       <= count + 3'(push) - 3'(pop);
+      empty       <= !push && (count == 3'(pop));
       error_valid <= |pending;
       if (!empty) begin
         error.kind   <= pick[WAYS] ? ERR_TLB_DATA : ERR_TLB_TAG;
