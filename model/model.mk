@@ -31,7 +31,8 @@ MODEL_FAIL := \
   inval_walker_not_held inval_no_fab_drain \
   bank_probe_back_to_back bank_probe_back_to_back_clean bank_replace_any \
   bank_writeback_always bank_bad_data_ignored bank_fill_over_quarantine \
-  walk_cache_split walk_cache_reencode walk_cache_invalid_first
+  walk_cache_split walk_cache_reencode walk_cache_invalid_first \
+  walk_cache_bad_word_skipped
 
 inval_fill_write_only.source    := invalidation
 inval_fill_write_only.set       := FILL_RULE=FILL_PLAN_WRITE_ONLY
@@ -100,6 +101,10 @@ walk_cache_reencode.expect      := a walk-cache hit returned a wrong word with c
 walk_cache_invalid_first.source := walk_cache_fill
 walk_cache_invalid_first.set    := WAY_CHOICE=WAY_INVALID_FIRST
 walk_cache_invalid_first.expect := no two valid ways hold one tag
+
+walk_cache_bad_word_skipped.source := walk_cache_fill
+walk_cache_bad_word_skipped.set    := BAD_WORD=BAD_WORD_SKIPPED
+walk_cache_bad_word_skipped.expect := no two valid ways hold one tag
 
 # Variants of the plan reuse the deadlock setting of their model.
 $(foreach v,$(MODEL_FAIL),$(eval $(v).deadlock := $($($(v).source).deadlock)))

@@ -11,6 +11,10 @@ const
   WAY_INVALID_FIRST      : 0;
   WAY_MATCH_FIRST        : 1;
 
+  -- valid way whose word is uncorrectable
+  BAD_WORD_SKIPPED       : 0;
+  BAD_WORD_TAKEN         : 1;
+
   -- review faults put back
   FAULT_NONE             : 0;
   FAULT_SPLIT_READ_WRITE : 1;
@@ -18,6 +22,7 @@ const
 
   -- selection, rewritten by model.mk
   WAY_CHOICE             : WAY_MATCH_FIRST;
+  BAD_WORD               : BAD_WORD_TAKEN;
   FAULT                  : FAULT_NONE;
 
 -- ----------------------------------------------------------------------------
@@ -126,7 +131,10 @@ begin
         return w;
       end;
     end;
-    -- an uncorrectable word may hold the same tag
+  end;
+
+  -- an uncorrectable word may hold the same tag
+  if BAD_WORD = BAD_WORD_TAKEN then
     for w : way_id do
       if valid[w] & words[w].bad then
         return w;
