@@ -165,7 +165,9 @@ module walk_cache
   // ==========================================================================
   // Issue (stage A)
   // ==========================================================================
-  // A fill owns the macro from its first read to its write. It reads the
+  // The walker issues nothing while busy is high, and nothing once a clear
+  // has started because the clear runs under its hold. A fill owns the
+  // macro from its first read to its write. It reads the
   // set again in the cycle before the write and writes the other way back
   // straight from that read, so that way is never re-encoded.
   stage_t stage_a;
@@ -193,7 +195,7 @@ module walk_cache
       issue.rid   = clear_scope.rid;
       issue.index = index_of(clear_scope.vpn);
       issue.set   = (clear_scope.kind == INVAL_PAGE) ? set_of(clear_scope.rid[5:0], clear_scope.vpn) : scan_set;
-    end else if (op_valid && !busy) begin
+    end else if (op_valid) begin
       issue.valid = 1'b1;
       issue.kind  = op_fill ? OP_FILL : OP_LOOKUP;
       issue.slot  = op_slot;
@@ -371,16 +373,21 @@ module walk_cache
   assign lookup_done = stage_c.valid && (stage_c.kind == OP_LOOKUP);
   assign fill_done   = stage_c.valid && (stage_c.kind == OP_FILL);
 
-  // A way already holding the key is reused, then an empty way, then the
-  // victim. Bad ways count as empty because they are cleared here.
+  // A valid way holding the key is reused first, then a valid way with an
+  // uncorrectable word, which may hold the key, then an empty way, then the
+  // victim. An uncorrectable way is also cleared here.
   always_comb begin
     if (match[0]) begin
       fill_way = 1'b0;
     end else if (match[1]) begin
       fill_way = 1'b1;
-    end else if (!good[0]) begin
+    end else if (bad[0]) begin
       fill_way = 1'b0;
-    end else if (!good[1]) begin
+    end else if (bad[1]) begin
+      fill_way = 1'b1;
+    end else if (!valid_now[0]) begin
+      fill_way = 1'b0;
+    end else if (!valid_now[1]) begin
       fill_way = 1'b1;
     end else begin
       fill_way = victim[stage_c.set];

@@ -274,65 +274,112 @@ module walker
   // One operation per cycle: a fill to one cache, or a lookup of all three
   // caches together so that their results return in one cycle. A slot with
   // an error for the log takes the same slot read port first, which costs
-  // an operation cycle only when an error is reported.
-  logic [CACHES-1:0]    cache_busy;
-  logic [3:0]           level_busy;
-  logic [WALKERS-1:0]   fill_eligible;
-  logic [WALKERS-1:0]   lookup_eligible;
-  logic [WALKERS-1:0]   error_request;
-  logic [WALKERS-1:0]   error_last;
-  logic                 reporting;
-  logic [WALKERS-1:0]   fill_last;
-  logic [WALKERS-1:0]   lookup_last;
-  logic [WALKERS-1:0]   op_grant;
-  logic                 op_fill;
-  logic [1:0]           op_cache;
-  logic [CACHES-1:0]    op_valid;
-  logic [SLOT_ID_W-1:0] op_slot;
-  logic [RID_W-1:0]     op_rid;
-  logic [VPN_W-1:0]     op_vpn;
-  logic [PPN_W-1:0]     op_ppn;
-  logic                 op_read;
-  logic                 op_write;
+  // an operation cycle only when an error is reported. The grant is
+  // registered, and the slot fields are read through it in the next cycle,
+  // when they are still unchanged.
+  logic [CACHES-1:0]     cache_busy;
+  logic [3:0]            level_busy;
+  logic [WALKERS-1:0]    fill_eligible;
+  logic [WALKERS-1:0]    lookup_eligible;
+  logic [WALKERS-1:0]    error_request;
+  logic [WALKERS-1:0]    error_last;
+  logic                  reporting;
+  logic [WALKERS-1:0]    fill_last;
+  logic [WALKERS-1:0]    lookup_last;
+  logic [1:0]            fill_cache;
+  logic [ERROR_BITS-1:0] error_bits;
+  logic [ERROR_BITS-1:0] error_bit;
 
-  // A fill waits for its own cache. Level 3 names no cache.
-  assign level_busy = {1'b1, cache_busy};
+  // Issue register
+  logic [WALKERS-1:0]    op_grant;
+  logic                  op_lookup;
+  logic                  op_fill;
+  logic                  op_error;
+  logic [1:0]            op_cache;
+  logic [ERROR_BITS-1:0] op_error_bit;
+
+  // Slot read port
+  logic [CACHES-1:0]     op_valid;
+  logic [SLOT_ID_W-1:0]  op_slot;
+  logic [RID_W-1:0]      op_rid;
+  logic [VPN_W-1:0]      op_vpn;
+  logic [PPN_W-1:0]      op_ppn;
+  logic                  op_read;
+  logic                  op_write;
+
+  // A fill waits for its own cache, counting a fill still in the issue
+  // register. Level 3 names no cache.
+  always_comb begin
+    level_busy = {1'b1, cache_busy};
+    if (op_fill) begin
+      level_busy[op_cache] = 1'b1;
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < WALKERS; slot++) begin
       fill_eligible[slot] = want_cache_fill[slot] && !hold
                          && !level_busy[slot_level[slot][1:0]];
-    end
-    lookup_eligible = (hold || (cache_busy != '0) || (fill_eligible != '0)) ? '0 : want_lookup;
-    for (int slot = 0; slot < WALKERS; slot++) begin
       error_request[slot] = (slot_errors[slot] != '0);
+    end
+    lookup_eligible = (hold || (level_busy[2:0] != '0) || (fill_eligible != '0)) ? '0 : want_lookup;
+  end
+
+  assign error_grant      = reporting ? pick(error_request, error_last) : '0;
+  assign cache_fill_grant = reporting ? '0 : pick(fill_eligible, fill_last);
+  assign lookup_grant     = reporting ? '0 : pick(lookup_eligible, lookup_last);
+
+  always_comb begin
+    fill_cache = '0;
+    error_bits = '0;
+    for (int slot = 0; slot < WALKERS; slot++) begin
+      if (cache_fill_grant[slot]) begin
+        fill_cache = fill_cache | slot_level[slot][1:0];
+      end
+      if (error_grant[slot]) begin
+        error_bits = error_bits | slot_errors[slot];
+      end
+    end
+    error_bit = error_bits & (~error_bits + 1'b1);
+    for (int slot = 0; slot < WALKERS; slot++) begin
+      errors_taken[slot] = error_grant[slot] ? error_bit : '0;
     end
   end
 
-  assign reporting        = (error_request != '0);
-  assign error_grant      = pick(error_request, error_last);
-  assign cache_fill_grant = reporting ? '0 : pick(fill_eligible, fill_last);
-  assign lookup_grant     = reporting ? '0 : pick(lookup_eligible, lookup_last);
-  assign op_grant         = error_grant | cache_fill_grant | lookup_grant;
-  assign op_fill          = (cache_fill_grant != '0);
-  assign op_slot          = slot_index(op_grant);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reporting   <= 1'b0;
       fill_last   <= '0;
       lookup_last <= '0;
+      error_last  <= '0;
+      op_grant    <= '0;
+      op_lookup   <= 1'b0;
+      op_fill     <= 1'b0;
+      op_error    <= 1'b0;
     end else begin
-      if (op_fill) begin
+      reporting <= (error_request != '0);
+      op_grant  <= error_grant | cache_fill_grant | lookup_grant;
+      op_lookup <= (lookup_grant != '0);
+      op_fill   <= (cache_fill_grant != '0);
+      op_error  <= (error_grant != '0);
+      if (cache_fill_grant != '0) begin
         fill_last <= cache_fill_grant;
       end
       if (lookup_grant != '0) begin
         lookup_last <= lookup_grant;
       end
+      if (error_grant != '0) begin
+        error_last <= error_grant;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    op_cache     <= fill_cache;
+    op_error_bit <= error_bit;
+  end
+
   always_comb begin
-    op_cache = '0;
     op_rid   = '0;
     op_vpn   = '0;
     op_ppn   = '0;
@@ -340,7 +387,6 @@ module walker
     op_write = 1'b0;
     for (int slot = 0; slot < WALKERS; slot++) begin
       if (op_grant[slot]) begin
-        op_cache = op_cache | slot_level[slot][1:0];
         op_rid   = op_rid   | slot_request[slot].request.rid;
         op_vpn   = op_vpn   | slot_request[slot].request.vpn;
         op_ppn   = op_ppn   | slot_address[slot][PA_W-1:12];
@@ -349,9 +395,11 @@ module walker
       end
     end
     for (int cache = 0; cache < CACHES; cache++) begin
-      op_valid[cache] = (lookup_grant != '0) || (op_fill && (op_cache == 2'(cache)));
+      op_valid[cache] = op_lookup || (op_fill && (op_cache == 2'(cache)));
     end
   end
+
+  assign op_slot = slot_index(op_grant);
 
   // ==========================================================================
   // Context cache and walk caches
@@ -566,27 +614,22 @@ module walker
   // ==========================================================================
   // Fabric reads
   // ==========================================================================
-  logic [WALKERS-1:0] fetch_last;
-  logic               fetch_open;
+  // Two registers in series feed the port, so a grant depends only on the
+  // second one being empty and never waits on fab_req_ready, which arrives
+  // late from the mesh stop. The first register drives the port directly.
+  logic [WALKERS-1:0]   fetch_last;
+  logic [PA_W-1:0]      fetch_address;
+  logic [SLOT_ID_W-1:0] fetch_id;
+  logic                 fetch_new;
+  logic                 fetch_pop;
+  logic                 spare_valid;
+  logic [PA_W-1:0]      spare_addr;
+  logic [SLOT_ID_W-1:0] spare_id;
 
-  assign fetch_open  = !draining && (!fab_req_valid || fab_req_ready);
-  assign fetch_grant = fetch_open ? pick(want_fetch, fetch_last) : '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fab_req_valid <= 1'b0;
-      fetch_last    <= '0;
-    end else begin
-      if (fetch_grant != '0) begin
-        fab_req_valid <= 1'b1;
-        fetch_last    <= fetch_grant;
-      end else if (fab_req_ready) begin
-        fab_req_valid <= 1'b0;
-      end
-    end
-  end
-
-  logic [PA_W-1:0] fetch_address;
+  assign fetch_grant = (draining || spare_valid) ? '0 : pick(want_fetch, fetch_last);
+  assign fetch_new   = (fetch_grant != '0);
+  assign fetch_pop   = fab_req_valid && fab_req_ready;
+  assign fetch_id    = slot_index(fetch_grant);
 
   always_comb begin
     fetch_address = '0;
@@ -598,9 +641,41 @@ module walker
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_grant != '0) begin
-      fab_req_id   <= slot_index(fetch_grant);
-      fab_req_addr <= fetch_address;
+    if (!rst_n) begin
+      fab_req_valid <= 1'b0;
+      spare_valid   <= 1'b0;
+      fetch_last    <= '0;
+    end else begin
+      if (fetch_new) begin
+        fetch_last <= fetch_grant;
+      end
+      if (!fab_req_valid || fetch_pop) begin
+        fab_req_valid <= spare_valid || fetch_new;
+        spare_valid   <= spare_valid && fetch_new;
+      end else if (fetch_new) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fab_req_valid || fetch_pop) begin
+      if (spare_valid) begin
+        fab_req_addr <= spare_addr;
+        fab_req_id   <= spare_id;
+      end else if (fetch_new) begin
+        fab_req_addr <= fetch_address;
+        fab_req_id   <= fetch_id;
+      end
+    end
+  end
+
+  // The second register is loaded with every grant. Its copy is used only
+  // when the first register was busy.
+  always_ff @(posedge clk) begin
+    if (fetch_new) begin
+      spare_addr <= fetch_address;
+      spare_id   <= fetch_id;
     end
   end
 
@@ -634,31 +709,59 @@ module walker
   // ==========================================================================
   // Fills to the banks
   // ==========================================================================
-  // A result goes to the bank that owns its page, IOVA[12]. One result per
-  // cycle moves into the output register of its bank.
+  // A result goes to the bank that owns its page, IOVA[12]. The grant is
+  // registered and the result is read through it in the next cycle into the
+  // bank's output register. A bank takes a new result only once its register
+  // is empty, which keeps fill_ready out of the arbitration. Fills are one
+  // per walk, so the idle cycle after each handshake costs nothing.
   logic [WALKERS-1:0] offer_eligible;
   logic [WALKERS-1:0] offer_last;
-  logic               bank_open [BANKS];
+  logic [WALKERS-1:0] offer_selected;
+  logic               offer_pending;
   logic               offer_bank;
+  logic               offer_to_bank;
+  logic               bank_open [BANKS];
   fill_t              offer_fill;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_open
-    assign bank_open[bank] = !fill_valid[bank] || fill_ready[bank];
+    assign bank_open[bank] = !fill_valid[bank] && !(offer_pending && (offer_to_bank == 1'(bank)));
   end
 
   always_comb begin
+    offer_bank = 1'b0;
     for (int slot = 0; slot < WALKERS; slot++) begin
       offer_eligible[slot] = want_offer[slot]
                           && bank_open[slot_request[slot].request.vpn[0]];
+    end
+    for (int slot = 0; slot < WALKERS; slot++) begin
+      if (offer_grant[slot]) begin
+        offer_bank = offer_bank | slot_request[slot].request.vpn[0];
+      end
     end
   end
 
   assign offer_grant = pick(offer_eligible, offer_last);
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_last     <= '0;
+      offer_selected <= '0;
+      offer_pending  <= 1'b0;
+      offer_to_bank  <= 1'b0;
+    end else begin
+      offer_selected <= offer_grant;
+      offer_pending  <= (offer_grant != '0);
+      offer_to_bank  <= offer_bank;
+      if (offer_grant != '0) begin
+        offer_last <= offer_grant;
+      end
+    end
+  end
+
   always_comb begin
     offer_fill = '0;
     for (int slot = 0; slot < WALKERS; slot++) begin
-      if (offer_grant[slot]) begin
+      if (offer_selected[slot]) begin
         offer_fill.slot       = offer_fill.slot       | SLOT_ID_W'(slot);
         offer_fill.port       = offer_fill.port       | slot_request[slot].port;
         offer_fill.request    = offer_fill.request    | slot_request[slot].request;
@@ -680,20 +783,10 @@ module walker
     end
   end
 
-  assign offer_bank = offer_fill.request.vpn[0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offer_last <= '0;
-    end else if (offer_grant != '0) begin
-      offer_last <= offer_grant;
-    end
-  end
-
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic load;
 
-    assign load = (offer_grant != '0) && (offer_bank == 1'(bank));
+    assign load = offer_pending && (offer_to_bank == 1'(bank));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -718,64 +811,45 @@ module walker
   // Each slot keeps its own error bits until the log takes them, one per
   // cycle, so several errors found at once are reported one after another.
   // The walk fields come from the slot read port.
-  logic [ERROR_BITS-1:0] error_bits;
-  logic [ERROR_BITS-1:0] error_bit;
-  error_t                error_next;
-  logic [1:0]            error_cache;
-
-  always_comb begin
-    error_bits = '0;
-    for (int slot = 0; slot < WALKERS; slot++) begin
-      if (error_grant[slot]) begin
-        error_bits = error_bits | slot_errors[slot];
-      end
-    end
-    error_bit = error_bits & (~error_bits + 1'b1);
-    for (int slot = 0; slot < WALKERS; slot++) begin
-      errors_taken[slot] = error_grant[slot] ? error_bit : '0;
-    end
-  end
+  error_t     error_next;
+  logic [1:0] error_cache;
 
   always_comb begin
     error_next      = '0;
     error_next.rid  = op_rid;
     error_next.vpn  = op_vpn;
     error_cache     = '0;
-    if (error_bit[0]) begin
+    if (op_error_bit[0]) begin
       error_next.kind   = ERR_RESIDUE;
       error_next.source = SRC_WALKER;
-    end else if (error_bit[1]) begin
+    end else if (op_error_bit[1]) begin
       error_next.kind   = ERR_FABRIC;
       error_next.source = SRC_WALKER;
     end else begin
       for (int cache = 0; cache < CACHES; cache++) begin
-        if (error_bit[2+2*cache +: 2] != '0) begin
+        if (op_error_bit[2+2*cache +: 2] != '0) begin
           error_cache = 2'(cache);
         end
       end
       error_next.kind   = ERR_WALK_CACHE;
       error_next.source = SRC_CONTEXT + 3'(error_cache);
       error_next.set    = SET_W'(key_set[error_cache]);
-      error_next.way    = WAY_W'(error_bit[3] || error_bit[5] || error_bit[7]);
+      error_next.way    = WAY_W'(op_error_bit[3] || op_error_bit[5] || op_error_bit[7]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
-      error_last  <= '0;
       corrected   <= 1'b0;
     end else begin
-      error_valid <= (error_grant != '0);
+      error_valid <= op_error;
       corrected   <= (cache_corrected != '0);
-      if (error_grant != '0) begin
-        error_last <= error_grant;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (error_grant != '0) begin
+    if (op_error) begin
       error <= error_next;
     end
   end
