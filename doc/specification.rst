@@ -224,8 +224,10 @@ one fill path, whose read and write are back to back with no other access
 between them. The way is chosen at that read, in the order below.
 
 1. A valid way whose tag matches the fill's key.
-2. An invalid way, from the valid flops.
-3. Either way.
+2. A valid way whose word is uncorrectable, because its unreadable tag may
+   hold the same key.
+3. An invalid way, from the valid flops.
+4. Either way.
 
 The other way's 128 bits are written back exactly as read, never re-encoded,
 so an uncorrectable word stays detectable and an invalidated word stays
