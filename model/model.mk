@@ -146,7 +146,7 @@ define model_run
 	echo $$(( $$(date +%s) - start )) > $(MODEL_OUT)/$(1).seconds
 endef
 
-$(MODEL_OUT)/%.pass: $(MODEL_SRC)/%.m | model-tool
+$(MODEL_OUT)/%.pass: $(MODEL_SRC)/%.m model-tool
 	$(call model_source,$*)
 	$(call model_build,$*)
 	$(call model_run,$*)
@@ -159,7 +159,7 @@ $(MODEL_OUT)/%.pass: $(MODEL_SRC)/%.m | model-tool
 	fi
 
 define model_fail_rule
-$(MODEL_OUT)/$(1).fail: $(MODEL_SRC)/$($(1).source).m model/model.mk | model-tool
+$(MODEL_OUT)/$(1).fail: $(MODEL_SRC)/$($(1).source).m model-tool
 	$$(call model_source,$(1))
 	$$(call model_build,$(1))
 	$$(call model_run,$(1))
