@@ -104,7 +104,6 @@ module iotlb_bank
   logic [SET_W-1:0] head_sets [PORTS];
 
   for (genvar port = 0; port < PORTS; port++) begin : g_arrival
-    request_t head;
 
     iotlb_arrival_queue u_queue (
       .clk           (clk),
@@ -114,12 +113,10 @@ module iotlb_bank
       .push_request  (arrival_request[port]),
       .pop           (grant[port]),
       .not_empty     (waiting[port]),
-      .head          (head),
+      .head          (heads[port]),
+      .head_set      (head_sets[port]),
       .credit_return (credit_return[port])
     );
-
-    assign heads[port]     = head;
-    assign head_sets[port] = head.vpn[SET_W:1];
   end
 
   // Round robin. The ports from the one after the last served upwards are
