@@ -47,9 +47,11 @@ module miss_queue
   logic [COUNT_W-1:0] count;
   logic [1:0]         pushes;
 
+  logic               head_load;
+
   assign second_pointer = advance(write_pointer);
   assign pushes         = 2'(push_valid[0]) + 2'(push_valid[1]);
-  assign head_valid     = (count != '0);
+  assign head_load      = (count != '0) && (!head_valid || pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,10 +64,10 @@ module miss_queue
       end else if (pushes == 2'd1) begin
         write_pointer <= second_pointer;
       end
-      if (pop) begin
+      if (head_load) begin
         read_pointer <= advance(read_pointer);
       end
-      count <= count + COUNT_W'(pushes) - COUNT_W'(pop);
+      count <= count + COUNT_W'(pushes) - COUNT_W'(head_load);
     end
   end
 
@@ -110,6 +112,33 @@ module miss_queue
     assign lane_head[lane] = entries[read_pointer[ROW_W:1]];
   end
 
-  assign head = lane_head[read_pointer[0]];
+  // ==========================================================================
+  // Head register
+  // ==========================================================================
+  // The oldest miss waits in a register, so the slots load it from flops
+  // rather than through the 40-way read mux. A miss reaches it one cycle
+  // after its push at the earliest.
+  logic head_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= lane_head[read_pointer[0]];
+  end
 
 endmodule
