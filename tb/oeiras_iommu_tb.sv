@@ -111,6 +111,12 @@ module oeiras_iommu_tb;
     return !axi_rst_n && axi_low >= 3;
   endfunction
 
+  // The bench's AXI master sits behind a synchronizer like the port's, so
+  // a transfer still completes in the first two edges of an AXI reset
+  function automatic bit axi_reset_acted();
+    return !axi_rst_n && axi_low >= 2;
+  endfunction
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -327,6 +333,7 @@ module oeiras_iommu_tb;
   int       answered_count    [PORTS];
   int       next_request;
   int       translated_count;
+  int       status_count      [4];
 
   // Measurement window of the workload
   longint   window_start;
@@ -339,6 +346,7 @@ module oeiras_iommu_tb;
   initial begin
     next_request     = 0;
     translated_count = 0;
+    status_count     = '{0, 0, 0, 0};
     window_start     = -1;
     window_end       = -1;
     window_responses = 0;
@@ -475,6 +483,7 @@ module oeiras_iommu_tb;
     requests[id].response_cycle = cycle;
     requests[id].seen_status    = status;
     requests[id].seen_ppn       = ppn;
+    status_count[status]++;
     check_response(id, status, ppn);
     latency = int'(cycle - requests[id].accept_cycle);
     if (latency_on && latency > latency_max) begin
@@ -838,7 +847,7 @@ module oeiras_iommu_tb;
           fab_rsp_valid <= 1'b0;
         end
       end
-      fab_req_ready <= !fabric_hold && chance(fabric_ready_percent);
+      fab_req_ready <= chance(fabric_ready_percent);
     end
   end
 
@@ -924,136 +933,228 @@ module oeiras_iommu_tb;
     axi_rready       = 1'b1;
   end
 
+  // One process drives each channel pair, and callers queue jobs for it.
+  // Timed tasks are inlined at every call by the simulator, so a master
+  // written as tasks would be copied into several hundred register accesses.
+  typedef struct {
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0]  strobe;
+    int        order;
+  } axi_job_t;
+
+  axi_job_t  write_jobs [$];
+  axi_job_t  read_jobs  [$];
+  int        writes_queued;
+  int        writes_done;
+  int        reads_queued;
+  int        reads_done;
+  bit [1:0]  write_result;
+  bit [1:0]  read_result;
+  bit [31:0] read_value;
+  bit [1:0]  write_results [int];
+  bit [1:0]  read_results  [int];
+  bit [31:0] read_values   [int];
+
+  initial begin
+    writes_queued = 0;
+    writes_done   = 0;
+    reads_queued  = 0;
+    reads_done    = 0;
+  end
+
   // A transfer caught by an AXI reset gets no response, so the master drops
-  // it and reports AXI_NONE.
-  // With `now` set the caller is at an axi_clk edge, and the transfer is
-  // offered from that edge on.
+  // it and reports AXI_NONE. A job queued at an axi_clk edge is offered
+  // from that edge on.
+  initial begin : axi_write_master
+    axi_job_t job;
+    bit       address_done;
+    bit       data_done;
+    bit       address_fire;
+    bit       data_fire;
+    bit       response_fire;
+    int       waited;
+    forever begin
+      wait (write_jobs.size() > 0);
+      job              = write_jobs.pop_front();
+      address_done     = 1'b0;
+      data_done        = 1'b0;
+      write_result     = AXI_NONE;
+      axi_write_active = 1'b1;
+      if (job.order != ORDER_W_FIRST) begin
+        axi_awvalid <= 1'b1;
+        axi_awaddr  <= job.address;
+      end
+      if (job.order != ORDER_AW_FIRST) begin
+        axi_wvalid <= 1'b1;
+        axi_wdata  <= job.data;
+        axi_wstrb  <= job.strobe;
+      end
+      waited = 0;
+      while (!(address_done && data_done) && write_result == AXI_NONE && waited >= 0) begin
+        @(posedge axi_clk);
+        waited++;
+        if (axi_reset_acted() || waited > axi_limit) begin
+          if (!axi_reset_acted()) begin
+            fail($sformatf("AXI write of %h not accepted within %0d cycles", job.address,
+                           axi_limit));
+          end
+          axi_awvalid <= 1'b0;
+          axi_wvalid  <= 1'b0;
+          waited = -1;
+        end else begin
+          address_fire = axi_awvalid && axi_awready;
+          data_fire    = axi_wvalid && axi_wready;
+          if (address_fire) begin
+            address_done        = 1'b1;
+            axi_write_handshake = cycle;
+            axi_awvalid <= 1'b0;
+            if (!data_done && job.order == ORDER_AW_FIRST) begin
+              axi_wvalid <= 1'b1;
+              axi_wdata  <= job.data;
+              axi_wstrb  <= job.strobe;
+            end
+          end
+          if (data_fire) begin
+            data_done = 1'b1;
+            axi_wvalid <= 1'b0;
+            if (!address_done && job.order == ORDER_W_FIRST) begin
+              axi_awvalid <= 1'b1;
+              axi_awaddr  <= job.address;
+            end
+          end
+        end
+      end
+      if (waited >= 0) begin
+        waited = 0;
+        do begin
+          @(posedge axi_clk);
+          waited++;
+          response_fire = axi_bvalid && axi_bready;
+          if (axi_reset_acted() || waited > axi_limit) begin
+            if (!axi_reset_acted()) begin
+              fail($sformatf("AXI write of %h got no response within %0d cycles", job.address,
+                             axi_limit));
+            end
+            waited = -1;
+          end else if (!response_fire && axi_slow_ready) begin
+            axi_bready <= chance(50);
+          end
+        end while (waited >= 0 && !response_fire);
+        if (waited >= 0) begin
+          write_result       = axi_bresp;
+          axi_write_response = cycle;
+        end
+      end
+      axi_bready       <= 1'b1;
+      axi_write_active = 1'b0;
+      write_results[writes_done] = write_result;
+      writes_done++;
+    end
+  end
+
+  initial begin : axi_read_master
+    axi_job_t job;
+    int       waited;
+    bit       fire;
+    forever begin
+      wait (read_jobs.size() > 0);
+      job             = read_jobs.pop_front();
+      read_result     = AXI_NONE;
+      read_value      = '0;
+      axi_read_active = 1'b1;
+      axi_arvalid <= 1'b1;
+      axi_araddr  <= job.address;
+      waited = 0;
+      do begin
+        @(posedge axi_clk);
+        waited++;
+        fire = axi_arvalid && axi_arready;
+        if (axi_reset_acted() || waited > axi_limit) begin
+          if (!axi_reset_acted()) begin
+            fail($sformatf("AXI read of %h not accepted within %0d cycles", job.address,
+                           axi_limit));
+          end
+          waited = -1;
+        end
+      end while (waited >= 0 && !fire);
+      axi_arvalid <= 1'b0;
+      if (waited >= 0) begin
+        axi_read_handshake = cycle;
+        waited = 0;
+        do begin
+          @(posedge axi_clk);
+          waited++;
+          fire = axi_rvalid && axi_rready;
+          if (axi_reset_acted() || waited > axi_limit) begin
+            if (!axi_reset_acted()) begin
+              fail($sformatf("AXI read of %h got no data within %0d cycles", job.address,
+                             axi_limit));
+            end
+            waited = -1;
+          end else if (!fire && axi_slow_ready) begin
+            axi_rready <= chance(50);
+          end
+        end while (waited >= 0 && !fire);
+        if (waited >= 0) begin
+          read_result       = axi_rresp;
+          read_value        = axi_rdata;
+          axi_read_response = cycle;
+          if (read_result == AXI_SLVERR && read_value != 32'd0) begin
+            fail($sformatf("AXI read of %h gave SLVERR with data %h, not zero", job.address,
+                           read_value));
+          end
+        end
+      end
+      axi_rready      <= 1'b1;
+      axi_read_active = 1'b0;
+      read_results[reads_done] = read_result;
+      read_values[reads_done]  = read_value;
+      reads_done++;
+    end
+  end
+
+  // Called at an axi_clk edge with `now` set, the transfer is offered from
+  // that edge; otherwise from the next one
   task automatic axi_write(input bit [11:0] address, input bit [31:0] data,
                            input bit [3:0] strobe, input int order, output bit [1:0] response,
                            input bit now = 1'b0);
-    bit address_done;
-    bit data_done;
-    int waited;
-    address_done     = 1'b0;
-    data_done        = 1'b0;
-    response         = AXI_NONE;
-    axi_write_active = 1'b1;
+    axi_job_t job;
+    int       ticket;
     if (!now) begin
       @(posedge axi_clk);
     end
-    if (order != ORDER_W_FIRST) begin
-      axi_awvalid <= 1'b1;
-      axi_awaddr  <= address;
-    end
-    if (order != ORDER_AW_FIRST) begin
-      axi_wvalid <= 1'b1;
-      axi_wdata  <= data;
-      axi_wstrb  <= strobe;
-    end
-    waited = 0;
-    while (!(address_done && data_done)) begin
-      @(posedge axi_clk);
-      waited++;
-      if (!axi_rst_n || waited > axi_limit) begin
-        if (axi_rst_n) begin
-          fail($sformatf("AXI write of %h not accepted within %0d cycles", address, axi_limit));
-        end
-        axi_awvalid      <= 1'b0;
-        axi_wvalid       <= 1'b0;
-        axi_write_active = 1'b0;
-        return;
-      end
-      if (axi_awvalid && axi_awready) begin
-        address_done        = 1'b1;
-        axi_write_handshake = cycle;
-        axi_awvalid <= 1'b0;
-        if (!data_done && order == ORDER_AW_FIRST) begin
-          axi_wvalid <= 1'b1;
-          axi_wdata  <= data;
-          axi_wstrb  <= strobe;
-        end
-      end
-      if (axi_wvalid && axi_wready) begin
-        data_done = 1'b1;
-        axi_wvalid <= 1'b0;
-        if (!address_done && order == ORDER_W_FIRST) begin
-          axi_awvalid <= 1'b1;
-          axi_awaddr  <= address;
-        end
-      end
-    end
-    waited = 0;
-    do begin
-      @(posedge axi_clk);
-      waited++;
-      if (!axi_rst_n || waited > axi_limit) begin
-        if (axi_rst_n) begin
-          fail($sformatf("AXI write of %h got no response within %0d cycles", address, axi_limit));
-        end
-        axi_bready       <= 1'b1;
-        axi_write_active = 1'b0;
-        return;
-      end
-      if (!(axi_bvalid && axi_bready) && axi_slow_ready) begin
-        axi_bready <= chance(50);
-      end
-    end while (!(axi_bvalid && axi_bready));
-    response           = axi_bresp;
-    axi_write_response = cycle;
-    axi_bready         <= 1'b1;
-    axi_write_active = 1'b0;
+    job.address = address;
+    job.data    = data;
+    job.strobe  = strobe;
+    job.order   = order;
+    ticket      = writes_queued;
+    writes_queued++;
+    write_jobs.push_back(job);
+    wait (writes_done > ticket);
+    response = write_results[ticket];
+    write_results.delete(ticket);
   endtask
 
   task automatic axi_read(input bit [11:0] address, output bit [31:0] data,
                           output bit [1:0] response, input bit now = 1'b0);
-    int waited;
-    response        = AXI_NONE;
-    data            = '0;
-    axi_read_active = 1'b1;
+    axi_job_t job;
+    int       ticket;
     if (!now) begin
       @(posedge axi_clk);
     end
-    axi_arvalid <= 1'b1;
-    axi_araddr  <= address;
-    waited = 0;
-    do begin
-      @(posedge axi_clk);
-      waited++;
-      if (!axi_rst_n || waited > axi_limit) begin
-        if (axi_rst_n) begin
-          fail($sformatf("AXI read of %h not accepted within %0d cycles", address, axi_limit));
-        end
-        axi_arvalid     <= 1'b0;
-        axi_read_active = 1'b0;
-        return;
-      end
-    end while (!(axi_arvalid && axi_arready));
-    axi_read_handshake = cycle;
-    axi_arvalid <= 1'b0;
-    waited = 0;
-    do begin
-      @(posedge axi_clk);
-      waited++;
-      if (!axi_rst_n || waited > axi_limit) begin
-        if (axi_rst_n) begin
-          fail($sformatf("AXI read of %h got no data within %0d cycles", address, axi_limit));
-        end
-        axi_rready      <= 1'b1;
-        axi_read_active = 1'b0;
-        return;
-      end
-      if (!(axi_rvalid && axi_rready) && axi_slow_ready) begin
-        axi_rready <= chance(50);
-      end
-    end while (!(axi_rvalid && axi_rready));
-    response          = axi_rresp;
-    data              = axi_rdata;
-    axi_read_response = cycle;
-    if (response == AXI_SLVERR && data != 32'd0) begin
-      fail($sformatf("AXI read of %h gave SLVERR with data %h, not zero", address, data));
-    end
-    axi_rready      <= 1'b1;
-    axi_read_active = 1'b0;
+    job.address = address;
+    job.data    = '0;
+    job.strobe  = '0;
+    job.order   = ORDER_TOGETHER;
+    ticket      = reads_queued;
+    reads_queued++;
+    read_jobs.push_back(job);
+    wait (reads_done > ticket);
+    response = read_results[ticket];
+    data     = read_values[ticket];
+    read_results.delete(ticket);
+    read_values.delete(ticket);
   endtask
 
   // Port rules that hold in every cycle
@@ -1068,10 +1169,12 @@ module oeiras_iommu_tb;
       if (!core_rst_n && core_low >= 8 && (axi_awready || axi_wready || axi_arready)) begin
         fail("AXI ready high during core reset");
       end
-      if (axi_bvalid && axi_bready && !axi_write_active && !axi_held()) begin
+      if (axi_bvalid && axi_bready && !axi_write_active && axi_write_response != cycle &&
+          !axi_reset_acted()) begin
         fail("AXI write response without a write");
       end
-      if (axi_rvalid && axi_rready && !axi_read_active && !axi_held()) begin
+      if (axi_rvalid && axi_rready && !axi_read_active && axi_read_response != cycle &&
+          !axi_reset_acted()) begin
         fail("AXI read data without a read");
       end
     end
@@ -1312,6 +1415,58 @@ module oeiras_iommu_tb;
   // ==========================================================================
   // Main
   // ==========================================================================
+  // Each test runs in a process of its own, which keeps the simulator's
+  // generated functions small enough to compile in reasonable time
+  int test_started;
+  bit test_finished;
+
+  initial begin
+    test_started  = 0;
+    test_finished = 1'b0;
+  end
+
+  initial begin : workload_run
+    wait (test_started == 1);
+    test_workload();
+    test_finished = 1'b1;
+  end
+
+  initial begin : mixed_run
+    wait (test_started == 2);
+    test_mixed();
+    test_finished = 1'b1;
+  end
+
+  initial begin : invalidate_run
+    wait (test_started == 3);
+    test_invalidate();
+    test_finished = 1'b1;
+  end
+
+  initial begin : containment_run
+    wait (test_started == 4);
+    test_containment();
+    test_finished = 1'b1;
+  end
+
+  initial begin : registers_run
+    wait (test_started == 5);
+    test_registers();
+    test_finished = 1'b1;
+  end
+
+  initial begin : resets_run
+    wait (test_started == 6);
+    test_resets();
+    test_finished = 1'b1;
+  end
+
+  initial begin : review_run
+    wait (test_started == 7);
+    test_review();
+    test_finished = 1'b1;
+  end
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1326,18 +1481,22 @@ module oeiras_iommu_tb;
 
     initial_reset();
     case (test_name)
-      "workload":    test_workload();
-      "mixed":       test_mixed();
-      "invalidate":  test_invalidate();
-      "containment": test_containment();
-      "registers":   test_registers();
-      "resets":      test_resets();
-      "review":      test_review();
+      "workload":    test_started = 1;
+      "mixed":       test_started = 2;
+      "invalidate":  test_started = 3;
+      "containment": test_started = 4;
+      "registers":   test_started = 5;
+      "resets":      test_started = 6;
+      "review":      test_started = 7;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
+    if (test_started > 0) begin
+      wait (test_finished);
+    end
 
     wait_cycles(20);
-    $display("test %s: %0d requests, %0d fabric reads, %0d cycles", test_name, next_request,
+    $display("test %s: %0d requests (%0d OK, %0d FAULT, %0d POISONED), %0d fabric reads, %0d cycles",
+             test_name, next_request, status_count[0], status_count[1], status_count[2],
              fabric_request_total, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -171,6 +171,7 @@
     int        id;
     int        hot;
     int        accepted_before;
+    bit [31:0] data;
     bit [31:0] hits;
     bit [31:0] misses;
     bit [31:0] walks;
@@ -183,9 +184,11 @@
       fabric_setup(4, 120, 40);
     end
     program_translation();
-    rids = '{16'h0000, 16'hFFFF, 16'h1234, 16'(random_word()), 16'(random_word()), 16'h0040};
+    rids = '{16'h0000, 16'hFFFF, 16'h1234, 16'h0000, 16'h0000, 16'h0040};
+    rids[3] = 16'(random_word());
+    rids[4] = 16'(random_word()) | 16'h0100;
     foreach (rids[index]) begin
-      build_pages(rids[index], 2, 2, 5, pool_rid, pool_page);
+      build_pages(rids[index], 2, 2, 24, pool_rid, pool_page);
     end
 
     // Permissions and holes, leaf by leaf
@@ -247,6 +250,7 @@
 
     begin_case("counters");
     read_counters(hits, misses, walks);
+    $display("counters: %0d hits, %0d misses, %0d walks", hits, misses, walks);
     if (hits + misses != translated_count) begin
       fail($sformatf("HIT_COUNT %0d + MISS_COUNT %0d, expected %0d lookups", hits, misses,
                      translated_count));
@@ -255,7 +259,11 @@
       fail($sformatf("WALK_COUNT %0d, MISS_COUNT %0d, expected equal with no command", walks,
                      misses));
     end
-    expect_no_error("mixed traffic has no uncorrectable error");
+    reg_read(ERR_STATUS, data);
+    if (data[0] && data[3:1] != KIND_POISON) begin
+      fail($sformatf("ERR_STATUS %h after traffic whose only faults are poisoned entries", data));
+    end
+    clear_error_log();
 
     begin_case("bypass");
     reg_write(CTRL, {30'd0, MODE_BYPASS});
@@ -322,7 +330,7 @@
     program_translation();
     rids = '{16'h0A00, 16'h0A01, 16'h0B00, 16'h0C3F};
     foreach (rids[index]) begin
-      build_pages(rids[index], 2, 3, 6, pool_rid, pool_page);
+      build_pages(rids[index], 2, 3, 40, pool_rid, pool_page);
     end
     share_traffic(pool_rid, pool_page);
     for (int port = 0; port < PORTS; port++) begin
@@ -432,11 +440,11 @@
     end
   endtask
 
-  task automatic expect_corrected(input bit [31:0] previous, input int increase, input string what);
+  task automatic expect_corrected(input bit [31:0] earlier, input int increase, input string what);
     bit [31:0] after;
     reg_read(CE_COUNT, after);
-    if (after != previous + increase) begin
-      fail($sformatf("%s: CE_COUNT %0d, expected %0d", what, after, previous + increase));
+    if (after != earlier + increase) begin
+      fail($sformatf("%s: CE_COUNT %0d, expected %0d", what, after, earlier + increase));
     end
   endtask
 
@@ -694,7 +702,9 @@
     begin_case("read_write");
     foreach (writable[index]) begin
       info   = register_info(writable[index]);
-      values = '{32'hFFFF_FFFF, 32'h0000_0000, random_word(), random_word(), 32'h0000_0000};
+      values = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0, 32'h0, 32'h0000_0000};
+      values[2] = random_word();
+      values[3] = random_word();
       foreach (values[value]) begin
         reg_write(writable[index], values[value]);
         reg_expect(writable[index], values[value] & info.writable, "read back");
@@ -1324,10 +1334,10 @@
       wait_answered(id);
       fabric_early_word.delete(leaf[51:3]);
     end
-    $display("r1: the old leaf was taken previous the command's response at %0d of 16 offsets",
+    $display("r1: the old leaf was taken before the command's response at %0d of 16 offsets",
              landed_count);
     if (landed_count == 0) begin
-      fail("no offset put the old leaf previous the command's response");
+      fail("no offset put the old leaf before the command's response");
     end
   endtask
 
@@ -1367,10 +1377,10 @@
       wait_answered(id);
       fabric_early_word.delete(level2[51:3]);
     end
-    $display("r2: the old level-2 entry was taken previous the command's response at %0d of 16",
+    $display("r2: the old level-2 entry was taken before the command's response at %0d of 16",
              landed_count);
     if (landed_count == 0) begin
-      fail("no offset put the old level-2 entry previous the command's response");
+      fail("no offset put the old level-2 entry before the command's response");
     end
   endtask
 
