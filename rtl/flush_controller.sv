@@ -5,15 +5,15 @@
 module flush_controller
   import oeiras_pkg::*;
 (
-  input  logic   clk,
-  input  logic   rst_n,
+  input  logic clk,
+  input  logic rst_n,
 
-  // Register block
+  // Command from the register block
   input  logic   cmd_valid,
   input  inval_t cmd,
   output logic   cmd_busy,
 
-  // IOTLB banks and port responses
+  // Banks and ports
   output logic   bank_stall,
   output logic   bank_clear_start,
   output inval_t clear_scope,
@@ -30,137 +30,103 @@ module flush_controller
 );
 
   typedef enum logic [2:0] {
-    STATE_IDLE,
-    STATE_PACE,
-    STATE_SETTLE,
-    STATE_DRAIN,
-    STATE_CLEAR,
-    STATE_RELEASE
+    IDLE,
+    PACE,
+    STALL,
+    DRAIN,
+    CLEAR
   } state_t;
 
-  // The stall is registered once more inside each bank, and a lookup that
-  // passed B0 in that cycle still needs its idle flag seen, so the drain
-  // check waits this many cycles after the stall is raised.
-  localparam int SETTLE_CYCLES = 3;
+  state_t state;
 
-  state_t     state;
-  logic [1:0] settle_count;
-  logic       bank_done_seen   [BANKS];
-  logic       walker_done_seen;
-  logic       all_idle;
-  logic       all_done;
-
-  // --------------------------------------------------------------------------
+  // ==========================================================================
   // Drain and clear conditions
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+  logic       drained;
+  logic [2:0] done_seen;
+  logic [2:0] done_now;
+  logic       cleared;
+
   always_comb begin
-    all_idle = 1'b1;
+    drained = 1'b1;
     for (int bank = 0; bank < BANKS; bank++) begin
-      all_idle = all_idle & bank_idle[bank];
+      drained = drained && bank_idle[bank];
     end
     for (int port = 0; port < PORTS; port++) begin
-      all_idle = all_idle & response_idle[port];
+      drained = drained && response_idle[port];
     end
   end
 
-  always_comb begin
-    all_done = walker_done_seen | walker_clear_done;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      all_done = all_done & (bank_done_seen[bank] | bank_clear_done[bank]);
-    end
-  end
+  assign done_now = {walker_clear_done, bank_clear_done[1], bank_clear_done[0]};
+  assign cleared  = ((done_seen | done_now) == '1);
 
-  // --------------------------------------------------------------------------
-  // Sequencer
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  // The scope stays in its register from the command to the next one, so
+  // every unit may read it at any time during its clear. A command waits for
+  // the walks restarted by the previous one to answer, so a stream of
+  // commands cannot restart one walk twice. The stall cycle itself is
+  // counted before the drain is sampled, because each bank registers the
+  // stall once and can still start an operation in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state              <= STATE_IDLE;
-      settle_count       <= '0;
+      state              <= IDLE;
+      cmd_busy           <= 1'b0;
       clear_scope        <= '0;
       bank_stall         <= 1'b0;
       walker_hold        <= 1'b0;
       walker_mark_stale  <= 1'b0;
       bank_clear_start   <= 1'b0;
       walker_clear_start <= 1'b0;
-      walker_done_seen   <= 1'b0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        bank_done_seen[bank] <= 1'b0;
-      end
+      done_seen          <= '0;
     end else begin
       walker_mark_stale  <= 1'b0;
       bank_clear_start   <= 1'b0;
       walker_clear_start <= 1'b0;
 
       case (state)
-        STATE_IDLE: begin
-          if (cmd_valid && cmd.kind != INVAL_NONE) begin
+        IDLE: begin
+          if (cmd_valid) begin
+            state       <= PACE;
+            cmd_busy    <= 1'b1;
             clear_scope <= cmd;
-            state       <= STATE_PACE;
           end
         end
 
-        // Walks restarted by the previous command answer first, so a stream
-        // of commands cannot restart one walk forever.
-        STATE_PACE: begin
+        PACE: begin
           if (!walker_restart_pending) begin
+            state             <= STALL;
             bank_stall        <= 1'b1;
             walker_hold       <= 1'b1;
             walker_mark_stale <= 1'b1;
-            settle_count      <= 2'(SETTLE_CYCLES - 1);
-            state             <= STATE_SETTLE;
           end
         end
 
-        STATE_SETTLE: begin
-          if (settle_count == '0) begin
-            state <= STATE_DRAIN;
-          end else begin
-            settle_count <= settle_count - 2'd1;
-          end
+        STALL: begin
+          state <= DRAIN;
         end
 
-        STATE_DRAIN: begin
-          if (all_idle) begin
+        DRAIN: begin
+          if (drained) begin
+            state              <= CLEAR;
             bank_clear_start   <= 1'b1;
             walker_clear_start <= 1'b1;
-            walker_done_seen   <= 1'b0;
-            for (int bank = 0; bank < BANKS; bank++) begin
-              bank_done_seen[bank] <= 1'b0;
-            end
-            state <= STATE_CLEAR;
+            done_seen          <= '0;
           end
-        end
-
-        STATE_CLEAR: begin
-          if (walker_clear_done) begin
-            walker_done_seen <= 1'b1;
-          end
-          for (int bank = 0; bank < BANKS; bank++) begin
-            if (bank_clear_done[bank]) begin
-              bank_done_seen[bank] <= 1'b1;
-            end
-          end
-          if (all_done && !bank_clear_start) begin
-            bank_stall  <= 1'b0;
-            walker_hold <= 1'b0;
-            state       <= STATE_RELEASE;
-          end
-        end
-
-        // One cycle for the released stall to reach the banks before the
-        // command reads as complete.
-        STATE_RELEASE: begin
-          state <= STATE_IDLE;
         end
 
         default: begin
-          state <= STATE_IDLE;
+          done_seen <= done_seen | done_now;
+          if (cleared) begin
+            state       <= IDLE;
+            cmd_busy    <= 1'b0;
+            bank_stall  <= 1'b0;
+            walker_hold <= 1'b0;
+          end
         end
       endcase
     end
   end
-
-  assign cmd_busy = (state != STATE_IDLE) | cmd_valid;
 
 endmodule
