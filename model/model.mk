@@ -5,6 +5,7 @@
 MODEL_SRC      := model/murphi
 MODEL_OUT      := build/model
 MODEL_THREADS  := 4
+MODEL_TRACE_THREADS := 1
 MODEL_SECONDS  := 300
 MODEL_CFLAGS   := -O2 -mcx16
 
@@ -24,6 +25,9 @@ walk_cache_fill.deadlock  := off
 # ----------------------------------------------------------------------------
 # Plan as written and review faults, which must fail with their message
 # ----------------------------------------------------------------------------
+
+# These run on one thread, so that the trace is the shortest and the same on
+# every run.
 
 MODEL_FAIL := \
   inval_fill_write_only inval_fill_drop_frees inval_fill_drop_restarts \
@@ -133,7 +137,7 @@ define model_source
 endef
 
 define model_build
-	@rumur --threads $(MODEL_THREADS) --deadlock-detection $($(1).deadlock) \
+	@rumur --threads $(2) --deadlock-detection $($(1).deadlock) \
 	  --output $(MODEL_OUT)/$(1).c $(MODEL_OUT)/$(1).m
 	@$(CC) $(MODEL_CFLAGS) -o $(MODEL_OUT)/$(1) $(MODEL_OUT)/$(1).c -lpthread
 endef
@@ -148,7 +152,7 @@ endef
 
 $(MODEL_OUT)/%.pass: $(MODEL_SRC)/%.m model-tool
 	$(call model_source,$*)
-	$(call model_build,$*)
+	$(call model_build,$*,$(MODEL_THREADS))
 	$(call model_run,$*)
 	@rc=$$(cat $(MODEL_OUT)/$*.rc); \
 	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(MODEL_OUT)/$*.log); \
@@ -161,7 +165,7 @@ $(MODEL_OUT)/%.pass: $(MODEL_SRC)/%.m model-tool
 define model_fail_rule
 $(MODEL_OUT)/$(1).fail: $(MODEL_SRC)/$($(1).source).m model-tool
 	$$(call model_source,$(1))
-	$$(call model_build,$(1))
+	$$(call model_build,$(1),$(MODEL_TRACE_THREADS))
 	$$(call model_run,$(1))
 	@rc=$$$$(cat $(MODEL_OUT)/$(1).rc); \
 	if [ "$$$$rc" = 1 ] && grep -q "$($(1).expect)" $(MODEL_OUT)/$(1).log; then \
