@@ -5,7 +5,7 @@
 module oeiras_iommu
   import oeiras_pkg::*;
 #(
-  parameter int WALKERS = 8
+  parameter int WALKERS = 6
 ) (
   // Core clock and reset
   input  logic        core_clk,
