@@ -512,10 +512,14 @@ that section 8.6 names are checked.
 A fill probe checks the set as a lookup does, and errors that it meets are
 handled and logged as above. A fill does not write, and its request is
 answered POISONED, when its probe finds the entry for its page quarantined or
-with uncorrectable data, or finds no entry for its page and an uncorrectable
-tag in the set. Quarantined entries and entries with uncorrectable data are
-never replaced. When no way of the set can be replaced, the request is
-answered from its walk result and no entry is written.
+with uncorrectable data, or finds an uncorrectable tag anywhere in the set.
+Quarantined entries and entries with uncorrectable data are never replaced.
+When no way of the set can be replaced, the request is answered from its walk
+result and no entry is written.
+
+An uncorrectable tag is cleared with its way, so a quarantine that the way
+held is lost with it. The error log keeps the event, and the next request of
+that page walks again.
 
 10. Resets
 ==========

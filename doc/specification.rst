@@ -199,7 +199,7 @@ Quarantined ways, and ways whose data is uncorrectable (which are about to be
 quarantined), are never replaced. When no way can be replaced, the fill
 writes nothing and its request is answered from the walk result. A fill whose
 probe finds the page's entry quarantined or with uncorrectable data, or finds
-no entry for the page and an uncorrectable tag in the set, does not write,
+an uncorrectable tag anywhere in the set, does not write,
 and its request is answered poisoned. The probe's errors are handled as a
 lookup's (section 5). Otherwise the waiting request is answered from the walk
 result through B3.
@@ -264,8 +264,9 @@ The flush controller runs the three commands of the interface document
    is set, and from then on the walker starts no walk and no walk-cache
    access. The stall and the clear are registered once near each bank before
    they fan out, and the controller counts that cycle.
-4. The controller waits until the bank pipelines, and the responses of
-   lookups made before the stall, have left the block.
+4. The controller waits until the lookups and fill probes in B1 to B3, and
+   their responses, have left the block. It does not wait for fills at B0,
+   which are dropped, or for stale fill writes.
 5. The valid bits in scope are cleared in the IOTLB, the context cache and the
    walk caches, including every way in scope whose tag is uncorrectable.
    Invalidate all clears the valid flops at once, and the other commands
@@ -273,11 +274,41 @@ The flush controller runs the three commands of the interface document
 6. The stall is released and the command completes.
 
 Every IOTLB and walk-cache write checks its slot's stale bit in its own write
-cycle and is dropped if the bit is set. That covers fills waiting at B0 and
-fills between probe and write. A stale walk waits for its outstanding fabric
-read, discards the data and restarts from the context lookup after the clear.
-No translation read before a command can therefore be returned or filled
-after it completes.
+cycle and is dropped if the bit is set. A fill whose slot is stale never
+starts its probe, because a probe after the clear would answer from the old
+walk result. It leaves the B0 queue and its walk restarts. A fill that has
+passed B0 when the stall is issued is answered through B3 within the drain,
+and its write is then dropped. A stale walk waits for its outstanding fabric
+read, discards the data and restarts from the context lookup after the clear,
+and so does a walk whose walk-cache write was dropped. No translation read
+before a command can therefore be returned or filled after it completes.
+
+4.5 Model-checked rules
+-----------------------
+
+The rules of sections 4.2 to 4.4 and 5 were checked with the three Murphi
+models described in the oeiras_iommu model checking report, section 1, which
+also gives what each model leaves out. Each model passes with the adopted
+rules and fails, with a counterexample, when one of them is replaced by the
+plan as first written (report, sections 6 and 7). The rules that the models
+added to the plan are listed below.
+
+* A stale fill never starts its probe (report, section 8, rule 4).
+* The drain covers B1 to B3 only, and a fill past B0 at the stall is
+  answered within the drain (rules 6 and 7).
+* A fill's way is chosen from its own probe, and its write takes the B0 slot
+  in the cycle after its B3 (rule 14).
+* A fill blocked by an uncorrectable tag anywhere in the set, by
+  uncorrectable data on its page, and replacement that skips ways with
+  uncorrectable data (rules 15 and 16).
+* A lookup's quarantine write or tag clear is dropped when its way was
+  written since the lookup read it (rule 17).
+* A walk-cache fill takes an uncorrectable valid way before an invalid one
+  (rule 20).
+
+Clearing the valid bit of an uncorrectable tag also drops any quarantine that
+the way held, because its owner is unknown (rule 18). The error log keeps the
+event, and the next request of that page walks again.
 
 5. Containment
 ==============
@@ -307,8 +338,8 @@ action on the stored entry is given in the following table.
 
 The quarantine rewrite and the clear of an uncorrectable tag are decided at
 B3 and land at B0 of a later cycle. Each is dropped when a fill has written
-that way since the lookup read it, because the way then holds a new, clean
-entry. Corrected errors are repaired in the read path and counted, and the
+that way since the lookup read it at B0, a write in the same cycle included,
+because the way then holds a new, clean entry. Corrected errors are repaired in the read path and counted, and the
 stored word is not rewritten.
 
 The first error is logged with its kind, source, requester ID, IOVA page,
