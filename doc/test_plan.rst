@@ -258,8 +258,62 @@ table.
      - R18: a set of four quarantined ways answers from the walk and caches
        nothing
 
-3. Cases not in the bench
-=========================
+3. Cases from the model counterexamples
+=======================================
+
+Each counterexample of the oeiras_iommu model checking report (section 9)
+names a bench case. The following table gives the bench case that comes
+nearest to each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Counterexample case
+     - Bench case
+   * - ``inval_page_fill_waiting_b0``
+     - ``r1_fill_against_page_command``, which sweeps 16 offsets of the
+       CMD write around the leaf response
+   * - ``inval_fill_dropped_answered_once``
+     - ``fill_dropped_by_flush`` and ``ten_outstanding_after_flushes``
+   * - ``inval_fill_probed_before_stall``
+     - not in the bench as a timed case
+   * - ``inval_page_command_stream``
+     - ``page_commands_with_misses``, which bounds the miss latency but
+       does not count walks per request
+   * - ``inval_context_fill_held_by_stall``
+     - not in the bench
+   * - ``inval_context_read_across_clear``
+     - not in the bench
+   * - ``inval_walk_start_during_stall``
+     - not in the bench
+   * - ``reset_response_after_core_reset``
+     - ``r6_fab_drain``
+   * - ``bank_poisoned_then_clean_walk_back_to_back``
+     - ``r8_poisoned_and_clean_walk_N``
+   * - ``bank_clean_walks_back_to_back_full_set``
+     - partly ``two_clean_walks_one_entry``, without the full set and the
+       replacement change between the probes
+   * - ``bank_quarantined_way_not_replaced``
+     - ``quarantine_never_replaced``
+   * - ``bank_quarantine_write_after_refill``
+     - not in the bench, and INJECT cannot time the upset
+   * - ``bank_fill_meets_uncorrectable_data``
+     - not in the bench
+   * - ``bank_clean_fill_over_quarantine``
+     - ``r8_poisoned_and_clean_walk_N``
+   * - ``walk_cache_fills_one_set_after_invalidate``
+     - ``r3_level2_fills_one_set_N``
+   * - ``walk_cache_uncorrectable_other_way``
+     - not in the bench, ``CACHE_cache_2_bits`` has no fill of the other
+       way
+   * - ``walk_cache_context_filled_twice``
+     - not in the bench
+   * - ``walk_cache_fill_over_uncorrectable_way``
+     - not in the bench
+
+4. Other cases not in the bench
+===============================
 
 The cases in the following table follow from the interface document or the
 design review and are not yet written in the bench.
@@ -285,7 +339,7 @@ design review and are not yet written in the bench.
    * - ERR_COUNT and CE_COUNT saturation
      - both hold at 0xFFFF
 
-4. Other runs
+5. Other runs
 =============
 
 The checks in the following table run outside the bench.
@@ -297,8 +351,9 @@ The checks in the following table run outside the bench.
    * - Run
      - Checks
    * - ``make model``
-     - Murphi message model of the invalidation protocol (R1, R2, R6, R16,
-       R17) and pipeline model of one IOTLB set (R8, R15, R18)
+     - Murphi models of the invalidation protocol (R1, R2, R6, R16, R17),
+       the IOTLB bank pipeline (R8, R15, R18) and the walk-cache fill path
+       (R3, R15), with results in the model checking report
    * - four-state reset simulation (Icarus)
      - no control output is unknown after reset (R10), not written yet
    * - scan shift simulation
