@@ -19,7 +19,8 @@ oeiras_iommu specification and the oeiras_iommu interface document.
 A finding is serious when its case gives a wrong or lost translation, a
 deadlock, or a missed target, and minor otherwise. The bench cases named in
 the table are written. None of them has yet been run on the complete RTL, and
-no figure is claimed for them here.
+no figure is claimed for them here. The results of ``make model`` are given in
+the oeiras_iommu model checking report, section 6.
 
 2. Findings
 ===========
@@ -48,7 +49,7 @@ is not yet written in the bench, the table says so.
        issues its stall. Every IOTLB and walk-cache write checks it in its
        own write cycle, and the slot stays allocated until its fill has
        written or been dropped.
-     - ``make model``, message model. ``+test=review``, case
+     - ``make model``, invalidation model. ``+test=review``, case
        ``r1_fill_against_page_command``.
    * - R2
      - The plan cleared the walk caches and then marked walks stale. A walk
@@ -57,7 +58,7 @@ is not yet written in the bench, the table says so.
      - serious
      - Stale bits are set at the stall, and the walker starts no walk and no
        walk-cache access until the clear has ended.
-     - ``make model``, message model. ``+test=review``, case
+     - ``make model``, invalidation model. ``+test=review``, case
        ``r2_walk_cache_fill_against_requester_command``.
    * - R3
      - Two walk-cache fills read one set a cycle apart. The first writes way 0,
@@ -95,7 +96,7 @@ is not yet written in the bench, the table says so.
      - After a core reset the walker issues no read for ``FAB_DRAIN`` cycles
        and drops every response in that time. ``FAB_DRAIN`` is an
        integration limit.
-     - ``make model``, message model. ``+test=resets``, case
+     - ``make model``, invalidation model. ``+test=resets``, case
        ``r6_fab_drain``, and the first-access cases after a core reset.
    * - R7
      - A double-bit upset in one tag makes every lookup of its set unable to
@@ -115,7 +116,7 @@ is not yet written in the bench, the table says so.
      - A fill whose probe finds the entry quarantined, or an uncorrectable
        tag, does not write, and its request is answered poisoned.
      - ``+test=review``, case ``r8_poisoned_and_clean_walk_N``. ``make
-       model``, pipeline model.
+       model``, bank pipeline model.
    * - R9
      - With the log on axi_clk, an error during an AXI reset alone is
        neither logged nor signalled, and a counter at 2 ns misses events that
@@ -177,7 +178,7 @@ is not yet written in the bench, the table says so.
        already matches.
      - ``+test=review``, cases ``two_clean_walks_one_entry``,
        ``two_poisoned_walks_one_entry`` and ``r3_context_fills_one_set_N``.
-       ``make model``, pipeline model.
+       ``make model``, bank pipeline model.
    * - R16
      - A fill dropped as stale after its request was answered restarted the
        walk and answered again. A fill dropped before the answer freed its
@@ -185,7 +186,7 @@ is not yet written in the bench, the table says so.
      - serious
      - Each slot has an answered bit. A stale fill dropped after the answer
        frees the slot, and one dropped before it restarts the walk.
-     - ``make model``, message model. ``+test=review``, cases
+     - ``make model``, invalidation model. ``+test=review``, cases
        ``fill_dropped_by_flush`` and ``ten_outstanding_after_flushes``.
    * - R17
      - Every command marks every walk stale, so a series of page
@@ -194,7 +195,7 @@ is not yet written in the bench, the table says so.
      - serious
      - The flush controller issues the next command's stall only after every
        walk restarted by the previous command has answered its request.
-     - ``make model``, message model. ``+test=review``, case
+     - ``make model``, invalidation model. ``+test=review``, case
        ``page_commands_with_misses``. ``+test=registers``, case
        ``cmd_while_busy``.
    * - R18
@@ -206,7 +207,7 @@ is not yet written in the bench, the table says so.
        quarantined, the request is answered from the walk result, nothing is
        written and the slot is freed.
      - ``+test=review``, cases ``quarantine_never_replaced`` and
-       ``four_quarantined_ways``. ``make model``, pipeline model.
+       ``four_quarantined_ways``. ``make model``, bank pipeline model.
    * - R19
      - The late change gives a 16-entry table of blocked requesters, and
        the seventeenth poisoned requester had no defined blocking.
