@@ -22,7 +22,7 @@ fixed sizes that can be seen at the ports.
 =============== ======= ====================================================
 Name            Value   Meaning
 =============== ======= ====================================================
-``WALKERS``     8       concurrent walks, range 6 to 12, one fabric id each
+``WALKERS``     6       concurrent walks, range 6 to 12, one fabric id each
 ``RSP_DEPTH``   10      requests a root port can have outstanding
 ``FAB_DRAIN``   256     core cycles without fabric reads after a core reset
 =============== ======= ====================================================

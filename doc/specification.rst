@@ -19,15 +19,16 @@ checked by residue, and every uncorrectable fault is contained by a poisoned
 response.
 
 The block is one flat level, ``oeiras_iommu``, built in ASAP7 at 1.0 GHz
-with OpenROAD-flow-scripts. It holds about 50,000 standard cells (an estimate
-before synthesis) and 19 SRAM macros. The ports, registers and every outcome
+with OpenROAD-flow-scripts. It was planned at about 50,000 standard cells and
+holds 19 SRAM macros. The ports, registers and every outcome
 visible at them are given in the oeiras_iommu interface document, which this
 specification does not repeat.
 
-The size parameter is ``WALKERS``, the number of concurrent walks, planned at
-8 within the accepted range of 6 to 12. Its final value is set from the first
-cell count. The other sizes are fixed in the package (``oeiras_pkg``) and
-derived in sections 3 and 8.
+The size parameter is ``WALKERS``, the number of concurrent walks, within
+the accepted range of 6 to 12. It was planned at 8. The first synthesis at 8
+gave 84,066 cells against the planned 50,000 (section 11.1), so it is set to
+6, the accepted value nearest the plan. The other sizes are fixed in the
+package (``oeiras_pkg``) and derived in sections 3 and 8.
 
 2. Units
 ========
@@ -560,6 +561,16 @@ follows from the macros and the cell area at 54% starting utilization, as in
 the following table. The cell area is the 7,000 um2 estimated before
 synthesis, so the outline below is an estimate. The outline is fixed from the
 cell area that synthesis measures at RTL freeze.
+
+The first synthesis, at ``WALKERS`` = 8, ran the ORFS Makefile's targets
+``do-yosys do-1_synth`` with the flow's configuration and
+``FLOW_VARIANT=early``, on the RTL with a flush controller that was not yet
+committed. Its ``synth_stat.txt`` reports
+84,066 cells and a chip area of 27,425.8 um2, which is 11,522 um2 of cells
+besides the macros, 65% above the estimate. That area at 54% gives a core of
+50,789 um2, about 504 x 101 um at 5:1, still wide enough for the macro row of
+section 11.2. ``WALKERS`` = 6 removes part of that area, and no synthesis at
+6 is recorded here.
 
 ================================================== ===============
 Item                                               Value
