@@ -210,9 +210,12 @@ core_reset_in_transfer_A_O          a core reset at each of 14 core cycles
 translation_after_transfer_resets   translation runs after those resets
 axi_reset_in_write_O                an AXI reset at each of 6 cycles of a
                                     write: all or nothing, never SLVERR
-r6_fab_drain                        8 reads outstanding at a core reset,
-                                    answered after it at the longest latency,
-                                    none reaches a new walk
+r6_fab_drain                        8 misses sent with the fabric held,
+                                    every slot's read outstanding at a core
+                                    reset, answered after it at the longest
+                                    latency, none reaching a new walk. The
+                                    case expects 8 reads, so it misses at
+                                    ``WALKERS`` = 6
 =================================== =========================================
 
 2.7 review
