@@ -57,7 +57,8 @@
       "+test=containment",
       "+test=registers",
       "+test=resets +seed=3",
-      "+test=review +seed=4"
+      "+test=review +seed=4",
+      "+test=counterexamples +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

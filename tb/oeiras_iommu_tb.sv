@@ -297,11 +297,12 @@ module oeiras_iommu_tb;
   // ==========================================================================
   // Root ports
   // ==========================================================================
-  localparam int CHECK_MODEL  = 0;
-  localparam int CHECK_ANY    = 1;
-  localparam int CHECK_STATUS = 2;
-  localparam int CHECK_BYPASS = 3;
-  localparam int CHECK_OR     = 4;
+  localparam int CHECK_MODEL   = 0;
+  localparam int CHECK_ANY     = 1;
+  localparam int CHECK_STATUS  = 2;
+  localparam int CHECK_BYPASS  = 3;
+  localparam int CHECK_OR      = 4;
+  localparam int CHECK_CURRENT = 5;
 
   typedef struct {
     int        port;
@@ -440,6 +441,13 @@ module oeiras_iommu_tb;
         if (status != request.status) begin
           fail($sformatf("%s answered %s, expected %s", request_text(id),
                          outcome_text(outcome(status, ppn)), outcome_text(outcome(request.status, 40'd0))));
+        end
+      end
+      CHECK_CURRENT: begin
+        model.walk(request.rid, request.iova, request.write, model.version, outcomes);
+        if (!model.allows(outcomes, status, ppn)) begin
+          fail($sformatf("%s answered %s, expected %s from the present tables", request_text(id),
+                         outcome_text(outcome(status, ppn)), model.outcomes_text(outcomes)));
         end
       end
       CHECK_OR: begin
@@ -637,11 +645,11 @@ module oeiras_iommu_tb;
   task automatic wait_answered(int id, int limit = 10000);
     int waited;
     waited = 0;
-    while (!requests[id].answered && waited < limit) begin
+    while (!requests[id].answered && !requests[id].dropped && waited < limit) begin
       @(posedge core_clk);
       waited++;
     end
-    if (!requests[id].answered) begin
+    if (!requests[id].answered && !requests[id].dropped) begin
       fail($sformatf("%s not answered within %0d cycles (accepted %0d)", request_text(id), limit,
                      requests[id].accepted));
     end
@@ -701,6 +709,8 @@ module oeiras_iommu_tb;
   bit        fabric_pause_offers;
   bit        fabric_drain_latency;
   bit        fabric_hold_word   [bit [48:0]];
+  int        fabric_release     [bit [48:0]];
+  longint    fabric_release_at  [bit [48:0]];
   bit        fabric_poison_once [bit [48:0]];
   bit        fabric_early_word  [bit [48:0]];
   int        fabric_poison_skip [bit [48:0]];
@@ -737,6 +747,13 @@ module oeiras_iommu_tb;
     fabric_ready_percent = ready_percent;
   endfunction
 
+  // A held word is answered only as far as its release count allows
+  function automatic bit word_held(bit [48:0] word);
+    return fabric_hold_word.exists(word) &&
+           !(fabric_release.exists(word) && fabric_release[word] > 0) &&
+           !(fabric_release_at.exists(word) && cycle >= fabric_release_at[word]);
+  endfunction
+
   // Index of the next read to answer, -1 if none is due
   function automatic int fabric_next();
     int     choice;
@@ -748,7 +765,7 @@ module oeiras_iommu_tb;
     end
     foreach (fabric_reads[index]) begin
       if (fabric_reads[index].due_cycle <= cycle &&
-          !fabric_hold_word.exists(fabric_reads[index].address[51:3]) &&
+          !word_held(fabric_reads[index].address[51:3]) &&
           (choice < 0 || fabric_reads[index].due_cycle < due)) begin
         choice = index;
         due    = fabric_reads[index].due_cycle;
@@ -787,6 +804,10 @@ module oeiras_iommu_tb;
         if (cycle < core_release + longint'(FAB_DRAIN)) begin
           fail($sformatf("fabric read %h accepted %0d cycles after a core reset, within FAB_DRAIN",
                          fab_req_addr, cycle - core_release));
+        end
+        if (int'(fab_req_id) >= WALKERS) begin
+          fail($sformatf("fabric read with id %0d, beyond the %0d walk slots", fab_req_id,
+                         WALKERS));
         end
         if (fab_req_addr[2:0] != 3'b000) begin
           fail($sformatf("fabric read address %h not aligned", fab_req_addr));
@@ -827,6 +848,9 @@ module oeiras_iommu_tb;
           fabric_reads.delete(choice);
           fabric_offering = 1'b1;
           word = fabric_offer.address[51:3];
+          if (fabric_hold_word.exists(word) && fabric_release.exists(word)) begin
+            fabric_release[word]--;
+          end
           fab_rsp_valid  <= 1'b1;
           fab_rsp_id     <= fabric_offer.id;
           poison_now = fabric_poison_once.exists(word);
@@ -859,6 +883,10 @@ module oeiras_iommu_tb;
       end
     end
   end
+
+  function automatic int fabric_outstanding();
+    return fabric_reads.size() + int'(fabric_offering);
+  endfunction
 
   function automatic bit fabric_idle();
     return fabric_reads.size() == 0 && !fabric_offering;
@@ -1116,45 +1144,61 @@ module oeiras_iommu_tb;
 
   // Called at an axi_clk edge with `now` set, the transfer is offered from
   // that edge; otherwise from the next one
-  task automatic axi_write(input bit [11:0] address, input bit [31:0] data,
-                           input bit [3:0] strobe, input int order, output bit [1:0] response,
-                           input bit now = 1'b0);
+  // A transfer queued at an axi_clk edge is offered from that edge
+  function automatic int axi_write_begin(bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                                         int order);
     axi_job_t job;
-    int       ticket;
-    if (!now) begin
-      @(posedge axi_clk);
-    end
     job.address = address;
     job.data    = data;
     job.strobe  = strobe;
     job.order   = order;
-    ticket      = writes_queued;
     writes_queued++;
     write_jobs.push_back(job);
+    return writes_queued - 1;
+  endfunction
+
+  task automatic axi_write_end(input int ticket, output bit [1:0] response);
     wait (writes_done > ticket);
     response = write_results[ticket];
     write_results.delete(ticket);
   endtask
 
-  task automatic axi_read(input bit [11:0] address, output bit [31:0] data,
-                          output bit [1:0] response, input bit now = 1'b0);
+  function automatic int axi_read_begin(bit [11:0] address);
     axi_job_t job;
-    int       ticket;
-    if (!now) begin
-      @(posedge axi_clk);
-    end
     job.address = address;
     job.data    = '0;
     job.strobe  = '0;
     job.order   = ORDER_TOGETHER;
-    ticket      = reads_queued;
     reads_queued++;
     read_jobs.push_back(job);
+    return reads_queued - 1;
+  endfunction
+
+  task automatic axi_read_end(input int ticket, output bit [31:0] data, output bit [1:0] response);
     wait (reads_done > ticket);
     response = read_results[ticket];
     data     = read_values[ticket];
     read_results.delete(ticket);
     read_values.delete(ticket);
+  endtask
+
+  // With `now` set the caller is at an axi_clk edge; otherwise the transfer
+  // starts at the next one
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data,
+                           input bit [3:0] strobe, input int order, output bit [1:0] response,
+                           input bit now = 1'b0);
+    if (!now) begin
+      @(posedge axi_clk);
+    end
+    axi_write_end(axi_write_begin(address, data, strobe, order), response);
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] data,
+                          output bit [1:0] response, input bit now = 1'b0);
+    if (!now) begin
+      @(posedge axi_clk);
+    end
+    axi_read_end(axi_read_begin(address), data, response);
   endtask
 
   // Port rules that hold in every cycle
@@ -1213,6 +1257,58 @@ module oeiras_iommu_tb;
   // ==========================================================================
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  // Reset pulses that run beside a test: each starts `delay` edges of its
+  // own clock after the request and lasts `length` edges
+  bit core_pulse_busy;
+  int core_pulse_delay;
+  int core_pulse_length;
+  bit axi_pulse_busy;
+  int axi_pulse_delay;
+  int axi_pulse_length;
+
+  initial begin
+    core_pulse_busy = 1'b0;
+    axi_pulse_busy  = 1'b0;
+  end
+
+  function automatic void start_core_reset(int delay, int length);
+    core_pulse_delay  = delay;
+    core_pulse_length = length;
+    core_pulse_busy   = 1'b1;
+  endfunction
+
+  function automatic void start_axi_reset(int delay, int length);
+    axi_pulse_delay  = delay;
+    axi_pulse_length = length;
+    axi_pulse_busy   = 1'b1;
+  endfunction
+
+  initial begin : core_reset_driver
+    forever begin
+      wait (core_pulse_busy);
+      repeat (core_pulse_delay) @(posedge core_clk);
+      core_rst_n <= 1'b0;
+      repeat (core_pulse_length) @(posedge core_clk);
+      core_rst_n <= 1'b1;
+      core_pulse_busy = 1'b0;
+    end
+  end
+
+  initial begin : axi_reset_driver
+    forever begin
+      wait (axi_pulse_busy);
+      repeat (axi_pulse_delay) @(posedge axi_clk);
+      axi_rst_n <= 1'b0;
+      repeat (axi_pulse_length) @(posedge axi_clk);
+      axi_rst_n <= 1'b1;
+      axi_pulse_busy = 1'b0;
+    end
+  end
+
+  task automatic wait_resets_done();
+    wait (!core_pulse_busy && !axi_pulse_busy);
   endtask
 
   // Pins change just after an edge, as from a register of the same clock
@@ -1398,6 +1494,29 @@ module oeiras_iommu_tb;
     end
   endfunction
 
+  // Page invalidations back to back, each as soon as the last completes
+  bit command_stream_on;
+  bit command_stream_busy;
+  int command_stream_count;
+
+  initial begin
+    command_stream_on    = 1'b0;
+    command_stream_busy  = 1'b0;
+    command_stream_count = 0;
+  end
+
+  initial begin : command_stream
+    forever begin
+      wait (command_stream_on);
+      command_stream_busy = 1'b1;
+      while (command_stream_on) begin
+        run_command(CMD_PAGE, 16'h1B00 + 16'(random_below(4)), {random_word(), 16'h0000});
+        command_stream_count++;
+      end
+      command_stream_busy = 1'b0;
+    end
+  end
+
   // Initial reset, both domains, then the checks start
   task automatic initial_reset();
     core_rst_n = 1'b0;
@@ -1467,6 +1586,12 @@ module oeiras_iommu_tb;
     test_finished = 1'b1;
   end
 
+  initial begin : counterexample_run
+    wait (test_started == 8);
+    test_counterexamples();
+    test_finished = 1'b1;
+  end
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1488,6 +1613,7 @@ module oeiras_iommu_tb;
       "registers":   test_started = 5;
       "resets":      test_started = 6;
       "review":      test_started = 7;
+      "counterexamples": test_started = 8;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_started > 0) begin

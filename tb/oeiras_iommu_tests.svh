@@ -680,6 +680,7 @@
     bit [31:0] shadow [bit [11:0]];
     bit [1:0]  response;
     bit [1:0]  read_response;
+    int        ticket;
     bit [15:0] rid;
     bit [47:0] page;
     bit [47:0] pages [8];
@@ -797,15 +798,16 @@
     end
     reg_expect(CMD_IOVA_HI, shadow[CMD_IOVA_HI], "back-to-back writes");
     expected = random_word();
-    fork
-      reg_write(CTX_BASE_HI, expected);
-      begin
-        axi_read(ID, data, read_response);
-        if (read_response != AXI_OKAY || data != ID_VALUE) begin
-          fail($sformatf("read beside a write gave %h, response %0d", data, read_response));
-        end
-      end
-    join
+    @(posedge axi_clk);
+    ticket = axi_write_begin(CTX_BASE_HI, expected, 4'hF, ORDER_TOGETHER);
+    axi_read(ID, data, read_response, 1'b1);
+    if (read_response != AXI_OKAY || data != ID_VALUE) begin
+      fail($sformatf("read beside a write gave %h, response %0d", data, read_response));
+    end
+    axi_write_end(ticket, response);
+    if (response != AXI_OKAY) begin
+      fail($sformatf("write beside a read answered %0d", response));
+    end
     reg_expect(CTX_BASE_HI, expected & 32'h000F_FFFF, "write beside a read");
 
     begin_case("counters");
@@ -936,23 +938,15 @@
     longint    answered;
     handshake = -1;
     @(posedge axi_clk);
-    fork
-      begin
-        case (access)
-          0: axi_write(CTRL, {30'd0, MODE_BYPASS}, 4'hF, ORDER_TOGETHER, response, 1'b1);
-          1: axi_read(ID, data, response, 1'b1);
-          default: axi_write(CMD, {16'h0001, 14'd0, CMD_ALL}, 4'hF, ORDER_TOGETHER, response, 1'b1);
-        endcase
-        handshake = (access == 1) ? axi_read_handshake : axi_write_handshake;
-        answered  = (access == 1) ? axi_read_response : axi_write_response;
-      end
-      begin
-        repeat (offset) @(posedge core_clk);
-        core_rst_n <= 1'b0;
-        repeat (16) @(posedge core_clk);
-        core_rst_n <= 1'b1;
-      end
-    join
+    start_core_reset(offset, 16);
+    case (access)
+      0: axi_write(CTRL, {30'd0, MODE_BYPASS}, 4'hF, ORDER_TOGETHER, response, 1'b1);
+      1: axi_read(ID, data, response, 1'b1);
+      default: axi_write(CMD, {16'h0001, 14'd0, CMD_ALL}, 4'hF, ORDER_TOGETHER, response, 1'b1);
+    endcase
+    handshake = (access == 1) ? axi_read_handshake : axi_write_handshake;
+    answered  = (access == 1) ? axi_read_response : axi_write_response;
+    wait_resets_done();
     wait_cycles(4);
     if (response != AXI_OKAY && response != AXI_SLVERR) begin
       fail($sformatf("access %0d with the core reset at offset %0d answered %0d", access, offset,
@@ -1051,15 +1045,12 @@
     reg_write(INJECT, inject_value(ARM_RESIDUE, 8'h55));
     read_counters(hits, misses, walks);
     page = fresh_page(rid, 1'b1, 8'h12);
-    fork
-      pulse_axi_reset(8);
-      begin
-        wait (!axi_rst_n);
-        wait_cycles(2);
-        id = send(1, rid, with_offset(page), 1'b0, CHECK_STATUS, POISONED);
-        answered_before = sum_answered();
-      end
-    join
+    start_axi_reset(1, 8);
+    wait (!axi_rst_n);
+    wait_cycles(2);
+    id = send(1, rid, with_offset(page), 1'b0, CHECK_STATUS, POISONED);
+    answered_before = sum_answered();
+    wait_resets_done();
     if (sum_answered() < answered_before + 10) begin
       fail($sformatf("only %0d responses during the AXI reset", sum_answered() - answered_before));
     end
@@ -1138,30 +1129,20 @@
       reg_write(CMD_IOVA_LO, value);
       reg_write(INJECT, mask);
       wait_cycles(random_below(300));
-      fork
-        begin
-          wait_cycles(random_below(12));
-          axi_read(ID, data, response);
-          if (response == AXI_OKAY && data != ID_VALUE) begin
-            fail($sformatf("ID read caught by a reset gave %h with OKAY", data));
-          end
+      @(posedge axi_clk);
+      case (kind)
+        0: start_core_reset(1 + random_below(12), 16);
+        1: start_axi_reset(1 + random_below(6), 8);
+        default: begin
+          start_core_reset(1 + random_below(6), 16);
+          start_axi_reset(1 + random_below(6), 8);
         end
-        begin
-          case (kind)
-            0: pulse_core_reset(16);
-            1: pulse_axi_reset(8);
-            default: begin
-              fork
-                pulse_core_reset(16);
-                begin
-                  wait_cycles(random_below(9));
-                  pulse_axi_reset(8);
-                end
-              join
-            end
-          endcase
-        end
-      join
+      endcase
+      axi_read(ID, data, response, 1'b1);
+      if (response == AXI_OKAY && data != ID_VALUE) begin
+        fail($sformatf("ID read caught by a reset gave %h with OKAY", data));
+      end
+      wait_resets_done();
       wait_cycles(4);
       if (kind == 1) begin
         reg_expect(CMD_IOVA_LO, value, "CMD_IOVA_LO after an AXI reset");
@@ -1200,15 +1181,9 @@
       value     = random_word() & 32'hFFFF_F000;
       reg_write(CMD_IOVA_LO, old_value);
       @(posedge axi_clk);
-      fork
-        axi_write(CMD_IOVA_LO, value, 4'hF, ORDER_TOGETHER, response, 1'b1);
-        begin
-          repeat (offset) @(posedge axi_clk);
-          axi_rst_n <= 1'b0;
-          repeat (8) @(posedge axi_clk);
-          axi_rst_n <= 1'b1;
-        end
-      join
+      start_axi_reset(offset, 8);
+      axi_write(CMD_IOVA_LO, value, 4'hF, ORDER_TOGETHER, response, 1'b1);
+      wait_resets_done();
       wait_cycles(4);
       reg_read(CMD_IOVA_LO, data);
       if (response == AXI_OKAY && data != value) begin
@@ -1223,42 +1198,44 @@
       end
     end
 
-    case_fab_drain();
+    case_fab_drain("r6_fab_drain", WALKERS);
   endtask
 
   // Walks hold reads at the core reset; the fabric answers them after the
   // reset at the longest latency, and none may reach a new walk
-  task automatic case_fab_drain();
+  // With `reads` equal to WALKERS, two more misses wait in the miss queue
+  task automatic case_fab_drain(input string name, input int reads);
     bit [47:0] page;
     int        id;
-    int        ids [8];
-    begin_case("r6_fab_drain");
+    int        misses;
+    begin_case(name);
+    misses = (reads == WALKERS) ? reads + 2 : reads;
     quiet_ports();
     program_translation();
     fabric_setup(2, 6, 100);
     fabric_hold = 1'b1;
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < misses; index++) begin
       page = fresh_page(16'h0F00 + 16'(index), 1'(index), 8'(index * 3));
       id = send(index % PORTS, 16'h0F00 + 16'(index), with_offset(page), 1'b0, CHECK_ANY);
     end
-    wait_cycles(400);
-    if (fabric_reads.size() < 8) begin
-      fail($sformatf("only %0d fabric reads outstanding before the reset, expected 8",
-                     fabric_reads.size()));
+    for (int waited = 0; waited < 1000 && fabric_outstanding() < reads; waited++) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(50);
+    if (fabric_outstanding() != reads) begin
+      fail($sformatf("only %0d fabric reads outstanding before the reset, expected %0d",
+                     fabric_outstanding(), reads));
     end
     fabric_drain_latency = 1'b1;
-    fork
-      pulse_core_reset(16);
-      begin
-        wait (!core_rst_n);
-        @(posedge core_clk);
-        fabric_hold = 1'b0;
-      end
-    join
+    start_core_reset(1, 16);
+    wait (!core_rst_n);
+    @(posedge core_clk);
+    fabric_hold = 1'b0;
+    wait_resets_done();
     program_translation();
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < reads; index++) begin
       page = fresh_page(16'h0F10 + 16'(index), 1'(index), 8'(index * 3));
-      ids[index] = send(index % PORTS, 16'h0F10 + 16'(index), with_offset(page), 1'b0);
+      id = send(index % PORTS, 16'h0F10 + 16'(index), with_offset(page), 1'b0);
     end
     wait_quiet(5000);
     if (!fabric_idle()) begin
@@ -1276,23 +1253,20 @@
   // response, since only those may not leave anything after completion.
   task automatic command_against_response(input bit [1:0] kind, input bit [15:0] rid,
                                           input bit [47:0] page, input bit [51:0] address,
-                                          input int offset, output bit landed);
+                                          input int offset, output bit landed,
+                                          output longint responded);
     int       handle;
     bit       done;
     bit [1:0] response;
     reg_write(CMD_IOVA_LO, {page[31:12], 12'h000});
     reg_write(CMD_IOVA_HI, {16'h0000, page[47:32]});
     handle = model.command_issue(kind, rid, page[47:12]);
-    fork
-      axi_write(CMD, {rid, 14'd0, kind}, 4'hF, ORDER_TOGETHER, response);
-      begin
-        wait_cycles(offset);
-        fabric_hold_word.delete(address[51:3]);
-      end
-    join
+    fabric_release_at[address[51:3]] = cycle + longint'(offset);
+    axi_write(CMD, {rid, 14'd0, kind}, 4'hF, ORDER_TOGETHER, response);
     if (response != AXI_OKAY) begin
       fail($sformatf("CMD answered %0d", response));
     end
+    responded = axi_write_response;
     wait_command_done(5000, done);
     landed = fabric_delivered.exists(address[51:3]) &&
              fabric_delivered[address[51:3]] < axi_write_response;
@@ -1304,84 +1278,77 @@
     end
   endtask
 
-  // R1: a fill held at B0 or between probe and write by an invalidate-page
-  task automatic case_r1();
+  // A walk reads the entry at `level` (0 context, 4 leaf) before software
+  // rewrites it. Its response is let through at each offset into the CMD
+  // write, and after completion the page and a neighbour under the same
+  // level-2 entry must come from the new tables. A request answered before
+  // the CMD write's response needs no second walk.
+  task automatic stale_response_sweep(input string name, input bit [1:0] kind, input int level,
+                                      input int offsets);
     bit [15:0] rid;
     bit [47:0] page;
+    bit [47:0] neighbour;
+    bit [51:0] held;
     bit [51:0] leaf;
     int        id;
     int        probe;
     int        landed_count;
     bit        landed;
-    begin_case("r1_fill_against_page_command");
+    longint    responded;
+    begin_case(name);
     fabric_setup(3, 3, 100);
     landed_count = 0;
-    for (int offset = 0; offset < 16; offset++) begin
-      rid  = 16'h1100 + 16'(offset);
-      page = fresh_page(rid, 1'(offset), 8'(offset * 5));
+    for (int offset = 0; offset < offsets; offset++) begin
+      rid       = 16'h1100 + 16'(random_below(256) << 8) + 16'(offset);
+      page      = fresh_page(rid, 1'(offset), 8'(offset * 5 + level));
+      neighbour = {page[47:30], ~page[29:21], page[20:0]};
+      model.map_page(rid, neighbour, random_ppn());
+      held = model.build_path(rid, page, level);
       leaf = model.build_path(rid, page, 4);
-      fabric_hold_word[leaf[51:3]]  = 1'b1;
-      fabric_early_word[leaf[51:3]] = 1'b1;
+      fabric_hold_word[held[51:3]]  = 1'b1;
+      fabric_early_word[held[51:3]] = 1'b1;
       id = send(offset % PORTS, rid, with_offset(page), 1'b0);
-      wait_requested(leaf);
+      wait_requested(held);
       pause_fabric();
-      model.map_page(rid, page, random_ppn());
+      if (level == 4) begin
+        model.map_page(rid, page, random_ppn());
+      end else begin
+        void'(model.replace_table(rid, page, level));
+        model.map_page(rid, page, random_ppn());
+        model.map_page(rid, neighbour, random_ppn());
+      end
       resume_fabric();
-      command_against_response(CMD_PAGE, rid, page, leaf, offset, landed);
+      command_against_response(kind, rid, page, held, offset, landed, responded);
+      fabric_hold_word.delete(held[51:3]);
+      fabric_release_at.delete(held[51:3]);
+      fabric_early_word.delete(held[51:3]);
       landed_count += landed;
-      translate((offset + 2) % PORTS, rid, with_offset(page), 1'b0, probe);
-      expect_status(probe, OK, "page after its invalidation");
       wait_answered(id);
-      fabric_early_word.delete(leaf[51:3]);
+      wait_cycles(100);
+      if (requests[id].answered && requests[id].response_cycle < responded &&
+          requested(leaf) > 1) begin
+        fail($sformatf("%s answered before the command, yet its leaf was read %0d times",
+                       request_text(id), requested(leaf)));
+      end
+      translate((offset + 1) % PORTS, rid, with_offset(neighbour), 1'b0, probe);
+      translate((offset + 2) % PORTS, rid, with_offset(page), 1'b0, probe);
+      expect_status(probe, OK, "page after the command");
     end
-    $display("r1: the old leaf was taken before the command's response at %0d of 16 offsets",
-             landed_count);
+    $display("%s: the old entry was taken before the command's response at %0d of %0d offsets",
+             name, landed_count, offsets);
     if (landed_count == 0) begin
-      fail("no offset put the old leaf before the command's response");
+      fail("no offset put the old entry before the command's response");
     end
+  endtask
+
+  // R1: a fill held at B0 or between probe and write by an invalidate-page
+  task automatic case_r1();
+    stale_response_sweep("r1_fill_against_page_command", CMD_PAGE, 4, 16);
   endtask
 
   // R2: a level-2 walk-cache fill against an invalidate-by-requester
   task automatic case_r2();
-    bit [15:0] rid;
-    bit [47:0] page;
-    bit [47:0] neighbour;
-    bit [51:0] level2;
-    int        id;
-    int        probe;
-    int        landed_count;
-    bit        landed;
-    begin_case("r2_walk_cache_fill_against_requester_command");
-    fabric_setup(3, 3, 100);
-    landed_count = 0;
-    for (int offset = 0; offset < 16; offset++) begin
-      rid       = 16'h1200 + 16'(offset);
-      page      = fresh_page(rid, 1'(offset), 8'(offset * 7));
-      neighbour = {page[47:30], ~page[29:21], page[20:0]};
-      model.map_page(rid, neighbour, random_ppn());
-      level2 = model.build_path(rid, page, 2);
-      fabric_hold_word[level2[51:3]]  = 1'b1;
-      fabric_early_word[level2[51:3]] = 1'b1;
-      id = send(offset % PORTS, rid, with_offset(page), 1'b0);
-      wait_requested(level2);
-      pause_fabric();
-      void'(model.replace_table(rid, page, 2));
-      model.map_page(rid, page, random_ppn());
-      model.map_page(rid, neighbour, random_ppn());
-      resume_fabric();
-      command_against_response(CMD_RID, rid, page, level2, offset, landed);
-      landed_count += landed;
-      translate((offset + 1) % PORTS, rid, with_offset(neighbour), 1'b0, probe);
-      expect_status(probe, OK, "neighbour page after the requester's invalidation");
-      translate((offset + 2) % PORTS, rid, with_offset(page), 1'b0, probe);
-      wait_answered(id);
-      fabric_early_word.delete(level2[51:3]);
-    end
-    $display("r2: the old level-2 entry was taken before the command's response at %0d of 16",
-             landed_count);
-    if (landed_count == 0) begin
-      fail("no offset put the old level-2 entry before the command's response");
-    end
+    stale_response_sweep("r2_walk_cache_fill_against_requester_command", CMD_RID, 2, 16);
   endtask
 
   // R3: two walk-cache fills of one set, one cycle apart, after a way of
@@ -1623,43 +1590,41 @@
   endtask
 
   // A stream of page commands with misses pending: the misses progress
-  task automatic case_command_stream();
+  task automatic case_command_stream(input string name);
     bit [47:0] page;
     bit [15:0] rid;
+    bit [51:0] leaves [$];
     int        ids [$];
     int        id;
     int        worst;
     int        commands;
-    bit        stream_on;
-    begin_case("page_commands_with_misses");
+    begin_case(name);
     fabric_setup(10, 40, 90);
-    stream_on = 1'b1;
-    commands  = 0;
-    fork
-      begin
-        for (int index = 0; index < 48; index++) begin
-          rid  = 16'h1B00 + 16'(index % 4);
-          page = fresh_page(rid, 1'(index), 8'(random_word()));
-          ids.push_back(send(index % PORTS, rid, with_offset(page), 1'b0));
-          wait_cycles(random_range(20, 80));
-        end
-      end
-      begin
-        while (stream_on) begin
-          run_command(CMD_PAGE, 16'h1B00 + 16'(random_below(4)), {random_word(), 16'h0000});
-          commands++;
-          if (commands >= 60 || (ids.size() == 48 && requests[ids[47]].answered)) begin
-            stream_on = 1'b0;
-          end
-        end
-      end
-    join
+    commands             = command_stream_count;
+    command_stream_on    = 1'b1;
+    for (int index = 0; index < 48; index++) begin
+      rid  = 16'h1B00 + 16'(index % 4);
+      page = fresh_page(rid, 1'(index), 8'(random_word()));
+      leaves.push_back(model.build_path(rid, page, 4));
+      ids.push_back(send(index % PORTS, rid, with_offset(page), 1'b0));
+      wait_cycles(random_range(20, 80));
+    end
+    while (!requests[ids[47]].answered && command_stream_count - commands < 60) begin
+      @(posedge core_clk);
+    end
+    command_stream_on = 1'b0;
+    wait (!command_stream_busy);
+    commands = command_stream_count - commands;
     worst = 0;
     foreach (ids[index]) begin
       if (!requests[ids[index]].answered) begin
         fail($sformatf("%s unanswered after the command stream", request_text(ids[index])));
       end else if (latency_of(ids[index]) > worst) begin
         worst = latency_of(ids[index]);
+      end
+      if (requested(leaves[index]) > 2) begin
+        fail($sformatf("%s walked %0d times under the command stream, at most 2 expected",
+                       request_text(ids[index]), requested(leaves[index])));
       end
     end
     $display("page commands: %0d issued, longest miss %0d cycles", commands, worst);
@@ -1730,6 +1695,442 @@
     case_r7();
     case_r8();
     case_fill_dropped();
-    case_command_stream();
+    case_command_stream("page_commands_with_misses");
     case_quarantine_replacement();
+  endtask
+
+  // ==========================================================================
+  // Counterexamples of the protocol models
+  // ==========================================================================
+  // Several misses of one port, then invalidate all while their fills are
+  // on the way: each is answered once and the port holds 10 again
+  task automatic case_fills_dropped_one_port();
+    bit [47:0] page;
+    int        id;
+    begin_case("inval_fill_dropped_answered_once");
+    fabric_setup(6, 6, 100);
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int index = 0; index < 8; index++) begin
+        page = fresh_page(16'h2100, 1'(index), 8'(random_word()));
+        id = send(0, 16'h2100, with_offset(page), 1'(index));
+      end
+      wait_cycles(12 + offset * 3);
+      run_command(CMD_ALL, 16'h0, 48'h0);
+      wait_quiet();
+    end
+    check_ten_outstanding("after fills dropped on one port");
+  endtask
+
+  // The context read is held until the command has completed; the walk
+  // must read the context again
+  task automatic case_context_read_across_clear();
+    bit [15:0] rid;
+    bit [47:0] page;
+    bit [51:0] context_word;
+    int        id;
+    begin_case("inval_context_read_across_clear");
+    fabric_setup(3, 3, 100);
+    for (int trial = 0; trial < 4; trial++) begin
+      rid     = 16'h2200 + 16'(trial);
+      page    = fresh_page(rid, 1'(trial), 8'(trial * 11));
+      context_word = model.context_address(rid);
+      fabric_hold_word[context_word[51:3]]  = 1'b1;
+      fabric_early_word[context_word[51:3]] = 1'b1;
+      id = send(trial, rid, with_offset(page), 1'b0, CHECK_CURRENT);
+      wait_requested(context_word);
+      pause_fabric();
+      void'(model.replace_table(rid, page, 0));
+      model.map_page(rid, page, random_ppn());
+      resume_fabric();
+      run_command((trial % 2 == 0) ? CMD_RID : CMD_ALL, rid, page);
+      fabric_hold_word.delete(context_word[51:3]);
+      wait_answered(id);
+      fabric_early_word.delete(context_word[51:3]);
+      if (requested(context_word) < 2) begin
+        fail("the context read held across the clear was not read again");
+      end
+    end
+  endtask
+
+  // A request that misses during the stall walks only after the clear
+  task automatic case_walk_during_stall();
+    bit [15:0] rid;
+    bit [47:0] first;
+    bit [47:0] second;
+    int        id;
+    int        probe;
+    bit [1:0]  response;
+    bit        done;
+    int        handle;
+    begin_case("inval_walk_start_during_stall");
+    fabric_setup(3, 3, 100);
+    for (int offset = 0; offset < 6; offset++) begin
+      rid    = 16'h2300 + 16'(offset);
+      first  = fresh_page(rid, 1'b0, 8'(offset * 13));
+      second = fresh_page(rid, 1'b1, 8'(offset * 13 + 1));
+      translate(0, rid, with_offset(first), 1'b0, id);
+      pause_fabric();
+      void'(model.replace_table(rid, first, 0));
+      model.map_page(rid, first, random_ppn());
+      model.map_page(rid, second, random_ppn());
+      resume_fabric();
+      handle = model.command_issue(CMD_RID, rid, 36'h0);
+      axi_write(CMD, {rid, 14'd0, CMD_RID}, 4'hF, ORDER_TOGETHER, response);
+      repeat (offset) @(posedge core_clk);
+      probe = send(1 + offset % 3, rid, with_offset(second), 1'b0, CHECK_CURRENT);
+      wait_command_done(5000, done);
+      model.command_done(handle);
+      wait_answered(probe);
+      translate(2, rid, with_offset(first), 1'b0, id);
+      expect_status(id, OK, "first page after the command");
+    end
+  endtask
+
+  // Two walks of one page, the first poisoned: both answered POISONED
+  task automatic case_poisoned_then_clean();
+    bit [15:0] rid;
+    bit [47:0] page;
+    bit [51:0] leaf;
+    int        id_a;
+    int        id_b;
+    int        id;
+    begin_case("bank_poisoned_then_clean_walk_back_to_back");
+    fabric_setup(6, 6, 100);
+    run_command(CMD_ALL, 16'h0, 48'h0);
+    rid  = 16'h2400;
+    page = fresh_page(rid, 1'b0, 8'h24);
+    leaf = model.build_path(rid, page, 4);
+    fabric_poison_once[leaf[51:3]] = 1'b1;
+    fabric_poison_skip[leaf[51:3]] = 0;
+    id_a = send(0, rid, with_offset(page), 1'b0, CHECK_STATUS, POISONED);
+    @(posedge core_clk);
+    id_b = send(2, rid, with_offset(page), 1'b0, CHECK_STATUS, POISONED);
+    wait_answered(id_a);
+    wait_answered(id_b);
+    model.quarantine(rid, page[47:12]);
+    translate(1, rid, with_offset(page), 1'b0, id);
+    expect_hit(id, "page after two walks");
+    run_command(CMD_PAGE, rid, page);
+    translate(3, rid, with_offset(page), 1'b0, id);
+    expect_status(id, OK, "page after invalidate page");
+    clear_error_log();
+  endtask
+
+  // A clean walk of a quarantined page arrives later: answered POISONED
+  task automatic case_clean_fill_over_quarantine();
+    bit [15:0] rid;
+    bit [47:0] page;
+    bit [51:0] leaf;
+    int        id_a;
+    int        id_b;
+    int        id;
+    begin_case("bank_clean_fill_over_quarantine");
+    fabric_setup(4, 4, 100);
+    run_command(CMD_ALL, 16'h0, 48'h0);
+    rid  = 16'h2500;
+    page = fresh_page(rid, 1'b1, 8'h25);
+    leaf = model.build_path(rid, page, 4);
+    fabric_hold_word[leaf[51:3]]   = 1'b1;
+    fabric_poison_once[leaf[51:3]] = 1'b1;
+    fabric_poison_skip[leaf[51:3]] = 0;
+    id_a = send(0, rid, with_offset(page), 1'b0, CHECK_STATUS, POISONED);
+    @(posedge core_clk);
+    id_b = send(2, rid, with_offset(page), 1'b0, CHECK_STATUS, POISONED);
+    while (requested(leaf) < 2 && !requests[id_a].answered) begin
+      @(posedge core_clk);
+    end
+    fabric_release[leaf[51:3]] = 1;
+    wait_answered(id_a);
+    wait_cycles(30);
+    fabric_release[leaf[51:3]] = 1;
+    wait_answered(id_b);
+    fabric_hold_word.delete(leaf[51:3]);
+    fabric_release.delete(leaf[51:3]);
+    model.quarantine(rid, page[47:12]);
+    translate(1, rid, with_offset(page), 1'b0, id);
+    expect_hit(id, "quarantined page");
+    run_command(CMD_PAGE, rid, page);
+    translate(3, rid, with_offset(page), 1'b0, id);
+    expect_status(id, OK, "page after invalidate page");
+    clear_error_log();
+  endtask
+
+  // Two clean walks of one page into a full set while hits on the set
+  // move its replacement state: the page is held once
+  task automatic case_clean_walks_full_set();
+    bit [15:0] rid;
+    bit [47:0] page;
+    bit [47:0] others [4];
+    bit [31:0] hits;
+    bit [31:0] misses;
+    bit [31:0] walks;
+    int        id_a;
+    int        id_b;
+    int        id;
+    begin_case("bank_clean_walks_back_to_back_full_set");
+    fabric_setup(5, 5, 100);
+    for (int gap = 0; gap < 3; gap++) begin
+      run_command(CMD_ALL, 16'h0, 48'h0);
+      rid = 16'h2600 + 16'(gap);
+      clear_traffic();
+      foreach (others[index]) begin
+        others[index] = fresh_page(rid, 1'b0, 8'h26);
+        translate(index, rid, with_offset(others[index]), 1'b0, id);
+        traffic_rid[1].push_back(rid);
+        traffic_page[1].push_back(others[index]);
+      end
+      page = fresh_page(rid, 1'b0, 8'h26);
+      traffic_port[1] = 1'b1;
+      traffic_on      = 1'b1;
+      id_a = send(0, rid, with_offset(page), 1'b0);
+      repeat (1 + gap) @(posedge core_clk);
+      id_b = send(2, rid, with_offset(page), 1'b1);
+      wait_answered(id_a);
+      wait_answered(id_b);
+      stop_traffic();
+      wait_quiet();
+      run_command(CMD_PAGE, rid, page);
+      read_counters(hits, misses, walks);
+      translate(3, rid, with_offset(page), 1'b0, id);
+      expect_status(id, OK, "page after invalidate page");
+      expect_counters(hits, misses + 1, "page held once misses after invalidate page");
+    end
+  endtask
+
+  // The pseudo-LRU victim of a full set is quarantined: another way goes
+  task automatic case_quarantined_victim();
+    bit [15:0] rid;
+    bit [47:0] quarantined;
+    bit [47:0] others [3];
+    bit [47:0] page;
+    int        id;
+    begin_case("bank_quarantined_way_not_replaced");
+    fabric_setup(2, 6, 100);
+    run_command(CMD_ALL, 16'h0, 48'h0);
+    rid         = 16'h2700;
+    quarantined = fresh_page(rid, 1'b1, 8'h27);
+    model.set_level_poison(rid, quarantined, 4, 1'b1);
+    translate(0, rid, with_offset(quarantined), 1'b0, id);
+    model.quarantine(rid, quarantined[47:12]);
+    pause_fabric();
+    model.set_level_poison(rid, quarantined, 4, 1'b0);
+    resume_fabric();
+    foreach (others[index]) begin
+      others[index] = fresh_page(rid, 1'b1, 8'h27);
+      translate(1, rid, with_offset(others[index]), 1'b0, id);
+    end
+    for (int round = 0; round < 2; round++) begin
+      foreach (others[index]) begin
+        translate(2, rid, with_offset(others[index]), 1'b0, id);
+      end
+    end
+    page = fresh_page(rid, 1'b1, 8'h27);
+    translate(3, rid, with_offset(page), 1'b0, id);
+    expect_status(id, OK, "page filled into a set with a quarantined victim");
+    translate(0, rid, with_offset(quarantined), 1'b0, id);
+    expect_hit(id, "quarantined page after a fill of its set");
+    translate(1, rid, with_offset(page), 1'b0, id);
+    expect_hit(id, "page filled beside the quarantined way");
+    clear_error_log();
+  endtask
+
+  // Page X filled with an uncorrectable data word, then a lookup of X and a
+  // second walk of X close together: both POISONED, X quarantined
+  task automatic case_fill_meets_bad_data();
+    bit [15:0] rid;
+    bit [47:0] page;
+    int        id_a;
+    int        id_b;
+    int        id_c;
+    int        id;
+    begin_case("bank_fill_meets_uncorrectable_data");
+    fabric_setup(6, 6, 100);
+    for (int offset = 0; offset < 6; offset++) begin
+      run_command(CMD_ALL, 16'h0, 48'h0);
+      rid  = 16'h2800 + 16'(offset);
+      page = fresh_page(rid, 1'(offset), 8'h28);
+      reg_write(INJECT, inject_value(offset % 2 == 0 ? ARM_BANK0_DATA : ARM_BANK1_DATA, 8'h05));
+      id_a = send(0, rid, with_offset(page), 1'b0);
+      repeat (2 + offset) @(posedge core_clk);
+      id_b = send(2, rid, with_offset(page), 1'b0, CHECK_STATUS, POISONED);
+      wait_answered(id_a);
+      id_c = send(1, rid, with_offset(page), 1'b0, CHECK_STATUS, POISONED);
+      wait_answered(id_b);
+      wait_answered(id_c);
+      model.quarantine(rid, page[47:12]);
+      translate(3, rid, with_offset(page), 1'b1, id);
+      run_command(CMD_PAGE, rid, page);
+      translate(3, rid, with_offset(page), 1'b0, id);
+      expect_status(id, OK, "page after invalidate page");
+      clear_error_log();
+    end
+  endtask
+
+  // Two walk-cache keys of one set fill it after a way was invalidated:
+  // the invalidated entry is read again and both new keys hit
+  task automatic case_walk_cache_two_keys();
+    bit [15:0] rid;
+    bit [47:0] stale;
+    bit [47:0] first;
+    bit [47:0] second;
+    bit [51:0] entries [3];
+    int        counts [3];
+    int        id;
+    int        id_a;
+    int        id_b;
+    begin_case("walk_cache_fills_one_set_after_invalidate");
+    fabric_setup(5, 5, 100);
+    for (int gap = 1; gap <= 2; gap++) begin
+      run_command(CMD_ALL, 16'h0, 48'h0);
+      rid    = 16'h2900 + 16'(gap);
+      stale  = page_at(27'(random_word()), 8'(random_word()), 1'b0);
+      first  = {stale[47:39], stale[38:36] ^ 3'd1, stale[35:30], 9'(random_word()),
+                9'(random_word()), 12'h000};
+      second = {stale[47:39], stale[38:36] ^ 3'd2, stale[35:30], 9'(random_word()),
+                9'(random_word()), 12'h000};
+      model.map_page(rid, stale, random_ppn());
+      model.map_page(rid, first, random_ppn());
+      model.map_page(rid, second, random_ppn());
+      translate(0, rid, with_offset(stale), 1'b0, id);
+      pause_fabric();
+      void'(model.replace_table(rid, stale, 2));
+      model.map_page(rid, stale, random_ppn());
+      resume_fabric();
+      run_command(CMD_RID, rid, stale);
+      id_a = send(1, rid, with_offset(first), 1'b0);
+      repeat (gap) @(posedge core_clk);
+      id_b = send(3, rid, with_offset(second), 1'b0);
+      wait_answered(id_a);
+      wait_answered(id_b);
+      entries[0] = model.build_path(rid, stale, 2);
+      entries[1] = model.build_path(rid, first, 2);
+      entries[2] = model.build_path(rid, second, 2);
+      foreach (entries[index]) begin
+        counts[index] = requested(entries[index]);
+      end
+      model.map_page(rid, {first[47:21], ~first[20:13], first[12:0]}, random_ppn());
+      model.map_page(rid, {second[47:21], ~second[20:13], second[12:0]}, random_ppn());
+      translate(0, rid, with_offset({first[47:21], ~first[20:13], first[12:0]}), 1'b0, id);
+      translate(1, rid, with_offset({second[47:21], ~second[20:13], second[12:0]}), 1'b0, id);
+      if (requested(entries[1]) != counts[1] || requested(entries[2]) != counts[2]) begin
+        fail("a level-2 key filled after the invalidate was read from the fabric again");
+      end
+      translate(2, rid, with_offset(stale), 1'b0, id);
+      expect_status(id, OK, "page under the invalidated level-2 entry");
+      if (requested(entries[0]) == counts[0]) begin
+        fail("the invalidated level-2 entry was not read again");
+      end
+    end
+  endtask
+
+  // Context set shared by two requesters (same rid[5:0])
+  task automatic case_context_set_sharing();
+    bit [15:0] rid_a;
+    bit [15:0] rid_b;
+    bit [47:0] pages [5];
+    bit [51:0] context_a;
+    bit [51:0] context_b;
+    int        count_a;
+    int        count_b;
+    int        id;
+    int        id_a;
+    int        id_b;
+    bit [31:0] status;
+    bit [31:0] iova_low;
+
+    begin_case("walk_cache_uncorrectable_other_way");
+    fabric_setup(3, 3, 100);
+    run_command(CMD_ALL, 16'h0, 48'h0);
+    rid_b = 16'h2A05;
+    rid_a = 16'h2A45;
+    foreach (pages[index]) begin
+      pages[index] = fresh_page((index < 2) ? rid_b : rid_a, 1'(index), 8'(index * 17));
+    end
+    reg_write(INJECT, inject_value(ARM_CONTEXT, 8'h09));
+    translate(0, rid_b, with_offset(pages[0]), 1'b0, id);
+
+    // A's lookup may itself meet B's word, which then is logged and cleared
+    translate(1, rid_a, with_offset(pages[2]), 1'b0, id, CHECK_OR, POISONED);
+    reg_read(ERR_STATUS, status);
+    if (status[0]) begin
+      expect_error_log(KIND_WALK_CACHE, SOURCE_CONTEXT, rid_a, pages[2], 1'b1,
+                       {2'b00, rid_b[5:0]}, 0, "uncorrectable context met by the other requester");
+      translate(2, rid_b, with_offset(pages[1]), 1'b0, id);
+    end else begin
+      translate(2, rid_b, with_offset(pages[1]), 1'b0, id, CHECK_STATUS, POISONED);
+      expect_error_log(KIND_WALK_CACHE, SOURCE_CONTEXT, rid_b, pages[1], 1'b1,
+                       {2'b00, rid_b[5:0]}, 0, "uncorrectable context beside a fill of the other way");
+    end
+    translate(3, rid_b, with_offset(pages[1]), 1'b0, id);
+    expect_status(id, OK, "requester walks again");
+    clear_error_log();
+
+    begin_case("walk_cache_context_filled_twice");
+    run_command(CMD_ALL, 16'h0, 48'h0);
+    rid_a     = 16'h2B07;
+    rid_b     = 16'h2B47;
+    context_a = model.context_address(rid_a);
+    context_b = model.context_address(rid_b);
+    foreach (pages[index]) begin
+      pages[index] = fresh_page((index < 3) ? rid_a : rid_b, 1'(index), 8'(index * 19));
+    end
+    id_a = send(0, rid_a, with_offset(pages[0]), 1'b0);
+    @(posedge core_clk);
+    id_b = send(2, rid_a, with_offset(pages[1]), 1'b0);
+    wait_answered(id_a);
+    wait_answered(id_b);
+    translate(1, rid_b, with_offset(pages[3]), 1'b0, id);
+    count_a = requested(context_a);
+    count_b = requested(context_b);
+    translate(3, rid_a, with_offset(pages[2]), 1'b0, id);
+    translate(3, rid_b, with_offset(pages[4]), 1'b0, id);
+    if (requested(context_a) != count_a || requested(context_b) != count_b) begin
+      fail("a context was read again after both requesters of the set were filled");
+    end
+
+    begin_case("walk_cache_fill_over_uncorrectable_way");
+    run_command(CMD_ALL, 16'h0, 48'h0);
+    rid_a     = 16'h2C09;
+    context_a = model.context_address(rid_a);
+    foreach (pages[index]) begin
+      pages[index] = fresh_page(rid_a, 1'(index), 8'(index * 23));
+    end
+    reg_write(INJECT, inject_value(ARM_CONTEXT, 8'h81));
+    id_a = send(0, rid_a, with_offset(pages[0]), 1'b0);
+    @(posedge core_clk);
+    id_b = send(2, rid_a, with_offset(pages[1]), 1'b0);
+    wait_answered(id_a);
+    wait_answered(id_b);
+    count_a = requested(context_a);
+    translate(1, rid_a, with_offset(pages[2]), 1'b0, id);
+    expect_status(id, OK, "requester after its context was filled twice");
+    reg_read(ERR_STATUS, status);
+    reg_read(ERR_IOVA_LO, iova_low);
+    if (status[0]) begin
+      fail($sformatf("ERR_STATUS %h, ERR_IOVA_LO %h after pages %h %h %h: the second context fill left the uncorrectable way",
+                     status, iova_low, pages[0], pages[1], pages[2]));
+    end
+    if (requested(context_a) != count_a) begin
+      fail("the context was read again after the second fill");
+    end
+    clear_error_log();
+  endtask
+
+  task automatic test_counterexamples();
+    program_translation();
+    stale_response_sweep("inval_page_fill_waiting_b0", CMD_PAGE, 4, 12);
+    stale_response_sweep("inval_fill_probed_before_stall", CMD_ALL, 4, 12);
+    stale_response_sweep("inval_context_fill_held_by_stall", CMD_ALL, 0, 12);
+    case_fills_dropped_one_port();
+    case_context_read_across_clear();
+    case_walk_during_stall();
+    case_command_stream("inval_page_command_stream");
+    case_poisoned_then_clean();
+    case_clean_fill_over_quarantine();
+    case_clean_walks_full_set();
+    case_quarantined_victim();
+    case_fill_meets_bad_data();
+    case_walk_cache_two_keys();
+    case_context_set_sharing();
+    case_fab_drain("reset_response_after_core_reset", 1);
   endtask

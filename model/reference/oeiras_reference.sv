@@ -7,10 +7,11 @@ package oeiras_reference;
   // ==========================================================================
   // Specification constants
   // ==========================================================================
-  localparam int PORTS       = 4;
-  localparam int RSP_DEPTH   = 10;
-  localparam int FAB_DRAIN   = 256;
-  localparam int HIT_LATENCY = 8;
+  localparam int PORTS           = 4;
+  localparam int WALKERS         = 6;
+  localparam int RSP_DEPTH       = 10;
+  localparam int FAB_DRAIN       = 256;
+  localparam int HIT_LATENCY     = 8;
 
   localparam bit [1:0] OK       = 2'd0;
   localparam bit [1:0] FAULT    = 2'd1;
