@@ -27,7 +27,7 @@ command -v openroad > /dev/null || { echo "ERROR  input  openroad is not on PATH
 # that corner's alone
 : > "$folder/figures.log"
 for corner in "" slow fast; do
-  PHYSICAL_DB=$database PHYSICAL_CORNER=$corner \
+  PHYSICAL_DB=$database PHYSICAL_CORNER=$corner PHYSICAL_OUT=$folder \
     timeout 1800 openroad -no_init -no_splash -threads 4 -exit "$here/physical_figures.tcl" \
     > "$folder/session_${corner:-area}.log" 2>&1
   status=$?

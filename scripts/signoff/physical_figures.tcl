@@ -62,9 +62,10 @@ if {$corner eq ""} {
     exit 2
   }
 
-  # The outline is sized for 54% at the floorplan. All cells stand in the
-  # south band, about half the core, so above 70% that band is fuller than
-  # the placement density it was planned at.
+  # The outline is sized for the specification's 54% at the floorplan, so
+  # a lower figure means it was not sized from the measured cells. The tree,
+  # repair and hold buffers add to it, and 70% is kept as the ceiling for
+  # routing the south band, which holds every cell.
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
   set word [expr {$utilization >= $utilization_floor && $utilization <= $utilization_ceiling ? "PASS" : "FAIL"}]
   result $word utilization [format "%.1f%% (cells %.0f + taps %.0f + macros %.0f of %.0f um2), limit %.0f to %.0f%%" \
@@ -116,8 +117,12 @@ if {$routed && [file readable $spef]} {
   read_spef $spef
   set parasitics "read from [file tail $spef]"
 } elseif {$routed} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  set parasitics "extracted"
+  set spef $::env(PHYSICAL_OUT)/extracted_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted with the platform's RCX rules"
 } else {
   # Clock wires as the flow estimates them before routing, on M5
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -187,9 +192,8 @@ proc spread {start forward} {
     dict set masks $net $bits
     lappend work $net
   }
-  while {[llength $work]} {
-    set net [lindex $work end]
-    set work [lrange $work 0 end-1]
+  for {set index 0} {$index < [llength $work]} {incr index} {
+    set net [lindex $work $index]
     set bits [dict get $masks $net]
     foreach iterm [$net getITerms] {
       if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} { continue }
