@@ -22,7 +22,7 @@ proc chain_flops {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set flops {}
-  while {[llength [$net getBTerms]] == 0 || [llength $flops] == 0} {
+  while {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT] < 0} {
     set inst [[driver_of $net] getInst]
     if {[string match SDF* [[$inst getMaster] getName]]} {
       lappend flops $inst
