@@ -37,5 +37,9 @@ for corner in "" slow fast; do
       || echo "ERROR  session_${corner:-area}  openroad stopped with status $status (see $folder/session_${corner:-area}.log)" >> "$folder/figures.log"
   fi
 done
+for item in utilization slvt_share balance_slow balance_fast; do
+  grep -q -E "^(PASS|FAIL|ERROR) +$item " "$folder/figures.log" \
+    || echo "ERROR  $item  no figure was written" >> "$folder/figures.log"
+done
 grep -E 'corner, parasitics' "$folder/figures.log"
 exec "$here/verdict.tcl" check_physical "$folder/figures.log"
