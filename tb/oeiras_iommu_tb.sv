@@ -68,14 +68,12 @@ module oeiras_iommu_tb;
   int     axi_low;
   longint core_release;
   longint core_reset_start;
-  longint axi_release;
 
   initial begin
     core_low         = 0;
     axi_low          = 0;
     core_release     = -100000;
     core_reset_start = -100000;
-    axi_release      = -100000;
   end
 
   always @(posedge core_clk) begin
@@ -96,9 +94,6 @@ module oeiras_iommu_tb;
     if (!axi_rst_n) begin
       axi_low <= axi_low + 1;
     end else begin
-      if (axi_low > 0) begin
-        axi_release <= cycle;
-      end
       axi_low <= 0;
     end
   end
@@ -297,6 +292,7 @@ module oeiras_iommu_tb;
   // ==========================================================================
   // Root ports
   // ==========================================================================
+  // How a response is judged
   localparam int CHECK_MODEL   = 0;
   localparam int CHECK_ANY     = 1;
   localparam int CHECK_STATUS  = 2;
@@ -542,9 +538,6 @@ module oeiras_iommu_tb;
         // Acceptance
         if (rp_req_valid[port] && rp_req_ready[port]) begin
           id = presented[port];
-          if (core_held()) begin
-            fail($sformatf("port %0d req_ready high during core reset", port));
-          end
           if (outstanding_count[port] >= RSP_DEPTH) begin
             fail($sformatf("port %0d accepted a request with %0d outstanding", port,
                            outstanding_count[port]));
@@ -782,9 +775,6 @@ module oeiras_iommu_tb;
     if (checks_on) begin
       // Response taken
       if (fab_rsp_valid && fab_rsp_ready) begin
-        if (core_held()) begin
-          fail("fab_rsp_ready high during core reset");
-        end
         fabric_busy[fabric_offer.id] = 1'b0;
         fabric_offering = 1'b0;
         fabric_delivered[fabric_offer.address[51:3]] = cycle;

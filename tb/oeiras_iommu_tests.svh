@@ -1836,8 +1836,11 @@
     id_a = send(0, rid, with_offset(page), 1'b0, CHECK_STATUS, POISONED);
     @(posedge core_clk);
     id_b = send(2, rid, with_offset(page), 1'b0, CHECK_STATUS, POISONED);
-    while (requested(leaf) < 2 && !requests[id_a].answered) begin
+    for (int waited = 0; waited < 2000 && requested(leaf) < 2; waited++) begin
       @(posedge core_clk);
+    end
+    if (requested(leaf) < 2) begin
+      fail("two requests of one absent page did not both walk");
     end
     fabric_release[leaf[51:3]] = 1;
     wait_answered(id_a);
