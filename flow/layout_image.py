@@ -43,10 +43,22 @@ for kind, (lx, ly, ux, uy) in boxes:
     if kind in layers:
         top.shapes(layers[kind]).insert(db.DBox(lx, ly, ux, uy))
 
+# Legend below the die: a swatch and the name of each unit of 20 cells or more
+die = next(values for kind, values in boxes if kind == "die")
+text_layer = layout.layer(100, 0)
+listed = [kind for kind in units if counts[kind] >= 20]
+step = (die[2] - die[0]) / max(1, len(listed))
+for index, kind in enumerate(listed):
+    x = die[0] + index * step
+    top.shapes(layers[kind]).insert(db.DBox(x, die[1] - 9.0, x + 5.0, die[1] - 4.0))
+    top.shapes(text_layer).insert(db.DText(kind[5:], db.DTrans(x + 6.5, die[1] - 8.5)))
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", "4")
+view.set_config("text-font", "1")
 view.show_layout(layout, False)
 view.clear_layers()
 for kind in order:
@@ -59,11 +71,15 @@ for kind in order:
     node.dither_pattern = 0 if filled else 1
     node.width = 1
     view.insert_layer(view.end_layers(), node)
+node = lay.LayerPropertiesNode()
+node.source = "100/0"
+node.name = "legend"
+node.frame_color = 0x000000
+view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
 
-die = next(values for kind, values in boxes if kind == "die")
-height_px = max(200, int(width_px * (die[3] - die[1]) / (die[2] - die[0])) + 40)
+height_px = max(200, int(width_px * (die[3] - die[1] + 12.0) / (die[2] - die[0])) + 40)
 view.save_image(png_path, width_px, height_px)
 
 legend = ", ".join(f"{kind[5:]} {counts[kind]}" for kind in units)

@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^(TAP|PHY_|FILLER|DECAP)} $name] || [string match TAPCELL* [$master getName]]} {
     set kind tap
-  } elseif {[regexp {^\\?([A-Za-z][A-Za-z0-9_]*)\.} $name -> unit]} {
-    set kind "unit:$unit"
+  } elseif {[regexp {^([A-Za-z\\][^.]*)\.} $name -> unit]} {
+    set kind "unit:[string map {\\ {}} $unit]"
   } else {
     set kind glue
   }

@@ -20,61 +20,61 @@ set walk_escape 8.0
 # ------------------------------------------------------------------------------
 #  Find each macro by master and instance path
 # ------------------------------------------------------------------------------
-set ::macro_seen [dict create]
+# Bank, way and cache numbers are read from the instance path, escaped
+# (g_bank\[0\]) or plain (u_bank0). Walk caches are named by their role or
+# numbered context, level 1, level 2.
+proc path_index {name word} {
+  if {[regexp "${word}\\\\?\\\[?(\\d)" $name -> index]} { return $index }
+  return ""
+}
 
-proc find_macro {master pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
-      lappend found $inst
+set roles [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  set role ""
+  if {$master eq "fakeram_256x64"} {
+    set bank [path_index $name bank]
+    set way [path_index $name way]
+    set kinds [lmap kind {tag data} {expr {[string match *$kind* $name] ? $kind : [continue]}}]
+    if {$bank ne "" && $way ne "" && [llength $kinds] == 1} {
+      set role "bank$bank/way$way/$kinds"
     }
+  } elseif {$master eq "fakeram7_64x256" && [string match *u_walker* $name]} {
+    foreach {word index} {context 0 level1 1 level2 2} {
+      if {[string match *$word* $name]} { set role "walk/$index" }
+    }
+    if {$role eq "" && [path_index $name cache] ne ""} {
+      set role "walk/[path_index $name cache]"
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    continue
   }
-  if {[llength $found] != 1} {
-    utl::error FLW 920 "Expected one $master matching $pattern, found [llength $found]."
+  if {$role eq "" || [dict exists $roles $role]} {
+    utl::error FLW 920 "Macro $name ($master) has no place in the plan."
   }
-  set inst [lindex $found 0]
-  if {[dict exists $::macro_seen [$inst getName]]} {
-    utl::error FLW 921 "Macro [$inst getName] matches two roles."
-  }
-  dict set ::macro_seen [$inst getName] $pattern
-  return $inst
+  dict set roles $role $inst
 }
 
-# Pins are on the master's west edge, so MY turns them to the east. y is
-# rounded down to the M4 track pitch, which puts the macro pins on tracks and
-# keeps the row under the core's top edge.
-proc put_macro {inst x y orient} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set track 0.048
-  set y [expr {floor($y / $track + 1e-6) * $track}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-  return [expr {[[$inst getBBox] xMax] / double($dbu)}]
+proc macro_for {role} {
+  upvar 1 roles roles
+  if {![dict exists $roles $role]} {
+    utl::error FLW 921 "No macro found for $role."
+  }
+  return [dict get $roles $role]
 }
 
-proc bank_ways {bank} {
+set banks {}
+foreach bank {0 1} {
   set ways {}
   foreach way {0 1 2 3} {
-    lappend ways [list \
-      [find_macro fakeram_256x64 "*u_bank${bank}*way${way}*tag*"] \
-      [find_macro fakeram_256x64 "*u_bank${bank}*way${way}*data*"]]
+    lappend ways [list [macro_for bank$bank/way$way/tag] [macro_for bank$bank/way$way/data]]
   }
-  return $ways
+  lappend banks $ways
 }
-
-set banks   [list [bank_ways 0] [bank_ways 1]]
-set context [find_macro fakeram7_64x256 "*u_walker*context*"]
-set level1  [find_macro fakeram7_64x256 "*u_walker*level1*"]
-set level2  [find_macro fakeram7_64x256 "*u_walker*level2*"]
-
-set strays {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && ![dict exists $::macro_seen [$inst getName]]} {
-    lappend strays [$inst getName]
-  }
-}
-if {[llength $strays] > 0} {
-  utl::error FLW 922 "Macros outside the plan: [join $strays {, }]"
-}
+set context [macro_for walk/0]
+set level1  [macro_for walk/1]
+set level2  [macro_for walk/2]
 
 # ------------------------------------------------------------------------------
 #  Row widths
@@ -97,6 +97,17 @@ set core_width [expr {$core_ux - $core_lx}]
 set narrow [expr {$core_width < 450.0}]
 utl::info FLW 923 [format "Macro row %.2f um in a core %.2f um wide, %s floorplan." \
   $row_width $core_width [expr {$narrow ? "fallback" : "main"}]]
+
+# Pins are on the master's west edge, so MY turns them to the east. y is
+# rounded down to the M4 track pitch, which puts the macro pins on tracks and
+# keeps the row under the core's top edge.
+proc put_macro {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set track 0.048
+  set y [expr {floor($y / $track + 1e-6) * $track}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  return [expr {[[$inst getBBox] xMax] / double($dbu)}]
+}
 
 # Each way: tag (MY) and data (R0) face across the channel, and the next way
 # stands back to back with this one.
