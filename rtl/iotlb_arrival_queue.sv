@@ -13,6 +13,7 @@ module iotlb_arrival_queue
   input  request_t         push_request,
   input  logic             pop,
   output logic             not_empty,
+  output logic             not_empty_next,
   output request_t         head,
   output logic [SET_W-1:0] head_set,
   output logic             credit_return
@@ -70,6 +71,9 @@ module iotlb_arrival_queue
   // ==========================================================================
   // Pointers and credit
   // ==========================================================================
+  // not_empty_next lets the bank register its next arbitration a cycle early.
+  assign not_empty_next = push || (count > 2'(pop));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index   <= 2'd0;
@@ -86,7 +90,7 @@ module iotlb_arrival_queue
         read_index <= next_index;
       end
       count         <= count + 2'(push) - 2'(pop);
-      not_empty     <= push || (count > 2'(pop));
+      not_empty     <= not_empty_next;
       head_set      <= head_set_next;
       credit_return <= pop;
     end

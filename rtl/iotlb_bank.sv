@@ -66,29 +66,28 @@ module iotlb_bank
   // ==========================================================================
   // Control inputs
   // ==========================================================================
-  // Stall, clear and injection controls arrive from across the block and
-  // are registered here once before they fan out.
-  logic       stall_q;
+  // Clear and injection controls arrive from across the block and are
+  // registered here once before they fan out. The stall goes straight into
+  // the registered B0 selects.
   logic       clear_start_q;
   inval_t     clear_scope_q;
+  inval_t     clear_scope_next;
   logic [7:0] inject_mask_q;
   logic       inject_tag_arm_q;
   logic       inject_data_arm_q;
 
+  assign clear_scope_next = clear_start ? clear_scope : clear_scope_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stall_q           <= 1'b0;
       clear_start_q     <= 1'b0;
       clear_scope_q     <= '0;
       inject_mask_q     <= '0;
       inject_tag_arm_q  <= 1'b0;
       inject_data_arm_q <= 1'b0;
     end else begin
-      stall_q           <= stall;
       clear_start_q     <= clear_start;
-      if (clear_start) begin
-        clear_scope_q <= clear_scope;
-      end
+      clear_scope_q     <= clear_scope_next;
       inject_mask_q     <= inject_mask;
       inject_tag_arm_q  <= inject_tag_arm;
       inject_data_arm_q <= inject_data_arm;
@@ -99,6 +98,7 @@ module iotlb_bank
   // Arrival queues
   // ==========================================================================
   logic [PORTS-1:0] waiting;
+  logic [PORTS-1:0] waiting_next;
   logic [PORTS-1:0] grant;
   request_t         heads     [PORTS];
   logic [SET_W-1:0] head_sets [PORTS];
@@ -106,31 +106,32 @@ module iotlb_bank
   for (genvar port = 0; port < PORTS; port++) begin : g_arrival
 
     iotlb_arrival_queue u_queue (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .push          (arrival_valid[port]),
-      .push_request  (arrival_request[port]),
-      .pop           (grant[port]),
-      .not_empty     (waiting[port]),
-      .head          (heads[port]),
-      .head_set      (head_sets[port]),
-      .credit_return (credit_return[port])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .push           (arrival_valid[port]),
+      .push_request   (arrival_request[port]),
+      .pop            (grant[port]),
+      .not_empty      (waiting[port]),
+      .not_empty_next (waiting_next[port]),
+      .head           (heads[port]),
+      .head_set       (head_sets[port]),
+      .credit_return  (credit_return[port])
     );
   end
 
   // Round robin. The ports from the one after the last served upwards are
   // marked in a register, so the pick is the lowest waiting port among them,
   // or else the lowest waiting port of all.
-  logic [PORTS-1:0] priority_ports;
-  logic [PORTS-1:0] preferred;
-  logic [PORTS-1:0] preferred_pick;
-  logic [PORTS-1:0] any_pick;
-  logic [PORTS-1:0] rotation_pick;
+  function automatic logic [PORTS-1:0] rotation_pick(
+    input logic [PORTS-1:0] ready,
+    input logic [PORTS-1:0] favoured
+  );
+    logic [PORTS-1:0] preferred;
+    logic [PORTS-1:0] preferred_pick;
+    logic [PORTS-1:0] any_pick;
 
-  assign preferred = waiting & priority_ports;
-
-  always_comb begin
+    preferred      = ready & favoured;
     preferred_pick = '0;
     any_pick       = '0;
     for (int port = PORTS - 1; port >= 0; port--) begin
@@ -138,14 +139,25 @@ module iotlb_bank
         preferred_pick       = '0;
         preferred_pick[port] = 1'b1;
       end
-      if (waiting[port]) begin
+      if (ready[port]) begin
         any_pick       = '0;
         any_pick[port] = 1'b1;
       end
     end
-  end
+    return (|preferred) ? preferred_pick : any_pick;
+  endfunction
 
-  assign rotation_pick = (|preferred) ? preferred_pick : any_pick;
+  logic [PORTS-1:0] priority_ports;
+  logic [PORTS-1:0] priority_next;
+
+  always_comb begin
+    priority_next = priority_ports;
+    for (int port = 0; port < PORTS; port++) begin
+      if (grant[port]) begin
+        priority_next = ~((PORTS'(2) << port) - PORTS'(1));
+      end
+    end
+  end
 
   // ==========================================================================
   // Fill register
@@ -154,6 +166,7 @@ module iotlb_bank
   logic  fill_ready_q;
   logic  fill_busy;
   logic  fill_waiting;
+  logic  fill_waiting_next;
   logic  fill_accept;
   logic  fill_finish;
   logic  fill_clk;
@@ -186,32 +199,82 @@ module iotlb_bank
   // Invalidation scan
   // ==========================================================================
   logic             scan_active;
+  logic             scan_active_next;
   logic [SET_W-1:0] scan_set;
   logic             scan_rid;
+  logic             scan_rid_next;
   logic             scan_last;
   logic [VPN_W-1:0] scan_vpn;
   logic             flash_clear;
   logic             clear_scans;
 
-  assign scan_rid    = (clear_scope_q.kind == INVAL_RID);
-  assign scan_last   = !scan_rid || (scan_set == '1);
-  assign scan_vpn    = scan_rid ? {27'd0, scan_set, 1'(BANK)} : clear_scope_q.vpn;
-  assign flash_clear = clear_start_q && (clear_scope_q.kind == INVAL_ALL);
-  assign clear_scans = (clear_scope_q.kind == INVAL_RID)
-                    || ((clear_scope_q.kind == INVAL_PAGE) && (clear_scope_q.vpn[0] == 1'(BANK)));
+  assign scan_rid      = (clear_scope_q.kind == INVAL_RID);
+  assign scan_rid_next = (clear_scope_next.kind == INVAL_RID);
+  assign scan_last     = !scan_rid || (scan_set == '1);
+  assign scan_vpn      = scan_rid ? {27'd0, scan_set, 1'(BANK)} : clear_scope_q.vpn;
+  assign flash_clear   = clear_start_q && (clear_scope_q.kind == INVAL_ALL);
+  assign clear_scans   = (clear_scope_q.kind == INVAL_RID)
+                      || ((clear_scope_q.kind == INVAL_PAGE) && (clear_scope_q.vpn[0] == 1'(BANK)));
 
   // ==========================================================================
   // B0: arbitration and macro launch
   // ==========================================================================
   // A pending write always takes B0. Other work starts only while the error
   // queue is empty, in the order fill probe, scan, lookups.
+  //
+  // The choice is made one cycle early from the next state of every register
+  // that it depends on, and held in address_select, lookup_select and the two
+  // read enables. No arbitration logic then lies between a register and the
+  // macros, only the select of a registered set index.
+  typedef struct packed {
+    logic [PORTS-1:0] port;
+    logic             scan_page;
+    logic             scan_set;
+    logic             probe;
+  } address_select_t;
+
+  function automatic address_select_t choose_address(
+    input logic             write_waiting,
+    input logic             fill_ready_to_probe,
+    input logic             scanning,
+    input logic             scanning_by_rid,
+    input logic [PORTS-1:0] pick
+  );
+    address_select_t select;
+
+    select = '0;
+    if (!write_waiting) begin
+      if (fill_ready_to_probe) begin
+        select.probe = 1'b1;
+      end else if (scanning) begin
+        select.scan_set  = scanning_by_rid;
+        select.scan_page = !scanning_by_rid;
+      end else begin
+        select.port = pick;
+      end
+    end
+    return select;
+  endfunction
+
+  function automatic logic [PORTS-1:0] choose_lookup(
+    input logic             write_waiting,
+    input logic             stalled,
+    input logic             fill_held,
+    input logic             scanning,
+    input logic [PORTS-1:0] pick
+  );
+    return (!write_waiting && !stalled && !fill_held && !scanning) ? pick : '0;
+  endfunction
+
   logic                   write_pending;
   logic                   write_fill;
   logic [WAYS-1:0]        write_way;
   logic [SET_W-1:0]       write_set;
   logic                   errors_empty;
+  logic                   errors_empty_next;
 
-  logic                   start_allowed;
+  address_select_t        address_select;
+  logic [PORTS-1:0]       lookup_select;
   logic                   probe_start;
   logic                   probe_drop;
   logic                   scan_start;
@@ -221,10 +284,9 @@ module iotlb_bank
   logic                   write_go;
   operation_t             b0_operation;
 
-  assign start_allowed   = !write_pending && errors_empty;
-  assign probe_start     = start_allowed && !stall_q && fill_waiting;
-  assign scan_start      = start_allowed && scan_active && !probe_start;
-  assign grant           = (start_allowed && !stall_q && !fill_waiting && !scan_active) ? rotation_pick : '0;
+  assign probe_start     = errors_empty && address_select.probe;
+  assign scan_start      = errors_empty && (address_select.scan_set || address_select.scan_page);
+  assign grant           = lookup_select & {PORTS{errors_empty}};
   assign lookup_start    = |grant;
   assign probe_drop      = probe_start && fill_slot_stale;
   assign operation_start = (probe_start && !probe_drop) || scan_start || lookup_start;
@@ -263,25 +325,24 @@ module iotlb_bank
   logic [63:0]       tag_wdata;
   logic [63:0]       data_wdata;
 
-  assign read_tags = probe_start || scan_start || lookup_start;
-  assign read_data = probe_start || lookup_start;
-
-  // The address has the longest wires of the bank, so it is chosen from
-  // registered state alone, ahead of the start conditions. When nothing
-  // starts the enables are low and the address is unused.
-  logic [SET_W-1:0] lookup_set;
+  // The address ignores the error queue and the slot stale bits. When
+  // nothing starts, the enables are low and the address is unused.
+  //
+  // The write address joins last, through a kept net, because its register
+  // sits by the B3 logic under the macros while the arrival queues can be
+  // placed far along the band.
+  (* keep *) logic [SET_W-1:0] start_addr;
 
   always_comb begin
-    lookup_set = '0;
+    start_addr = (fill_q.request.vpn[SET_W:1] & {SET_W{address_select.probe}})
+               | (scan_set                    & {SET_W{address_select.scan_set}})
+               | (clear_scope_q.vpn[SET_W:1]  & {SET_W{address_select.scan_page}});
     for (int port = 0; port < PORTS; port++) begin
-      lookup_set = lookup_set | (head_sets[port] & {SET_W{rotation_pick[port]}});
+      start_addr = start_addr | (head_sets[port] & {SET_W{address_select.port[port]}});
     end
   end
 
-  assign macro_addr = write_pending ? write_set
-                    : (fill_waiting && !stall_q) ? fill_q.request.vpn[SET_W:1]
-                    : scan_active ? scan_vpn[SET_W:1]
-                    : lookup_set;
+  assign macro_addr = write_pending ? write_set : start_addr;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_enable
     assign tag_ce[way]  = read_tags || (write_go && write_fill && write_way[way]);
@@ -847,9 +908,13 @@ module iotlb_bank
   logic probe_done;
   logic fill_busy_next;
 
-  assign probe_done     = is_probe && !probe_write;
-  assign fill_finish    = probe_drop || probe_done || (write_pending && write_fill);
-  assign fill_busy_next = (fill_busy && !fill_finish) || fill_accept;
+  assign probe_done        = is_probe && !probe_write;
+  assign fill_finish       = probe_drop || probe_done || (write_pending && write_fill);
+  assign fill_busy_next    = (fill_busy && !fill_finish) || fill_accept;
+  assign fill_waiting_next = fill_accept || (fill_waiting && !probe_start);
+  assign scan_active_next  = clear_start_q ? clear_scans
+                           : scan_start ? !scan_last
+                           : scan_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -862,32 +927,74 @@ module iotlb_bank
       clear_done      <= 1'b0;
       idle            <= 1'b1;
     end else begin
-      fill_busy     <= fill_busy_next;
-      fill_ready_q  <= !fill_busy_next && !stall;
-
-      if (fill_accept) begin
-        fill_waiting <= 1'b1;
-      end else if (probe_start) begin
-        fill_waiting <= 1'b0;
-      end
-
-      for (int port = 0; port < PORTS; port++) begin
-        if (grant[port]) begin
-          priority_ports <= ~((PORTS'(2) << port) - PORTS'(1));
-        end
-      end
+      fill_busy      <= fill_busy_next;
+      fill_ready_q   <= !fill_busy_next && !stall;
+      fill_waiting   <= fill_waiting_next;
+      priority_ports <= priority_next;
+      scan_active    <= scan_active_next;
 
       if (clear_start_q) begin
-        scan_active <= clear_scans;
-        scan_set    <= '0;
+        scan_set <= '0;
       end else if (scan_start) begin
-        scan_active <= !scan_last;
-        scan_set    <= scan_set + 1'b1;
+        scan_set <= scan_set + 1'b1;
       end
 
       clear_done <= (clear_start_q && !clear_scans) || (is_scan && s3_last);
       idle       <= !(probe_start || operation_start || write_pending || s1_valid || s2_valid || s3_valid
                       || response_valid[0] || response_valid[1] || response_valid[2] || response_valid[3]);
+    end
+  end
+
+  // ==========================================================================
+  // Next B0 selection
+  // ==========================================================================
+  // Every argument is the value that its register loads at this edge
+  // (write_create for write_pending), so the registered selects and read
+  // enables always equal what the current registers give.
+  logic [PORTS-1:0] pick_next;
+  address_select_t  address_select_next;
+  logic [PORTS-1:0] lookup_select_next;
+
+  assign pick_next           = rotation_pick(waiting_next, priority_next);
+  assign address_select_next = choose_address(write_create, fill_waiting_next && !stall,
+                                              scan_active_next, scan_rid_next, pick_next);
+  assign lookup_select_next  = choose_lookup(write_create, stall, fill_waiting_next,
+                                             scan_active_next, pick_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_select <= '0;
+      lookup_select  <= '0;
+      read_tags      <= 1'b0;
+      read_data      <= 1'b0;
+    end else begin
+      address_select <= address_select_next;
+      lookup_select  <= lookup_select_next;
+      read_tags      <= errors_empty_next && (address_select_next.probe || address_select_next.scan_set
+                                              || address_select_next.scan_page || (|lookup_select_next));
+      read_data      <= errors_empty_next && (address_select_next.probe || (|lookup_select_next));
+    end
+  end
+
+  // Registered selection check. stall_q serves the check alone, so synthesis
+  // removes it.
+  logic stall_q;
+
+  always_ff @(posedge clk) begin
+    stall_q <= rst_n && stall;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (address_select == choose_address(write_pending, fill_waiting && !stall_q, scan_active,
+                                               scan_rid, rotation_pick(waiting, priority_ports)))
+        else $error("registered macro address select differs from the arbitration");
+      assert (lookup_select == choose_lookup(write_pending, stall_q, fill_waiting, scan_active,
+                                             rotation_pick(waiting, priority_ports)))
+        else $error("registered lookup select differs from the arbitration");
+      assert ((read_tags == (probe_start || scan_start || lookup_start))
+              && (read_data == (probe_start || lookup_start)))
+        else $error("registered macro read enable differs from the start conditions");
     end
   end
 
@@ -959,6 +1066,7 @@ module iotlb_bank
     .push_data_error (data_event),
     .push_data_way   (hit_index),
     .empty           (errors_empty),
+    .empty_next      (errors_empty_next),
     .error_valid     (error_valid),
     .error           (error)
   );

@@ -18,6 +18,7 @@ module iotlb_error_queue
   input  logic             push_data_error,
   input  logic [WAY_W-1:0] push_data_way,
   output logic             empty,
+  output logic             empty_next,
 
   output logic             error_valid,
   output error_t           error
@@ -98,7 +99,8 @@ module iotlb_error_queue
     end
   end
 
-  assign pop = !empty && ((pending & ~pick) == '0);
+  assign pop        = !empty && ((pending & ~pick) == '0);
+  assign empty_next = !push && (count == 3'(pop));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,7 +122,7 @@ module iotlb_error_queue
         sent <= sent | pick;
       end
       count       <= count + 3'(push) - 3'(pop);
-      empty       <= !push && (count == 3'(pop));
+      empty       <= empty_next;
       error_valid <= |pending;
       if (!empty) begin
         error.kind   <= pick[WAYS] ? ERR_TLB_DATA : ERR_TLB_TAG;
