@@ -249,7 +249,6 @@ module walk_cache
   logic [7:0]           e_check;
   logic [7:0]           e_mask;
   logic                 e_arm;
-  logic [1:0]           e_bad;
   logic                 macro_ce;
   logic                 macro_we;
   logic [5:0]           macro_addr;
@@ -375,7 +374,7 @@ module walk_cache
 
   // A valid way holding the key is reused first, then a valid way with an
   // uncorrectable word, which may hold the key, then an empty way, then the
-  // victim. An uncorrectable way is also cleared here.
+  // victim.
   always_comb begin
     if (match[0]) begin
       fill_way = 1'b0;
@@ -394,7 +393,15 @@ module walk_cache
     end
   end
 
-  assign clear_ways = (stage_c.kind == OP_SCAN) ? (bad | scan_match) : bad;
+  // A fill clears and reports no uncorrectable way. The way it takes is
+  // rewritten, and one it leaves stays valid, so the next lookup logs it.
+  always_comb begin
+    case (stage_c.kind)
+      OP_LOOKUP: clear_ways = bad;
+      OP_SCAN:   clear_ways = bad | scan_match;
+      default:   clear_ways = '0;
+    endcase
+  end
 
   // ==========================================================================
   // Valid bits and victims
@@ -466,7 +473,6 @@ module walk_cache
     e_check <= fill_check;
     e_mask  <= inject_mask;
     e_arm   <= inject_arm && !inject_used;
-    e_bad   <= bad;
   end
 
   always_ff @(posedge clk) begin
@@ -518,7 +524,7 @@ module walk_cache
       result_ppn   <= entry[hit_way].ppn;
       result_read  <= entry[hit_way].read;
       result_write <= entry[hit_way].write;
-      result_bad   <= write_pending ? e_bad : bad;
+      result_bad   <= write_pending ? 2'b00 : bad;
     end
   end
 

@@ -47,7 +47,6 @@ module walk_slot
   // Walk-cache fill results
   input  logic                 cache_fill_valid [3],
   input  logic [SLOT_ID_W-1:0] cache_fill_slot  [3],
-  input  logic [1:0]           cache_fill_bad   [3],
 
   // Address result
   input  logic                 address_valid,
@@ -131,15 +130,15 @@ module walk_slot
   end
 
   always_comb begin
-    errors_found = '0;
     for (int cache = 0; cache < 3; cache++) begin
       cache_fill_here[cache] = cache_fill_valid[cache] && (cache_fill_slot[cache] == SLOT_ID);
-      if (cache_fill_here[cache]) begin
-        errors_found[ERROR_CACHE+2*cache +: 2] = cache_fill_bad[cache];
-      end
     end
+  end
+
+  always_comb begin
+    errors_found = '0;
     if (lookup_here) begin
-      errors_found[ERROR_CACHE +: 6] = errors_found[ERROR_CACHE +: 6] | lookup_bad;
+      errors_found[ERROR_CACHE +: 6] = lookup_bad;
     end
     errors_found[ERROR_RESIDUE] = address_here && (state == ADDRESS_WAIT) && address_mismatch;
     errors_found[ERROR_FABRIC]  = fetch_here && (state == FETCH_WAIT) && fetch_poison && !stale;

@@ -171,7 +171,6 @@ module walker
   logic                 lookup_write;
   logic                 cache_fill_valid [CACHES];
   logic [SLOT_ID_W-1:0] cache_fill_slot  [CACHES];
-  logic [1:0]           cache_fill_bad   [CACHES];
   logic                 address_valid;
   logic [SLOT_ID_W-1:0] address_slot;
   logic [PA_W-1:0]      address_sum;
@@ -215,7 +214,6 @@ module walker
       .lookup_write     (lookup_write),
       .cache_fill_valid (cache_fill_valid),
       .cache_fill_slot  (cache_fill_slot),
-      .cache_fill_bad   (cache_fill_bad),
       .address_valid    (address_valid),
       .address_slot     (address_slot),
       .address_sum      (address_sum),
@@ -458,7 +456,6 @@ module walker
 
     assign cache_fill_valid[cache] = result_valid[cache] && result_fill[cache];
     assign cache_fill_slot[cache]  = result_slot[cache];
-    assign cache_fill_bad[cache]   = result_bad[cache];
   end
 
   // Lookup summary: the deepest level that hits names the next table
