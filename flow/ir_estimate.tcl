@@ -65,11 +65,29 @@ if {!$floorplan} {
 }
 
 set out [open $::env(REPORTS_DIR)/flow_ir_$stage.txt w]
-puts $out [format "power   %.1f mW logic on %s, %.1f mW in %d SRAMs, supply %.2f V" \
-  $logic_mw $carriers [expr {$sram_total * 1e3}] [dict size [dict filter $sram_mw script {k v} {expr 1}]] $supply]
+puts $out [format "power   %.1f mW logic on %s, %.1f mW in the SRAMs, supply %.2f V" \
+  $logic_mw $carriers [expr {$sram_total * 1e3}] $supply]
+
+# Worst node of each net, read back from the solver's voltage file
 foreach net {VDD VSS} {
-  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-  analyze_power_grid -net $net -corner slow -source_type FULL \
-    -voltage_file $::env(REPORTS_DIR)/flow_ir_${stage}_$net.csv
+  set nominal [expr {$net eq "VDD" ? $supply : 0.0}]
+  set voltages $::env(REPORTS_DIR)/flow_ir_${stage}_$net.csv
+  set_pdnsim_net_voltage -net $net -voltage $nominal
+  analyze_power_grid -net $net -corner slow -source_type FULL -voltage_file $voltages
+  set handle [open $voltages]
+  gets $handle
+  set worst 0.0
+  set where ""
+  while {[gets $handle line] >= 0} {
+    lassign [split $line ,] inst pin layer x y voltage
+    set drop [expr {abs($voltage - $nominal)}]
+    if {$drop > $worst} {
+      set worst $drop
+      set where "$inst at ($x, $y)"
+    }
+  }
+  close $handle
+  puts $out [format "%-7s worst drop %.1f mV, %.2f%% of the supply, at %s" $net \
+    [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $where]
 }
 close $out
