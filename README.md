@@ -1,0 +1,97 @@
+# oeiras-iommu
+
+oeiras_iommu is the checked I/O translation unit of a server I/O die. It
+translates 48-bit I/O virtual addresses from four PCIe Gen5 root ports into
+40-bit physical page numbers through a two-bank IOTLB of 16 SRAM macros, walks
+four-level page tables over the coherent fabric with three walk-cache macros,
+contains every uncorrectable fault with a poisoned response, and runs
+invalidation commands from an AXI4-Lite register port. It is built flat in
+ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
+
+![Placed layout](runs/p01_first_placement.png)
+
+The design is not signed off. The table below gives each target of the
+specification with the best measured figure, the run that produced it and the
+commit it was measured on.
+
+## Targets and results
+
+Each target of the specification is given in the following table with its
+measured figure and where that figure comes from. Placement figures are
+estimates with ideal clocks and typical-only SRAM views derated by 10%.
+
+| Target                              | Limit                 | Measured                          | Run, commit |
+|-------------------------------------|-----------------------|-----------------------------------|-------------|
+| Clock                               | 1.0 GHz (core_clk)    | synthesized and placed at 1.0 ns  | p01, 863cef0 |
+| Setup at SS, placed, 5% OCV, 30 ps  | WNS >= -50 ps at placement, 0 at sign-off | -47.5 ps, TNS -309.9 ps | p01, 863cef0 |
+| Hold at FF, placed                  | >= 0                  | +0.8 ps                           | p01, 863cef0 |
+| Cells at synthesis                  | about 50,000 (limit 100,000) | 82,694 at WALKERS = 6 (84,066 at 8) | p01; first synthesis, 3e52e13 |
+| Hit throughput                      | >= 2000 hits per 1,000 cycles | 2000                      | bench workload, `signoff --only bench`, 03fde78 |
+| Hit latency                         | <= 8 cycles           | 7                                 | bench workload, 03fde78 |
+| Utilization at start                | 54%                   | 56.4% placed (cells and macros)   | p01, `scripts/check_targets.tcl` |
+| Outline                             | 5:1                   | core 505.60 x 100.98 um (5.007:1) | p01 |
+| SLVT share of cells                 | <= 32%                | 13.6% placed                      | p01 |
+| Static IR drop per rail             | <= 3%                 | 1.61% VDD, 1.49% VSS (floorplan estimate) | fp01 |
+| Signal layers                       | M1 to M7              | MAX_ROUTING_LAYER M7, no port above M7 | p01, `scripts/check_targets.tcl` |
+| Routed setup and hold, DRC, LVS, sign-off | SIGNOFF PASS    | not yet run: no routed database   | none |
+
+
+## Closed and open
+
+Closed: the specification and interface documents (doc/), the design review
+table, the reference model, the three Murphi models (`make model`: the
+invalidation protocol with 1,802,184 states in 7 s, the bank pipeline with
+2,513,584 states in 140 s, the walk-cache fill path with 17,562 states in
+7 s, all with no error; 18 variants of the plan as written fail with their
+counterexample), the full-size RTL, the self-checking testbench (9 runs,
+all passing), constraints for the `func` and `shift` modes, and the flow
+through global placement on the plan's floorplan with scan swap and 8
+location-ordered chains. `signoff run --early` on the placed database passes
+lock, placement, sdc, constrained and exceptions.
+
+Open: the clock tree, routing, GDS and the whole sign-off run have not been
+completed. The first clock-tree trial showed two causes to work on: hold
+repair met about 18,000 endpoints (mostly scan shift paths, which the flow
+repairs because its SDC leaves scan_en free), and axi_clk's tree arrives
+about 240 ps before core_clk's mean insertion, where the specification asks
+for 30 ps at the crossing registers. Mutants are run in CI from this landing;
+coverage joins at RTL freeze, which has not been declared.
+
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants`, the flow through
+global placement, `signoff run --early` on the placed database, and the
+floorplan and scan target check with its bad-input test.
+
+| Command          | What it does                                                        |
+|------------------|---------------------------------------------------------------------|
+| `make bench`     | every testbench run on the RTL with Verilator                       |
+| `make model`     | the Murphi models of the invalidation protocol and bank pipeline    |
+| `make place`     | synthesis, floorplan and global placement                           |
+| `make final`     | the flow on to the routed database and GDS                          |
+| `make signoff`   | everything from a clean checkout to GDS, the own checks, and sign-off |
+
+Required tools, as installed on the build machine: `signoff` (the project's
+sign-off command; only its SIGNOFF PASS counts as signed off),
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys
+with read_slang, Verilator, Icarus Verilog and KLayout. `make model` installs
+rumur from Debian's packages.
+
+## Layout of the repository
+
+| Folder         | Contents                                                              |
+|----------------|-----------------------------------------------------------------------|
+| `rtl/`         | SystemVerilog of the block, one module per file                       |
+| `tb/`          | self-checking testbench, macro and clock-gate models, listed misses   |
+| `model/`       | reference model used by the bench, Murphi models                      |
+| `constraints/` | SDC by mode (`func`, `shift`), in ps and fF                           |
+| `flow/`        | ORFS settings and the project's Tcl hooks, stage by stage             |
+| `signoff/`     | sign-off configuration, locked limits and the pending list            |
+| `scripts/`     | the project's own checks (floorplan targets, scan, reset, physical)   |
+| `doc/`         | specification, interface, integration notes, design review, test plan |
+| `runs/`        | table of runs and a record of each run that decided something         |
