@@ -5,7 +5,9 @@ p01: first placement of the full RTL
 1. Run
 ======
 
-The complete RTL of commit 005aa4a was taken through synthesis, floorplan and
+The RTL of commit 005aa4a, with a first version of the bank's registered B0
+selection present uncommitted in the working tree (it differs from the version
+committed later in f7eab69), was taken through synthesis, floorplan and
 global and detailed placement with the flow of commit f8ab4d8, then reported.
 The commands were, from the repository root::
 

@@ -8,7 +8,7 @@ contains every uncorrectable fault with a poisoned response, and runs
 invalidation commands from an AXI4-Lite register port. It is built flat in
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![Placed layout](runs/p01_first_placement.png)
+![Placed layout](runs/p02_registered_b0_placement.png)
 
 The design is not signed off. The table below gives each target of the
 specification with the best measured figure, the run that produced it and the
@@ -22,15 +22,15 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 
 | Target                              | Limit                 | Measured                          | Run, commit |
 |-------------------------------------|-----------------------|-----------------------------------|-------------|
-| Clock                               | 1.0 GHz (core_clk)    | synthesized and placed at 1.0 ns  | p01, 863cef0 |
-| Setup at SS, placed, 5% OCV, 30 ps  | WNS >= -50 ps at placement, 0 at sign-off | -47.5 ps, TNS -309.9 ps | p01, 863cef0 |
-| Hold at FF, placed                  | >= 0                  | +0.8 ps                           | p01, 863cef0 |
-| Cells at synthesis                  | about 50,000 (limit 100,000) | 82,694 at WALKERS = 6 (84,066 at 8) | p01; first synthesis, 3e52e13 |
+| Clock                               | 1.0 GHz (core_clk)    | synthesized and placed at 1.0 ns  | p02, f7eab69 |
+| Setup at SS, placed, 5% OCV, 30 ps  | WNS >= -50 ps at placement, 0 at sign-off | +18.9 ps, TNS 0 | p02, f7eab69 |
+| Hold at FF, placed                  | >= 0                  | +0.9 ps                           | p02, f7eab69 |
+| Cells at synthesis                  | about 50,000 (limit 100,000) | 79,870 placed at WALKERS = 6 (84,066 at synthesis with 8) | p02; first synthesis, 3e52e13 |
 | Hit throughput                      | >= 2000 hits per 1,000 cycles | 2000                      | bench workload, `signoff --only bench`, 03fde78 |
 | Hit latency                         | <= 8 cycles           | 7                                 | bench workload, 03fde78 |
-| Utilization at start                | 54%                   | 56.4% placed (cells and macros)   | p01, `scripts/check_targets.tcl` |
-| Outline                             | 5:1                   | core 505.60 x 100.98 um (5.007:1) | p01 |
-| SLVT share of cells                 | <= 32%                | 13.6% placed                      | p01 |
+| Utilization at start                | 54%                   | 56.4% placed (cells and macros)   | p02 |
+| Outline                             | 5:1                   | core 505.12 x 100.98 um (5.002:1) | p02 |
+| SLVT share of cells                 | <= 32%                | 2.9% placed                       | p02 |
 | Static IR drop per rail             | <= 3%                 | 1.61% VDD, 1.49% VSS (floorplan estimate) | fp01 |
 | Signal layers                       | M1 to M7              | MAX_ROUTING_LAYER M7, no port above M7 | p01, `scripts/check_targets.tcl` |
 | Routed setup and hold, DRC, LVS, sign-off | SIGNOFF PASS    | not yet run: no routed database   | none |
