@@ -54,7 +54,9 @@ completed. The first clock-tree trial showed two causes to work on: hold
 repair met about 18,000 endpoints (mostly scan shift paths, which the flow
 repairs because its SDC leaves scan_en free), and axi_clk's tree arrives
 about 240 ps before core_clk's mean insertion, where the specification asks
-for 30 ps at the crossing registers. Mutants are run in CI from this landing;
+for 30 ps at the crossing registers. The first mutant draw caught 19 of 30 over all modules against a bar of 26
+(run m01), so the mutant check stands in signoff/pending until the survivors
+have better tests. Mutants run in CI from this landing;
 coverage joins at RTL freeze, which has not been declared.
 
 
