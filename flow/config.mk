@@ -67,6 +67,10 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 #  Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
+
+# The stage reports take two thirds of detailed placement. The flow's own
+# report (flow-report) gives the figures instead.
+export SKIP_REPORT_METRICS   = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------

@@ -19,8 +19,10 @@ FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/oeiras_iommu/$(FLOW_VARIANT)
 FLOW_SUMS    = $(FLOW_WORK)/sums/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
-# scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# scan twin. SDF cells stay usable, so that the resizer can size the scan
+# flops that the swap puts in; synthesis maps no flop to them.
+FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+FLOW_CORES    ?= 8
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
@@ -30,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(FLOW_RTL)" \
   SDC_FILE=$(FLOW_SDC) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-  NUM_CORES=8
+  NUM_CORES=$(FLOW_CORES)
 
 FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC)
 
