@@ -50,17 +50,27 @@ trial on the previous netlist.
 4. Global route
 ===============
 
-Global routing started on the repaired database. Its congestion report
-showed overflow on M4 at the pins of the context-cache macro, whose 256
-read-data pins all lie on its west edge::
+Global routing of the repaired database converged after its extra
+iterations, with no overflow on any layer::
 
-   violation type: Horizontal congestion
-       srcs: net:u_walker.g_cache\[0\].u_cache.macro_rdata\[165\] ...
-       comment: capacity:6 usage:7 overflow:1
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              949835        379319           39.94%             0 /  0 /  0
+   M4             1002243        377409           37.66%             0 /  0 /  0
+   M7              880023         25823            2.93%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1080497 um
 
-The router also warned that ``scan_en_inner`` drives 17,796 pins without a
-buffer tree (GRT-0281). The run had not finished global routing when this
-record was written.
+The first iterations had shown overflow on M4 at the pins of the
+context-cache macro, whose 256 read-data pins all lie on its west edge. The
+router also warned that ``scan_en_inner`` drives 17,796 pins without a
+buffer tree (GRT-0281). The stage then stopped in the flow's repair after
+global routing: repair_design inserted 45 buffers on 23 nets with slew
+violations, and detailed placement could not place 8 of them::
+
+   [INFO DPL-0035]  wire38441
+   [ERROR DPL-0036] Detailed placement failed.
+
+The stage took 21 min 37 s on seven threads. No routed database exists from
+this trial.
 
 5. Not checked
 ==============
@@ -69,4 +79,6 @@ No routed timing, DRC, LVS or sign-off figure exists from this trial. Next
 steps from it: fold the axi_clk delay into the committed clock-tree hook and
 check it at both corners, buffer scan_en, reduce hold work on scan paths
 (chain order within each clock-gate group, a smaller hold margin with
-sign-off's own uncertainty), and widen the escape of the walk-cache pins.
+sign-off's own uncertainty), find where the 8 slew buffers were put (likely
+in a blocked channel or beside a macro) and give them room, and widen the
+escape of the walk-cache pins.

@@ -1,6 +1,6 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 p01_first_placement,3_place,-47.5,-309.9,0.8,n/a,n/a,12910
-c01_clock_tree_trial,4_cts before repair,-39.4,n/a,n/a,global route not finished,n/a,n/a
+c01_clock_tree_trial,5_1_grt (stopped DPL-0036),-39.4 before repair,n/a,n/a,0,n/a,n/a
 p02_registered_b0_placement,3_place,18.9,0.0,0.9,n/a,n/a,12871
 p03_scan_flops_sized,3_place,-4.6,-13.4,0.9,n/a,n/a,12855
 p04_detail_place_options,3_5_place_dp,n/a,-104.6,n/a,n/a,n/a,n/a

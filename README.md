@@ -52,9 +52,10 @@ lock, placement, sdc, constrained and exceptions.
 Open: the clock tree, routing, GDS and the whole sign-off run have not been
 completed. The first clock-tree trial showed two causes to work on: hold
 repair met about 18,000 endpoints (mostly scan shift paths, which the flow
-repairs because its SDC leaves scan_en free), and axi_clk's tree arrives
-about 240 ps before core_clk's mean insertion, where the specification asks
-for 30 ps at the crossing registers. The first mutant draw caught 19 of 30 over all modules against a bar of 26
+repairs because its SDC leaves scan_en free), and axi_clk's tree arrived
+240 ps before core_clk's mean insertion, which a trial chain of 11 buffers
+brought to 13 ps. Its global route converged with no overflow, and the stage
+then stopped when 8 slew-repair buffers could not be legalized (run c01). The first mutant draw caught 19 of 30 over all modules against a bar of 26
 (run m01), so the mutant check stands in signoff/pending until the survivors
 have better tests. Mutants run in CI from this landing;
 coverage joins at RTL freeze, which has not been declared.
