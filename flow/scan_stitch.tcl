@@ -205,22 +205,81 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [loop_order $axi_flops]
 
 # ------------------------------------------------------------------------------
+#  Scan enable tree
+# ------------------------------------------------------------------------------
+# The functional SDC holds scan_en by case analysis, so repair sees no slew on
+# it and would leave every SE pin on one net. The pins are split by location
+# into groups of at most 24, each driven by a buffer at its centre, level by
+# level, until one group is left for the port buffer's net.
+proc split_groups {items limit} {
+  if {[llength $items] <= $limit} { return [list $items] }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc enable_tree {root pins limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set level 0
+  set buffers 0
+  while {[llength $pins] > $limit} {
+    set next {}
+    set index 0
+    foreach group [split_groups $pins $limit] {
+      set name "scan_enable_${level}_$index"
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [new_net $name]
+      [$buffer findITerm Y] connect $net
+      foreach item $group { [lindex $item 0] connect $net }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+      incr buffers
+    }
+    set pins $next
+    incr level
+  }
+  foreach item $pins { [lindex $item 0] connect $root }
+  return [list $buffers $level]
+}
+
+# ------------------------------------------------------------------------------
 #  Stitching
 # ------------------------------------------------------------------------------
 set enable [port_input_net scan_en]
 port_input_net test_mode
+
+# The clock gates' test enables join the tree with the scan flops.
+set enable_pins {}
+foreach iterm [net_sinks $enable] {
+  lassign [centre [$iterm getInst]] x y
+  lappend enable_pins [list $iterm $x $y]
+  $iterm disconnect
+}
 set lengths {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops [lindex $chains $chain]
   set previous [port_input_net "scan_in\[$chain\]"]
   foreach inst $flops {
-    [$inst findITerm SE] connect $enable
+    lassign [centre $inst] x y
+    lappend enable_pins [list [$inst findITerm SE] $x $y]
     [$inst findITerm SI] connect $previous
     set previous [flop_output $inst]
   }
   drive_output "scan_out\[$chain\]" $previous
   lappend lengths [llength $flops]
 }
+lassign [enable_tree $enable $enable_pins 24] buffers levels
 
 global_connect
 utl::info FLW 947 "Scan chains stitched, flops per chain: [join $lengths { }]."
+utl::info FLW 948 "Scan enable tree: $buffers buffers in $levels levels."
