@@ -5,3 +5,4 @@ p02_registered_b0_placement,3_place,18.9,0.0,0.9,n/a,n/a,12871
 p03_scan_flops_sized,3_place,-4.6,-13.4,0.9,n/a,n/a,12855
 p04_detail_place_options,3_5_place_dp,n/a,-104.6,n/a,n/a,n/a,n/a
 p05_scan_enable_tree,3_place,-6.4,-32.7,0.9,n/a,n/a,12966
+p06_clock_gate_enables,3_place,-4.6,-15.5,0.9,n/a,n/a,12966
