@@ -23,7 +23,7 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Target                              | Limit                 | Measured                          | Run, commit |
 |-------------------------------------|-----------------------|-----------------------------------|-------------|
 | Clock                               | 1.0 GHz (core_clk)    | synthesized and placed at 1.0 ns  | p02, f7eab69 |
-| Setup at SS, placed, 5% OCV, 30 ps  | WNS >= -50 ps at placement, 0 at sign-off | +18.9 ps, TNS 0 | p02, f7eab69 |
+| Setup at SS, placed, 5% OCV, 30 ps  | WNS >= -50 ps at placement, 0 at sign-off | +18.9 ps, TNS 0 (flow of f8ab4d8); -4.6 ps, TNS -15.5 ps with the current flow | p02, f7eab69; p06, bc171ce |
 | Hold at FF, placed                  | >= 0                  | +0.9 ps                           | p02, f7eab69 |
 | Cells at synthesis                  | about 50,000 (limit 100,000) | 79,870 placed at WALKERS = 6 (84,066 at synthesis with 8) | p02; first synthesis, 3e52e13 |
 | Hit throughput                      | >= 2000 hits per 1,000 cycles | 2000                      | bench workload, `signoff --only bench`, 03fde78 |
