@@ -226,6 +226,9 @@ package oeiras_reference;
     bit [51:0] ctx_base;
     bit [39:0] next_table;
     bit [39:0] table_limit;
+    bit        scatter;
+    bit [63:0] scatter_state;
+    bit        table_used [bit [39:0]];
 
     // Invalidation floors
     int        floor_all;
@@ -241,6 +244,7 @@ package oeiras_reference;
       ctx_base    = 52'h0_0010_0000_0000;
       next_table  = 40'h00_0200_0000;
       table_limit = 40'h00_02FF_FFFF;
+      scatter     = 1'b0;
       floor_all   = 0;
     endfunction
 
@@ -312,8 +316,30 @@ package oeiras_reference;
       return {table_ppn, 12'h000} + 52'({level_index(iova, level), 3'b000});
     endfunction
 
+    // From here on, tables are placed at random over the whole PPN range, so
+    // that cached table PPNs and walk adder operands take both values in
+    // every bit. The context region and the tables placed in order are kept
+    // clear.
+    function void scatter_tables(bit [63:0] seed);
+      scatter       = 1'b1;
+      scatter_state = seed | 64'h1;
+    endfunction
+
     function bit [39:0] allocate_table();
       bit [39:0] ppn;
+      bit [39:0] context_page;
+      if (scatter) begin
+        context_page = ctx_base[51:12];
+        do begin
+          scatter_state ^= scatter_state << 13;
+          scatter_state ^= scatter_state >> 7;
+          scatter_state ^= scatter_state << 17;
+          ppn = scatter_state[59:20];
+        end while (table_used.exists(ppn) || (ppn >= context_page && ppn <= context_page + 40'd128)
+                   || (ppn >= 40'h00_0200_0000 && ppn < next_table));
+        table_used[ppn] = 1'b1;
+        return ppn;
+      end
       if (next_table > table_limit) begin
         $fatal(1, "reference model: table region exhausted");
       end
