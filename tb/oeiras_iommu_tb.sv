@@ -299,6 +299,7 @@ module oeiras_iommu_tb;
   localparam int CHECK_BYPASS  = 3;
   localparam int CHECK_OR      = 4;
   localparam int CHECK_CURRENT = 5;
+  localparam int CHECK_EITHER  = 6;
 
   typedef struct {
     int        port;
@@ -331,6 +332,7 @@ module oeiras_iommu_tb;
   int       next_request;
   int       translated_count;
   int       status_count      [4];
+  int       accept_check;
 
   // Measurement window of the workload
   longint   window_start;
@@ -344,6 +346,7 @@ module oeiras_iommu_tb;
     next_request     = 0;
     translated_count = 0;
     status_count     = '{0, 0, 0, 0};
+    accept_check     = -1;
     window_start     = -1;
     window_end       = -1;
     window_responses = 0;
@@ -437,6 +440,16 @@ module oeiras_iommu_tb;
         if (status != request.status) begin
           fail($sformatf("%s answered %s, expected %s", request_text(id),
                          outcome_text(outcome(status, ppn)), outcome_text(outcome(request.status, 40'd0))));
+        end
+      end
+      CHECK_EITHER: begin
+        model.allowed(request.rid, request.iova, request.write,
+                      model.floor_of(request.rid, request.iova[47:12]), request.quarantine,
+                      outcomes);
+        model.add_outcome(outcomes, OK, bypass_ppn(request.iova));
+        if (!model.allows(outcomes, status, ppn)) begin
+          fail($sformatf("%s answered %s, expected %s or the bypass answer", request_text(id),
+                         outcome_text(outcome(status, ppn)), model.outcomes_text(outcomes)));
         end
       end
       CHECK_CURRENT: begin
@@ -547,6 +560,10 @@ module oeiras_iommu_tb;
           requests[id].floor        = model.floor_of(requests[id].rid, requests[id].iova[47:12]);
           requests[id].quarantine   = model.quarantine_state(requests[id].rid,
                                                              requests[id].iova[47:12]);
+          // Around a MODE write the check is set by the cycle of acceptance
+          if (accept_check >= 0 && requests[id].check == CHECK_MODEL) begin
+            requests[id].check = accept_check;
+          end
           if (requests[id].check == CHECK_MODEL) begin
             translated_count++;
           end
@@ -929,6 +946,7 @@ module oeiras_iommu_tb;
   bit     axi_write_active;
   bit     axi_read_active;
   bit     axi_slow_ready;
+  int     axi_read_hold;
   longint axi_write_handshake;
   longint axi_write_response;
   longint axi_read_handshake;
@@ -939,6 +957,7 @@ module oeiras_iommu_tb;
     axi_write_active = 1'b0;
     axi_read_active  = 1'b0;
     axi_slow_ready   = 1'b0;
+    axi_read_hold    = 0;
     axi_limit        = 2000;
     axi_awvalid      = 1'b0;
     axi_awaddr       = '0;
@@ -1100,6 +1119,9 @@ module oeiras_iommu_tb;
       if (waited >= 0) begin
         axi_read_handshake = cycle;
         waited = 0;
+        if (axi_read_hold > 0) begin
+          axi_rready <= 1'b0;
+        end
         do begin
           @(posedge axi_clk);
           waited++;
@@ -1110,6 +1132,8 @@ module oeiras_iommu_tb;
                              axi_limit));
             end
             waited = -1;
+          end else if (!fire && axi_read_hold > 0) begin
+            axi_rready <= (waited >= axi_read_hold);
           end else if (!fire && axi_slow_ready) begin
             axi_rready <= chance(50);
           end
@@ -1192,8 +1216,34 @@ module oeiras_iommu_tb;
   endtask
 
   // Port rules that hold in every cycle
+  bit        axi_b_waiting;
+  bit [1:0]  axi_b_held;
+  bit        axi_r_waiting;
+  bit [31:0] axi_r_data_held;
+  bit [1:0]  axi_r_resp_held;
+
+  initial begin
+    axi_b_waiting = 1'b0;
+    axi_r_waiting = 1'b0;
+  end
+
   always @(posedge axi_clk) begin : axi_monitor
     if (checks_on) begin
+      // A response offered stays offered and unchanged until its handshake
+      if (axi_rst_n && axi_b_waiting && (!axi_bvalid || axi_bresp != axi_b_held)) begin
+        fail("AXI write response withdrawn or changed before its handshake");
+      end
+      if (axi_rst_n && axi_r_waiting &&
+          (!axi_rvalid || axi_rdata != axi_r_data_held || axi_rresp != axi_r_resp_held)) begin
+        fail($sformatf("AXI read data withdrawn or changed from %h to %h before its handshake",
+                       axi_r_data_held, axi_rdata));
+      end
+      axi_b_waiting   = axi_rst_n && axi_bvalid && !axi_bready;
+      axi_b_held      = axi_bresp;
+      axi_r_waiting   = axi_rst_n && axi_rvalid && !axi_rready;
+      axi_r_data_held = axi_rdata;
+      axi_r_resp_held = axi_rresp;
+
       if (axi_held() && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
         fail("AXI ready or response valid high during AXI reset");
       end
@@ -1520,6 +1570,7 @@ module oeiras_iommu_tb;
   endtask
 
 `include "oeiras_iommu_tests.svh"
+`include "oeiras_iommu_sweeps.svh"
 
   // ==========================================================================
   // Main

@@ -307,6 +307,8 @@
     end
     reg_write(CTRL, {30'd0, MODE_TRANSLATE});
     wait_quiet();
+
+    case_response_queue();
   endtask
 
   // ==========================================================================
@@ -419,6 +421,8 @@
     for (int port = 0; port < PORTS; port++) begin
       idle_percent[port] = 0;
     end
+
+    case_set_sweep();
   endtask
 
   // ==========================================================================
@@ -652,6 +656,8 @@
     translate(2, rid, with_offset(page), 1'b0, id);
     expect_status(id, OK, "residue quarantine lifted");
     clear_error_log();
+
+    test_injection_sweep();
   endtask
 
   // ==========================================================================
@@ -906,6 +912,8 @@
     reg_write(CTRL, {30'd0, MODE_BYPASS});
     wait_quiet();
     reg_write(CTRL, {30'd0, MODE_TRANSLATE});
+
+    case_read_data_held();
   endtask
 
   // ==========================================================================
