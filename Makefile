@@ -32,7 +32,11 @@ include flow/flow.mk
 # Function checks need only the sources; mutants join once the bench passes.
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-ci: ci-function ci-early ci-targets
+# The function checks run beside the flow, six threads and eight.
+CI_SIGNOFF_CORES ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function ci-early ci-targets SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 ci-function:
 	signoff run $(CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci-function

@@ -1,7 +1,9 @@
 # ==============================================================================
 #  config.mk  ORFS settings for oeiras_iommu
 # ==============================================================================
-# OEIRAS_ROOT is the repository root, passed in by flow.mk.
+# OEIRAS_ROOT is the repository root, passed in by flow.mk. The flow SDC
+# reads it to find the functional SDC.
+export OEIRAS_ROOT
 
 export DESIGN_NAME     = oeiras_iommu
 export DESIGN_NICKNAME = oeiras_iommu
@@ -79,12 +81,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 #  Routing and reports
 # ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

@@ -71,14 +71,84 @@ foreach entry $::sram_clock_nets {
 utl::info FLW 952 "Hung $hung SRAM clock pins on register tree leaves."
 
 # ------------------------------------------------------------------------------
+#  axi_clk delayed to core_clk's mean insertion
+# ------------------------------------------------------------------------------
+# The two clocks are timed as one synchronous system, but axi_clk's tree is
+# far smaller than core_clk's. A chain of buffers between the axi_clk pin and
+# its tree root brings its mean insertion at the slow corner level with
+# core_clk's, so that the crossing registers see less than 30 ps of skew.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set axi_port [$block findBTerm axi_clk]
+set axi_net  [$axi_port getNet]
+
+proc clock_gap {} {
+  return [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
+}
+
+# Each buffer takes over every load of the pin net, so the chain grows at
+# the pin and the tree root stays at its end.
+proc add_delay_buffer {index} {
+  upvar 1 block block delay_master delay_master axi_net axi_net
+  set loads {}
+  foreach iterm [$axi_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set buffer [odb::dbInst_create $block $delay_master axi_clk_delay_$index]
+  set output [odb::dbNet_create $block axi_clk_delay_net_$index]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $axi_net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set gap_before [clock_gap]
+utl::info FLW 960 "axi_clk mean insertion is [format %.1f $gap_before] ps below core_clk's at the slow corner."
+
+# Four buffers give the delay of one, and the rest follow from the gap.
+set trial 4
+for {set index 0} {$index < $trial} {incr index} {
+  add_delay_buffer $index
+}
+estimate_parasitics -placement
+set step [expr {($gap_before - [clock_gap]) / $trial}]
+utl::info FLW 961 "One delay buffer adds [format %.1f $step] ps."
+if {$step <= 0} {
+  utl::error FLW 962 "The axi_clk delay buffers add no delay."
+}
+
+set count [expr {max($trial, int(round($gap_before / $step)))}]
+for {set index $trial} {$index < $count} {incr index} {
+  add_delay_buffer $index
+}
+estimate_parasitics -placement
+set gap_slow [clock_gap]
+set gap_fast [expr {[mean_clock_arrival core_clk fast] - [mean_clock_arrival axi_clk fast]}]
+utl::info FLW 963 "Inserted $count axi_clk delay buffers. Gap now [format %.1f $gap_slow] ps slow, [format %.1f $gap_fast] ps fast."
+if {abs($gap_slow) > 30 || abs($gap_fast) > 30} {
+  utl::error FLW 964 "axi_clk and core_clk mean insertions differ by more than 30 ps."
+}
+
+# ------------------------------------------------------------------------------
 #  Port budgets against the built tree, then repair
 # ------------------------------------------------------------------------------
 # The SDC computes its port delays from the mean clock arrival, which exists
-# only now, so it is read again before repair.
-set ::clock_tree_built 1
+# only now, so it is read with the delay chain in place.
 source $::env(OEIRAS_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose

@@ -8,7 +8,7 @@
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_VARIANT ?= base
 FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
-FLOW_SDC     ?= $(FLOW_ROOT)/constraints/func.sdc
+FLOW_SDC     ?= $(FLOW_ROOT)/constraints/flow.sdc
 ifndef FLOW_RTL
 FLOW_RTL := $(shell python3 -c 'import json,sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json $(FLOW_ROOT) 2>/dev/null)
 endif
@@ -38,7 +38,7 @@ FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC)
 
 # Every stage's sum also covers the ORFS command line and any variable given
 # to make, so a changed setting redoes the stages from the first it reaches.
-FLOW_COMMAND = $(ORFS) $(filter-out FLOW_STAGE=%,$(MAKEOVERRIDES))
+FLOW_COMMAND = $(ORFS) $(filter-out FLOW_STAGE=% SIGNOFF_CORES=% CI_%,$(MAKEOVERRIDES))
 
 # ------------------------------------------------------------------------------
 #  Stage inputs
@@ -49,7 +49,7 @@ FLOORPLAN_INPUTS = $(FLOW_SETTINGS) $(FLOW_RESULTS)/1_synth.odb \
 PLACE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS       = $(FLOW_SETTINGS) $(FLOW_RESULTS)/3_place.odb \
                    $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
-ROUTE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/4_cts.odb
+ROUTE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/grt_pre.tcl
 FINAL_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/final_pre.tcl
 
 # $(1) stage, $(2) its inputs

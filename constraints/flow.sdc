@@ -1,0 +1,23 @@
+# ============================================================================
+# flow.sdc : implementation constraints, scan enable free
+# ============================================================================
+
+# The flow times the functional constraints with scan_en left free, so that
+# repair also sees the shift paths (scan output to scan input hold).
+# Sign-off holds scan_en by case analysis in each mode. test_mode stays at
+# 0, because it is static in both modes and, left free, it would time the
+# reset bypass as a 500 ps input through the whole reset tree.
+# ORFS reads a copy of this file from its results folder, so the functional
+# SDC is found from the repository root that the flow exports.
+if {[info exists ::env(OEIRAS_ROOT)]} {
+    source [file join $::env(OEIRAS_ROOT) constraints func.sdc]
+} else {
+    source [file join [file dirname [info script]] func.sdc]
+}
+
+unset_case_analysis [get_ports scan_en]
+# scan_en is static in functional mode and switches only in shift, where
+# sign-off times it against the 10 ns shift clock with 3 ns outside. Its
+# setup is therefore left to the shift mode, and the flow repairs its hold
+# and its buffer tree's slew alone.
+set_false_path -setup -from [get_ports scan_en]
