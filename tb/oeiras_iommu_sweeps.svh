@@ -113,10 +113,31 @@
     end
   endfunction
 
-  // One access to every set of both banks, page `fixed` or a random one
-  // when `fixed` is negative. A hit must read nothing from the fabric and a
-  // miss exactly its leaf, as the replacement model says.
-  task automatic sweep_phase(input string name, input int fixed);
+  // Page choice of a phase, besides a fixed page number
+  localparam int SWEEP_RANDOM = -1;
+  localparam int SWEEP_ABSENT = -2;
+  localparam int SWEEP_WAY    = -10;
+
+  function automatic int sweep_choice(int bank, int set, int choice);
+    int page;
+    if (choice >= 0) begin
+      return choice;
+    end
+    if (choice <= SWEEP_WAY) begin
+      return sweep_page[bank][set][SWEEP_WAY - choice];
+    end
+    page = random_below(SWEEP_PAGES);
+    while (choice == SWEEP_ABSENT && sweep_way_of(bank, set, page) >= 0) begin
+      page = random_below(SWEEP_PAGES);
+    end
+    return page;
+  endfunction
+
+  // One access to every set of both banks, to the page that `choice` names:
+  // a page number, a random page, a page not held, or the page held in way
+  // SWEEP_WAY - choice. A hit must read nothing from the fabric and a miss
+  // exactly its leaf, as the replacement model says.
+  task automatic sweep_phase(input string name, input int choice);
     int        pages   [2][256];
     bit        hits    [2][256];
     int        reads_before [2][256];
@@ -132,7 +153,7 @@
     predicted_misses = 0;
     for (int bank = 0; bank < 2; bank++) begin
       for (int set = 0; set < 256; set++) begin
-        pages[bank][set]  = (fixed >= 0) ? fixed : random_below(SWEEP_PAGES);
+        pages[bank][set]  = sweep_choice(bank, set, choice);
         reads_before[bank][set] = requested(sweep_leaf[bank][set][pages[bank][set]]);
         hits[bank][set]   = sweep_access(bank, set, pages[bank][set]);
         if (hits[bank][set]) begin
@@ -188,7 +209,16 @@
       sweep_phase($sformatf("sweep_fill_%0d", fill), fill);
     end
     for (int phase = 0; phase < 8; phase++) begin
-      sweep_phase($sformatf("sweep_lru_%0d", phase), -1);
+      sweep_phase($sformatf("sweep_lru_%0d", phase), SWEEP_RANDOM);
+    end
+
+    // Touch both ways of one pair, then miss, twice for each pair. The
+    // victims depend on every tree bit and on the node each touch updates.
+    for (int order = 0; order < 4; order++) begin
+      way = (order < 2) ? 0 : 2;
+      sweep_phase($sformatf("sweep_tree_%0d_first", order), SWEEP_WAY - way);
+      sweep_phase($sformatf("sweep_tree_%0d_second", order), SWEEP_WAY - (way + 1));
+      sweep_phase($sformatf("sweep_tree_%0d_miss", order), SWEEP_ABSENT);
     end
 
     // Invalidate by requester leaves the other requester's ways
@@ -204,7 +234,7 @@
       end
     end
     for (int phase = 0; phase < 3; phase++) begin
-      sweep_phase($sformatf("sweep_after_requester_%0d", phase), -1);
+      sweep_phase($sformatf("sweep_after_requester_%0d", phase), SWEEP_RANDOM);
     end
 
     // Invalidate page in one set of every group of both banks
@@ -224,7 +254,7 @@
       end
     end
     for (int phase = 0; phase < 3; phase++) begin
-      sweep_phase($sformatf("sweep_after_page_%0d", phase), -1);
+      sweep_phase($sformatf("sweep_after_page_%0d", phase), SWEEP_RANDOM);
     end
 
     // Invalidate all clears the valid bits and leaves the trees
@@ -238,7 +268,7 @@
       end
     end
     for (int phase = 0; phase < 4; phase++) begin
-      sweep_phase($sformatf("sweep_after_all_%0d", phase), -1);
+      sweep_phase($sformatf("sweep_after_all_%0d", phase), SWEEP_RANDOM);
     end
   endtask
 
@@ -332,6 +362,61 @@
     end
   endtask
 
+  // One lookup meets two errors: an uncorrectable data word on the way it
+  // hits and an uncorrectable tag in another way. Both are reported, one
+  // logged and one counted, while lookups of other sets follow right behind
+  // it and pass through the bank's error records.
+  task automatic two_errors_one_lookup(input int bank, input int trial);
+    bit [15:0] rid;
+    bit [47:0] hit_page;
+    bit [47:0] bad_tag_page;
+    bit [47:0] others [3];
+    bit [7:0]  set;
+    bit [31:0] status;
+    bit [31:0] count;
+    int        id;
+    begin_case($sformatf("two_errors_one_lookup_bank%0d_%0d", bank, trial));
+    rid = 16'h4A00 + 16'(bank * 16 + trial);
+    set = 8'hC0 + 8'(bank * 16 + trial);
+    foreach (others[index]) begin
+      others[index] = fresh_page(rid, 1'(bank), set + 8'(index + 1) * 8'h11);
+      translate(index, rid, with_offset(others[index]), 1'b0, id);
+    end
+    reg_write(INJECT, inject_value(bank == 0 ? ARM_BANK0_DATA : ARM_BANK1_DATA, double_mask(trial)));
+    hit_page = fresh_page(rid, 1'(bank), set);
+    translate(0, rid, with_offset(hit_page), 1'b0, id);
+    reg_write(INJECT, inject_value(bank == 0 ? ARM_BANK0_TAG : ARM_BANK1_TAG, double_mask(trial + 1)));
+    bad_tag_page = fresh_page(rid, 1'(bank), set);
+    translate(1, rid, with_offset(bad_tag_page), 1'b0, id);
+    reg_expect(INJECT, {24'd0, double_mask(trial + 1)}, "both arms taken");
+
+    id = send(2, rid, with_offset(hit_page), 1'b0, CHECK_STATUS, POISONED);
+    foreach (others[index]) begin
+      void'(send(index == 2 ? 3 : index, rid, with_offset(others[index]), 1'b1));
+    end
+    wait_quiet();
+    expect_hit(id, "lookup with two errors");
+    model.quarantine(rid, hit_page[47:12]);
+    wait_cycles(8);
+    reg_read(ERR_STATUS, status);
+    reg_read(ERR_COUNT, count);
+    if (!status[0] || status[6:4] != 3'(SOURCE_BANK0 + bank) || status[23:16] != set ||
+        !((status[3:1] == KIND_TLB_TAG && status[9:8] == 2'd1) ||
+          (status[3:1] == KIND_TLB_DATA && status[9:8] == 2'd0))) begin
+      fail($sformatf("ERR_STATUS %h, expected bank %0d, set %0d, tag way 1 or data way 0", status,
+                     bank, set));
+    end
+    if (count != 32'd1) begin
+      fail($sformatf("ERR_COUNT %0d after two errors of one lookup, expected 1", count));
+    end
+    run_command(CMD_PAGE, rid, hit_page);
+    translate(3, rid, with_offset(hit_page), 1'b0, id);
+    expect_status(id, OK, "page after its quarantine is lifted");
+    translate(2, rid, with_offset(bad_tag_page), 1'b0, id);
+    expect_status(id, OK, "page of the cleared tag walks again");
+    clear_error_log();
+  endtask
+
   // The key under test is filled into `way` of its walk-cache set, after a
   // partner key of the same set when `way` is 1. A second walk that needs
   // the cached word must then read it corrected, or meet the uncorrectable
@@ -401,6 +486,10 @@
       expect_status(id, OK, "walk through a corrected walk-cache word");
       expect_corrected(corrected, 1, "one corrected walk-cache word");
       expect_no_error("corrected walk-cache word");
+
+      // A command's sweep reads the word but is no lookup, so it counts nothing
+      run_command(CMD_RID, rid ^ 16'h8000, 48'h0);
+      expect_corrected(corrected, 1, "corrected word read by an invalidate-by-requester sweep");
     end else begin
       translate(1, rid, with_offset(check), 1'b0, id, CHECK_STATUS, POISONED);
       expect_logged_way(KIND_WALK_CACHE, 3'(SOURCE_CONTEXT + cache), rid, check, {2'b00, set},
@@ -527,6 +616,11 @@
           inject_tlb_way(bank, way, 1'(data), double_mask(index), 8'hA0 + 8'(index % 16));
           index++;
         end
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        two_errors_one_lookup(bank, trial);
       end
     end
     run_command(CMD_ALL, 16'h0, 48'h0);
