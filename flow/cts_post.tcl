@@ -129,12 +129,22 @@ if {$step <= 0} {
   utl::error FLW 962 "The axi_clk delay buffers add no delay."
 }
 
-set count [expr {max($trial, int(round($gap_before / $step)))}]
+set count [expr {max($trial, int($gap_before / $step))}]
 for {set index $trial} {$index < $count} {incr index} {
   add_delay_buffer $index
 }
 estimate_parasitics -placement
 set gap_slow [clock_gap]
+
+# The first buffer drives the tree root and is slower than the rest, so the
+# estimate can fall one short. Buffers are added while one more halves the
+# gap or better.
+while {$gap_slow > $step / 2 && $count < 2 * $gap_before / $step} {
+  add_delay_buffer $count
+  incr count
+  estimate_parasitics -placement
+  set gap_slow [clock_gap]
+}
 set gap_fast [expr {[mean_clock_arrival core_clk fast] - [mean_clock_arrival axi_clk fast]}]
 utl::info FLW 963 "Inserted $count axi_clk delay buffers. Gap now [format %.1f $gap_slow] ps slow, [format %.1f $gap_fast] ps fast."
 if {abs($gap_slow) > 30 || abs($gap_fast) > 30} {

@@ -67,3 +67,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the 8 chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["rp0_req_iova[0]", "rp0_req_iova[1]", "rp0_req_iova[2]", "rp0_req_iova[3]", "rp0_req_iova[4]", "rp0_req_iova[5]", "rp0_req_iova[6]", "rp0_req_iova[7]", "rp0_req_iova[8]", "rp0_req_iova[9]", "rp0_req_iova[10]", "rp0_req_iova[11]",
+          "rp1_req_iova[0]", "rp1_req_iova[1]", "rp1_req_iova[2]", "rp1_req_iova[3]", "rp1_req_iova[4]", "rp1_req_iova[5]", "rp1_req_iova[6]", "rp1_req_iova[7]", "rp1_req_iova[8]", "rp1_req_iova[9]", "rp1_req_iova[10]", "rp1_req_iova[11]",
+          "rp2_req_iova[0]", "rp2_req_iova[1]", "rp2_req_iova[2]", "rp2_req_iova[3]", "rp2_req_iova[4]", "rp2_req_iova[5]", "rp2_req_iova[6]", "rp2_req_iova[7]", "rp2_req_iova[8]", "rp2_req_iova[9]", "rp2_req_iova[10]", "rp2_req_iova[11]",
+          "rp3_req_iova[0]", "rp3_req_iova[1]", "rp3_req_iova[2]", "rp3_req_iova[3]", "rp3_req_iova[4]", "rp3_req_iova[5]", "rp3_req_iova[6]", "rp3_req_iova[7]", "rp3_req_iova[8]", "rp3_req_iova[9]", "rp3_req_iova[10]", "rp3_req_iova[11]"]
+reason = "the page offset, bits 11:0 of the IOVA, is not translated and the interface ignores it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fab_rsp_data[7]", "fab_rsp_data[8]", "fab_rsp_data[9]", "fab_rsp_data[10]", "fab_rsp_data[11]",
+          "fab_rsp_data[52]", "fab_rsp_data[53]", "fab_rsp_data[54]", "fab_rsp_data[55]", "fab_rsp_data[56]", "fab_rsp_data[57]",
+          "fab_rsp_data[58]", "fab_rsp_data[59]", "fab_rsp_data[60]", "fab_rsp_data[61]", "fab_rsp_data[62]", "fab_rsp_data[63]"]
+reason = "bits 11:7 and 63:52 of a context or page-table entry are ignored fields of the entry format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, and the interface ignores byte address bits 1:0"
