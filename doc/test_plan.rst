@@ -48,16 +48,18 @@ whatever the case.
      - an AXI ready, ``axi_bvalid``, ``axi_rvalid`` or ``err_irq`` is high
        during an AXI reset
    * - AXI protocol
-     - a response comes without a transfer, SLVERR read data is nonzero, or a
+     - a response comes without a transfer, a response is withdrawn or
+       changes before its handshake, SLVERR read data is nonzero, or a
        transfer is not accepted or answered in time
 
 2. Runs and cases
 =================
 
-The bench has eight runs: ``+test=workload``, ``+test=mixed`` with seeds 1
+The bench has nine runs: ``+test=workload``, ``+test=mixed`` with seeds 1
 and 2, ``+test=invalidate +seed=1``, ``+test=containment``,
-``+test=registers``, ``+test=resets +seed=3`` and ``+test=review +seed=4``.
-Together they must stay under the 40 seconds that sign-off allows the bench.
+``+test=registers``, ``+test=resets +seed=3``, ``+test=review +seed=4`` and
+``+test=counterexamples +seed=5``. Together they must stay under the 40
+seconds that sign-off allows the bench.
 
 2.1 workload
 ------------
@@ -101,6 +103,23 @@ bypass        BYPASS answers OK with {4'b0, IOVA[47:12]} within 8 cycles and
 mode_off      MODE 3 and MODE 0 accept nothing, and MODE 1 opens the ports
 ============= ================================================================
 
+The run ends with the response queue cases in the following table.
+
+============================== ===============================================
+Case                           Checks
+============================== ===============================================
+response_queue_setup           24 pages of one requester, spread over both
+                               banks, are walked and filled
+response_queue_mode_switches   every port sends hits to both banks at full
+                               rate while MODE is written to BYPASS and back
+                               20 times. A request accepted before a MODE
+                               write's response may take either answer, and
+                               a later one takes the new mode's. Bank
+                               responses and local answers meet, so each
+                               port's queue takes up to three responses in a
+                               cycle and every slot is used
+============================== ===============================================
+
 2.3 invalidate
 --------------
 
@@ -121,6 +140,38 @@ all_N               pages remapped and a level-1 table replaced, then
                     invalidate all
 last_command        CMD reads back the last command
 =================== ==========================================================
+
+The run then sweeps every set of both banks. Each set is given six pages,
+three of each of two requesters, and every phase makes one access to each
+of the 512 sets. The bench keeps a replacement model of every set, in which
+a miss takes the lowest invalid way, else the victim of a tree pseudo-LRU,
+and every hit or fill points each tree node on its way's path away from
+that way. The root chooses between ways 0 and 1 and ways 2 and 3. The
+specification names the tree but not its layout, so this layout is the
+bench's reading of it, and the injection cases of section 2.4 confirm the
+way order through ERR_STATUS.WAY. A hit must read nothing from the fabric
+and a miss must read its leaf exactly once, and after every phase HIT_COUNT
+and MISS_COUNT must have risen by the predicted counts, CE_COUNT must read
+zero and no error may be logged. The cases are listed in the following
+table.
+
+=========================== ===================================================
+Case                        Checks
+=========================== ===================================================
+sweep_fill_N                pages 0 to 3 filled into every empty set in turn
+sweep_lru_N                 eight phases of random pages, hits and
+                            replacement against the model
+sweep_tree_N_S              both ways of one pair touched, then a page not
+                            held, twice for each pair, so that the victims
+                            depend on every tree bit and on the node that
+                            each touch updates
+sweep_requester_command     invalidate by requester clears the ways of one
+                            requester in every set, and three phases follow
+sweep_page_commands         invalidate page in one set of every group of 16
+                            sets in both banks, and three phases follow
+sweep_all_command           invalidate all clears every way and keeps the
+                            trees, and four phases follow
+=========================== ===================================================
 
 2.4 containment
 ---------------
@@ -155,6 +206,56 @@ residue                        forced residue mismatch: POISONED, logged
                                (KIND 4), quarantined until invalidated
 ============================== ==============================================
 
+The run then injects errors into every way, with the cases in the
+following table. From these cases on, page tables are placed at random over
+the whole 40-bit PPN range and CTX_BASE is moved to a random address, so that
+walk addresses, and the table PPNs held in the walk caches, take both values
+in every bit. The residue check therefore sees operands over all bit
+positions, which INJECT alone cannot give. Single-bit masks take bits 0 to 7
+in turn, and two-bit masks take bits i and i + 3 (mod 8).
+
+============================== ==============================================
+Case                           Checks
+============================== ==============================================
+inject_bankB_wayW_KIND_1_bits  for each bank, way, tag and data word: clean
+                               pages fill the ways below W, the page under
+                               test is filled into W with one check bit
+                               inverted, and a read and a write hit answer as
+                               the model says, with CE_COUNT + 2 and no error
+inject_bankB_wayW_KIND_2_bits  the same with two bits. A data word answers
+                               POISONED and stays quarantined until
+                               invalidate page, and a tag answers POISONED
+                               and walks again. The log gives KIND, SOURCE,
+                               SET, WAY and the page, ERR_COUNT stays zero,
+                               and the pages below W still hit
+two_errors_one_lookup_bankB_N  four times in each bank: a lookup hits a way
+                               with uncorrectable data beside a way with an
+                               uncorrectable tag, with lookups of other sets
+                               right behind it. It answers POISONED, one
+                               error is logged with its set and way and the
+                               other counted (ERR_COUNT 1)
+inject_CACHE_wayW_N_bits       for the context, level-1 and level-2 caches
+                               and both ways: a partner key of the same set
+                               fills way 0 first when W is 1. A walk through
+                               the word answers OK with CE_COUNT + 1 for one
+                               bit, and an invalidate-by-requester sweep of
+                               another requester adds nothing, because it is
+                               no lookup. Two bits answer POISONED with the
+                               log's SET and WAY, and the page walks again.
+                               The partner's entry is not read again from
+                               the fabric
+walk_cache_sweep_fill          two requesters in each of the 64 context sets,
+                               each with its level-1 and level-2 keys in the
+                               set of the same number, fill both ways of
+                               every set of the three caches. A quarter have
+                               a read-only level-1 entry and a quarter a
+                               write-only level-2 entry
+walk_cache_sweep_CACHE_hits    walks that need only the level-2, the level-1
+                               or the context word answer as the model says
+                               and read none of the cached entries again.
+                               CE_COUNT stays unchanged and nothing is logged
+============================== ==============================================
+
 2.5 registers
 -------------
 
@@ -181,6 +282,10 @@ cmd_while_busy        a command waits for walks restarted by the previous
                       one, with CMD_BUSY set, and a third CMD gets SLVERR
 mode_off_in_flight    MODE 0 written in traffic: nothing accepted after the
                       write response, every accepted request answered
+read_data_held_S_N    a read of ID or CTRL waits 24 axi_clk cycles
+                      with axi_rready low while a write completes beside
+                      it, in normal operation and in the first cycles after
+                      an AXI reset: the read returns its own register
 ===================== ========================================================
 
 2.6 resets
