@@ -6,3 +6,5 @@ p03_scan_flops_sized,3_place,-4.6,-13.4,0.9,n/a,n/a,12855
 p04_detail_place_options,3_5_place_dp,n/a,-104.6,n/a,n/a,n/a,n/a
 p05_scan_enable_tree,3_place,-6.4,-32.7,0.9,n/a,n/a,12966
 p06_clock_gate_enables,3_place,-4.6,-15.5,0.9,n/a,n/a,12966
+m02_better_tests,coverage (100% lines 99.5% branches),n/a,n/a,n/a,n/a,n/a,n/a
+m02_better_tests,mutants (27 of 30 all 19 of 20 control),n/a,n/a,n/a,n/a,n/a,n/a
