@@ -29,8 +29,8 @@ include flow/flow.mk
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-# Function checks need only the sources; mutants join once the bench passes.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Function checks need only the sources. Coverage joined at RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The function checks run beside the flow, six threads and eight.
 CI_SIGNOFF_CORES ?= 6
