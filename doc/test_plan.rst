@@ -462,7 +462,29 @@ The checks in the following table run outside the bench.
      - Murphi models of the invalidation protocol (R1, R2, R6, R16, R17),
        the IOTLB bank pipeline (R8, R15, R18) and the walk-cache fill path
        (R3, R15), with results in the model checking report
-   * - four-state reset simulation (Icarus)
-     - no control output is unknown after reset (R10), not written yet
-   * - scan shift simulation
-     - every chain shifts, not written yet
+   * - four-state reset simulation (Icarus, ``make check-reset-x``)
+     - no control output is unknown after reset (R10)
+   * - scan shift simulation (``make check-scan``)
+     - every chain shifts a pattern from its input to its output
+
+6. Known weaknesses
+===================
+
+The following weaknesses were found by probes and are not yet answered by a
+test or a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Weakness
+     - Detail
+   * - registered-select assertions before reset
+     - With Verilator's random initial state (``+verilator+rand+reset+1``),
+       the bank's registered-select assertions fire in the first cycle,
+       before the reset synchronizer output has fallen. Sign-off's bench
+       runs do not use that option, so no run fails on it.
+   * - corrected words read by a fill
+     - A walk-cache fill's own read counts a corrected word in CE_COUNT,
+       where the interface document counts only words read by a lookup.
+       No bench case separates the two.

@@ -31,6 +31,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^(TAP|PHY_|FILLER|DECAP)} $name] || [string match TAPCELL* [$master getName]]} {
     set kind tap
+  } elseif {[regexp {^(clkbuf|delaybuf|clone)_} $name]} {
+    # Tree buffers carry the gated net's name, which holds a unit's dots
+    set kind glue
   } elseif {[regexp {^([A-Za-z\\][^.]*)\.} $name -> unit]} {
     set kind "unit:[string map {\\ {}} $unit]"
   } else {

@@ -9,6 +9,10 @@ design  = "design.json"
 # aligned at the pins.
 related_clocks = [["core_clk", "axi_clk"]]
 
+# About 105,000 placed cells with 19 macros: every tool gets three times its
+# default time-out.
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Flow results
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@ contains every uncorrectable fault with a poisoned response, and runs
 invalidation commands from an AXI4-Lite register port. It is built flat in
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![Placed layout](runs/p02_registered_b0_placement.png)
+![Layout after global route](runs/p07_first_full_pass.png)
 
 The design is not signed off. The table below gives each target of the
 specification with the best measured figure, the run that produced it and the
@@ -33,7 +33,12 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | SLVT share of cells                 | <= 32%                | 2.9% placed                       | p02 |
 | Static IR drop per rail             | <= 3%                 | 1.61% VDD, 1.49% VSS (floorplan estimate) | fp01 |
 | Signal layers                       | M1 to M7              | MAX_ROUTING_LAYER M7, no port above M7 | p01, `scripts/check_targets.tcl` |
-| Routed setup and hold, DRC, LVS, sign-off | SIGNOFF PASS    | not yet run: no routed database   | none |
+| axi_clk against core_clk mean insertion | within 30 ps     | 11.2 ps slow, 10.8 ps fast after 8 delay buffers (tree estimate) | p07, 8abd786 |
+| Setup and hold after global route   | >= 0                  | setup +0.6 ps, hold +10.0 ps with the 10 ps margin (route estimate) | p07, a867f31 |
+| Global route overflow               | 0                     | 0 on every layer, 1.08 m of wire  | p07 |
+| Line and branch coverage            | >= 90% each           | 100% lines, 99.5% branches        | m02, e0d369e |
+| Mutants caught                      | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20       | m02, e0d369e |
+| Routed setup and hold, DRC, LVS, sign-off | SIGNOFF PASS    | not yet run: detailed routing of p07 was in its third iteration (6,589 markers after the second) | p07 |
 
 
 ## Closed and open
@@ -44,22 +49,36 @@ invalidation protocol with 1,802,184 states in 7 s, the bank pipeline with
 2,513,584 states in 140 s, the walk-cache fill path with 17,562 states in
 7 s, all with no error; 18 variants of the plan as written fail with their
 counterexample), the full-size RTL, the self-checking testbench (9 runs,
-all passing), constraints for the `func` and `shift` modes, and the flow
-through global placement on the plan's floorplan with scan swap and 8
-location-ordered chains. `signoff run --early` on the placed database passes
-lock, placement, sdc, constrained and exceptions.
+all passing, 13.9 s of simulation), constraints for the `func` and `shift`
+modes, and the flow through global route on the plan's floorplan with scan
+swap, 8 location-ordered chains, the clock trees and the axi_clk delay chain.
+The mutant and coverage checks pass (run m02). `signoff run --early` on the
+placed database passes lock, placement, sdc, constrained and exceptions.
 
-Open: the clock tree, routing, GDS and the whole sign-off run have not been
-completed. The first clock-tree trial showed two causes to work on: hold
-repair met about 18,000 endpoints (mostly scan shift paths, which the flow
-repairs because its SDC leaves scan_en free), and axi_clk's tree arrived
-240 ps before core_clk's mean insertion, which a trial chain of 11 buffers
-brought to 13 ps. Its global route converged with no overflow, and the stage
-then stopped when 8 slew-repair buffers could not be legalized (run c01). The first mutant draw caught 19 of 30 over all modules against a bar of 26
-(run m01), so the mutant check stands in signoff/pending until the survivors
-have better tests. Mutants run in CI from this landing;
-coverage joins at RTL freeze, which has not been declared.
+Open: detailed routing, the final stage with its last timing repair, the
+GDS and the whole sign-off run (run p07 was still routing). The clock tree
+leaves about 90 ps between the gated branches and the register tree at the
+fast corner, which cost 11,759 hold buffers and 48 minutes of repair after
+global route. Two bench weaknesses are listed in the test plan's notes: the
+bank's registered-select assertions fire under Verilator's random initial
+state before reset arrives, and a walk-cache fill's own read counts a
+corrected word in CE_COUNT where the interface document counts only lookups.
 
+## RTL freeze
+
+The RTL is frozen at commit 03fde78. From there on an RTL change needs a
+reason from a report, a review or a failing test. The figures that fix the
+outline are given in the following table.
+
+| Item                                   | Value                                  | Run |
+|----------------------------------------|----------------------------------------|-----|
+| Cells at synthesis                     | 81,939 (27,196 um2 with the macros)     | p07 synthesis, `synth_stat.txt` |
+| Cells placed                           | 80,682, 12,974 um2                     | p07 placement |
+| Macro area                             | 15,904 um2 (16 fakeram_256x64, 3 fakeram7_64x256) | p07 placement |
+| Core at 54% starting utilization, 5:1  | 504.95 x 100.98 um (50,990 um2)        | p07 floorplan |
+| Die (2.16 um margin)                   | 509.27 x 105.30 um                     | p07 floorplan |
+| Utilization after placement            | 56.6% (cells and macros)               | p07 placement |
+| Floorplan of the plan                  | main: all 19 macros in the north row, since the core is wider than 450 um | p07 |
 
 ## Using the repository
 
@@ -67,9 +86,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants`, the flow through
-global placement, `signoff run --early` on the placed database, and the
-floorplan and scan target check with its bad-input test.
+It runs `signoff run --only lock,design,bench,coverage,mutants` beside the
+flow through global placement, then `signoff run --early` on the placed
+database and the floorplan and scan target check with its bad-input test.
+The last CI run before the three parts ran side by side took 1,351 s; the
+parallel form has not been timed on a clean clone.
 
 | Command          | What it does                                                        |
 |------------------|---------------------------------------------------------------------|
