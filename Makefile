@@ -35,8 +35,14 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # The function checks run beside the flow, six threads and eight.
 CI_SIGNOFF_CORES ?= 6
 
+# The flow is started without -j, since ORFS would run its synthesis steps
+# side by side under a job server.
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-early ci-targets SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+	@$(MAKE) --no-print-directory ci-function SIGNOFF_CORES=$(CI_SIGNOFF_CORES) & function=$$!; \
+	$(MAKE) --no-print-directory ci-early ci-targets SIGNOFF_CORES=$(CI_SIGNOFF_CORES); flow=$$?; \
+	wait $$function; function=$$?; \
+	echo "ci: function checks exit $$function, flow checks exit $$flow"; \
+	test $$function -eq 0 && test $$flow -eq 0
 
 ci-function:
 	signoff run $(CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci-function
