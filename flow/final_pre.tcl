@@ -25,3 +25,19 @@ utl::info FLW 980 "Routed: worst setup slack [format %.1f $setup] ps, worst hold
 report_tns
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
+
+# ------------------------------------------------------------------------------
+#  Net names apart from instance names
+# ------------------------------------------------------------------------------
+# The scan enable tree names each buffer and its output net alike, which the
+# written Verilog cannot hold. Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::info FLW 981 "Renamed $renamed nets that shared an instance's name."

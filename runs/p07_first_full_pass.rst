@@ -80,21 +80,85 @@ global route it held 104,317 instances, taps included.
 5. Detailed route
 =================
 
-Detailed routing started at 01:10 UTC and used up to 37 GB. Its first
-iterations reported::
+Detailed routing started at 01:10 UTC, used up to 39 GB and took 2 h 34 min
+on eight threads. Its iterations reported::
 
-   [INFO DRT-0199]   Number of violations = 41585.    (iteration 0, 37 min)
-   [INFO DRT-0199]   Number of violations = 6589.     (iteration 1, 49 min)
+   [INFO DRT-0199]   Number of violations = 41585.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 6589.     (iteration 1)
+   [INFO DRT-0199]   Number of violations = 5027.     (iteration 2)
+   [INFO DRT-0199]   Number of violations = 174.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.        (guide tiles, last)
 
 Iteration 0 had most markers on M2 (12,084 end-of-line keep-out, 4,073
-shorts). At the time of this record the router was still in its third
-iteration.
+shorts). Iterations 0 to 2 took 37, 49 and about 40 minutes.
 
-6. Not checked
+6. Routed timing
+================
+
+The final stage extracted the routed database and read the SPEF at each
+corner under the flow's SDC (scan_en free)::
+
+   [INFO FLW-0980] Routed: worst setup slack -40.2 ps, worst hold slack -13.6 ps.
+   tns max -264.43
+
+The following table gives the worst paths.
+
+========================================================  ===============  =========
+Path                                                      Check            Slack
+========================================================  ===============  =========
+u_core_reset_sync second stage to bank 0 fill clock gate  setup, slow      -40.2 ps
+error log event_valid[1] to log_entry[22]                 setup, slow      -34.0 ps
+bank 1 clear_start_q to bank 0 valid group 15 clock gate  setup, slow      -16.3 ps
+scan_en to walk cache 1 e_set[3]                          hold, slow       -13.6 ps
+axi_wstrb[3] to request_wstrb[3]                          hold, fast       +10.5 ps
+========================================================  ===============  =========
+
+The scan_en hold paths exist only with scan_en free. Sign-off holds it by
+case analysis in both modes, so they are not sign-off paths. The setup
+misses are functional.
+
+A last repair on the routed database was tried in the final stage. The
+repair itself met both checks in its own estimate (setup -40.2 to +0.2 ps
+with 25 resized cells, hold -13.6 to +4.1 ps with 65 buffers), but no wire
+of a touched net was freed, and the detailed route that followed reported
+1,577,569 markers at 30% of its first iteration and grew to 47 GB. It was
+stopped and withdrawn (commit after a867f31), and the final stage was run
+again without it.
+
+7. Trial p08
+============
+
+A variant with ``-balance_levels`` added to the tree builder's arguments
+(``FLOW_VARIANT=p08``) gave the same tree: the same axi_clk gap (232.8 ps
+before the chain), 12,006 hold endpoints and 9,878 hold buffers after the
+tree. It was stopped at global route.
+
+8. Sign-off
+===========
+
+The first whole sign-off run stopped in its netlist checks, since the scan
+enable tree named each buffer and its output net alike::
+
+   ERROR: Cannot add cell `\scan_enable_0_0' because a signal with the same name was already created
+
+The final stage now renames such nets (1,092 of them) before the final
+database is written, and the run was started again. Its first results
+were::
+
+   PASS  placement    4 of 4 items passed, 50 s
+   FAIL  structure    6 of 7 items passed, 50 s
+           fail constant_output: 3 constant outputs not listed under [[allow]] what = "constant_output": axi_bresp[0], axi_rresp[0], fab_req_id[3]
+   PASS  grid         7 of 7 items passed, 77 s
+
+The three constant outputs follow from the interface (response codes OKAY
+and SLVERR only, six walk slots on a 4-bit ID) and are now listed.
+
+9. Not checked
 ==============
 
-No routed timing, DRC, LVS or sign-off figure exists yet from this run. The
-final stage, with its last timing repair, has not run. The 90 ps skew
-between gated branches and the register tree drives most of the hold work.
-Tighter balance of the gated branches, or chains ordered within each gate's
-flops, should cut it before the next pass.
+The whole sign-off run had not ended when this record was written. The
+90 ps skew between gated branches and the register tree drives most of the
+hold work and of the router's load. Chains ordered within each clock gate's
+flops, or delay on the gated branches, should cut it before the next pass.
+A routed ECO needs its touched nets' wires freed before detailed routing.

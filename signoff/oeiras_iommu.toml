@@ -94,3 +94,16 @@ reason = "bits 11:7 and 63:52 of a context or page-table entry are ignored field
 what   = "unread_input"
 names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words, and the interface ignores byte address bits 1:0"
+
+# ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers only OKAY (00) or SLVERR (10), so bit 0 of every response is 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["fab_req_id[3]"]
+reason = "the request ID names one of WALKERS = 6 walk slots, so its top bit of four is 0"

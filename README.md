@@ -38,7 +38,10 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Global route overflow               | 0                     | 0 on every layer, 1.08 m of wire  | p07 |
 | Line and branch coverage            | >= 90% each           | 100% lines, 99.5% branches        | m02, e0d369e |
 | Mutants caught                      | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20       | m02, e0d369e |
-| Routed setup and hold, DRC, LVS, sign-off | SIGNOFF PASS    | not yet run: detailed routing of p07 was in its third iteration (6,589 markers after the second) | p07 |
+| Detailed route markers              | 0                     | 0 after 2 h 34 min on 8 threads   | p07 |
+| Routed setup at SS (flow SDC)       | >= 0                  | -40.2 ps, TNS -264 ps (reset to clock-gate enables, error log) | p07, final stage |
+| Routed hold at FF (flow SDC)        | >= 0                  | +10.5 ps functional; -13.6 ps on scan_en paths that sign-off holds by case analysis | p07, final stage |
+| Whole sign-off run                  | SIGNOFF PASS          | started on the routed database and GDS of p07; no verdict yet | p07 |
 
 
 ## Closed and open
@@ -55,8 +58,11 @@ swap, 8 location-ordered chains, the clock trees and the axi_clk delay chain.
 The mutant and coverage checks pass (run m02). `signoff run --early` on the
 placed database passes lock, placement, sdc, constrained and exceptions.
 
-Open: detailed routing, the final stage with its last timing repair, the
-GDS and the whole sign-off run (run p07 was still routing). The clock tree
+Open: the verdict of the whole sign-off run on p07's routed database and
+GDS, and the routed setup misses (-40.2 ps at SS, from the core reset
+synchronizer to clock-gate enables and in the error log). A last repair on
+the routed database was tried and withdrawn, since its detailed route did
+not converge (run p07). The clock tree
 leaves about 90 ps between the gated branches and the register tree at the
 fast corner, which cost 11,759 hold buffers and 48 minutes of repair after
 global route. Two bench weaknesses are listed in the test plan's notes: the
@@ -89,8 +95,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` beside the
 flow through global placement, then `signoff run --early` on the placed
 database and the floorplan and scan target check with its bad-input test.
-The last CI run before the three parts ran side by side took 1,351 s; the
-parallel form has not been timed on a clean clone.
+On a clean clone of a8bc602 with an empty HOME it passed in 1,035 s, while
+another flow run shared the machine.
 
 | Command          | What it does                                                        |
 |------------------|---------------------------------------------------------------------|
