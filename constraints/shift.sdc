@@ -108,3 +108,10 @@ set_input_delay  {*}$core_outside -max 3000 [get_ports core_rst_n]
 set_input_delay  {*}$core_outside -min 0    [get_ports core_rst_n]
 set_input_delay  {*}$axi_outside  -max 3000 [get_ports axi_rst_n]
 set_input_delay  {*}$axi_outside  -min 0    [get_ports axi_rst_n]
+
+# With test_mode high, each reset pin reaches the registers through the
+# synchronizer's bypass select, and the synchronizer's two stages feed only
+# the deselected input of that select (reset_sync.sv). A hold race into the
+# first stage therefore changes no register or output in shift mode.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins {u_core_reset_sync.first_stage$_DFF_P_/D}]
+set_false_path -hold -from [get_ports axi_rst_n] -to [get_pins {u_axi_reset_sync.first_stage$_DFF_P_/D}]

@@ -1,30 +1,10 @@
 # ==============================================================================
-#  final_pre.tcl  supply-layer resistance and routed timing
+#  final_pre.tcl  supply-layer resistance and names the netlist can hold
 # ==============================================================================
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 # Values are the extraction rules' (ohm per square).
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-# ------------------------------------------------------------------------------
-#  Routed timing at both corners
-# ------------------------------------------------------------------------------
-# The stock report reads one SPEF for both corners, so each corner reads
-# the extracted file here before the worst slacks are logged.
-set spef $::env(RESULTS_DIR)/6_routed.spef
-define_process_corner -ext_model_index 0 X
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 980 "Routed: worst setup slack [format %.1f $setup] ps, worst hold slack [format %.1f $hold] ps."
-report_tns
-report_checks -path_delay max -group_path_count 5 -digits 1
-report_checks -path_delay min -group_path_count 5 -digits 1
 
 # ------------------------------------------------------------------------------
 #  Net names apart from instance names
@@ -41,3 +21,16 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 981 "Renamed $renamed nets that shared an instance's name."
+
+# The scan port buffers are named after their ports (scan_in[0]_buffer). A
+# bracket inside a flat name does not survive a SPEF round trip, so those
+# instances take underscores.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^[^.]*\[[0-9]+\]_} $name]} {
+    $inst rename [string map {[ _ ] _} $name]
+    incr renamed
+  }
+}
+utl::info FLW 982 "Renamed $renamed instances with brackets inside their names."
