@@ -142,23 +142,53 @@ enable tree named each buffer and its output net alike::
 
    ERROR: Cannot add cell `\scan_enable_0_0' because a signal with the same name was already created
 
-The final stage now renames such nets (1,092 of them) before the final
-database is written, and the run was started again. Its first results
-were::
+The final stage now renames such nets (1,092). The second run then failed
+routing on 31,298 M2 minimum-area markers and DRC on 32,898 V1 enclosures,
+with the tool's note that no wire had a patch: the routed timing readout in
+the final stage had run extract_parasitics before the final database was
+written, which drops the router's patches. It also lost the parasitics of
+the 16 scan port buffers, whose bracketed names (scan_in[0]_buffer) do not
+survive a SPEF round trip. Both were fixed in the final stage (f757598),
+with the shift-mode hold exception at the synchronizers' first stages, and
+the whole run was repeated::
 
-   PASS  placement    4 of 4 items passed, 50 s
-   FAIL  structure    6 of 7 items passed, 50 s
-           fail constant_output: 3 constant outputs not listed under [[allow]] what = "constant_output": axi_bresp[0], axi_rresp[0], fab_req_id[3]
-   PASS  grid         7 of 7 items passed, 77 s
+   signoff run signoff/oeiras_iommu.toml -j 12 --record --out build/signoff/oeiras_iommu
+   SIGNOFF FAIL oeiras_iommu (not signed off): 24 passed; failed: rtl, slack, clocks, electrical
 
-The three constant outputs follow from the interface (response codes OKAY
-and SLVERR only, six walk slots on a 4-bit ID) and are now listed.
+It took 30 min 9 s. The following table gives its result by check.
+
+==================  ======  ============================================================
+Check               Result  Figure or first failing item
+==================  ======  ============================================================
+design, bench       pass    bench 13 of 13, 2000 hits per 1,000 cycles, latency 7
+coverage, mutants   pass    as run m02
+gatesim             pass    18 of 18
+equiv               pass    6 of 6 (final netlist against synthesis)
+rtl                 fail    4,003 of 17,620 register next states unmatched; 308 of 308 outputs proved
+structure           pass    7 of 7
+crossings           pass    4 of 4
+placement, macros   pass    4 of 4, 11 of 11
+grid, ir            pass    0.77% static drop (5.4 mV), fed at the 47 M9 pin shapes
+power               pass    149.4 mW (macros 132.9 mW)
+routing             pass    6 of 6, 900,376 um of signal wire
+drc, lvs            pass    3 of 3, 7 of 7
+slack               fail    setup -40.2 ps at SS (21 endpoints); hold -4.1 ps at FF (19)
+clocks              fail    port skew 91 ps at SS (limit 50); clock slew 175.5 ps at TT (limit 60)
+electrical          fail    77 pins over the 320 ps slew limit at SS, worst 396 ps
+sdc, constrained    pass    21 of 21, 19 of 19
+exceptions          pass    3 of 3
+==================  ======  ============================================================
+
+Each failing item stands in signoff/pending with its figure and cause. The
+own checks (``make signoff-own``, on the database before the last final
+stage) gave: every chain shifts (8 chains, 17,602 flops), no control output
+unknown after reset, utilization 60.9%, SLVT 2.8%, core_clk skew 189 ps at
+SS and 99 ps at FF, and axi_clk's mean insertion at the crossing registers
+31 ps below core_clk's at SS (limit 30 ps, FAIL) and 29 ps at FF.
 
 9. Not checked
 ==============
 
-The whole sign-off run had not ended when this record was written. The
-90 ps skew between gated branches and the register tree drives most of the
-hold work and of the router's load. Chains ordered within each clock gate's
-flops, or delay on the gated branches, should cut it before the next pass.
-A routed ECO needs its touched nets' wires freed before detailed routing.
+The own checks were not repeated on the final database of f757598; its
+changes rename nets and instances and restore the router's patches only.
+`make signoff` was not timed from a clean checkout.

@@ -8,4 +8,4 @@ p05_scan_enable_tree,3_place,-6.4,-32.7,0.9,n/a,n/a,12966
 p06_clock_gate_enables,3_place,-4.6,-15.5,0.9,n/a,n/a,12966
 m02_better_tests,coverage (100% lines 99.5% branches),n/a,n/a,n/a,n/a,n/a,n/a
 m02_better_tests,mutants (27 of 30 all 19 of 20 control),n/a,n/a,n/a,n/a,n/a,n/a
-p07_first_full_pass,6_final (routed, flow SDC),-40.2,-264.4,-13.6 (scan_en with scan_en free; functional +10.5),0,0 after detailed route,12974 placed
+p07_first_full_pass,6_final sign-off (f757598),-40.2,-264.4,-4.1,0,0 (drc and routing pass),15050 final

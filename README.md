@@ -31,7 +31,6 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Utilization at start                | 54%                   | 56.4% placed (cells and macros)   | p02 |
 | Outline                             | 5:1                   | core 505.12 x 100.98 um (5.002:1) | p02 |
 | SLVT share of cells                 | <= 32%                | 2.9% placed                       | p02 |
-| Static IR drop per rail             | <= 3%                 | 1.61% VDD, 1.49% VSS (floorplan estimate) | fp01 |
 | Signal layers                       | M1 to M7              | MAX_ROUTING_LAYER M7, no port above M7 | p01, `scripts/check_targets.tcl` |
 | axi_clk against core_clk mean insertion | within 30 ps     | 11.2 ps slow, 10.8 ps fast after 8 delay buffers (tree estimate) | p07, 8abd786 |
 | Setup and hold after global route   | >= 0                  | setup +0.6 ps, hold +10.0 ps with the 10 ps margin (route estimate) | p07, a867f31 |
@@ -39,9 +38,11 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Line and branch coverage            | >= 90% each           | 100% lines, 99.5% branches        | m02, e0d369e |
 | Mutants caught                      | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20       | m02, e0d369e |
 | Detailed route markers              | 0                     | 0 after 2 h 34 min on 8 threads   | p07 |
-| Routed setup at SS (flow SDC)       | >= 0                  | -40.2 ps, TNS -264 ps (reset to clock-gate enables, error log) | p07, final stage |
-| Routed hold at FF (flow SDC)        | >= 0                  | +10.5 ps functional; -13.6 ps on scan_en paths that sign-off holds by case analysis | p07, final stage |
-| Whole sign-off run                  | SIGNOFF PASS          | started on the routed database and GDS of p07; no verdict yet | p07 |
+| Setup at SS, routed, sign-off      | >= 0                  | -40.2 ps, 21 endpoints, -264 ps in all (pending) | p07, f757598 |
+| Hold at FF, routed, sign-off       | >= 0                  | -4.1 ps, 19 endpoints (pending)   | p07, f757598 |
+| Static IR drop per rail             | <= 3%                 | 0.77% (5.4 mV) at 149.4 mW        | p07, f757598 |
+| DRC, LVS, routing                   | clean                 | pass, pass, pass                  | p07, f757598 |
+| Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 24 checks pass; rtl, slack, clocks and electrical stand in signoff/pending | p07, f757598 |
 
 
 ## Closed and open
@@ -58,11 +59,12 @@ swap, 8 location-ordered chains, the clock trees and the axi_clk delay chain.
 The mutant and coverage checks pass (run m02). `signoff run --early` on the
 placed database passes lock, placement, sdc, constrained and exceptions.
 
-Open: the verdict of the whole sign-off run on p07's routed database and
-GDS, and the routed setup misses (-40.2 ps at SS, from the core reset
-synchronizer to clock-gate enables and in the error log). A last repair on
-the routed database was tried and withdrawn, since its detailed route did
-not converge (run p07). The clock tree
+Open: the whole sign-off run on p07's routed database and GDS fails four
+checks, each listed in signoff/pending: routed setup (-40.2 ps at SS) and
+hold (-4.1 ps at FF), clock port skew and clock slew, signal slew after
+extraction, and the RTL comparison of registers that synthesis merged (all
+308 outputs are proved equal). A last repair on the routed database was
+tried and withdrawn, since its detailed route did not converge (run p07). The clock tree
 leaves about 90 ps between the gated branches and the register tree at the
 fast corner, which cost 11,759 hold buffers and 48 minutes of repair after
 global route. Two bench weaknesses are listed in the test plan's notes: the
