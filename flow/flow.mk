@@ -128,3 +128,29 @@ flow-ir: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ir_estimate.tcl FLOW_REPORT_STAGE=$(FLOW_STAGE) \
 	  RUN_LOG_NAME_STEM=flow_ir_$(FLOW_STAGE)
 	@test -s $(FLOW_REPORTS)/flow_ir_$(FLOW_STAGE).txt
+
+# ------------------------------------------------------------------------------
+#  Routed repair
+# ------------------------------------------------------------------------------
+# The repair reads sign-off's own extraction of the routed database, and
+# writes the ECO variant, whose final report and GDS ORFS then makes.
+ECO_VARIANT  = eco
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/oeiras_iommu/$(ECO_VARIANT)
+ECO_SIGNOFF  = $(FLOW_ROOT)/build/signoff/eco_parasitics
+ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
+               $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/final_pre.tcl
+
+$(eval $(call flow_sum,eco,$(ECO_INPUTS)))
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum
+	cd $(FLOW_ROOT) && signoff run signoff/oeiras_iommu.toml -D variant=$(FLOW_VARIANT) \
+	  --only parasitics -j 2 --out $(ECO_SIGNOFF)
+	rm -rf $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_RESULTS=$(ECO_RESULTS) \
+	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -16,10 +16,21 @@ patience = 3
 # ----------------------------------------------------------------------------
 # Flow results
 # ----------------------------------------------------------------------------
+# The routed repair writes variant eco from the routed database (base).
+# Sign-off reads base until the repair routes clean (-D variant=eco).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/oeiras_iommu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/oeiras_iommu/base/6_final.odb"
-gds   = "build/flow/results/asap7/oeiras_iommu/base/6_final.gds"
+odb   = "build/flow/results/asap7/oeiras_iommu/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/oeiras_iommu/$variant/6_final.gds"
+
+# The routed repair only sizes and buffers, and keeps the pins and outline.
+[frozen]
+start  = "build/flow/results/asap7/oeiras_iommu/base/6_final.odb"
+keep   = ["logic", "ports", "pins", "outline"]
+reason = "the routed repair changes sizes and buffers only"
 
 # ----------------------------------------------------------------------------
 # Modes

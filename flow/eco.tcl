@@ -1,0 +1,246 @@
+# ==============================================================================
+#  eco.tcl  routed repair of clock slew, slew and timing
+# ==============================================================================
+# Run through ORFS 'make run' on the routed, filled database. The repaired
+# database is written as the fill result of the ECO variant, whose final
+# report and GDS ORFS then makes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set out   $::env(ECO_RESULTS)
+file mkdir $out
+
+# Parasitics of the sign-off extraction, one file a corner
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+proc eco_report {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set clock_pins 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::eco_clock_slew} { incr clock_pins }
+  }
+  utl::info FLW 990 [format "%s: setup %.1f ps, hold %.1f ps, %d clock pins over %.0f ps." \
+    $label $setup $hold $clock_pins $::eco_clock_slew]
+}
+
+# The specification limits clock slew to 60 ps at the typical corner. The
+# flow has no typical corner, so the slow corner is held to 55 ps.
+set ::eco_clock_slew 55.0
+eco_report "Routed"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+#  Clock leaf nets
+# ------------------------------------------------------------------------------
+# Leaf nets that the tree builder drew across a gated branch reach some
+# sinks through long wires. Those sinks get a buffer of their own, placed
+# at their centre.
+set clock_buffers 0
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::eco_clock_slew} {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+dict for {net pins} $leaves {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box  [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+  incr clock_buffers
+}
+utl::info FLW 991 "Buffered $clock_buffers clock leaf nets."
+
+# ------------------------------------------------------------------------------
+#  Slew, setup and hold
+# ------------------------------------------------------------------------------
+repair_design -slew_margin 10 -cap_margin 10
+
+# Sign-off takes an input's hold budget from a register of its own choice,
+# up to 6 ps later than the flow's. Inputs within 10 ps of a hold miss get
+# a buffer at their load pin.
+set input_buffers 0
+set input_loads {}
+foreach path [find_timing_paths -path_delay min -from [all_inputs] -slack_max 10 \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  lappend input_loads [$path pin]
+}
+foreach pin $input_loads {
+  if {[get_property $pin slack_max] < 60} {
+    utl::warn FLW 994 "[get_full_name $pin] is near a hold miss but has too little setup slack for a buffer."
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+    -buffer_name eco_holdbuf_$input_buffers -net_name eco_holdnet_$input_buffers
+  incr input_buffers
+}
+utl::info FLW 995 "Buffered $input_buffers input hold endpoints."
+
+repair_timing -setup -setup_margin 5 -max_buffer_percent 1
+repair_timing -hold -hold_margin 4 -max_buffer_percent 1
+
+# ------------------------------------------------------------------------------
+#  Legalize new and resized cells
+# ------------------------------------------------------------------------------
+# A swap between threshold voltages keeps the cell's layout, so such
+# cells keep their place and their nets keep their wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+set touched {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    lappend touched $inst
+  } elseif {[dict get $masters $name] ne $master &&
+            [footprint [dict get $masters $name]] ne [footprint $master]} {
+    lappend touched $inst
+  } else {
+    if {[dict get $masters $name] ne $master} {
+      incr swapped
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+utl::info FLW 992 "Repair added or resized [llength $touched] cells and swapped the threshold voltage of $swapped."
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# ------------------------------------------------------------------------------
+#  Route the touched nets
+# ------------------------------------------------------------------------------
+# A net is routed again when its pins changed or one of its cells was
+# added, resized or moved. The router finds no access point for some pins
+# of untouched nets that keep their wires (DRT-1231), so those nets are
+# routed again as well.
+set ::eco_rerouted_nets {scan_enable_0_111_net}
+set moved [dict create]
+foreach inst $touched {
+  dict set moved [$inst getName] 1
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name  [$net getName]
+  set pins  [net_pins $net]
+  set dirty [expr {![dict exists $connections $name] || [dict get $connections $name] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set dirty 1
+    }
+  }
+  if {$name in $::eco_rerouted_nets} {
+    set dirty 1
+  }
+  set wire [$net getWire]
+  if {$dirty && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 993 "Removed the wires of $rerouted nets."
+
+global_route -end_incremental
+
+# The router takes every net with a guide as its own to route again. Nets
+# that kept their wires lose their guides, so only the touched nets are
+# routed and the rest stand as they are.
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
+}
+utl::info FLW 996 "Kept the wires of $kept nets."
+
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 \
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    utl::warn FLW 997 "[$net getName] has neither wires nor guides."
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  utl::error FLW 998 "$unguided nets cannot be routed."
+}
+
+# Placed repair, kept for inspection
+orfs_write_db $out/eco_placed.odb
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $out/6_1_fill.odb
+orfs_write_sdc $out/6_1_fill.sdc
+file copy -force $out/6_1_fill.sdc $out/6_final.sdc
+
+# ------------------------------------------------------------------------------
+#  Timing after the repair
+# ------------------------------------------------------------------------------
+# Wires of the rerouted nets are extracted afresh. The database is already
+# written, so the extraction cannot touch it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/eco.spef
+read_spef -corner slow $out/eco.spef
+read_spef -corner fast $out/eco.spef
+eco_report "After the ECO (own extraction)"
