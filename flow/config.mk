@@ -48,7 +48,12 @@ export SYNTH_HDL_FRONTEND     = slang
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ABC_AREA               = 0
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+# FSM recoding and the folding of registers into ROM read ports are turned
+# off, so that every flip-flop keeps its RTL register for the sign-off rtl
+# check. The fsm pass made the bank priority rotation and the flush sequencer
+# one-hot, and memory_dff moved the SEC-DED syndrome registers behind the
+# HEAVY syndrome table.
+export SYNTH_ARGS             = -noabc -nofsm -nordff
 
 # ------------------------------------------------------------------------------
 #  Floorplan

@@ -43,6 +43,8 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Static IR drop per rail             | <= 3%                 | 0.77% (5.4 mV) at 149.4 mW        | p07, f757598 |
 | DRC, LVS, routing                   | clean                 | pass, pass, pass                  | p07, f757598 |
 | Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 24 checks pass; rtl, slack, clocks and electrical stand in signoff/pending | p07, f757598 |
+| RTL comparison (`rtl` check)        | pass                  | fail on p07's netlist; pass on the synthesized and the placed netlist with `-nofsm -nordff`, not yet routed | p07; r01 |
+| Routed repair (`make eco`)          | setup and hold >= 0, no DRC | +5.2 ps setup and +4.1 ps hold at its estimate; detailed route stops with DRT-1231, no database | e01 |
 
 
 ## Closed and open
@@ -62,12 +64,23 @@ placed database passes lock, placement, sdc, constrained and exceptions.
 Open: the whole sign-off run on p07's routed database and GDS fails four
 checks, each listed in signoff/pending: routed setup (-40.2 ps at SS) and
 hold (-4.1 ps at FF), clock port skew and clock slew, signal slew after
-extraction, and the RTL comparison of registers that synthesis merged (all
-308 outputs are proved equal). A last repair on the routed database was
-tried and withdrawn, since its detailed route did not converge (run p07). The clock tree
-leaves about 90 ps between the gated branches and the register tree at the
-fast corner, which cost 11,759 hold buffers and 48 minutes of repair after
-global route. Two bench weaknesses are listed in the test plan's notes: the
+extraction, and the RTL comparison (all 308 outputs are proved equal). The
+routed repair (`flow/eco.tcl`, run e01) buffers the long clock leaves,
+splits the slow signal nets and repairs setup and hold on sign-off's own
+extraction, but its detailed route has stopped each time with DRT-1231 on
+the scan-enable pin of an untouched flop, so no repaired database exists
+yet. The RTL comparison failed because Yosys recoded three state registers
+and folded the SEC-DED syndrome registers into a ROM. `flow/config.mk` now
+synthesizes with `-nofsm -nordff`, with which the check passes on the
+synthesized and the placed netlist (run r01). The routed figures above come
+from the synthesis before that change, and the flow has not been run to GDS
+with it. Port skew comes from three clock gates of port 1, 80 to 85 ps late,
+and the port 3 output gate, 57 ps early (run e01). The clock tree leaves
+about 90 ps between the gated branches and the register tree at the fast
+corner, which cost 11,759 hold buffers and 48 minutes of repair after
+global route. `make signoff` has not been timed from a clean checkout. From
+p07's stage times it takes about 4 h 30 min to GDS and 30 min of sign-off
+at `-j 12`. Two bench weaknesses are listed in the test plan's notes: the
 bank's registered-select assertions fire under Verilator's random initial
 state before reset arrives, and a walk-cache fill's own read counts a
 corrected word in CE_COUNT where the interface document counts only lookups.
@@ -106,6 +119,7 @@ another flow run shared the machine.
 | `make model`     | the Murphi models of the invalidation protocol and bank pipeline    |
 | `make place`     | synthesis, floorplan and global placement                           |
 | `make final`     | the flow on to the routed database and GDS                          |
+| `make eco`       | the routed repair, written as flow variant `eco` (sign-off reads it with `-D variant=eco`) |
 | `make signoff`   | everything from a clean checkout to GDS, the own checks, and sign-off |
 
 Required tools, as installed on the build machine: `signoff` (the project's
