@@ -21,3 +21,11 @@ unset_case_analysis [get_ports scan_en]
 # setup is therefore left to the shift mode, and the flow repairs its hold
 # and its buffer tree's slew alone.
 set_false_path -setup -from [get_ports scan_en]
+
+# Sign-off takes an input's hold budget from a register of its own choice,
+# up to 6 ps later than the flow's (run e01), and the first routed database
+# lost up to 14 ps of input hold slack between the flow's estimate and
+# sign-off's extraction (run p07). The flow therefore holds the data inputs
+# 10 ps earlier than sign-off does.
+set_input_delay {*}$core_outside -min -10 [concat $root_port_inputs $fabric_inputs $core_scan_inputs]
+set_input_delay {*}$axi_outside  -min -10 [concat $axi_inputs $axi_scan_input]

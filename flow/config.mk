@@ -87,6 +87,16 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+# The first routed database lost up to 41 ps of setup slack and met the
+# 320 ps slew limit at the estimate on pins that missed it once extracted
+# (run p07). Repair aims 30 ps above zero slack and 20% inside the slew and
+# capacitance limits.
+export SETUP_SLACK_MARGIN     = 30
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+# Clock leaf sinks over this slew at the slow corner and the placement
+# estimate get a buffer of their own after the tree (cts_post.tcl).
+export OEIRAS_CLOCK_LEAF_SLEW = 50
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------

@@ -82,6 +82,54 @@ source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+#  Clock leaf nets drawn across gated branches
+# ------------------------------------------------------------------------------
+# The tree builder leaves some leaf nets with sinks far from their driver, as
+# at g_bank[0].u_bank.s2_clk, whose leaf buffer sat 120 um from its sinks.
+# Those sinks missed the 60 ps clock slew limit at the typical corner once
+# routed (run p07). Sinks over the flow's limit at the slow corner get a
+# buffer of their own at their centre, before the crossing and port budgets
+# are measured.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_slew_limit $::env(OEIRAS_CLOCK_LEAF_SLEW)
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $leaf_slew_limit} {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set leaf_buffers 0
+dict for {net pins} $leaves {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_leaf_buffer_${leaf_buffers}_ -net_name clock_leaf_net_${leaf_buffers}_
+  # insert_buffer may append a number to the names it is given, so the new
+  # net is taken from a load pin, and its driver must be a new buffer.
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set driver [[lindex [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0] getInst]
+  if {![string match clock_leaf_buffer* [$driver getName]]} {
+    utl::error FLW 966 "Clock leaf net [$net getName] is driven by [$driver getName], not by a new buffer."
+  }
+  $net setSigType CLOCK
+  incr leaf_buffers
+}
+estimate_parasitics -placement
+set still_over 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $leaf_slew_limit} { incr still_over }
+}
+utl::info FLW 965 "Buffered $leaf_buffers clock leaf nets over [format %.0f $leaf_slew_limit] ps at the slow corner; $still_over clock pins remain over it."
+
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set axi_port [$block findBTerm axi_clk]
 set axi_net  [$axi_port getNet]
@@ -137,9 +185,12 @@ estimate_parasitics -placement
 set gap_slow [clock_gap]
 
 # The first buffer drives the tree root and is slower than the rest, so the
-# estimate can fall one short. Buffers are added while one more halves the
-# gap or better.
-while {$gap_slow > $step / 2 && $count < 2 * $gap_before / $step} {
+# estimate can fall one short. Buffers are added while one more brings the
+# gap closer to its target. The target lies 10 ps below zero: in run p07 the
+# chain left 11.2 ps here, and the routed database had axi_clk's mean
+# insertion 31 ps below core_clk's at the crossing registers.
+set gap_target -10.0
+while {$gap_slow - $gap_target > $step / 2 && $count < 2 * $gap_before / $step} {
   add_delay_buffer $count
   incr count
   estimate_parasitics -placement
