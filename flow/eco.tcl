@@ -164,7 +164,9 @@ check_placement
 # A net is routed again when its pins changed or one of its cells was
 # added, resized or moved. The router finds no access point for some pins
 # of untouched nets that keep their wires (DRT-1231), so those nets are
-# routed again as well.
+# routed again as well. Where that does not suffice (run e01), ECO_ROUTE =
+# all removes every signal wire, and the router routes the block again
+# from the stored and the new guides.
 set ::eco_rerouted_nets {scan_enable_0_111_net}
 set moved [dict create]
 foreach inst $touched {
@@ -183,7 +185,7 @@ foreach net [$block getNets] {
       set dirty 1
     }
   }
-  if {$name in $::eco_rerouted_nets} {
+  if {$name in $::eco_rerouted_nets || $::env(ECO_ROUTE) eq "all"} {
     set dirty 1
   }
   set wire [$net getWire]
@@ -198,7 +200,8 @@ global_route -end_incremental
 
 # The router takes every net with a guide as its own to route again. Nets
 # that kept their wires lose their guides, so only the touched nets are
-# routed and the rest stand as they are.
+# routed and the rest stand as they are. With ECO_ROUTE = all, no net keeps
+# its wire and every net is routed again from its guide.
 set kept 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

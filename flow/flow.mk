@@ -137,8 +137,10 @@ flow-ir: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 ECO_VARIANT  = eco
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/oeiras_iommu/$(ECO_VARIANT)
 ECO_SIGNOFF  = $(FLOW_ROOT)/build/signoff/eco_parasitics
+# The repaired nets alone, or every net (ECO_ROUTE = all), are routed again.
+ECO_ROUTE   ?= all
 ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
-               $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/final_pre.tcl
+               $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/final_pre.tcl $(FLOW_ROOT)/flow/flow.mk
 
 $(eval $(call flow_sum,eco,$(ECO_INPUTS)))
 
@@ -150,7 +152,7 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum
 	  --only parasitics -j 2 --out $(ECO_SIGNOFF)
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_RESULTS=$(ECO_RESULTS) \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE=$(ECO_ROUTE) \
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

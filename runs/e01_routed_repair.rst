@@ -65,7 +65,25 @@ Attempt  Change                                     Nets rerouted  Result
 3        nets of 4,302 cells beside touched ones    8,452          DRT-1231, 50%
 4        Vt swaps keep their place and wires        273            DRT-1231, 70%
 5        two free sites beside each new cell        273            stopped by hand
+6        scan_enable_0_111_net's wire removed too   274            DRT-1231, 90%
 =======  =========================================  =============  ==============
+
+Attempt 6 removed the wire of the first pin's net and kept its guide. It
+passed that pin and stopped at 90% of the first iteration, on another
+scan-enable pin of an untouched net, with 4,286 violations::
+
+   [ERROR DRT-1231] Pin u_walker.g_slot\[4\].u_slot.request\[29\]$_DFF_P_/SE does not have access point
+
+``pin_access`` run alone (6 threads, 477 s) on the placed database that
+attempt 6 wrote before routing gave every signal pin of every standard
+cell a preferred access point (0 pins without one). The router's pin
+access is therefore not the missing piece by itself; the miss arises
+only in the detailed route that keeps the other nets' wires. Finding the
+pins one 35 min pass at a time does not converge in a session, so the
+forced net stays in the script (``::eco_rerouted_nets``) and the next
+attempt is the other remedy that ``signoff help closing`` names: remove
+every wire, keep the guides, and route the whole block again (about
+2 h 30 min at 8 threads, as in run p07).
 
 The pin's net (scan_enable_0_111_net, 19 scan-enable pins) was not touched
 in attempts 4 and 5: it kept its wire, and no new or resized cell stands
