@@ -130,6 +130,21 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 965 "Buffered $leaf_buffers clock leaf nets over [format %.0f $leaf_slew_limit] ps at the slow corner; $still_over clock pins remain over it."
 
+# ------------------------------------------------------------------------------
+#  Port registers to the mean clock arrival
+# ------------------------------------------------------------------------------
+# Offsets at this estimate grew about 1.8 times once routed (run p07), so
+# gates are moved beyond 15 ps here, and a second pass takes what the first
+# left.
+source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
+set ::port_skew::limit_ps 15.0
+foreach pass {1 2} {
+  foreach clock {core_clk axi_clk} {
+    ::port_skew::balance $clock
+    estimate_parasitics -placement
+  }
+}
+
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set axi_port [$block findBTerm axi_clk]
 set axi_net  [$axi_port getNet]

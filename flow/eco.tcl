@@ -92,6 +92,13 @@ dict for {net pins} $leaves {
 utl::info FLW 991 "Buffered $clock_buffers clock leaf nets."
 
 # ------------------------------------------------------------------------------
+#  Port registers to the mean clock arrival
+# ------------------------------------------------------------------------------
+source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
+::port_skew::balance core_clk
+::port_skew::balance axi_clk
+
+# ------------------------------------------------------------------------------
 #  Slew, setup and hold
 # ------------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10
