@@ -95,8 +95,11 @@ utl::info FLW 991 "Buffered $clock_buffers clock leaf nets."
 #  Port registers to the mean clock arrival
 # ------------------------------------------------------------------------------
 source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
+source $::env(OEIRAS_ROOT)/flow/port_skew_registers.tcl
 ::port_skew::balance core_clk
 ::port_skew::balance axi_clk
+::port_skew::balance_registers core_clk
+::port_skew::balance_registers axi_clk
 
 # ------------------------------------------------------------------------------
 #  Slew, setup and hold
