@@ -120,7 +120,25 @@ of its gate (delaybuf_49 to delaybuf_46 and delaybuf_36), which the tree
 builder put in to balance the gate's input, and the gated subtree then
 adds two more levels. Feeding those three gates two stages earlier, and
 the port 3 output gate through one more buffer, would bring all four
-within 50 ps. This is not in the script yet.
+within 50 ps.
+
+The script now does so (``flow/port_skew.tcl``, then
+``flow/port_skew_registers.tcl`` for ungated port registers). An OpenROAD
+session that loaded p07's routed database and sign-off's SS and FF
+extraction and ran the step gave::
+
+   [INFO FLW-0975] g_port\[1\].u_intake.u_head_gate.u_cell: 62 port registers +87.1 ps off the mean, clock taken from delaynet_46_core_clk.
+   [INFO FLW-0976] g_port\[3\].u_response.u_output_gate.u_cell: 50 port registers -50.8 ps off the mean, 3 buffers added ahead.
+   [INFO FLW-0977] core_clk: worst port register +91.3 ps off the mean at the slow corner; 8 clock gates moved.
+   [INFO FLW-0983] core_clk: worst port register +21.6 ps off the mean at the slow corner; 0 ungated registers moved.
+
+The offsets here count from the mean of all core_clk registers, as
+sign-off's does (+91.3 ps against its 91 ps); the table above counts
+from the mean of the port registers. The +21.6 ps after the moves is the
+timer's figure with the moved nets' old extraction, not a routed one. A
+trial with a 12 ps limit moved 7 ungated registers onto register-tree
+leaves; its first version also took gated leaves, which would have gated
+the registers, and the step now takes ungated leaves only.
 
 4. Not run
 ==========

@@ -45,6 +45,11 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 24 checks pass; rtl, slack, clocks and electrical stand in signoff/pending | p07, f757598 |
 | RTL comparison (`rtl` check)        | pass                  | fail on p07's netlist; pass on the synthesized and the placed netlist with `-nofsm -nordff`, not yet routed | p07; r01 |
 | Routed repair (`make eco`)          | setup and hold >= 0, no DRC | +5.2 ps setup and +4.1 ps hold at its estimate; detailed route stops with DRT-1231, no database | e01 |
+| Cells at synthesis, `-nofsm -nordff` | about 50,000 (limit 100,000) | 82,370, 27,218.1 um2 with the macros | r01; p09, bd6a4bf |
+| Setup and hold after global route, second pass | >= 0 | setup +16.8 ps, TNS 0, hold +7.4 ps with the flow's inputs 10 ps earlier (route estimate) | p09, dc4bcd0 |
+| Global route overflow, second pass  | 0                     | 0 on every layer, 1.084 m of wire | p09, dc4bcd0 |
+| axi_clk against core_clk mean insertion, second pass | within 30 ps | axi_clk 10.9 ps later at slow and 2.7 ps later at fast after 9 delay buffers (tree estimate); 11.5 ps later at slow (route estimate) | p09, dc4bcd0 |
+| Port registers against the mean clock arrival, second pass | within 50 ps | worst +56.3 ps at slow (route estimate), on ungated register-tree leaves | p09, dc4bcd0 |
 
 
 ## Closed and open
@@ -65,25 +70,43 @@ Open: the whole sign-off run on p07's routed database and GDS fails four
 checks, each listed in signoff/pending: routed setup (-40.2 ps at SS) and
 hold (-4.1 ps at FF), clock port skew and clock slew, signal slew after
 extraction, and the RTL comparison (all 308 outputs are proved equal). The
-routed repair (`flow/eco.tcl`, run e01) buffers the long clock leaves,
-splits the slow signal nets and repairs setup and hold on sign-off's own
-extraction, but its detailed route has stopped each time with DRT-1231 on
-the scan-enable pin of an untouched flop, so no repaired database exists
-yet. The RTL comparison failed because Yosys recoded three state registers
-and folded the SEC-DED syndrome registers into a ROM. `flow/config.mk` now
+RTL comparison failed because Yosys recoded three state registers and
+folded the SEC-DED syndrome registers into a ROM; `flow/config.mk` now
 synthesizes with `-nofsm -nordff`, with which the check passes on the
-synthesized and the placed netlist (run r01). The routed figures above come
-from the synthesis before that change, and the flow has not been run to GDS
-with it. Port skew comes from three clock gates of port 1, 80 to 85 ps late,
-and the port 3 output gate, 57 ps early (run e01). The clock tree leaves
-about 90 ps between the gated branches and the register tree at the fast
-corner, which cost 11,759 hold buffers and 48 minutes of repair after
-global route. `make signoff` has not been timed from a clean checkout. From
-p07's stage times it takes about 4 h 30 min to GDS and 30 min of sign-off
-at `-j 12`. Two bench weaknesses are listed in the test plan's notes: the
-bank's registered-select assertions fire under Verilator's random initial
-state before reset arrives, and a walk-cache fill's own read counts a
-corrected word in CE_COUNT where the interface document counts only lookups.
+synthesized and the placed netlist (run r01).
+
+Run p09 takes that synthesis through the whole flow with the changes that
+p07's losses between the flow's estimate and sign-off called for: 30 ps of
+setup margin and 20% of slew and capacitance margin in every repair, data
+inputs held 10 ps earlier for hold, a buffer of its own for clock leaf
+sinks over 50 ps after the tree, the clock gates of port registers moved
+toward the mean arrival (`flow/port_skew.tcl`), and the axi_clk chain aimed
+10 ps below core_clk's mean. At its global-route estimate it stood at setup
++16.8 ps, hold +7.4 ps and no overflow, with port registers on two
+ungated register-tree leaves and one new leaf buffer still up to 56 ps
+late. Its detailed route had not ended when this was written, so its
+routed figures, its sign-off and the own checks on it are not here (run
+p09). The hold repair took 11,456 buffers after the tree and 6,756 after
+global route, against 9,878 and 1,881 in p07.
+
+The routed repair (`flow/eco.tcl`, run e01) buffers the long clock leaves,
+splits the slow signal nets and repairs setup and hold on sign-off's own
+extraction. Six attempts that routed only the changed nets stopped with
+DRT-1231 on scan-enable pins of untouched flops, while pin access alone
+finds an access point for every pin. It now routes every net again from
+its guide (`ECO_ROUTE = all`, about 2 h 30 min at 8 threads), and it moves
+the clock gates and then the ungated port registers toward the mean on
+sign-off's extraction (`flow/port_skew.tcl`, `flow/port_skew_registers.tcl`);
+on p07's extraction that step found the three port 1 gates at +87 to +88 ps
+and five gates of ports 2 and 3 at -33 to -51 ps, and left +21.6 ps at its
+own estimate. None of this has routed yet. `make signoff` has not been
+timed from a clean checkout; run p09 took 15 minutes from synthesis to
+placement, 9.5 for the tree and 72 for global route, and its detailed
+route was still running after 3 hours.
+Two bench weaknesses are listed in the test plan's notes: the bank's
+registered-select assertions fire under Verilator's random initial state
+before reset arrives, and a walk-cache fill's own read counts a corrected
+word in CE_COUNT where the interface document counts only lookups.
 
 ## RTL freeze
 
