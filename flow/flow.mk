@@ -38,7 +38,7 @@ FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC)
 
 # Every stage's sum also covers the ORFS command line and any variable given
 # to make, so a changed setting redoes the stages from the first it reaches.
-FLOW_COMMAND = $(ORFS) $(filter-out FLOW_STAGE=% SIGNOFF_CORES=% CI_%,$(MAKEOVERRIDES))
+FLOW_COMMAND = $(ORFS) $(filter-out FLOW_STAGE=% FLOW_CORES=% SIGNOFF_CORES=% CI_%,$(MAKEOVERRIDES))
 
 # ------------------------------------------------------------------------------
 #  Stage inputs
