@@ -81,29 +81,96 @@ mean 11.5 ps after core_clk's, at the slow corner.
 5. Detailed route
 ================
 
-Detailed routing started at 16:53 UTC on eight threads. Its iterations
-reported::
+Detailed routing started at 16:53 UTC on eight threads and took 3 h 22 min
+at a peak of 41.2 GB. Its iterations reported::
 
    [INFO DRT-0199]   Number of violations = 43980.    (iteration 0, about 50 min)
    [INFO DRT-0199]   Number of violations = 6884.     (iteration 1, about 57 min)
    [INFO DRT-0199]   Number of violations = 5243.     (iteration 2, about 52 min)
+   [INFO DRT-0199]   Number of violations = 183.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
 
-against 41,585, 6,589 and 5,027 in p07, whose route then ended clean. At
-the time of writing, iteration 3 was running (3,940 violations at 40%).
-Memory stayed under 40 GB.
+against 41,585, 6,589 and 5,027 in p07's first three. The final stage and
+the GDS followed; ``make final`` took 290 min 38 s in all (``time``), the
+clock-tree stage counted from its third start.
 
-6. Stage times
-==============
+6. Sign-off
+===========
 
-Synthesis 3.5 min, floorplan 1.2 min, placement 10.5 min (global placement
-7.8), clock tree 9.5 min, global route 71.5 min (hold repair 60.6), and
-detailed route over 3 h, on eight threads (``Elapsed`` lines of the
-stage logs).
+The whole run on the routed database and GDS of dc4bcd0's flow::
 
-7. Not yet done
-===============
+   signoff run signoff/oeiras_iommu.toml -j 12 --record --out build/signoff/oeiras_iommu
+   SIGNOFF FAIL oeiras_iommu (not signed off): 24 passed; failed: rtl, slack; open: clocks, electrical
 
-The routed database, its extraction, the whole sign-off run and the own
-checks on it had not been made when this record was written; they are
-added here once they exist. The layout picture is therefore not
-committed for this run.
+It took 26 min 40 s. A first start stopped its ``frozen`` check with
+``frozen.start is the final layout itself``: the configuration's
+``[frozen]`` section, written for the routed repair, named the base
+layout, which is also the final one here. The section was taken out until
+the repair is judged, and the run was started again. The following table
+gives the result by check against p07.
+
+==================  =====================================  =========================================
+Check               p09                                    p07
+==================  =====================================  =========================================
+rtl                 all items pass; fails only on the two  4,003 of 17,620 register next states
+                    pending rows that nothing fills        unmatched
+slack, setup SS     -23.7 ps, 10 endpoints, -120 ps        -40.2 ps, 21 endpoints, -264 ps
+slack, hold FF      -14.1 ps, 13 endpoints (func)          -4.1 ps, 19 endpoints
+slack, hold SS/TT   -1.7 ps (2) / -0.03 ps (1)             pass
+clocks, port skew   64.7 ps at SS, 11 of 843 registers     91 ps at SS
+clocks, slew TT     69.8 ps, 19 of 17,582 pins             175.5 ps, 78 pins
+electrical, slew    2 pins over 320 ps, worst 334 ps       77 pins, worst 396 ps
+ir                  0.77% (5.38 mV) on VDD                 0.77% (5.4 mV)
+power               149.7 mW                               149.4 mW
+drc, lvs, routing   pass, pass, pass (902,008 um)          pass, pass, pass (900,376 um)
+others              pass                                   pass
+==================  =====================================  =========================================
+
+The worst setup paths start at the core reset synchronizer's second stage
+and end at bank 0 valid-group registers (-23.7 to -2.5 ps), and two start
+at bank 0 arrival-queue read indexes and end at ``s1_operation``
+(-19.7 and -15.9 ps). Every hold miss ends at a scan input (SI) of
+``g_bank[0].u_bank.request``: bank 0 error records to request[37], [42]
+and [19] (-14.1 to -11.6 ps at FF). The worst port register is early, not
+late: ``g_bank[0].u_bank.u_valid.g_group[14].g_set[5].tree[1]`` at
+0.3622 ns against the mean of 0.4269 ns.
+
+The rtl check now proves every register, output and macro input that it
+compared (115 of 55,364 compare points rest on 20,000 random cycles, at
+SRAM write-data pins); it fails only because signoff/pending still held
+its two p07 rows, which were removed.
+
+7. Own checks
+=============
+
+``make signoff-own`` on the same database (10 min 26 s) gave: all 8
+chains shift (17,578 scan flops, chains 3 and 6 inverted); no control
+output unknown after reset (16 outputs, cycles 10 to 415); utilization
+61.2% (cells 15,211, taps 99 and macros 15,904 of 51,012 um2); SLVT 3.2%
+(3,367 of 106,404 cells); core_clk skew 142 ps at SS and 89 ps at FF,
+axi_clk 60 and 39 ps; hit throughput 2000 per 1,000 cycles. It failed one
+item::
+
+   FAIL   balance_slow           axi_clk mean insertion -36 ps from core_clk's at the crossing registers, limit 30 ps
+
+(-28 ps at FF passes). The tree hook aims axi_clk's chain at the mean of
+all core_clk registers (411 ps at SS), while this check counts core_clk's
+300 crossing registers (429 ps): the target of -10 ps at the hook's
+estimate was taken against the wrong mean. The hook should measure at the
+crossing registers; not changed in this run.
+
+A first start of ``make signoff-own`` began synthesis again, since the
+stage sums held ``FLOW_CORES=8`` from the command line and the own checks
+call the flow without it. It was stopped within the floorplan; the
+rewritten synthesis netlist and database were byte for byte the same, the
+sums were written anew with the flow's command (every input hash checked),
+and ``flow/flow.mk`` now leaves ``FLOW_CORES`` out of them.
+
+8. Next
+=======
+
+The routed repair (``make eco``, every net routed again) on this database:
+hold buffers at the 27 SI endpoints, setup repair on the 10 endpoints,
+leaf buffers for the 19 clock pins, repair_design for the 2 slew pins, and
+the port-skew step for the early valid-group registers.

@@ -11,4 +11,4 @@ m02_better_tests,mutants (27 of 30 all 19 of 20 control),n/a,n/a,n/a,n/a,n/a,n/a
 p07_first_full_pass,6_final sign-off (f757598),-40.2,-264.4,-4.1,0,0 (drc and routing pass),15050 final
 e01_routed_repair,eco on p07 6_final (attempts 2 to 6 stopped at DRT-1231),+5.2 estimate,n/a,+4.1 estimate,n/a,n/a,n/a
 r01_synthesis_registers,1_synth and 3_place rtl check (-nofsm -nordff),n/a,n/a,n/a,n/a,n/a,27218 synth
-p09_second_full_pass,5_2 detailed route (iteration 3 running),+16.8 route estimate,0.0 route estimate,+7.4 route estimate,0,5243 after iteration 2,n/a
+p09_second_full_pass,6_final sign-off (dc4bcd0 flow),-23.7,-119.7,-14.1,0,0 (drc and routing pass),15211 final

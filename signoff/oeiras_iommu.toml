@@ -27,10 +27,10 @@ odb   = "build/flow/results/asap7/oeiras_iommu/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/oeiras_iommu/$variant/6_final.gds"
 
 # The routed repair only sizes and buffers, and keeps the pins and outline.
-[frozen]
-start  = "build/flow/results/asap7/oeiras_iommu/base/6_final.odb"
-keep   = ["logic", "ports", "pins", "outline"]
-reason = "the routed repair changes sizes and buffers only"
+# Its [frozen] section (start: base 6_final.odb; keep logic, ports, pins and
+# outline) is not in this file: on the base layout the start is the final
+# layout itself, which the frozen check refuses as an error. It goes in with
+# the first routed repair that sign-off judges.
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -8,7 +8,7 @@ contains every uncorrectable fault with a poisoned response, and runs
 invalidation commands from an AXI4-Lite register port. It is built flat in
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![Layout after global route](runs/p07_first_full_pass.png)
+![Routed layout of run p09](runs/p09_second_full_pass.png)
 
 The design is not signed off. The table below gives each target of the
 specification with the best measured figure, the run that produced it and the
@@ -38,18 +38,22 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Line and branch coverage            | >= 90% each           | 100% lines, 99.5% branches        | m02, e0d369e |
 | Mutants caught                      | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20       | m02, e0d369e |
 | Detailed route markers              | 0                     | 0 after 2 h 34 min on 8 threads   | p07 |
-| Setup at SS, routed, sign-off      | >= 0                  | -40.2 ps, 21 endpoints, -264 ps in all (pending) | p07, f757598 |
-| Hold at FF, routed, sign-off       | >= 0                  | -4.1 ps, 19 endpoints (pending)   | p07, f757598 |
-| Static IR drop per rail             | <= 3%                 | 0.77% (5.4 mV) at 149.4 mW        | p07, f757598 |
-| DRC, LVS, routing                   | clean                 | pass, pass, pass                  | p07, f757598 |
-| Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 24 checks pass; rtl, slack, clocks and electrical stand in signoff/pending | p07, f757598 |
-| RTL comparison (`rtl` check)        | pass                  | fail on p07's netlist; pass on the synthesized and the placed netlist with `-nofsm -nordff`, not yet routed | p07; r01 |
+| Setup at SS, routed, sign-off      | >= 0                  | -23.7 ps, 10 endpoints, -120 ps in all (pending); p07 had -40.2 ps | p09, dc4bcd0 |
+| Hold at FF, routed, sign-off       | >= 0                  | -14.1 ps, 13 endpoints, all at scan inputs of bank 0 request registers (pending); -1.7 ps at SS; p07 had -4.1 ps | p09, dc4bcd0 |
+| Static IR drop per rail             | <= 3%                 | 0.77% (5.38 mV) at 149.7 mW       | p09, dc4bcd0 |
+| DRC, LVS, routing                   | clean                 | pass, pass, pass; detailed route 0 violations after 3 h 22 min | p09, dc4bcd0 |
+| Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 24 checks pass; slack, clocks and electrical open in signoff/pending; rtl failed only on two stale pending rows, since removed | p09, dc4bcd0 |
+| RTL comparison (`rtl` check)        | pass                  | every item passes on the routed netlist (115 of 55,364 points by 20,000 random cycles) | p09, dc4bcd0 |
 | Routed repair (`make eco`)          | setup and hold >= 0, no DRC | +5.2 ps setup and +4.1 ps hold at its estimate; detailed route stops with DRT-1231, no database | e01 |
 | Cells at synthesis, `-nofsm -nordff` | about 50,000 (limit 100,000) | 82,370, 27,218.1 um2 with the macros | r01; p09, bd6a4bf |
 | Setup and hold after global route, second pass | >= 0 | setup +16.8 ps, TNS 0, hold +7.4 ps with the flow's inputs 10 ps earlier (route estimate) | p09, dc4bcd0 |
 | Global route overflow, second pass  | 0                     | 0 on every layer, 1.084 m of wire | p09, dc4bcd0 |
 | axi_clk against core_clk mean insertion, second pass | within 30 ps | axi_clk 10.9 ps later at slow and 2.7 ps later at fast after 9 delay buffers (tree estimate); 11.5 ps later at slow (route estimate) | p09, dc4bcd0 |
-| Port registers against the mean clock arrival, second pass | within 50 ps | worst +56.3 ps at slow (route estimate), on ungated register-tree leaves | p09, dc4bcd0 |
+| Port registers against the mean clock arrival, second pass | within 50 ps | 64.7 ps at SS, 11 of 843 registers, the worst early (pending); p07 had 91 ps | p09, dc4bcd0 |
+| Clock pin slew at TT                | <= 60 ps              | 69.8 ps at 19 of 17,582 pins (pending); p07 had 175.5 ps at 78 | p09, dc4bcd0 |
+| Signal slew at SS                   | <= 320 ps             | 2 pins over, worst 334 ps (pending); p07 had 77, worst 396 ps | p09, dc4bcd0 |
+| Utilization and SLVT, routed        | 53 to 70%; <= 32%     | 61.2%; 3.2% (`make signoff-own`)  | p09, dc4bcd0 |
+| axi_clk against core_clk at the crossing registers, routed | within 30 ps | -36 ps at SS (FAIL), -28 ps at FF (`make signoff-own`) | p09, dc4bcd0 |
 
 
 ## Closed and open
@@ -81,13 +85,14 @@ setup margin and 20% of slew and capacitance margin in every repair, data
 inputs held 10 ps earlier for hold, a buffer of its own for clock leaf
 sinks over 50 ps after the tree, the clock gates of port registers moved
 toward the mean arrival (`flow/port_skew.tcl`), and the axi_clk chain aimed
-10 ps below core_clk's mean. At its global-route estimate it stood at setup
-+16.8 ps, hold +7.4 ps and no overflow, with port registers on two
-ungated register-tree leaves and one new leaf buffer still up to 56 ps
-late. Its detailed route had not ended when this was written, so its
-routed figures, its sign-off and the own checks on it are not here (run
-p09). The hold repair took 11,456 buffers after the tree and 6,756 after
-global route, against 9,878 and 1,881 in p07.
+10 ps below core_clk's mean. Its whole sign-off run passes 24 checks; the
+rtl check now proves every register, and slack, clocks and electrical stay
+open with smaller misses than p07's, each in signoff/pending: setup -23.7 ps
+(10 endpoints), hold -14.1 ps at FF on scan-input paths, port skew 64.7 ps,
+clock slew 69.8 ps at 19 pins, and 2 signal pins over 320 ps. The own
+checks pass but for the axi_clk balance at SS (-36 ps at the crossing
+registers), which the tree hook measured against the mean of all core_clk
+registers instead of the crossing ones (run p09).
 
 The routed repair (`flow/eco.tcl`, run e01) buffers the long clock leaves,
 splits the slow signal nets and repairs setup and hold on sign-off's own
@@ -101,8 +106,9 @@ on p07's extraction that step found the three port 1 gates at +87 to +88 ps
 and five gates of ports 2 and 3 at -33 to -51 ps, and left +21.6 ps at its
 own estimate. None of this has routed yet. `make signoff` has not been
 timed from a clean checkout; run p09 took 15 minutes from synthesis to
-placement, 9.5 for the tree and 72 for global route, and its detailed
-route was still running after 3 hours.
+placement, 9.5 for the tree, 72 for global route and 3 h 22 min of
+detailed route (`make final` 4 h 51 min in all), then 10 min 26 s of own
+checks and 26 min 40 s of sign-off at `-j 12`.
 Two bench weaknesses are listed in the test plan's notes: the bank's
 registered-select assertions fire under Verilator's random initial state
 before reset arrives, and a walk-cache fill's own read counts a corrected
@@ -123,6 +129,7 @@ outline are given in the following table.
 | Die (2.16 um margin)                   | 509.27 x 105.30 um                     | p07 floorplan |
 | Utilization after placement            | 56.6% (cells and macros)               | p07 placement |
 | Floorplan of the plan                  | main: all 19 macros in the north row, since the core is wider than 450 um | p07 |
+| Same with the synthesis of run r01     | 82,370 cells at synthesis; core 505.17 x 100.98 um, die 509.495 x 105.355 um | p09 floorplan |
 
 ## Using the repository
 
