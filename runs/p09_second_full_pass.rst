@@ -141,6 +141,11 @@ compared (115 of 55,364 compare points rest on 20,000 random cycles, at
 SRAM write-data pins); it fails only because signoff/pending still held
 its two p07 rows, which were removed.
 
+With signoff/pending rewritten for p09, a check-only run
+(``--only slack,clocks,electrical --out build/signoff/pending_check``,
+12 min 59 s) reported all three as OPEN: every failing item now stands
+under a pending row.
+
 7. Own checks
 =============
 
