@@ -18,6 +18,17 @@ file mkdir $out
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
+# The written SDC carries the port budgets of the tree's placement
+# estimate. The flow SDC computes them again from this layout's mean clock
+# arrivals, as sign-off does, and is read again after every change to the
+# clock network.
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(OEIRAS_SDC)
+  set_propagated_clock [all_clocks]
+}
+eco_constraints
+
 proc eco_report {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -102,6 +113,14 @@ source $::env(OEIRAS_ROOT)/flow/port_skew_registers.tcl
 ::port_skew::balance_registers axi_clk
 
 # ------------------------------------------------------------------------------
+#  axi_clk to core_clk's mean at the crossing registers
+# ------------------------------------------------------------------------------
+source $::env(OEIRAS_ROOT)/flow/axi_balance.tcl
+::axi_balance::balance
+eco_constraints
+eco_report "Clock network repaired"
+
+# ------------------------------------------------------------------------------
 #  Slew, setup and hold
 # ------------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10
@@ -126,8 +145,12 @@ foreach pin $input_loads {
 }
 utl::info FLW 995 "Buffered $input_buffers input hold endpoints."
 
-repair_timing -setup -setup_margin 5 -max_buffer_percent 1
-repair_timing -hold -hold_margin 4 -max_buffer_percent 1
+# Every signal net is routed again from its guide (ECO_ROUTE = all), so
+# slack moves by a few ps on paths that the repair does not touch. On
+# sign-off's extraction of run p09, 25 endpoints lay within 10 ps of a setup
+# miss at the slow corner and 483 within 8 ps of a hold miss at the fast one.
+repair_timing -setup -setup_margin 10 -max_buffer_percent 1
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 
 # ------------------------------------------------------------------------------
 #  Legalize new and resized cells

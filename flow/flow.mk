@@ -140,7 +140,7 @@ ECO_SIGNOFF  = $(FLOW_ROOT)/build/signoff/eco_parasitics
 # The repaired nets alone, or every net (ECO_ROUTE = all), are routed again.
 ECO_ROUTE   ?= all
 ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
-               $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_skew.tcl $(FLOW_ROOT)/flow/port_skew_registers.tcl \
+               $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_skew.tcl $(FLOW_ROOT)/flow/port_skew_registers.tcl $(FLOW_ROOT)/flow/axi_balance.tcl \
                $(FLOW_ROOT)/flow/final_pre.tcl $(FLOW_ROOT)/flow/flow.mk
 
 $(eval $(call flow_sum,eco,$(ECO_INPUTS)))
