@@ -57,5 +57,7 @@ ci-targets: place
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff: final signoff-own
+# Sign-off judges the routed repair (variant eco), which starts from the
+# routed database of variant base.
+signoff: eco signoff-own
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/oeiras_iommu
