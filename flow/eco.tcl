@@ -9,6 +9,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 
+# ORFS sets the cells that repair may not use in each of its own stage
+# scripts, not in load_design. Without this, run e02 repaired with
+# HB1xp67 wire buffers (one drove 17.7 fF in 163 ps, setup -97.6 ps at SS)
+# and HB4xp67 hold buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set out   $::env(ECO_RESULTS)
@@ -78,9 +84,13 @@ global_route -start_incremental
 # Leaf nets that the tree builder drew across a gated branch reach some
 # sinks through long wires. Those sinks get a buffer of their own, placed
 # at their centre.
+# SRAM clock pins are left on their leaves: in run e02 a leaf buffer ahead
+# of two walk-cache SRAMs clocked them later, and 368 endpoints at their
+# inputs missed hold by up to 29.8 ps at FF.
 set clock_buffers 0
 set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} { continue }
   if {[get_property $pin slew_max] > $::eco_clock_slew} {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
   }
@@ -106,11 +116,13 @@ utl::info FLW 991 "Buffered $clock_buffers clock leaf nets."
 #  Port registers to the mean clock arrival
 # ------------------------------------------------------------------------------
 source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
-source $::env(OEIRAS_ROOT)/flow/port_skew_registers.tcl
 ::port_skew::balance core_clk
 ::port_skew::balance axi_clk
-::port_skew::balance_registers core_clk
-::port_skew::balance_registers axi_clk
+# The ungated port registers are not moved between leaves here: the new
+# leaf nets have no parasitics until they are routed, and in run e02 the
+# 56 registers moved onto two core_clk leaves raised their clock slew to
+# 78.9 ps at TT (34 pins over 60 ps). flow/port_skew_registers.tcl stays
+# for a repair that estimates the changed nets.
 
 # ------------------------------------------------------------------------------
 #  axi_clk to core_clk's mean at the crossing registers
