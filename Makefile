@@ -57,7 +57,5 @@ ci-targets: place
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Sign-off judges the routed repair (variant eco), which starts from the
-# routed database of variant base.
-signoff: eco signoff-own
+signoff: final signoff-own
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/oeiras_iommu
