@@ -12,3 +12,4 @@ p07_first_full_pass,6_final sign-off (f757598),-40.2,-264.4,-4.1,0,0 (drc and ro
 e01_routed_repair,eco on p07 6_final (attempts 2 to 6 stopped at DRT-1231),+5.2 estimate,n/a,+4.1 estimate,n/a,n/a,n/a
 r01_synthesis_registers,1_synth and 3_place rtl check (-nofsm -nordff),n/a,n/a,n/a,n/a,n/a,27218 synth
 p09_second_full_pass,6_final sign-off (dc4bcd0 flow),-23.7,-119.7,-14.1,0,0 (drc and routing pass),15211 final
+e02_routed_repair_p09,eco 6_final sign-off (167b3ae flow; 5541a9e configuration),-97.6,-131.9,-30.5,n/a,0 (drc and routing pass),15273 final

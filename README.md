@@ -45,6 +45,8 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 24 checks pass; slack, clocks and electrical open in signoff/pending; rtl failed only on two stale pending rows, since removed | p09, dc4bcd0 |
 | RTL comparison (`rtl` check)        | pass                  | every item passes on the routed netlist (115 of 55,364 points by 20,000 random cycles) | p09, dc4bcd0 |
 | Routed repair (`make eco`)          | setup and hold >= 0, no DRC | +5.2 ps setup and +4.1 ps hold at its estimate; detailed route stops with DRT-1231, no database | e01 |
+| Routed repair of p09, every net routed again | setup and hold >= 0, no DRC | routed, 0 violations; signed off worse than p09: setup -97.6 ps, hold -30.5 ps at FF (368 endpoints), electrical fails (6 slew, 2 capacitance pins), port skew 62.9 ps, clock slew 78.9 ps; DRC, LVS, rtl, frozen pass | e02, 167b3ae |
+| axi_clk against core_clk at the crossing registers, repaired | within 30 ps | +12 ps at SS, 0 ps at FF (`make signoff-own` on e02's database) | e02, 167b3ae |
 | Cells at synthesis, `-nofsm -nordff` | about 50,000 (limit 100,000) | 82,370, 27,218.1 um2 with the macros | r01; p09, bd6a4bf |
 | Setup and hold after global route, second pass | >= 0 | setup +16.8 ps, TNS 0, hold +7.4 ps with the flow's inputs 10 ps earlier (route estimate) | p09, dc4bcd0 |
 | Global route overflow, second pass  | 0                     | 0 on every layer, 1.084 m of wire | p09, dc4bcd0 |
@@ -104,7 +106,17 @@ the clock gates and then the ungated port registers toward the mean on
 sign-off's extraction (`flow/port_skew.tcl`, `flow/port_skew_registers.tcl`);
 on p07's extraction that step found the three port 1 gates at +87 to +88 ps
 and five gates of ports 2 and 3 at -33 to -51 ps, and left +21.6 ps at its
-own estimate. None of this has routed yet. `make signoff` has not been
+own estimate. Run e02 took it through on p09 (3 h 49 min, detailed route
+clean): the axi_clk balance at the crossing registers then passes (+12 ps
+at SS, 0 ps at FF), but sign-off of the repaired database came out worse
+than p09 on setup (-97.6 ps), hold (-30.5 ps at FF), signal slew and
+capacitance, port skew and clock slew. The causes, read from the reports,
+were barred HB1xp67 wire buffers (ORFS sets its dont-use cells only in its
+own stage scripts), a leaf buffer ahead of two walk-cache SRAMs, and 56
+port registers moved onto two leaves whose new nets the timer saw without
+parasitics (runs/e02_routed_repair_p09.rst). Commit 73c07f0 mends the first
+two and drops the register moves; it has not run, and sign-off judges p09's
+routed database until a repair signs off better. `make signoff` has not been
 timed from a clean checkout; run p09 took 15 minutes from synthesis to
 placement, 9.5 for the tree, 72 for global route and 3 h 22 min of
 detailed route (`make final` 4 h 51 min in all), then 10 min 26 s of own
