@@ -90,7 +90,7 @@ global_route -start_incremental
 set clock_buffers 0
 set leaves [dict create]
 foreach pin [all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} { continue }
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { continue }
   if {[get_property $pin slew_max] > $::eco_clock_slew} {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
   }

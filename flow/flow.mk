@@ -145,12 +145,20 @@ ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_fi
 
 $(eval $(call flow_sum,eco,$(ECO_INPUTS)))
 
+# Sign-off's extraction of the routed database (variant base, named on
+# the command line) is made again only when that database changes.
+ECO_PARASITICS_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
+$(eval $(call flow_sum,eco_parasitics,$(ECO_PARASITICS_INPUTS)))
+
+$(ECO_SIGNOFF)/parasitics/SS.spef: $(FLOW_SUMS)/eco_parasitics.sum
+	cd $(FLOW_ROOT) && signoff run signoff/oeiras_iommu.toml -D variant=$(FLOW_VARIANT) \
+	  --only parasitics -j 2 --out $(ECO_SIGNOFF)
+	@test -s $(ECO_SIGNOFF)/parasitics/SS.spef -a -s $(ECO_SIGNOFF)/parasitics/FF.spef
+
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum
-	cd $(FLOW_ROOT) && signoff run signoff/oeiras_iommu.toml -D variant=$(FLOW_VARIANT) \
-	  --only parasitics -j 2 --out $(ECO_SIGNOFF)
+$(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum $(ECO_SIGNOFF)/parasitics/SS.spef
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE=$(ECO_ROUTE) \
