@@ -24,6 +24,7 @@ help:
 -include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include flow/eco_vt.mk
 -include scripts/scripts.mk
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,282 @@
+# ==============================================================================
+#  eco_vt.tcl  second routed repair: threshold-voltage swaps only
+# ==============================================================================
+# Run through ORFS 'make run' on the routed repair (variant eco). A swap
+# between the LVT, RVT and SLVT flavours of a cell keeps its layout, pins
+# and place, so no cell moves and no wire changes: the repaired database is
+# written as the fill result of variant eco_vt, whose final report and GDS
+# ORFS then makes. The script stops with an error if any cell was added,
+# removed, moved or given another footprint, or if any connection changed.
+#
+# Timing is read on sign-off's own extraction of variant eco at all three
+# corners (SS, TT and FF): on run e02, hold at TT was worse than at SS and
+# FF on the core_clk to axi_clk crossing, and the flow loads only the slow
+# and the fast corner.
+
+set ::env(CORNERS) "slow typical fast"
+set ::env(TYPICAL_LIB_FILES) [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)]
+foreach lib $::env(TYPICAL_LIB_FILES) {
+  if {![file exists $lib]} {
+    error "eco_vt: typical library $lib does not exist"
+  }
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set out   $::env(ECO_VT_RESULTS)
+file mkdir $out
+
+set spef_dir $::env(ECO_VT_SPEF_DIR)
+read_spef -corner slow    $spef_dir/SS.spef
+read_spef -corner typical $spef_dir/TT.spef
+read_spef -corner fast    $spef_dir/FF.spef
+
+# Port budgets from this layout's mean clock arrivals, as sign-off's.
+set ::clock_tree_built 1
+source $::env(OEIRAS_SDC)
+set_propagated_clock [all_clocks]
+
+# Margins: swaps change no wire, so the extraction stays sign-off's.
+set setup_margin 3.0
+set hold_margin  3.0
+# A slower cell drives its net with a slower edge: keep it under 250 ps
+# against the specification's 320 ps.
+set slew_ceiling 250.0
+
+# The timer's worst-slack figure is not kept up to date across
+# replace_cell (a trial on p09 read -678 ps where no endpoint failed), so
+# the figures come from the paths themselves.
+proc worst_and_count {side} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set count [llength [find_timing_paths -path_delay $side -slack_max 0 \
+                        -group_path_count 100000 -endpoint_path_count 1]]
+  return [list $worst $count]
+}
+
+proc vt_report {label} {
+  lassign [worst_and_count max] setup setup_ends
+  lassign [worst_and_count min] hold hold_ends
+  utl::info FLW 960 [format "%s: setup %.1f ps (%d endpoints below 0), hold %.1f ps (%d endpoints below 0), three corners." \
+    $label $setup $setup_ends $hold $hold_ends]
+}
+
+# ------------------------------------------------------------------------------
+#  The layout before the repair
+# ------------------------------------------------------------------------------
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+proc layout_state {} {
+  set block [ord::get_db_block]
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set state inst [$inst getName] [list [footprint [[$inst getMaster] getName]] \
+      [$box xMin] [$box yMin] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set state net [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+set layout_before [layout_state]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+vt_report "Before"
+
+# ------------------------------------------------------------------------------
+#  Setup: faster flavours on the failing paths
+# ------------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
+  -skip_last_gasp
+vt_report "After setup swaps"
+
+# ------------------------------------------------------------------------------
+#  Hold: slower flavours along the failing paths
+# ------------------------------------------------------------------------------
+# Along the worst hold path to each endpoint below the margin, from the
+# endpoint back to the launching register, each logic cell gets the next
+# slower flavour (SLVT to LVT to RVT) while the setup slack through its
+# output stays at or above the setup margin, its output slew under the
+# ceiling, and the endpoint's hold slack grows.
+proc slower {cell} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $cell -> base]} {
+    set next ${base}_ASAP7_75t_L
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $cell -> base]} {
+    set next ${base}_ASAP7_75t_R
+  } else {
+    return ""
+  }
+  if {[llength [get_lib_cells -quiet */$next]] == 0} {
+    return ""
+  }
+  return $next
+}
+
+set registers [dict create]
+foreach inst [all_registers] {
+  dict set registers [get_full_name $inst] 1
+}
+
+# Hold failures by endpoint, in ps.
+proc hold_failures {} {
+  set failures [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    dict set failures [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+  }
+  return $failures
+}
+set hold_failures_before [hold_failures]
+
+# The pins that drive the nets into a cell's inputs.
+proc drivers {inst} {
+  set pins {}
+  foreach input [get_pins -of_objects $inst -filter "direction==input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction==output"] {
+      lappend pins $driver
+    }
+  }
+  return $pins
+}
+
+set hold_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+              -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  # A path object does not outlive a change to the netlist: take the
+  # endpoints first, and each endpoint's worst path just before its swaps.
+  set end_pins [lmap end $ends { $end pin }]
+  set changed 0
+  foreach end_pin $end_pins {
+    if {[get_property $end_pin slack_min] >= $hold_margin} {
+      continue
+    }
+    set worst [lindex [find_timing_paths -path_delay min -to $end_pin \
+                         -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$worst eq ""} {
+      continue
+    }
+    foreach pin [[$worst path] pins] {
+      if {[get_property $end_pin slack_min] >= $hold_margin} {
+        break
+      }
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set cell [get_property $inst ref_name]
+      # Registers, clock gates and macros load the clock tree: a new
+      # flavour changes their clock pin's capacitance and so the tree's
+      # arrivals. A trial on p09 that slowed 1,621 launching scan flops
+      # moved an SRAM address path from +9.1 ps to -4.0 ps of setup.
+      if {[dict exists $registers $name] || [string match ICG* $cell]
+          || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+        break
+      }
+      set next [slower $cell]
+      if {$next ne ""} {
+        # The slower edge raises the hold time of the registers downstream,
+        # and the new input capacitance changes the drivers' delay to
+        # their other loads: the worst hold slack through the cell and
+        # through each of its drivers may not fall below both its old value
+        # and the margin. (A trial on p09 without these checks left 12 more
+        # endpoints below zero.)
+        set watched [concat [list $pin] [drivers $inst]]
+        set hold_before [get_property $end_pin slack_min]
+        set through_before [lmap watch $watched { get_property $watch slack_min }]
+        replace_cell $inst $next
+        set worse 0
+        foreach watch $watched old $through_before {
+          set new [get_property $watch slack_min]
+          if {$new < $old && $new < $hold_margin} {
+            set worse 1
+          }
+        }
+        if {$worse
+            || [get_property $pin slack_max] < $setup_margin
+            || [get_property $pin slew_max] > $slew_ceiling
+            || [get_property $end_pin slack_min] <= $hold_before} {
+          replace_cell $inst $cell
+        } else {
+          incr changed
+          incr hold_swaps
+        }
+      }
+    }
+  }
+  utl::info FLW 961 "Hold round $round: [llength $end_pins] endpoints below $hold_margin ps, $changed cells slowed."
+  if {$changed == 0} {
+    break
+  }
+}
+vt_report "After hold swaps"
+set fresh 0
+dict for {end_name slack} [hold_failures] {
+  if {![dict exists $hold_failures_before $end_name]} {
+    incr fresh
+    if {$fresh <= 20} {
+      utl::warn FLW 966 [format "%s: hold slack %.2f ps after the swaps, at or above 0 before." $end_name $slack]
+    }
+  }
+}
+utl::info FLW 967 "$fresh endpoints fell below 0 ps of hold during the swaps."
+
+# ------------------------------------------------------------------------------
+#  Nothing but flavours changed
+# ------------------------------------------------------------------------------
+set layout_after [layout_state]
+if {[dict get $layout_before net] ne [dict get $layout_after net]} {
+  utl::error FLW 962 "A connection changed during the threshold-voltage repair."
+}
+set swapped 0
+dict for {name entry} [dict get $layout_before inst] {
+  if {![dict exists $layout_after inst $name] || [dict get $layout_after inst $name] ne $entry} {
+    utl::error FLW 963 "$name was removed, moved or given another footprint."
+  }
+}
+if {[dict size [dict get $layout_after inst]] != [dict size [dict get $layout_before inst]]} {
+  utl::error FLW 964 "Cells were added during the threshold-voltage repair."
+}
+set flavours [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} {
+    incr swapped
+    dict incr flavours "[dict get $masters [$inst getName]] -> $master"
+  }
+}
+utl::info FLW 965 "Swapped the threshold voltage of $swapped cells ($hold_swaps for hold); none moved, no wire changed."
+dict for {swap count} $flavours {
+  puts [format "  %4d  %s" $count $swap]
+}
+
+orfs_write_db $out/6_1_fill.odb
+orfs_write_sdc $out/6_1_fill.sdc
+file copy -force $out/6_1_fill.sdc $out/6_final.sdc
