@@ -109,10 +109,24 @@ vt_report "Before"
 # ------------------------------------------------------------------------------
 #  Setup: faster flavours on the failing paths
 # ------------------------------------------------------------------------------
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
-  -skip_last_gasp
-vt_report "After setup swaps"
+# repair_timing cannot serve here: on this routed database its Vt move
+# stopped with a segmentation fault in the global router's callback
+# (GlobalRouter::addDirtyNet from dbInst::swapMaster), since the router
+# holds no routing of its own in this session. The setup swaps are made
+# after the hold step, with replace_cell and the same kind of checks.
+proc faster {cell} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $cell -> base]} {
+    set next ${base}_ASAP7_75t_L
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $cell -> base]} {
+    set next ${base}_ASAP7_75t_SL
+  } else {
+    return ""
+  }
+  if {[llength [get_lib_cells -quiet */$next]] == 0} {
+    return ""
+  }
+  return $next
+}
 
 # ------------------------------------------------------------------------------
 #  Hold: slower flavours along the failing paths
@@ -248,6 +262,158 @@ dict for {end_name slack} [hold_failures] {
 }
 utl::info FLW 967 "$fresh endpoints fell below 0 ps of hold during the swaps."
 
+# The leaf buffers that the routed repair put ahead of a few slow clock
+# sinks (eco_clkbuf_*) clock those sinks later than their neighbours. On
+# run e03, eco_clkbuf_1136231 took 40.6 ps at FF ahead of
+# u_regs.u_axi_front.request, whose data input then missed hold by 18 ps
+# on a path of three cells. Where a hold miss remains at a register behind
+# such a buffer, the buffer gets the next faster flavour, kept only if that
+# endpoint's hold slack grows and the setup and hold slack at every data
+# input and output of the buffer's sinks does not fall below both its old
+# value and the margin.
+proc watched_sink_pins {net} {
+  set pins {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $load]] {
+      set pin_net [get_nets -quiet -of_objects $pin]
+      if {[llength $pin_net] == 1 && [get_full_name $pin_net] ne [get_full_name $net]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+set leaf_swaps 0
+set leaf_tried [dict create]
+foreach end_pin [lmap end [find_timing_paths -path_delay min -slack_max 0 \
+                             -group_path_count 100000 -endpoint_path_count 1] { $end pin }] {
+  if {[$end_pin is_top_level_port]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $end_pin]]/CLK"]
+  if {[llength $clock_pin] != 1} {
+    continue
+  }
+  set clock_net [get_nets -quiet -of_objects $clock_pin]
+  set leaf_driver [get_pins -quiet -of_objects $clock_net -filter "direction==output"]
+  if {[llength $leaf_driver] != 1} {
+    continue
+  }
+  set buffer [get_cells -of_objects $leaf_driver]
+  set buffer_name [get_full_name $buffer]
+  if {![string match eco_clkbuf_* $buffer_name] || [dict exists $leaf_tried $buffer_name]} {
+    continue
+  }
+  dict set leaf_tried $buffer_name 1
+  set cell [get_property $buffer ref_name]
+  set next [faster $cell]
+  if {$next eq ""} {
+    continue
+  }
+  set watched [watched_sink_pins $clock_net]
+  set hold_before [get_property $end_pin slack_min]
+  set hold_old  [lmap watch $watched { get_property $watch slack_min }]
+  set setup_old [lmap watch $watched { get_property $watch slack_max }]
+  replace_cell $buffer $next
+  set worse 0
+  foreach watch $watched old_hold $hold_old old_setup $setup_old {
+    set new_hold  [get_property $watch slack_min]
+    set new_setup [get_property $watch slack_max]
+    if {($new_hold < $old_hold && $new_hold < $hold_margin)
+        || ($new_setup < $old_setup && $new_setup < $setup_margin)} {
+      set worse 1
+    }
+  }
+  set hold_after [get_property $end_pin slack_min]
+  if {$worse || $hold_after <= $hold_before} {
+    replace_cell $buffer $cell
+    utl::info FLW 969 [format "%s (%s ahead of %s): %s kept, hold %.1f ps." \
+      $buffer_name $cell [get_full_name $end_pin] $cell $hold_before]
+  } else {
+    incr leaf_swaps
+    utl::info FLW 969 [format "%s (%s ahead of %s): %s, hold %.1f to %.1f ps." \
+      $buffer_name $cell [get_full_name $end_pin] $next $hold_before $hold_after]
+  }
+}
+vt_report "After leaf-buffer swaps"
+
+# Setup, after hold: along the worst setup path to each endpoint below the
+# margin, each logic cell gets the next faster flavour (RVT to LVT to
+# SLVT) while the endpoint's setup slack grows, the worst setup slack
+# through the cell's drivers does not fall below both its old value and
+# the margin, and the worst hold slack through the cell and its drivers
+# does not either.
+set setup_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $setup_margin \
+              -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set end_pins [lmap end $ends { $end pin }]
+  set changed 0
+  foreach end_pin $end_pins {
+    if {[get_property $end_pin slack_max] >= $setup_margin} {
+      continue
+    }
+    set worst [lindex [find_timing_paths -path_delay max -to $end_pin \
+                         -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$worst eq ""} {
+      continue
+    }
+    foreach pin [[$worst path] pins] {
+      if {[get_property $end_pin slack_max] >= $setup_margin} {
+        break
+      }
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set cell [get_property $inst ref_name]
+      if {[dict exists $registers $name] || [string match ICG* $cell]
+          || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+        break
+      }
+      set next [faster $cell]
+      if {$next eq ""} {
+        continue
+      }
+      set feeders [drivers $inst]
+      set watched [concat [list $pin] $feeders]
+      set setup_before [get_property $end_pin slack_max]
+      set hold_old  [lmap watch $watched { get_property $watch slack_min }]
+      set setup_old [lmap feeder $feeders { get_property $feeder slack_max }]
+      replace_cell $inst $next
+      set worse 0
+      foreach watch $watched old $hold_old {
+        set new [get_property $watch slack_min]
+        if {$new < $old && $new < $hold_margin} {
+          set worse 1
+        }
+      }
+      foreach feeder $feeders old $setup_old {
+        set new [get_property $feeder slack_max]
+        if {$new < $old && $new < $setup_margin} {
+          set worse 1
+        }
+      }
+      if {$worse || [get_property $end_pin slack_max] <= $setup_before} {
+        replace_cell $inst $cell
+      } else {
+        incr changed
+        incr setup_swaps
+      }
+    }
+  }
+  utl::info FLW 968 "Setup round $round: [llength $end_pins] endpoints below $setup_margin ps, $changed cells made faster."
+  if {$changed == 0} {
+    break
+  }
+}
+vt_report "After setup swaps"
+
 # ------------------------------------------------------------------------------
 #  Nothing but flavours changed
 # ------------------------------------------------------------------------------
@@ -272,7 +438,7 @@ foreach inst [$block getInsts] {
     dict incr flavours "[dict get $masters [$inst getName]] -> $master"
   }
 }
-utl::info FLW 965 "Swapped the threshold voltage of $swapped cells ($hold_swaps for hold); none moved, no wire changed."
+utl::info FLW 965 "Swapped the threshold voltage of $swapped cells ($hold_swaps for hold, $leaf_swaps clock leaf buffers, $setup_swaps for setup); none moved, no wire changed."
 dict for {swap count} $flavours {
   puts [format "  %4d  %s" $count $swap]
 }
