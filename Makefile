@@ -58,5 +58,7 @@ ci-targets: place
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff: final signoff-own
+# Sign-off judges the threshold-voltage repair (variant eco_vt) of the
+# routed repair (variant eco) of the routed database (variant base).
+signoff: eco-vt signoff-own
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/oeiras_iommu

@@ -14,13 +14,14 @@ OWN_DB ?=
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every check runs on the final database even when an earlier one fails,
-# so that one run lists all misses.
-signoff-own: final
+# Every check runs on the database that sign-off judges, the
+# threshold-voltage repair (variant eco_vt), even when an earlier one
+# fails, so that one run lists all misses.
+signoff-own: eco-vt
 	@status=0; \
 	for check in check-scan check-reset-x check-physical check-bench-figures; do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check OWN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	  $(MAKE) --no-print-directory $$check OWN_DB=$(ECO_VT_RESULTS)/6_final.odb || status=1; \
 	done; \
 	exit $$status
 

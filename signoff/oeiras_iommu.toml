@@ -16,21 +16,27 @@ patience = 3
 # ----------------------------------------------------------------------------
 # Flow results
 # ----------------------------------------------------------------------------
-# The routed repair writes variant eco from the routed database (base).
-# Sign-off reads base until the repair routes clean (-D variant=eco).
+# The routed repair (make eco) writes variant eco from the routed database
+# of variant base; the threshold-voltage repair (make eco-vt) writes
+# variant eco_vt from eco, and sign-off judges eco_vt. '-D variant=eco'
+# judges the first repair alone. '-D variant=base' judges the routed
+# database before the repairs; its [frozen] start is then the layout
+# itself.
 [vars]
-variant = "base"
+variant = "eco_vt"
 
 [files]
 synth = "build/flow/results/asap7/oeiras_iommu/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/oeiras_iommu/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/oeiras_iommu/$variant/6_final.gds"
 
-# The routed repair only sizes and buffers, and keeps the pins and outline.
-# Its [frozen] section (start: base 6_final.odb; keep logic, ports, pins and
-# outline) is not in this file: on the base layout the start is the final
-# layout itself, which the frozen check refuses as an error. It goes in with
-# the first routed repair that sign-off judges.
+# The routed repairs size, buffer, swap threshold voltages, move clock
+# pins between leaves of one clock and add delay buffers at the head of
+# axi_clk's chain; they keep the logic, the ports, the pins and the outline.
+[frozen]
+start  = "build/flow/results/asap7/oeiras_iommu/base/6_final.odb"
+keep   = ["logic", "ports", "pins", "outline"]
+reason = "the routed repair changes sizes, buffers and clock connections only"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -8,7 +8,7 @@ contains every uncorrectable fault with a poisoned response, and runs
 invalidation commands from an AXI4-Lite register port. It is built flat in
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![Routed layout of run p09](runs/p09_second_full_pass.png)
+![Routed layout of run e04, the design that sign-off judges](runs/e04_threshold_voltage_repair.png)
 
 The design is not signed off. The table below gives each target of the
 specification with the best measured figure, the run that produced it and the
@@ -38,12 +38,12 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Line and branch coverage            | >= 90% each           | 100% lines, 99.5% branches        | m02, e0d369e |
 | Mutants caught                      | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20       | m02, e0d369e |
 | Detailed route markers              | 0                     | 0 after 2 h 34 min on 8 threads   | p07 |
-| Setup at SS, routed, sign-off      | >= 0                  | -23.7 ps, 10 endpoints, -120 ps in all (pending); p07 had -40.2 ps | p09, dc4bcd0 |
-| Hold at FF, routed, sign-off       | >= 0                  | -14.1 ps, 13 endpoints, all at scan inputs of bank 0 request registers (pending); -1.7 ps at SS; p07 had -4.1 ps | p09, dc4bcd0 |
-| Static IR drop per rail             | <= 3%                 | 0.77% (5.38 mV) at 149.7 mW       | p09, dc4bcd0 |
-| DRC, LVS, routing                   | clean                 | pass, pass, pass; detailed route 0 violations after 3 h 22 min | p09, dc4bcd0 |
-| Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 24 checks pass; slack, clocks and electrical open in signoff/pending; rtl failed only on two stale pending rows, since removed | p09, dc4bcd0 |
-| RTL comparison (`rtl` check)        | pass                  | every item passes on the routed netlist (115 of 55,364 points by 20,000 random cycles) | p09, dc4bcd0 |
+| Setup at SS, routed, sign-off      | >= 0                  | +6.5 ps at func/SS, passing in every mode and corner; p09 had -23.7 ps, e03 -29.6 ps | e04, 21fa2c0 |
+| Hold at FF, routed, sign-off       | >= 0                  | -23.8 ps in shift and -12.1 ps in func, 5 endpoints each, the worst at u_regs.u_axi_front.request's data input (pending); -13.1 ps at TT and -0.08 ps at SS in shift; p09 had -14.1 ps at 13 endpoints | e04, 21fa2c0 |
+| Static IR drop per rail             | <= 3%                 | 0.77% VDD (5.38 mV), 0.71% VSS at 149.8 mW | e04, 21fa2c0 |
+| DRC, LVS, routing                   | clean                 | pass, pass, pass; detailed route of the repair 0 violations after 3 h 3 min | e04 (route of e03), 21fa2c0 |
+| Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 26 checks pass; slack and clocks fail on the misses in signoff/pending, and slack, clocks and electrical on p09's rows that nothing failed under any more, since rewritten; the rewritten rows have not been checked by a run of their own (the build machine was replaced before that run ended) | e04, 21fa2c0 |
+| RTL comparison (`rtl` check)        | pass                  | every item passes on the routed netlist | e04, 21fa2c0 |
 | Routed repair (`make eco`)          | setup and hold >= 0, no DRC | +5.2 ps setup and +4.1 ps hold at its estimate; detailed route stops with DRT-1231, no database | e01 |
 | Routed repair of p09, every net routed again | setup and hold >= 0, no DRC | routed, 0 violations; signed off worse than p09: setup -97.6 ps, hold -30.5 ps at FF (368 endpoints), electrical fails (6 slew, 2 capacitance pins), port skew 62.9 ps, clock slew 78.9 ps; DRC, LVS, rtl, frozen pass | e02, 167b3ae |
 | axi_clk against core_clk at the crossing registers, repaired | within 30 ps | +12 ps at SS, 0 ps at FF (`make signoff-own` on e02's database) | e02, 167b3ae |
@@ -51,11 +51,13 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Setup and hold after global route, second pass | >= 0 | setup +16.8 ps, TNS 0, hold +7.4 ps with the flow's inputs 10 ps earlier (route estimate) | p09, dc4bcd0 |
 | Global route overflow, second pass  | 0                     | 0 on every layer, 1.084 m of wire | p09, dc4bcd0 |
 | axi_clk against core_clk mean insertion, second pass | within 30 ps | axi_clk 10.9 ps later at slow and 2.7 ps later at fast after 9 delay buffers (tree estimate); 11.5 ps later at slow (route estimate) | p09, dc4bcd0 |
-| Port registers against the mean clock arrival, second pass | within 50 ps | 64.7 ps at SS, 11 of 843 registers, the worst early (pending); p07 had 91 ps | p09, dc4bcd0 |
-| Clock pin slew at TT                | <= 60 ps              | 69.8 ps at 19 of 17,582 pins (pending); p07 had 175.5 ps at 78 | p09, dc4bcd0 |
-| Signal slew at SS                   | <= 320 ps             | 2 pins over, worst 334 ps (pending); p07 had 77, worst 396 ps | p09, dc4bcd0 |
-| Utilization and SLVT, routed        | 53 to 70%; <= 32%     | 61.2%; 3.2% (`make signoff-own`)  | p09, dc4bcd0 |
-| axi_clk against core_clk at the crossing registers, routed | within 30 ps | -36 ps at SS (FAIL), -28 ps at FF (`make signoff-own`) | p09, dc4bcd0 |
+| Port registers against the mean clock arrival, routed | within 50 ps | 63.8 ps at SS, 11 of 843 registers, the worst the chain-2 head (pending); TT and FF pass; p09 had 64.7 ps | e04, 21fa2c0 |
+| Clock pin slew at TT                | <= 60 ps              | passes (45.2 ps on e03's tree); p09 had 69.8 ps at 19 pins | e03, e04, 21fa2c0 |
+| Signal slew and capacitance         | <= 320 ps             | pass; p09 had 2 pins over, worst 334 ps | e04, 21fa2c0 |
+| Utilization and SLVT, routed        | 53 to 70%; <= 32%     | 61.3%; 3.2%, 3,385 of 106,966 cells (`make signoff-own`) | e04, 21fa2c0 |
+| axi_clk against core_clk at the crossing registers, routed | within 30 ps | +8 ps at SS, -1 ps at FF (`make signoff-own`); p09 had -36 and -28 ps | e04, 21fa2c0 |
+| Routed repair of p09 with the dont-use cells | setup and hold >= 0, no DRC | routed, 0 violations; setup -29.6 ps, hold -18.0 ps at FF (7 endpoints); clock slew and electrical pass | e03, 263251a |
+| Threshold-voltage repair of e03 (`make eco-vt`) | no cell moved, no wire changed | 13 cells swapped; setup -29.6 to +6.5 ps, hold -18.0 to -12.1 ps at its three-corner view | e04, 21fa2c0 |
 
 
 ## Closed and open
@@ -115,12 +117,29 @@ were barred HB1xp67 wire buffers (ORFS sets its dont-use cells only in its
 own stage scripts), a leaf buffer ahead of two walk-cache SRAMs, and 56
 port registers moved onto two leaves whose new nets the timer saw without
 parasitics (runs/e02_routed_repair_p09.rst). Commit 73c07f0 mends the first
-two and drops the register moves; it has not run, and sign-off judges p09's
-routed database until a repair signs off better. `make signoff` has not been
-timed from a clean checkout; run p09 took 15 minutes from synthesis to
-placement, 9.5 for the tree, 72 for global route and 3 h 22 min of
-detailed route (`make final` 4 h 51 min in all), then 10 min 26 s of own
-checks and 26 min 40 s of sign-off at `-j 12`.
+two and drops the register moves.
+
+Run e03 took that repair through on p09 (3 h 20 min, detailed route clean
+after 3 h 3 min): clock slew (45.2 ps at TT) and the electrical limits pass,
+but setup stood at -29.6 ps and hold at -18.0 ps at FF, all hold misses at
+u_regs.u_axi_front.request, whose clock the repair had put behind a new
+leaf buffer (runs/e03_routed_repair_dont_use.rst). The threshold-voltage
+repair (`make eco-vt`, `flow/eco_vt.tcl`, run e04) then works on e03's
+database with sign-off's extraction at all three corners and swaps only
+between flavours of one layout, so no cell moves and no wire changes: 13
+cells in 9 minutes. Sign-off now judges its database (variant eco_vt, with
+a [frozen] section from p09's routed database). Setup passes in every mode
+and corner; hold misses stay at u_regs.u_axi_front.request's data input and
+four scan inputs, and port skew at the chain-2 head, each in
+signoff/pending (runs/e04_threshold_voltage_repair.rst).
+
+`make signoff` has not been timed from a clean checkout as one command. Its
+parts: run p09 took 15 minutes from synthesis to placement, 9.5 for the
+tree, 72 for global route and 3 h 22 min of detailed route (`make final`
+4 h 51 min in all); the routed repair 3 h 20 min plus 10 min of sign-off
+extraction (run e03); the threshold-voltage repair 9 min plus 10 min of
+extraction (run e04); the own checks 8 min 30 s and sign-off 25 min 58 s at `-j 8`
+(run e04).
 Two bench weaknesses are listed in the test plan's notes: the bank's
 registered-select assertions fire under Verilator's random initial state
 before reset arrives, and a walk-cache fill's own read counts a corrected
@@ -162,6 +181,7 @@ another flow run shared the machine.
 | `make place`     | synthesis, floorplan and global placement                           |
 | `make final`     | the flow on to the routed database and GDS                          |
 | `make eco`       | the routed repair, written as flow variant `eco` (sign-off reads it with `-D variant=eco`) |
+| `make eco-vt`    | the threshold-voltage repair of `eco`, written as flow variant `eco_vt`, which sign-off judges |
 | `make signoff`   | everything from a clean checkout to GDS, the own checks, and sign-off |
 
 Required tools, as installed on the build machine: `signoff` (the project's
