@@ -54,6 +54,7 @@ ci-early: place
 ci-targets: place
 	scripts/check_targets.tcl $(PLACED_ODB)
 	tests/cases/check_targets_bad_input.sh $(PLACED_ODB)
+	tests/cases/spef_merge/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -20,9 +20,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set out   $::env(ECO_RESULTS)
 file mkdir $out
 
-# Parasitics of the sign-off extraction, one file a corner
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+# Parasitics of the sign-off extraction, one file a corner, over the
+# placement estimate, so that every net the repair adds or changes is timed
+# with an estimated wire (flow/eco_estimate.tcl).
+source $::env(OEIRAS_ROOT)/flow/eco_estimate.tcl
+::eco_estimate::start $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) $out
 
 # The written SDC carries the port budgets of the tree's placement
 # estimate. The flow SDC computes them again from this layout's mean clock
@@ -116,8 +118,23 @@ utl::info FLW 991 "Buffered $clock_buffers clock leaf nets."
 #  Port registers to the mean clock arrival
 # ------------------------------------------------------------------------------
 source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
+# Sign-off times scan_in to the head of each chain and each chain's tail
+# to scan_out in functional mode, so it counts those registers as port
+# registers: in run e04 the head of chain 2 arrived 63.8 ps before the
+# mean at SS. The flow's list leaves the scan ports out, since the tree's
+# hook moves whole clock gates; here the scan registers are listed apart
+# and each one that is early gets buffers ahead of its own clock pin.
+source $::env(OEIRAS_ROOT)/flow/eco_scan_ports.tcl
+# The gates move through connections made in the database itself, after
+# which the parasitics are estimated again (EST-0104 otherwise).
 ::port_skew::balance core_clk
+::eco_estimate::refresh
 ::port_skew::balance axi_clk
+::eco_estimate::refresh
+set late [concat [::eco_scan_ports::balance core_clk] [::eco_scan_ports::balance axi_clk]]
+if {[::eco_scan_ports::move $late] > 0} {
+  ::eco_estimate::refresh
+}
 # The ungated port registers are not moved between leaves here: the new
 # leaf nets have no parasitics until they are routed, and in run e02 the
 # 56 registers moved onto two core_clk leaves raised their clock slew to
@@ -129,6 +146,7 @@ source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
 # ------------------------------------------------------------------------------
 source $::env(OEIRAS_ROOT)/flow/axi_balance.tcl
 ::axi_balance::balance
+::eco_estimate::refresh
 eco_constraints
 eco_report "Clock network repaired"
 
@@ -270,6 +288,18 @@ if {$unguided > 0} {
 
 # Placed repair, kept for inspection
 orfs_write_db $out/eco_placed.odb
+
+# Timing of the placed repair: extraction on the nets that keep their wires,
+# the placement estimate on the changed ones. With ECO_STOP_BEFORE_ROUTE = 1
+# (make eco-placed) the script ends here, so that a change to the repair
+# can be judged before the three hours of detailed routing.
+eco_report "Placed repair (extraction and estimate)"
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) eq "1"} {
+  utl::info FLW 999 "Stopped before detailed routing (ECO_STOP_BEFORE_ROUTE)."
+  exit
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 

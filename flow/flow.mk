@@ -141,7 +141,8 @@ ECO_SIGNOFF  = $(FLOW_ROOT)/build/signoff/eco_parasitics
 ECO_ROUTE   ?= all
 ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
                $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_skew.tcl $(FLOW_ROOT)/flow/port_skew_registers.tcl $(FLOW_ROOT)/flow/axi_balance.tcl \
-               $(FLOW_ROOT)/flow/final_pre.tcl $(FLOW_ROOT)/flow/flow.mk
+               $(FLOW_ROOT)/flow/final_pre.tcl $(FLOW_ROOT)/flow/flow.mk \
+               $(FLOW_ROOT)/flow/eco_estimate.tcl $(FLOW_ROOT)/flow/eco_scan_ports.tcl $(FLOW_ROOT)/flow/spef_merge.py
 
 $(eval $(call flow_sum,eco,$(ECO_INPUTS)))
 
@@ -157,6 +158,18 @@ $(ECO_SIGNOFF)/parasitics/SS.spef: $(FLOW_SUMS)/eco_parasitics.sum
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
+
+# The repair up to detailed routing alone, written to variant eco_placed:
+# its log gives the placed repair's timing on the extraction and the
+# estimate of the changed nets.
+.PHONY: eco-placed
+eco-placed: $(ECO_SIGNOFF)/parasitics/SS.spef $(FLOW_SUMS)/eco.sum
+	rm -rf $(FLOW_WORK)/results/asap7/oeiras_iommu/eco_placed
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_placed \
+	  ECO_RESULTS=$(FLOW_WORK)/results/asap7/oeiras_iommu/eco_placed ECO_ROUTE=$(ECO_ROUTE) \
+	  ECO_STOP_BEFORE_ROUTE=1 \
+	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef
 
 $(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum $(ECO_SIGNOFF)/parasitics/SS.spef
 	rm -rf $(ECO_RESULTS)
