@@ -122,8 +122,9 @@ source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
 # to scan_out in functional mode, so it counts those registers as port
 # registers: in run e04 the head of chain 2 arrived 63.8 ps before the
 # mean at SS. The flow's list leaves the scan ports out, since the tree's
-# hook moves whole clock gates; here the scan registers are listed apart
-# and each one that is early gets buffers ahead of its own clock pin.
+# hook moves whole clock gates; here the scan registers are listed apart:
+# an early one gets buffers ahead of its own clock pin, a late one takes
+# its clock from an earlier tree net.
 source $::env(OEIRAS_ROOT)/flow/eco_scan_ports.tcl
 # The gates move through connections made in the database itself, after
 # which the parasitics are estimated again (EST-0104 otherwise).
@@ -135,11 +136,11 @@ set late [concat [::eco_scan_ports::balance core_clk] [::eco_scan_ports::balance
 if {[::eco_scan_ports::move $late] > 0} {
   ::eco_estimate::refresh
 }
-# The ungated port registers are not moved between leaves here: the new
-# leaf nets have no parasitics until they are routed, and in run e02 the
+# The ungated functional port registers are not moved between leaves
+# here: in run e02, which timed the changed leaf nets without wires, the
 # 56 registers moved onto two core_clk leaves raised their clock slew to
 # 78.9 ps at TT (34 pins over 60 ps). flow/port_skew_registers.tcl stays
-# for a repair that estimates the changed nets.
+# unused until a run shows that the estimate of the changed nets holds.
 
 # ------------------------------------------------------------------------------
 #  axi_clk to core_clk's mean at the crossing registers
