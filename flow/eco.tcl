@@ -228,10 +228,15 @@ check_placement
 # A net is routed again when its pins changed or one of its cells was
 # added, resized or moved. The router finds no access point for some pins
 # of untouched nets that keep their wires (DRT-1231), so those nets are
-# routed again as well. Where that does not suffice (run e01), ECO_ROUTE =
-# all removes every signal wire, and the router routes the block again
-# from the stored and the new guides.
+# routed again as well. In run e01 both such pins were scan-enable pins
+# of scan flops on untouched nets (scan_enable_0_111_net, then another
+# scan_enable net), so ECO_ROUTE = changed also routes every net of the
+# scan-enable tree again (nets scan_enable_*, about 1,100). Where that does
+# not suffice, ECO_ROUTE = all removes every signal wire, and the router
+# routes the block again from the stored and the new guides (3 h 3 min in
+# run e03).
 set ::eco_rerouted_nets {scan_enable_0_111_net}
+set ::eco_rerouted_patterns {scan_enable_*}
 set moved [dict create]
 foreach inst $touched {
   dict set moved [$inst getName] 1
@@ -251,6 +256,9 @@ foreach net [$block getNets] {
   }
   if {$name in $::eco_rerouted_nets || $::env(ECO_ROUTE) eq "all"} {
     set dirty 1
+  }
+  foreach pattern $::eco_rerouted_patterns {
+    if {[string match $pattern $name]} { set dirty 1 }
   }
   set wire [$net getWire]
   if {$dirty && $wire ne "NULL"} {

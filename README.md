@@ -171,8 +171,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` beside the
 flow through global placement, then `signoff run --early` on the placed
 database and the floorplan and scan target check with its bad-input test.
-On a clean clone of a8bc602 with an empty HOME it passed in 1,035 s, while
-another flow run shared the machine.
+On a clean clone of 01f9411 with an empty HOME it passed in 885 s, while
+`make final` ran beside it on a machine whose build folder had been lost
+(run r02).
 
 | Command          | What it does                                                        |
 |------------------|---------------------------------------------------------------------|
@@ -181,6 +182,7 @@ another flow run shared the machine.
 | `make place`     | synthesis, floorplan and global placement                           |
 | `make final`     | the flow on to the routed database and GDS                          |
 | `make eco`       | the routed repair, written as flow variant `eco` (sign-off reads it with `-D variant=eco`) |
+| `make eco-placed` | the routed repair up to detailed routing only, for judging a change to it from its log |
 | `make eco-vt`    | the threshold-voltage repair of `eco`, written as flow variant `eco_vt`, which sign-off judges |
 | `make signoff`   | everything from a clean checkout to GDS, the own checks, and sign-off |
 
