@@ -104,6 +104,7 @@ proc ::eco_estimate::refresh {} {
     }
     utl::info FLW 953 "$corner: $message"
     read_spef -corner $corner $merged
+    file delete $merged
   }
   foreach written [glob -nocomplain [file join $scratch eco_estimate_all*.spef]] {
     file delete $written
