@@ -20,11 +20,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set out   $::env(ECO_RESULTS)
 file mkdir $out
 
-# Parasitics of the sign-off extraction, one file a corner, over the
-# placement estimate, so that every net the repair adds or changes is timed
-# with an estimated wire (flow/eco_estimate.tcl).
-source $::env(OEIRAS_ROOT)/flow/eco_estimate.tcl
-::eco_estimate::start $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) $out
+# Parasitics of the sign-off extraction, one file a corner
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 # The written SDC carries the port budgets of the tree's placement
 # estimate. The flow SDC computes them again from this layout's mean clock
@@ -79,6 +77,14 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# From here the extraction sits over the placement estimate, so that every
+# net the repair adds or changes is timed with an estimated wire
+# (flow/eco_estimate.tcl). The estimate starts after the fillers are
+# removed: removing them afterwards stops the next resizer command with
+# EST-0104 (seen in the first start of run e05, and on the platform's gcd).
+source $::env(OEIRAS_ROOT)/flow/eco_estimate.tcl
+::eco_estimate::start $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) $out
 
 # ------------------------------------------------------------------------------
 #  Clock leaf nets
