@@ -83,6 +83,9 @@ global_route -start_incremental
 # (flow/eco_estimate.tcl). The estimate starts after the fillers are
 # removed: removing them afterwards stops the next resizer command with
 # EST-0104 (seen in the first start of run e05, and on the platform's gcd).
+# Clock nets are estimated on M5, as after the tree (flow/cts_pre.tcl):
+# the platform's clock wire is 51 ohm/um, M5's 19.
+set_wire_rc -clock -layer M5
 source $::env(OEIRAS_ROOT)/flow/eco_estimate.tcl
 ::eco_estimate::start $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) $out
 

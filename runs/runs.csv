@@ -15,3 +15,4 @@ p09_second_full_pass,6_final sign-off (dc4bcd0 flow),-23.7,-119.7,-14.1,0,0 (drc
 e02_routed_repair_p09,eco 6_final sign-off (167b3ae flow; 5541a9e configuration),-97.6,-131.9,-30.5,n/a,0 (drc and routing pass),15273 final
 e03_routed_repair_dont_use,eco 6_final sign-off (263251a flow; variant eco),-29.6,-48.5,-32.9 (shift FF),n/a,0 (drc and routing pass),n/a
 e04_threshold_voltage_repair,eco_vt 6_final sign-off (21fa2c0 flow; variant eco_vt),+6.5,0,-23.8 (shift FF),n/a,0 (drc and routing pass),15255 final
+r02_clean_rebuild,6_final rebuilt on a new machine (01f9411 flow; same figures as p09),n/a,n/a,n/a,0,0 (detailed route),n/a

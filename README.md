@@ -133,13 +133,31 @@ and corner; hold misses stay at u_regs.u_axi_front.request's data input and
 four scan inputs, and port skew at the chain-2 head, each in
 signoff/pending (runs/e04_threshold_voltage_repair.rst).
 
-`make signoff` has not been timed from a clean checkout as one command. Its
-parts: run p09 took 15 minutes from synthesis to placement, 9.5 for the
-tree, 72 for global route and 3 h 22 min of detailed route (`make final`
-4 h 51 min in all); the routed repair 3 h 20 min plus 10 min of sign-off
-extraction (run e03); the threshold-voltage repair 9 min plus 10 min of
-extraction (run e04); the own checks 8 min 30 s and sign-off 25 min 58 s at `-j 8`
+`make signoff` has not run from a clean checkout as one command: its parts
+add up to about 9 h 40 min, more than a session. On a new machine whose
+build folder was lost, `make final` from the empty folder took 4 h 59 min
+53 s at eight threads, peak 40.8 GB, and reproduced every figure that p09
+recorded, down to the detailed router's violation counts and 902,007 um of
+wire (run r02, 01f9411). The other parts: the routed repair 3 h 20 min
+plus 8 min of sign-off extraction (run e03; 472 s for the extraction in
+run r02); the threshold-voltage repair 9 min plus 10 min of extraction
+(run e04); the own checks 8 min 30 s and sign-off 25 min 58 s at `-j 8`
 (run e04).
+
+The routed repair now times every net that it adds or reconnects with a
+placement-estimated wire over sign-off's extraction (`flow/eco_estimate.tcl`,
+`flow/spef_merge.py`), since e03's hold misses came from a leaf buffer that
+it had timed with no wire, and brings the scan-port registers, the heads
+and tails of the chains that sign-off counts as port registers, to the mean
+clock arrival on their own clock pins (`flow/eco_scan_ports.tcl`). On the
+tree database of run r02 at its placement estimate, with its limit lowered
+from 30 to 15 ps for the trial, that step brought ten
+early ones (-26 to -38 ps) to -10 to +3 ps with one buffer each and moved
+one late one (+38.8 ps) to -8.3 ps. `ECO_ROUTE = changed` routes only the
+changed nets and the scan-enable tree again; its first run on r02's
+database is run e05. Neither change has been through a detailed route or
+sign-off yet.
+
 Two bench weaknesses are listed in the test plan's notes: the bank's
 registered-select assertions fire under Verilator's random initial state
 before reset arrives, and a walk-cache fill's own read counts a corrected
