@@ -154,9 +154,14 @@ tree database of run r02 at its placement estimate, with its limit lowered
 from 30 to 15 ps for the trial, that step brought ten
 early ones (-26 to -38 ps) to -10 to +3 ps with one buffer each and moved
 one late one (+38.8 ps) to -8.3 ps. `ECO_ROUTE = changed` routes only the
-changed nets and the scan-enable tree again; its first run on r02's
-database is run e05. Neither change has been through a detailed route or
-sign-off yet.
+changed nets and the scan-enable tree again. Run e05 (270d6a2) took that
+repair onto r02's database: at its placed repair setup +11.1 ps and hold
++8.0 ps on the extraction and estimate, the ten early scan-port registers
+(-52.9 to -64.8 ps) at -11.0 to +11.0 ps, 322 hold buffers, and 1,823 nets
+to route again; the detailed route's first iteration passed the whole die
+in 36 min 36 s with 13,792 violations and no DRT-1231, where every attempt
+of run e01 had stopped. Its end, and the sign-off of its result, did not
+fit in this session (runs/e05_routed_repair_estimated.rst).
 
 Two bench weaknesses are listed in the test plan's notes: the bank's
 registered-select assertions fire under Verilator's random initial state
