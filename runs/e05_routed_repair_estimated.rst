@@ -62,5 +62,9 @@ The detailed route of the 1,823 nets started at 13:43 UTC. Its first
 iteration, which covers the whole die, ended after 36 min 36 s with
 13,792 violations (peak 43.3 GB) and no DRT-1231: every attempt of run
 e01 had stopped within that iteration on a scan-enable pin of an untouched
-net. The run went on into the second iteration; its end, the final report,
-the threshold-voltage repair and sign-off did not fit in this session.
+net. The second iteration ended after 37 min 17 s with 2,600 violations
+(peak 44.9 GB, with 2 GB of the machine's 47 left free). Full routes of
+the same database had 43,980, 6,884 and 5,243 after their first three
+iterations (runs p09, r02). The run went on into the third iteration; its
+end, the final report, the threshold-voltage repair and sign-off did not
+fit in this session.
