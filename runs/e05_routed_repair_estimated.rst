@@ -65,6 +65,17 @@ e01 had stopped within that iteration on a scan-enable pin of an untouched
 net. The second iteration ended after 37 min 17 s with 2,600 violations
 (peak 44.9 GB, with 2 GB of the machine's 47 left free). Full routes of
 the same database had 43,980, 6,884 and 5,243 after their first three
-iterations (runs p09, r02). The run went on into the third iteration; its
-end, the final report, the threshold-voltage repair and sign-off did not
-fit in this session.
+iterations (runs p09, r02). The third iteration stopped at half way,
+with 2,299 violations, 1 h 26 min into the route::
+
+   [ERROR DRT-1231] Pin g_port\[2\].u_intake.local_response\[28\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin g_bank\[1\].u_bank.way0.data_word_b2\[23\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 322 DRT-1231
+
+Rerouting the scan-enable tree took the stop from the first iteration to
+the third, and from scan-enable pins to scan-input pins, which sit on the
+chain nets (one per scan flop, about 17,600). No database was written.
+Next: find whether those two pins' nets or cells were touched by the
+repair, and either route the chain nets of every scan flop within reach
+of a changed cell again, or fall back to ECO_ROUTE = all (3 h of routing).
+

@@ -160,8 +160,9 @@ repair onto r02's database: at its placed repair setup +11.1 ps and hold
 (-52.9 to -64.8 ps) at -11.0 to +11.0 ps, 322 hold buffers, and 1,823 nets
 to route again; the detailed route's first iteration passed the whole die
 in 36 min 36 s with 13,792 violations and no DRT-1231, where every attempt
-of run e01 had stopped, and the second left 2,600 after 37 min. Its end, and the sign-off of its result, did not
-fit in this session (runs/e05_routed_repair_estimated.rst).
+of run e01 had stopped, and the second left 2,600 after 37 min; the third
+then stopped with DRT-1231 on two scan-input pins, so the repair has no
+routed database yet. (runs/e05_routed_repair_estimated.rst).
 
 Two bench weaknesses are listed in the test plan's notes: the bank's
 registered-select assertions fire under Verilator's random initial state
