@@ -162,7 +162,7 @@ to route again; the detailed route's first iteration passed the whole die
 in 36 min 36 s with 13,792 violations and no DRT-1231, where every attempt
 of run e01 had stopped, and the second left 2,600 after 37 min; the third
 then stopped with DRT-1231 on two scan-input pins, so the repair has no
-routed database yet. (runs/e05_routed_repair_estimated.rst).
+routed database yet (runs/e05_routed_repair_estimated.rst).
 
 Two bench weaknesses are listed in the test plan's notes: the bank's
 registered-select assertions fire under Verilator's random initial state
