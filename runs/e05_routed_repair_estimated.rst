@@ -75,7 +75,11 @@ with 2,299 violations, 1 h 26 min into the route::
 Rerouting the scan-enable tree took the stop from the first iteration to
 the third, and from scan-enable pins to scan-input pins, which sit on the
 chain nets (one per scan flop, about 17,600). No database was written.
-Next: find whether those two pins' nets or cells were touched by the
-repair, and either route the chain nets of every scan flop within reach
-of a changed cell again, or fall back to ECO_ROUTE = all (3 h of routing).
+In the placed repair (``eco_placed.odb``) both pins' nets (_008878_ and
+_011091_) were untouched chain nets, each driven straight by the chain's
+previous flop, with their wires kept and no guide, and both flops were
+unmoved (PLACED). As in run e01, the router loses the access point of a
+pin whose net keeps its wire. Next: route the chain nets of the scan
+flops near changed cells again as well, or fall back to ECO_ROUTE = all
+(3 h of routing).
 
