@@ -193,6 +193,50 @@ repair_timing -setup -setup_margin 10 -max_buffer_percent 1
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 
 # ------------------------------------------------------------------------------
+#  Reset bypass in shift mode
+# ------------------------------------------------------------------------------
+# With test_mode high, each reset pin passes the synchronizer's bypass
+# select straight to the registers, and the shift constraints time that
+# path's hold with the pin 0 ps after the clock outside. The flow
+# constraints hold test_mode at 0, so the repairs above do not see it: on
+# run e04 it missed hold by 23.8 ps at the fast corner, from axi_rst_n to
+# u_regs.u_axi_front.request. Here the flow constraints are read with
+# test_mode at 1 and the reset pins' hold budget of the shift constraints,
+# held 10 ps earlier as every other input is, hold is repaired on those
+# paths, and the flow constraints are then read again.
+proc eco_reset_bypass_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(OEIRAS_SDC)
+  set_case_analysis 1 [get_ports test_mode]
+  unset_path_exceptions -hold -from [get_ports {core_rst_n axi_rst_n}]
+  set_input_delay {*}$core_outside -min -10 [get_ports core_rst_n]
+  set_input_delay {*}$axi_outside  -min -10 [get_ports axi_rst_n]
+  # The synchronizers' first stages feed only the deselected input of the
+  # bypass select (shift constraints, Resets).
+  # The pins stand in variables: OpenSTA parses the command's own text to
+  # name its line in a warning, and fails on a braced name before ']'.
+  set core_first [get_pins u_core_reset_sync.first_stage\$_DFF_P_/D]
+  set axi_first  [get_pins u_axi_reset_sync.first_stage\$_DFF_P_/D]
+  set_false_path -hold -from [get_ports core_rst_n] -to $core_first
+  set_false_path -hold -from [get_ports axi_rst_n]  -to $axi_first
+  set_propagated_clock [all_clocks]
+}
+eco_reset_bypass_constraints
+set bypass_paths [find_timing_paths -path_delay min -from [get_ports {core_rst_n axi_rst_n}] \
+                    -slack_max 8 -group_path_count 1000 -endpoint_path_count 1]
+utl::info FLW 986 "Reset bypass in shift mode: [llength $bypass_paths] endpoints within 8 ps of a hold miss."
+foreach path [lrange $bypass_paths 0 9] {
+  utl::info FLW 987 [format "  %s: hold slack %.1f ps" [get_full_name [$path pin]] \
+    [sta::time_sta_ui [$path slack]]]
+}
+if {[llength $bypass_paths] > 0} {
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+}
+set bypass_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 988 [format "Reset bypass in shift mode: worst hold %.1f ps after repair." $bypass_worst]
+eco_constraints
+
+# ------------------------------------------------------------------------------
 #  Legalize new and resized cells
 # ------------------------------------------------------------------------------
 # A swap between threshold voltages keeps the cell's layout, so such
