@@ -8,7 +8,7 @@ contains every uncorrectable fault with a poisoned response, and runs
 invalidation commands from an AXI4-Lite register port. It is built flat in
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![Routed layout of run e04, the design that sign-off judges](runs/e04_threshold_voltage_repair.png)
+![Routed layout of run e06, the design that sign-off judges](runs/e06_routed_repair_full_route.png)
 
 The design is not signed off. The table below gives each target of the
 specification with the best measured figure, the run that produced it and the
@@ -38,12 +38,12 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Line and branch coverage            | >= 90% each           | 100% lines, 99.5% branches        | m02, e0d369e |
 | Mutants caught                      | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20       | m02, e0d369e |
 | Detailed route markers              | 0                     | 0 after 2 h 34 min on 8 threads   | p07 |
-| Setup at SS, routed, sign-off      | >= 0                  | +6.5 ps at func/SS, passing in every mode and corner; p09 had -23.7 ps, e03 -29.6 ps | e04, 21fa2c0 |
-| Hold at FF, routed, sign-off       | >= 0                  | -23.8 ps in shift and -12.1 ps in func, 5 endpoints each, the worst at u_regs.u_axi_front.request's data input (pending); -13.1 ps at TT and -0.08 ps at SS in shift; p09 had -14.1 ps at 13 endpoints | e04, 21fa2c0 |
-| Static IR drop per rail             | <= 3%                 | 0.77% VDD (5.38 mV), 0.71% VSS at 149.8 mW | e04, 21fa2c0 |
-| DRC, LVS, routing                   | clean                 | pass, pass, pass; detailed route of the repair 0 violations after 3 h 3 min | e04 (route of e03), 21fa2c0 |
-| Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 26 checks pass; slack and clocks fail on the misses in signoff/pending, and slack, clocks and electrical on p09's rows that nothing failed under any more, since rewritten; the rewritten rows have not been checked by a run of their own (the build machine was replaced before that run ended) | e04, 21fa2c0 |
-| RTL comparison (`rtl` check)        | pass                  | every item passes on the routed netlist | e04, 21fa2c0 |
+| Setup at SS, routed, sign-off      | >= 0                  | +3.5 ps at func/SS, passing in every mode and corner (func TT +185 ps, FF +256 ps; shift +6.0 ns and more); e04 had +6.5 ps, p09 -23.7 ps | e06, a3874ba |
+| Hold at FF, routed, sign-off       | >= 0                  | +1.8 ps in func and in shift; +9.4 ps at TT and +10.1 ps at SS in both modes; passing in every mode and corner; e04 had -23.8 ps in shift and -12.1 ps in func at FF | e06, a3874ba |
+| Static IR drop per rail             | <= 3%                 | 0.77% VDD (5.38 mV), 0.71% VSS at 149.8 mW | e06, a3874ba |
+| DRC, LVS, routing                   | clean                 | pass, pass, pass; detailed route of the repair (every net) 0 violations after 2 h 51 min | e06, a3874ba |
+| Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 27 checks pass; clocks open on the one pending row (port skew); slack failed only on the three hold rows of e04 that nothing failed under any more, since removed; the remaining row is checked by a run of slack and clocks alone (runs/e06_routed_repair_full_route.rst) | e06, a3874ba |
+| RTL comparison (`rtl` check)        | pass                  | every item passes on the routed netlist | e06, a3874ba |
 | Routed repair (`make eco`)          | setup and hold >= 0, no DRC | +5.2 ps setup and +4.1 ps hold at its estimate; detailed route stops with DRT-1231, no database | e01 |
 | Routed repair of p09, every net routed again | setup and hold >= 0, no DRC | routed, 0 violations; signed off worse than p09: setup -97.6 ps, hold -30.5 ps at FF (368 endpoints), electrical fails (6 slew, 2 capacitance pins), port skew 62.9 ps, clock slew 78.9 ps; DRC, LVS, rtl, frozen pass | e02, 167b3ae |
 | axi_clk against core_clk at the crossing registers, repaired | within 30 ps | +12 ps at SS, 0 ps at FF (`make signoff-own` on e02's database) | e02, 167b3ae |
@@ -51,13 +51,13 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Setup and hold after global route, second pass | >= 0 | setup +16.8 ps, TNS 0, hold +7.4 ps with the flow's inputs 10 ps earlier (route estimate) | p09, dc4bcd0 |
 | Global route overflow, second pass  | 0                     | 0 on every layer, 1.084 m of wire | p09, dc4bcd0 |
 | axi_clk against core_clk mean insertion, second pass | within 30 ps | axi_clk 10.9 ps later at slow and 2.7 ps later at fast after 9 delay buffers (tree estimate); 11.5 ps later at slow (route estimate) | p09, dc4bcd0 |
-| Port registers against the mean clock arrival, routed | within 50 ps | 63.8 ps at SS, 11 of 843 registers, the worst the chain-2 head (pending); TT and FF pass; p09 had 64.7 ps | e04, 21fa2c0 |
-| Clock pin slew at TT                | <= 60 ps              | passes (45.2 ps on e03's tree); p09 had 69.8 ps at 19 pins | e03, e04, 21fa2c0 |
-| Signal slew and capacitance         | <= 320 ps             | pass; p09 had 2 pins over, worst 334 ps | e04, 21fa2c0 |
-| Utilization and SLVT, routed        | 53 to 70%; <= 32%     | 61.3%; 3.2%, 3,385 of 106,966 cells (`make signoff-own`) | e04, 21fa2c0 |
-| axi_clk against core_clk at the crossing registers, routed | within 30 ps | +8 ps at SS, -1 ps at FF (`make signoff-own`); p09 had -36 and -28 ps | e04, 21fa2c0 |
+| Port registers against the mean clock arrival, routed | within 50 ps | 62.0 ps at SS, 1 of 843 registers, u_walker.fab_req_addr[22] late behind its own leaf buffer (pending); TT and FF pass; e04 had 63.8 ps at 11, the chain-2 head early | e06, a3874ba |
+| Clock pin slew at TT                | <= 60 ps              | passes; p09 had 69.8 ps at 19 pins | e06, a3874ba |
+| Signal slew and capacitance         | <= 320 ps             | pass; p09 had 2 pins over, worst 334 ps | e06, a3874ba |
+| Utilization and SLVT, routed        | 53 to 70%; <= 32%     | 61.3%; 3.2%, 3,383 of 107,153 cells (`make signoff-own`) | e06, a3874ba |
+| axi_clk against core_clk at the crossing registers, routed | within 30 ps | +8 ps at SS, -2 ps at FF (`make signoff-own`); p09 had -36 and -28 ps | e06, a3874ba |
 | Routed repair of p09 with the dont-use cells | setup and hold >= 0, no DRC | routed, 0 violations; setup -29.6 ps, hold -18.0 ps at FF (7 endpoints); clock slew and electrical pass | e03, 263251a |
-| Threshold-voltage repair of e03 (`make eco-vt`) | no cell moved, no wire changed | 13 cells swapped; setup -29.6 to +6.5 ps, hold -18.0 to -12.1 ps at its three-corner view | e04, 21fa2c0 |
+| Threshold-voltage repair (`make eco-vt`) | no cell moved, no wire changed | 5 cells swapped on e06's repair, setup -11.3 to +3.5 ps, hold +1.8 ps at its three-corner view; on e03, 13 cells, setup -29.6 to +6.5 ps, hold -18.0 to -12.1 ps (e04) | e06, a3874ba |
 
 
 ## Closed and open
@@ -130,7 +130,7 @@ between flavours of one layout, so no cell moves and no wire changes: 13
 cells in 9 minutes. Sign-off now judges its database (variant eco_vt, with
 a [frozen] section from p09's routed database). Setup passes in every mode
 and corner; hold misses stay at u_regs.u_axi_front.request's data input and
-four scan inputs, and port skew at the chain-2 head, each in
+four scan inputs, and port skew at the chain-2 head, each then listed in
 signoff/pending (runs/e04_threshold_voltage_repair.rst).
 
 `make signoff` has not run from a clean checkout as one command: its parts
@@ -142,7 +142,9 @@ wire (run r02, 01f9411). The other parts: the routed repair 3 h 20 min
 plus 8 min of sign-off extraction (run e03; 472 s for the extraction in
 run r02); the threshold-voltage repair 9 min plus 10 min of extraction
 (run e04); the own checks 8 min 30 s and sign-off 25 min 58 s at `-j 8`
-(run e04).
+(run e04). On run e06 the parts took: the routed repair with every net
+routed again 3 h 16 min, the threshold-voltage repair 15 min 34 s with its
+extraction, sign-off 29 min 14 s and the own checks 13 min 32 s beside it.
 
 The routed repair now times every net that it adds or reconnects with a
 placement-estimated wire over sign-off's extraction (`flow/eco_estimate.tcl`,
@@ -163,6 +165,23 @@ in 36 min 36 s with 13,792 violations and no DRT-1231, where every attempt
 of run e01 had stopped, and the second left 2,600 after 37 min; the third
 then stopped with DRT-1231 on two scan-input pins, so the repair has no
 routed database yet (runs/e05_routed_repair_estimated.rst).
+
+Run e06 (a3874ba) took the same repair through with every net routed
+again, and with one step more: hold of the reset bypass in shift mode,
+which the flow constraints (test_mode at 0) do not time, read with
+test_mode at 1 and the reset pins 10 ps early. That step found
+u_regs.u_axi_front.request at -21.2 ps and mended it with 3 hold buffers.
+The detailed route ended with 0 violations after 2 h 51 min (`make eco`
+3 h 16 min, peak 45.2 GB), and `make eco-vt` swapped 5 cells for setup
+(-11.3 to +3.5 ps on sign-off's extraction). The whole sign-off run of
+its database (29 min 14 s at `-j 8`) passes 27 checks, with setup
++3.5 ps and hold +1.8 ps as worst slacks, passing in both modes and all
+three corners; it failed slack only on e04's three hold rows, under which
+nothing failed any more (removed), and leaves clocks open on one port
+register 62.0 ps late at SS, u_walker.fab_req_addr[22], which sits 64 um
+from its leaf driver behind a leaf buffer of its own and which no step of
+the repair moves (signoff/pending). The own checks pass
+(runs/e06_routed_repair_full_route.rst).
 
 Two bench weaknesses are listed in the test plan's notes: the bank's
 registered-select assertions fire under Verilator's random initial state
