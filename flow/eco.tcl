@@ -130,10 +130,11 @@ source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
 # Sign-off times scan_in to the head of each chain and each chain's tail
 # to scan_out in functional mode, so it counts those registers as port
 # registers: in run e04 the head of chain 2 arrived 63.8 ps before the
-# mean at SS. The flow's list leaves the scan ports out, since the tree's
-# hook moves whole clock gates; here the scan registers are listed apart:
-# an early one gets buffers ahead of its own clock pin, a late one takes
-# its clock from an earlier tree net.
+# mean at SS. After the gate step, every port register, scan or
+# functional, is measured on its own (flow/eco_scan_ports.tcl): an early
+# one gets buffers ahead of its own clock pin, a late one takes its clock
+# from an earlier tree net. In run e06 the ungated u_walker.fab_req_addr[22]
+# was left 62.0 ps late at SS, since only scan registers were taken then.
 source $::env(OEIRAS_ROOT)/flow/eco_scan_ports.tcl
 # The gates move through connections made in the database itself, after
 # which the parasitics are estimated again (EST-0104 otherwise).
@@ -144,12 +145,13 @@ source $::env(OEIRAS_ROOT)/flow/eco_scan_ports.tcl
 set late [concat [::eco_scan_ports::balance core_clk] [::eco_scan_ports::balance axi_clk]]
 if {[::eco_scan_ports::move $late] > 0} {
   ::eco_estimate::refresh
+  ::eco_scan_ports::report
 }
-# The ungated functional port registers are not moved between leaves
-# here: in run e02, which timed the changed leaf nets without wires, the
-# 56 registers moved onto two core_clk leaves raised their clock slew to
-# 78.9 ps at TT (34 pins over 60 ps). flow/port_skew_registers.tcl stays
-# unused until a run shows that the estimate of the changed nets holds.
+# Ungated functional port registers are not moved between leaves, only
+# up their own branch: in run e02, which timed the changed leaf nets
+# without wires, the 56 registers moved onto two core_clk leaves raised
+# their clock slew to 78.9 ps at TT (34 pins over 60 ps).
+# flow/port_skew_registers.tcl stays unused.
 
 # ------------------------------------------------------------------------------
 #  axi_clk to core_clk's mean at the crossing registers
