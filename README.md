@@ -8,11 +8,15 @@ contains every uncorrectable fault with a poisoned response, and runs
 invalidation commands from an AXI4-Lite register port. It is built flat in
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![Routed layout of run e06, the design that sign-off judges](runs/e06_routed_repair_full_route.png)
+![Routed layout of run e07, the design that sign-off judges](runs/e07_routed_repair_port_registers.png)
 
-The design is not signed off. The table below gives each target of the
-specification with the best measured figure, the run that produced it and the
-commit it was measured on.
+The design is signed off: the whole sign-off run (`signoff run
+signoff/oeiras_iommu.toml`) of run e07's routed database and GDS ends in
+SIGNOFF PASS, 29 checks passed and none pending (flow of commit 8b1a742).
+`make signoff` has still not run from a clean checkout as one command (see
+below). The table below gives each target of the specification with the
+best measured figure, the run that produced it and the commit it was
+measured on.
 
 ## Targets and results
 
@@ -38,12 +42,12 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Line and branch coverage            | >= 90% each           | 100% lines, 99.5% branches        | m02, e0d369e |
 | Mutants caught                      | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20       | m02, e0d369e |
 | Detailed route markers              | 0                     | 0 after 2 h 34 min on 8 threads   | p07 |
-| Setup at SS, routed, sign-off      | >= 0                  | +3.5 ps at func/SS, passing in every mode and corner (func TT +185 ps, FF +256 ps; shift +6.0 ns and more); e04 had +6.5 ps, p09 -23.7 ps | e06, a3874ba |
-| Hold at FF, routed, sign-off       | >= 0                  | +1.8 ps in func and in shift; +9.4 ps at TT and +10.1 ps at SS in both modes; passing in every mode and corner; e04 had -23.8 ps in shift and -12.1 ps in func at FF | e06, a3874ba |
-| Static IR drop per rail             | <= 3%                 | 0.77% VDD (5.38 mV), 0.71% VSS at 149.8 mW | e06, a3874ba |
-| DRC, LVS, routing                   | clean                 | pass, pass, pass; detailed route of the repair (every net) 0 violations after 2 h 51 min | e06, a3874ba |
-| Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF FAIL: 27 checks pass; clocks open on the one pending row (port skew); slack failed only on the three hold rows of e04 that nothing failed under any more, since removed; the remaining row is checked by a run of slack and clocks alone (runs/e06_routed_repair_full_route.rst) | e06, a3874ba |
-| RTL comparison (`rtl` check)        | pass                  | every item passes on the routed netlist | e06, a3874ba |
+| Setup at SS, routed, sign-off      | >= 0                  | +3.4 ps at func/SS, passing in every mode and corner (func TT +176 ps, FF +252 ps; shift +6.0 ns and more); e06 had +3.5 ps, p09 -23.7 ps | e07, 8b1a742 |
+| Hold at FF, routed, sign-off       | >= 0                  | +1.6 ps in func and in shift; +9.4 ps at TT and +9.8 ps at SS in both modes; passing in every mode and corner; e04 had -23.8 ps in shift and -12.1 ps in func at FF | e07, 8b1a742 |
+| Static IR drop per rail             | <= 3%                 | 0.77% VDD (5.38 mV), 0.71% VSS (4.96 mV) at 149.8 mW | e07, 8b1a742 |
+| DRC, LVS, routing                   | clean                 | pass, pass, pass; detailed route of the repair (every net) 0 violations after 2 h 39 min | e07, 8b1a742 |
+| Whole sign-off run                  | SIGNOFF PASS          | SIGNOFF PASS: 29 checks pass, signoff/pending empty (runs/e07_routed_repair_port_registers.rst); e06 had SIGNOFF FAIL with port skew open | e07, 8b1a742 |
+| RTL comparison (`rtl` check)        | pass                  | every item passes on the routed netlist | e07, 8b1a742 |
 | Routed repair (`make eco`)          | setup and hold >= 0, no DRC | +5.2 ps setup and +4.1 ps hold at its estimate; detailed route stops with DRT-1231, no database | e01 |
 | Routed repair of p09, every net routed again | setup and hold >= 0, no DRC | routed, 0 violations; signed off worse than p09: setup -97.6 ps, hold -30.5 ps at FF (368 endpoints), electrical fails (6 slew, 2 capacitance pins), port skew 62.9 ps, clock slew 78.9 ps; DRC, LVS, rtl, frozen pass | e02, 167b3ae |
 | axi_clk against core_clk at the crossing registers, repaired | within 30 ps | +12 ps at SS, 0 ps at FF (`make signoff-own` on e02's database) | e02, 167b3ae |
@@ -51,13 +55,13 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Setup and hold after global route, second pass | >= 0 | setup +16.8 ps, TNS 0, hold +7.4 ps with the flow's inputs 10 ps earlier (route estimate) | p09, dc4bcd0 |
 | Global route overflow, second pass  | 0                     | 0 on every layer, 1.084 m of wire | p09, dc4bcd0 |
 | axi_clk against core_clk mean insertion, second pass | within 30 ps | axi_clk 10.9 ps later at slow and 2.7 ps later at fast after 9 delay buffers (tree estimate); 11.5 ps later at slow (route estimate) | p09, dc4bcd0 |
-| Port registers against the mean clock arrival, routed | within 50 ps | 62.0 ps at SS, 1 of 843 registers, u_walker.fab_req_addr[22] late behind its own leaf buffer (pending); TT and FF pass; e04 had 63.8 ps at 11, the chain-2 head early | e06, a3874ba |
-| Clock pin slew at TT                | <= 60 ps              | passes; p09 had 69.8 ps at 19 pins | e06, a3874ba |
-| Signal slew and capacitance         | <= 320 ps             | pass; p09 had 2 pins over, worst 334 ps | e06, a3874ba |
-| Utilization and SLVT, routed        | 53 to 70%; <= 32%     | 61.3%; 3.2%, 3,383 of 107,153 cells (`make signoff-own`) | e06, a3874ba |
-| axi_clk against core_clk at the crossing registers, routed | within 30 ps | +8 ps at SS, -2 ps at FF (`make signoff-own`); p09 had -36 and -28 ps | e06, a3874ba |
+| Port registers against the mean clock arrival, routed | within 50 ps | 41.0 ps at SS, 37.8 ps at TT, 35.9 ps at FF (core_clk, u_walker.fab_req_addr[21]); axi_clk 75.1 ps at SS against its 100 ps; e06 had 62.0 ps at SS at u_walker.fab_req_addr[22] | e07, 8b1a742 |
+| Clock pin slew at TT                | <= 60 ps              | 58.2 ps at u_walker.fab_req_addr[22], moved by the repair onto a tree net 62 um away; e06 had 48.5 ps, p09 69.8 ps at 19 pins | e07, 8b1a742 |
+| Signal slew and capacitance         | <= 320 ps             | worst 296 ps at SS, 14.8 fF; p09 had 2 pins over, worst 334 ps | e07, 8b1a742 |
+| Utilization and SLVT, routed        | 53 to 70%; <= 32%     | 61.3%; 3.2%, 3,383 of 107,172 cells (`make signoff-own`) | e07, 8b1a742 |
+| axi_clk against core_clk at the crossing registers, routed | within 30 ps | +9 ps at SS, -1 ps at FF (`make signoff-own`); p09 had -36 and -28 ps | e07, 8b1a742 |
 | Routed repair of p09 with the dont-use cells | setup and hold >= 0, no DRC | routed, 0 violations; setup -29.6 ps, hold -18.0 ps at FF (7 endpoints); clock slew and electrical pass | e03, 263251a |
-| Threshold-voltage repair (`make eco-vt`) | no cell moved, no wire changed | 5 cells swapped on e06's repair, setup -11.3 to +3.5 ps, hold +1.8 ps at its three-corner view; on e03, 13 cells, setup -29.6 to +6.5 ps, hold -18.0 to -12.1 ps (e04) | e06, a3874ba |
+| Threshold-voltage repair (`make eco-vt`) | no cell moved, no wire changed | 3 cells swapped on e07's repair, setup -22.2 to +3.4 ps, hold +1.6 ps at its three-corner view; e06, 5 cells, -11.3 to +3.5 ps; on e03, 13 cells, setup -29.6 to +6.5 ps, hold -18.0 to -12.1 ps (e04) | e07, 8b1a742 |
 
 
 ## Closed and open
@@ -145,6 +149,9 @@ run r02); the threshold-voltage repair 9 min plus 10 min of extraction
 (run e04). On run e06 the parts took: the routed repair with every net
 routed again 3 h 16 min, the threshold-voltage repair 15 min 34 s with its
 extraction, sign-off 29 min 14 s and the own checks 13 min 32 s beside it.
+On run e07: the routed repair 3 h 3 min, the threshold-voltage repair
+15 min 31 s, sign-off 27 min 58 s and the own checks 7 min 54 s beside it;
+with `make final`'s 5 h (r02), about 8 h 50 min in all.
 
 The routed repair now times every net that it adds or reconnects with a
 placement-estimated wire over sign-off's extraction (`flow/eco_estimate.tcl`,
@@ -182,6 +189,22 @@ register 62.0 ps late at SS, u_walker.fab_req_addr[22], which sits 64 um
 from its leaf driver behind a leaf buffer of its own and which no step of
 the repair moves (signoff/pending). The own checks pass
 (runs/e06_routed_repair_full_route.rst).
+
+Run e07 (8b1a742) measures every port register on its own after the gate
+step, functional ones as well as the scan-port ones, and moves a late one
+up its own branch of the tree; a clock buffer left without a load goes
+with its net. Functional port registers are moved beyond 45 ps, scan-port
+ones beyond 30 ps, and no tree net takes more than four: a trial at 30 ps
+for all would have moved 56 registers that sign-off had passed, 45 onto
+one tree net, as run e02 had done to its cost. On r02's database the
+repair moved u_walker.fab_req_addr[22] from +61.6 to -13.2 ps at its
+estimate and removed its leaf buffer; the detailed route of every net
+ended with 0 violations after 2 h 39 min, and `make eco-vt` swapped 3
+cells for setup. The whole sign-off run ends in SIGNOFF PASS (29 checks,
+signoff/pending empty): setup +3.4 ps and hold +1.6 ps as worst slacks,
+port skew 41.0 ps at SS, IR drop 0.77%; the moved register now has the
+worst clock pin slew, 58.2 ps at TT against 60 ps. The own checks pass
+(runs/e07_routed_repair_port_registers.rst).
 
 Two bench weaknesses are listed in the test plan's notes: the bank's
 registered-select assertions fire under Verilator's random initial state
