@@ -77,9 +77,20 @@ modes, and the flow through global route on the plan's floorplan with scan
 swap, 8 location-ordered chains, the clock trees and the axi_clk delay chain.
 The mutant and coverage checks pass (run m02). `signoff run --early` on the
 placed database passes lock, placement, sdc, constrained and exceptions.
+The routed repair of run e07 and its whole sign-off run (SIGNOFF PASS; run
+e07's paragraph below) close the routed design.
 
-Open: the whole sign-off run on p07's routed database and GDS fails four
-checks, each listed in signoff/pending: routed setup (-40.2 ps at SS) and
+Open: `make signoff` from a clean checkout as one command (its parts take
+about 8 h 50 min, more than a build session; each part has run from
+committed files), and routing only the changed nets in the routed repair
+(`ECO_ROUTE = changed`, which stops with DRT-1231 in run e05). Thin
+margins that pass: the clock pin slew of u_walker.fab_req_addr[22], which
+e07's repair moved onto a tree net about 62 um away, is 58.2 ps at TT
+against 60 ps, and hold at FF is +1.6 ps (run e07).
+
+The runs that led there, in order. The first whole sign-off run, on p07's
+routed database and GDS, failed four checks, each listed in signoff/pending
+then: routed setup (-40.2 ps at SS) and
 hold (-4.1 ps at FF), clock port skew and clock slew, signal slew after
 extraction, and the RTL comparison (all 308 outputs are proved equal). The
 RTL comparison failed because Yosys recoded three state registers and
