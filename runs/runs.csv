@@ -19,3 +19,4 @@ r02_clean_rebuild,6_final rebuilt on a new machine (01f9411 flow; same figures a
 e05_routed_repair_estimated,eco on r02 stopped in detailed route iteration 2 by DRT-1231 on SI pins (270d6a2 flow; ECO_ROUTE=changed),+11.1 placed estimate,n/a,+8.0 placed estimate,n/a,13792 then 2600 after iterations 0 and 1,n/a
 e06_routed_repair_full_route,eco_vt 6_final sign-off (a3874ba flow; ECO_ROUTE=all; variant eco_vt),+3.5,0,+1.8,n/a,0 (drc and routing pass),15270 final
 e07_routed_repair_port_registers,eco_vt 6_final sign-off (8b1a742 flow; ECO_ROUTE=all; variant eco_vt),+3.4,0,+1.6,n/a,0 (drc and routing pass),15271 final
+rt01_route_layer_adjustment,5_2_route of r02 global route again (scratch; not timed),n/a,n/a,n/a,0 at 0.40/0.35 on M2/M3 (37 at 0.60/0.45/0.35),36399 after iteration 0 then 0 in 2 h 39 min (r02: 43980; 3 h 8 min),n/a

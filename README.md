@@ -83,7 +83,11 @@ e07's paragraph below) close the routed design.
 Open: `make signoff` from a clean checkout as one command (its parts take
 about 8 h 50 min, more than a build session; each part has run from
 committed files), and routing only the changed nets in the routed repair
-(`ECO_ROUTE = changed`, which stops with DRT-1231 in run e05). Thin
+(`ECO_ROUTE = changed`, which stops with DRT-1231 in run e05). Raising the
+global-route adjustment to 0.40 on M2 and 0.35 on M3 shortened r02's
+detailed route from 3 h 8 min to 2 h 39 min for 0.8% more wire (run rt01,
+outside the flow, not timed; runs/rt01_route_layer_adjustment.rst); the
+flow does not use it yet. Thin
 margins that pass: the clock pin slew of u_walker.fab_req_addr[22], which
 e07's repair moved onto a tree net about 62 um away, is 58.2 ps at TT
 against 60 ps, and hold at FF is +1.6 ps (run e07).
@@ -149,7 +153,8 @@ four scan inputs, and port skew at the chain-2 head, each then listed in
 signoff/pending (runs/e04_threshold_voltage_repair.rst).
 
 `make signoff` has not run from a clean checkout as one command: its parts
-add up to about 9 h 40 min, more than a session. On a new machine whose
+add up to more than a session (about 9 h 40 min on run e04's figures, 8 h
+50 min on run e07's). On a new machine whose
 build folder was lost, `make final` from the empty folder took 4 h 59 min
 53 s at eight threads, peak 40.8 GB, and reproduced every figure that p09
 recorded, down to the detailed router's violation counts and 902,007 um of
