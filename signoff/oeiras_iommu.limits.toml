@@ -93,3 +93,9 @@ min = 2000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 54% starting utilization at 5:1 gives a core
+# of 505.17 x 100.98 um and a die of 509.495 x 105.355 um (53,677.8 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 53680
