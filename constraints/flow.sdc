@@ -3,10 +3,10 @@
 # ============================================================================
 
 # The flow times the functional constraints with scan_en left free, so that
-# repair also sees the shift paths (scan output to scan input hold).
-# Sign-off holds scan_en by case analysis in each mode. test_mode stays at
-# 0, because it is static in both modes and, left free, it would time the
-# reset bypass as a 500 ps input through the whole reset tree.
+# repair also sees the shift paths (scan output to scan input hold). The
+# functional mode holds scan_en at 0 and the shift mode times it. test_mode
+# stays at 0, because it is static in both modes and, left free, it would
+# time the reset bypass as a 500 ps input through the whole reset tree.
 # ORFS reads a copy of this file from its results folder, so the functional
 # SDC is found from the repository root that the flow exports.
 if {[info exists ::env(OEIRAS_ROOT)]} {

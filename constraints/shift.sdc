@@ -21,8 +21,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Scan flops take their scan inputs in shift mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en switches at the tester's shift rate, so it is timed here as an
+# input against core_clk with the 30% budget of every test pin, through its
+# buffer tree to each scan flop and clock gate. Left free, it also times the
+# capture paths at the shift period.
 # The tester drives both resets past their synchronizers in shift mode.
 set_case_analysis 1 [get_ports test_mode]
 

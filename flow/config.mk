@@ -78,7 +78,7 @@ export PLACE_DENSITY         = 0.60
 # The stage reports take two thirds of detailed placement. The flow's own
 # report (flow-report) gives the figures instead.
 export SKIP_REPORT_METRICS   = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 
 # ------------------------------------------------------------------------------
 #  Clock tree and repair
@@ -86,7 +86,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+# Hold slack lost between the global-route estimate and sign-off's
+# extraction, over the 3,443 endpoints that repair had left within 8 to
+# 14 ps (run r02): 1.8% lost more than 10 ps, 3.8% more than 8 and 7.6%
+# more than 5. At 8 ps the routed repair is left about 4% of them.
+export HOLD_SLACK_MARGIN      = 8
 # The first routed database lost up to 41 ps of setup slack and met the
 # 320 ps slew limit at the estimate on pins that missed it once extracted
 # (run p07). Repair aims 30 ps above zero slack and 20% inside the slew and

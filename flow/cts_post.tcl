@@ -131,18 +131,52 @@ foreach pin [all_registers -clock_pins] {
 utl::info FLW 965 "Buffered $leaf_buffers clock leaf nets over [format %.0f $leaf_slew_limit] ps at the slow corner; $still_over clock pins remain over it."
 
 # ------------------------------------------------------------------------------
+#  Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+source $::env(OEIRAS_ROOT)/flow/scan_reorder.tcl
+::scan_reorder::reorder 8
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  Clock gates to the mean clock arrival
+# ------------------------------------------------------------------------------
+# The tree builder balances the gated branches coarsely against the
+# register tree: in run p07, 212 gate branches stood up to about 90 ps
+# before the mean at the fast corner. Every gate whose registers lie more
+# than 20 ps off the mean at this estimate is moved once, as the port
+# registers' gates are below.
+source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
+set ::port_skew::limit_ps 20.0
+foreach clock {core_clk axi_clk} {
+  ::port_skew::balance $clock [::port_skew::all_registers]
+  estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
 #  Port registers to the mean clock arrival
 # ------------------------------------------------------------------------------
 # Offsets at this estimate grew about 1.8 times once routed (run p07), so
 # gates are moved beyond 15 ps here, and a second pass takes what the first
 # left.
-source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
 set ::port_skew::limit_ps 15.0
 foreach pass {1 2} {
   foreach clock {core_clk axi_clk} {
     ::port_skew::balance $clock
     estimate_parasitics -placement
   }
+}
+
+# Then each port register on its own, the chain heads and tails among them.
+# The routed repair of run e07 still moved ten scan-port registers and one
+# functional one on sign-off's extraction. Here every port register is held
+# within 20 ps of core_clk's mean (70 ps of axi_clk's) at this estimate.
+source $::env(OEIRAS_ROOT)/flow/eco_scan_ports.tcl
+set ::eco_scan_ports::margin_ps            30.0
+set ::eco_scan_ports::functional_margin_ps 30.0
+set late [concat [::eco_scan_ports::balance core_clk] [::eco_scan_ports::balance axi_clk]]
+if {[::eco_scan_ports::move $late] > 0} {
+  estimate_parasitics -placement
+  ::eco_scan_ports::report
 }
 
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -226,5 +260,44 @@ source $::env(OEIRAS_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper -max_buffer_percent 60
+
+# ------------------------------------------------------------------------------
+#  Reset bypass in shift mode
+# ------------------------------------------------------------------------------
+# With test_mode high, each reset pin passes the synchronizer's bypass
+# select straight to the registers, and the shift constraints time that
+# path's hold with the pin 0 ps after the clock outside. The flow
+# constraints hold test_mode at 0, so the repair above does not see it: on
+# run e04 it missed hold by 23.8 ps at the fast corner, from axi_rst_n to
+# u_regs.u_axi_front.request. Here the flow constraints are read with
+# test_mode at 1 and the reset pins' hold budget of the shift constraints,
+# held 10 ps earlier as every other input is, and hold is repaired on
+# those paths before the flow constraints are read again.
+set ::clock_tree_built 1
+source $::env(OEIRAS_SDC)
+set_case_analysis 1 [get_ports test_mode]
+unset_path_exceptions -hold -from [get_ports {core_rst_n axi_rst_n}]
+set_input_delay {*}$core_outside -min -10 [get_ports core_rst_n]
+set_input_delay {*}$axi_outside  -min -10 [get_ports axi_rst_n]
+# The synchronizers' first stages feed only the deselected input of the
+# bypass select (shift constraints, Resets). The pins stand in variables:
+# OpenSTA parses the command's own text to name its line in a warning, and
+# fails on a braced name before ']'.
+set core_first [get_pins u_core_reset_sync.first_stage\$_DFF_P_/D]
+set axi_first  [get_pins u_axi_reset_sync.first_stage\$_DFF_P_/D]
+set_false_path -hold -from [get_ports core_rst_n] -to $core_first
+set_false_path -hold -from [get_ports axi_rst_n]  -to $axi_first
+set_propagated_clock [all_clocks]
+set bypass_paths [find_timing_paths -path_delay min -from [get_ports {core_rst_n axi_rst_n}] \
+                    -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 1000 -endpoint_path_count 1]
+utl::info FLW 986 "Reset bypass in shift mode: [llength $bypass_paths] endpoints within $::env(HOLD_SLACK_MARGIN) ps of a hold miss."
+if {[llength $bypass_paths] > 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1
+}
+utl::info FLW 988 [format "Reset bypass in shift mode: worst hold %.1f ps after repair." \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+source $::env(OEIRAS_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 check_placement -verbose

@@ -46,9 +46,10 @@ FLOW_COMMAND = $(ORFS) $(filter-out FLOW_STAGE=% FLOW_CORES=% SIGNOFF_CORES=% CI
 SYNTH_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RTL)
 FLOORPLAN_INPUTS = $(FLOW_SETTINGS) $(FLOW_RESULTS)/1_synth.odb \
                    $(addprefix $(FLOW_ROOT)/flow/,pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
-PLACE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_ROOT)/flow/scan_stitch.tcl
+PLACE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/2_floorplan.odb \
+                   $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl scan_stitch.tcl spares.tcl)
 CTS_INPUTS       = $(FLOW_SETTINGS) $(FLOW_RESULTS)/3_place.odb \
-                   $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl $(FLOW_ROOT)/flow/port_skew.tcl
+                   $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl port_skew.tcl scan_reorder.tcl eco_scan_ports.tcl)
 ROUTE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/grt_pre.tcl
 FINAL_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/final_pre.tcl
 

@@ -66,6 +66,14 @@ proc ::port_skew::is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL"}]
 }
 
+proc ::port_skew::all_registers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst]} { lappend names [$inst getName] }
+  }
+  return $names
+}
+
 proc ::port_skew::port_registers {} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -202,14 +210,15 @@ proc ::port_skew::later {gate offset} {
   return $count
 }
 
-# One pass over the clock gates of a clock's port registers; returns the
-# worst offset seen before the moves. Every query comes first, then every
-# edit.
-proc ::port_skew::balance {clock} {
+# One pass over the clock gates of a clock's port registers, or of the
+# registers named; returns the worst offset seen before the moves. Every
+# query comes first, then every edit.
+proc ::port_skew::balance {clock {names {}}} {
   variable limit_ps
   set block [ord::get_db_block]
   set registers [dict create]
-  foreach name [port_registers] { dict set registers $name 1 }
+  if {[llength $names] == 0} { set names [port_registers] }
+  foreach name $names { dict set registers $name 1 }
   lassign [offsets $clock $registers] worst gates
   set moves {}
   dict for {gate entry} $gates {
@@ -236,15 +245,15 @@ proc ::port_skew::balance {clock} {
       set clk [$inst findITerm CLK]
       $clk disconnect
       $clk connect $net
-      utl::info FLW 975 [format "%s: %d port registers %+.1f ps off the mean, clock taken from %s." \
+      utl::info FLW 975 [format "%s: %d registers %+.1f ps off the mean, clock taken from %s." \
         [$inst getName] $count $offset [$net getName]]
     } else {
       set buffers [later $inst $offset]
-      utl::info FLW 976 [format "%s: %d port registers %+.1f ps off the mean, %d buffers added ahead." \
+      utl::info FLW 976 [format "%s: %d registers %+.1f ps off the mean, %d buffers added ahead." \
         [$inst getName] $count $offset $buffers]
     }
   }
-  utl::info FLW 977 [format "%s: worst port register %+.1f ps off the mean at the slow corner; %d clock gates moved." \
+  utl::info FLW 977 [format "%s: worst register %+.1f ps off the mean at the slow corner; %d clock gates moved." \
     $clock $worst [llength $moves]]
   return $worst
 }

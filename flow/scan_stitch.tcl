@@ -4,7 +4,8 @@
 # Chains 0 to 6 share the core_clk flops in seven bands, south to north, of
 # equal flop count, and chain 7 takes the axi_clk flops. A chain runs east
 # along the lower half of its band and back west along the upper half, so its
-# scan_in and scan_out both sit near the west edge.
+# scan_in and scan_out both sit near the west edge. Within each 20 um step
+# along the band the flops of one clock gate follow each other.
 
 set block [ord::get_db_block]
 set core_chains 7
@@ -147,6 +148,23 @@ proc flop_output {inst} {
   return $net
 }
 
+# The clock gate that a flop's clock passes through, or the clock port
+proc clock_group {inst} {
+  set pin [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return "" }
+    set gate [$driver getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} { return [$gate getName] }
+    if {![is_repeater $gate]} { return "" }
+    set pin [$gate findITerm A]
+  }
+  return ""
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -161,7 +179,7 @@ set unknown    {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} { continue }
   lassign [centre $inst] x y
-  set entry [list $inst $x $y]
+  set entry [list $inst $x $y [clock_group $inst]]
   switch [clock_port $inst] {
     core_clk { lappend core_flops $entry }
     axi_clk  { lappend axi_flops $entry }
@@ -178,13 +196,45 @@ if {[llength $core_flops] < $core_chains || [llength $axi_flops] == 0} {
 # ------------------------------------------------------------------------------
 #  Chain order
 # ------------------------------------------------------------------------------
+# Shift paths between flops of different clock gates see the gates' skew,
+# and in run r02 they took most of the 21,479 hold buffers. The flops of
+# one step are therefore taken gate by gate, starting with the gate that
+# ended the step before.
+set ::scan_step [expr {20 * [$block getDbUnitsPerMicron]}]
+
+proc group_order {entries direction} {
+  set steps [dict create]
+  foreach entry $entries {
+    dict lappend steps [expr {[lindex $entry 1] / $::scan_step}] $entry
+  }
+  set keys [lsort -integer [dict keys $steps]]
+  if {$direction eq "-decreasing"} { set keys [lreverse $keys] }
+  set order {}
+  set last ""
+  foreach key $keys {
+    set groups [dict create]
+    foreach entry [lsort -integer {*}$direction -index 1 [dict get $steps $key]] {
+      dict lappend groups [lindex $entry 3] $entry
+    }
+    set names [lsort [dict keys $groups]]
+    if {$last in $names} {
+      set names [concat [list $last] [lsearch -all -inline -not -exact $names $last]]
+    }
+    foreach name $names {
+      lappend order {*}[dict get $groups $name]
+      set last $name
+    }
+  }
+  return $order
+}
+
 # East along the lower half, west along the upper half. A chain never ends on
 # a synchronizer stage, so such a flop is moved off the end.
 proc loop_order {entries} {
   set entries [lsort -integer -index 2 $entries]
   set half [expr {[llength $entries] / 2}]
-  set out  [lsort -integer -index 1 [lrange $entries 0 [expr {$half - 1}]]]
-  set back [lsort -integer -decreasing -index 1 [lrange $entries $half end]]
+  set out  [group_order [lrange $entries 0 [expr {$half - 1}]] -increasing]
+  set back [group_order [lrange $entries $half end] -decreasing]
   set order [lmap entry [concat $out $back] {lindex $entry 0}]
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
     if {![string match -nocase *sync* [[lindex $order $index] getName]]} { break }
@@ -282,4 +332,15 @@ lassign [enable_tree $enable $enable_pins 24] buffers levels
 
 global_connect
 utl::info FLW 947 "Scan chains stitched, flops per chain: [join $lengths { }]."
+
+set changes 0
+foreach chain $chains {
+  set previous ""
+  foreach inst $chain {
+    set group [clock_group $inst]
+    if {$previous ne "" && $group ne $previous} { incr changes }
+    set previous $group
+  }
+}
+utl::info FLW 949 "Scan chains change clock gate $changes times."
 utl::info FLW 948 "Scan enable tree: $buffers buffers in $levels levels."
