@@ -169,10 +169,13 @@ foreach pass {1 2} {
 # Then each port register on its own, the chain heads and tails among them.
 # The routed repair of run e07 still moved ten scan-port registers and one
 # functional one on sign-off's extraction. Here every port register is held
-# within 20 ps of core_clk's mean (70 ps of axi_clk's) at this estimate.
+# within 30 ps of core_clk's mean (80 ps of axi_clk's) at this estimate. At
+# 20 ps, a trial on run r02's placement moved 11 registers and refused 75
+# more (at most four onto one tree net), most of them 20 to 21 ps late,
+# and one move left two registers 29.5 ps early.
 source $::env(OEIRAS_ROOT)/flow/eco_scan_ports.tcl
-set ::eco_scan_ports::margin_ps            30.0
-set ::eco_scan_ports::functional_margin_ps 30.0
+set ::eco_scan_ports::margin_ps            20.0
+set ::eco_scan_ports::functional_margin_ps 20.0
 set late [concat [::eco_scan_ports::balance core_clk] [::eco_scan_ports::balance axi_clk]]
 if {[::eco_scan_ports::move $late] > 0} {
   estimate_parasitics -placement

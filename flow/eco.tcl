@@ -187,8 +187,8 @@ foreach pin $input_loads {
 }
 utl::info FLW 995 "Buffered $input_buffers input hold endpoints."
 
-# Every signal net is routed again from its guide (ECO_ROUTE = all), so
-# slack moves by a few ps on paths that the repair does not touch. On
+# The nets that are routed again, and their neighbours, move by a few ps
+# (with ECO_ROUTE = all, every path does), so repair aims above zero. On
 # sign-off's extraction of run p09, 25 endpoints lay within 10 ps of a setup
 # miss at the slow corner and 483 within 8 ps of a hold miss at the fast one.
 repair_timing -setup -setup_margin 10 -max_buffer_percent 1
@@ -281,17 +281,9 @@ check_placement
 #  Route the touched nets
 # ------------------------------------------------------------------------------
 # A net is routed again when its pins changed or one of its cells was
-# added, resized or moved. The router finds no access point for some pins
-# of untouched nets that keep their wires (DRT-1231), so those nets are
-# routed again as well. In run e01 both such pins were scan-enable pins
-# of scan flops on untouched nets (scan_enable_0_111_net, then another
-# scan_enable net), so ECO_ROUTE = changed also routes every net of the
-# scan-enable tree again (nets scan_enable_*, about 1,100). Where that does
-# not suffice, ECO_ROUTE = all removes every signal wire, and the router
-# routes the block again from the stored and the new guides (3 h 3 min in
-# run e03).
-set ::eco_rerouted_nets {scan_enable_0_111_net}
-set ::eco_rerouted_patterns {scan_enable_*}
+# added, resized or moved (ECO_ROUTE = changed, the default). With
+# ECO_ROUTE = all, every signal wire is removed and the router routes the
+# block again from the stored and the new guides (2 h 39 min in run e07).
 set moved [dict create]
 foreach inst $touched {
   dict set moved [$inst getName] 1
@@ -309,11 +301,8 @@ foreach net [$block getNets] {
       set dirty 1
     }
   }
-  if {$name in $::eco_rerouted_nets || $::env(ECO_ROUTE) eq "all"} {
+  if {$::env(ECO_ROUTE) eq "all"} {
     set dirty 1
-  }
-  foreach pattern $::eco_rerouted_patterns {
-    if {[string match $pattern $name]} { set dirty 1 }
   }
   set wire [$net getWire]
   if {$dirty && $wire ne "NULL"} {
@@ -324,19 +313,22 @@ foreach net [$block getNets] {
 utl::info FLW 993 "Removed the wires of $rerouted nets."
 
 global_route -end_incremental
+write_guides $out/eco.guide
 
 # The router takes every net with a guide as its own to route again. Nets
 # that kept their wires lose their guides, so only the touched nets are
-# routed and the rest stand as they are. With ECO_ROUTE = all, no net keeps
-# its wire and every net is routed again from its guide.
-set kept 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
+# routed and the rest stand as they are.
+proc clear_kept_guides {} {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    }
   }
+  return $kept
 }
-utl::info FLW 996 "Kept the wires of $kept nets."
+utl::info FLW 996 "Kept the wires of [clear_kept_guides] nets."
 
 set unguided 0
 foreach net [$block getNets] {
@@ -356,7 +348,7 @@ orfs_write_db $out/eco_placed.odb
 # Timing of the placed repair: extraction on the nets that keep their wires,
 # the placement estimate on the changed ones. With ECO_STOP_BEFORE_ROUTE = 1
 # (make eco-placed) the script ends here, so that a change to the repair
-# can be judged before the three hours of detailed routing.
+# can be judged before detailed routing.
 eco_report "Placed repair (extraction and estimate)"
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
@@ -365,7 +357,46 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) 
   exit
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+# The router can stop on a pin of an untouched net whose wire no longer
+# meets an access point beside a new or moved cell (DRT-1231, runs e01 and
+# e05, on scan inputs and scan enables). The pins are read from this run's
+# log, their nets lose their wires and get their guides back, and the
+# route starts again, at most three times.
+set seen_pins {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt > 3} {
+    error $message
+  }
+  set log [open $::env(ECO_LOG)]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set nets {}
+  foreach {line pin} $pins {
+    if {$pin in $seen_pins} { continue }
+    lappend seen_pins $pin
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 984 "DRT-1231 names $pin, which is not a connected pin."
+    }
+    lappend nets [$iterm getNet]
+  }
+  if {[llength $nets] == 0} {
+    utl::error FLW 985 "The route stopped again with DRT-1231 on pins already routed again."
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    utl::info FLW 983 "Attempt $attempt: [$net getName] loses its wires after DRT-1231."
+  }
+  foreach net [$block getNets] { $net clearGuides }
+  read_guides $out/eco.guide
+  clear_kept_guides
+}
+
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -139,7 +139,7 @@ ECO_VARIANT  = eco
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/oeiras_iommu/$(ECO_VARIANT)
 ECO_SIGNOFF  = $(FLOW_ROOT)/build/signoff/eco_parasitics
 # The repaired nets alone, or every net (ECO_ROUTE = all), are routed again.
-ECO_ROUTE   ?= all
+ECO_ROUTE   ?= changed
 ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
                $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_skew.tcl $(FLOW_ROOT)/flow/port_skew_registers.tcl $(FLOW_ROOT)/flow/axi_balance.tcl \
                $(FLOW_ROOT)/flow/final_pre.tcl $(FLOW_ROOT)/flow/flow.mk \
@@ -175,7 +175,7 @@ eco-placed: $(ECO_SIGNOFF)/parasitics/SS.spef $(FLOW_SUMS)/eco.sum
 $(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum $(ECO_SIGNOFF)/parasitics/SS.spef
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE=$(ECO_ROUTE) \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE=$(ECO_ROUTE) ECO_LOG=$(FLOW_LOGS)/eco.log \
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
