@@ -60,6 +60,12 @@ ci-targets: place
 # Sign-off
 # ----------------------------------------------------------------------------
 # Sign-off judges the threshold-voltage repair (variant eco_vt) of the
-# routed repair (variant eco) of the routed database (variant base).
-signoff: eco-vt signoff-own
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/oeiras_iommu
+# routed repair (variant eco) of the routed database (variant base). The
+# own checks run beside it, and either failure fails the target.
+signoff: eco-vt
+	@$(MAKE) --no-print-directory signoff-own > build/signoff-own.log 2>&1 & own=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/oeiras_iommu; status=$$?; \
+	wait $$own; own_status=$$?; \
+	cat build/signoff-own.log; \
+	echo "signoff: sign-off exit $$status, own checks exit $$own_status"; \
+	test $$status -eq 0 && test $$own_status -eq 0

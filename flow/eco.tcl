@@ -381,16 +381,16 @@ for {set attempt 1} {1} {incr attempt} {
     set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 984 "DRT-1231 names $pin, which is not a connected pin."
+      utl::error FLW 822 "DRT-1231 names $pin, which is not a connected pin."
     }
     lappend nets [$iterm getNet]
   }
   if {[llength $nets] == 0} {
-    utl::error FLW 985 "The route stopped again with DRT-1231 on pins already routed again."
+    utl::error FLW 823 "The route stopped again with DRT-1231 on pins already routed again."
   }
   foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    utl::info FLW 983 "Attempt $attempt: [$net getName] loses its wires after DRT-1231."
+    utl::info FLW 821 "Attempt $attempt: [$net getName] loses its wires after DRT-1231."
   }
   foreach net [$block getNets] { $net clearGuides }
   read_guides $out/eco.guide

@@ -79,7 +79,7 @@ proc ::scan_reorder::chain {index} {
     set inst [$si getInst]
     lappend flops $inst
     set net [[$inst findITerm QN] getNet]
-    if {[llength $flops] > 100000} { utl::error FLW 930 "Scan chain $index does not end." }
+    if {[llength $flops] > 100000} { utl::error FLW 811 "Scan chain $index does not end." }
   }
   return [list $flops $net]
 }
@@ -149,12 +149,12 @@ proc ::scan_reorder::reorder {chains} {
     set head [inner_net [$block findBTerm "scan_in\[$index\]"]]
     set output [port_load $tail [$block findBTerm "scan_out\[$index\]"]]
     if {$output eq "NULL"} {
-      utl::error FLW 933 "Scan chain $index: no path from its last flop to scan_out."
+      utl::error FLW 814 "Scan chain $index: no path from its last flop to scan_out."
     }
     incr before [leaf_changes $flops]
     set order [new_order $flops]
     if {[llength $order] != [llength $flops]} {
-      utl::error FLW 931 "Scan chain $index: reorder lost flops."
+      utl::error FLW 812 "Scan chain $index: reorder lost flops."
     }
     set old_nets {}
     foreach inst $flops {
@@ -189,7 +189,7 @@ proc ::scan_reorder::reorder {chains} {
     if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
   }
   if {[tcl::mathop::+ {*}$lengths] != $scan_flops} {
-    utl::error FLW 934 "Scan chains hold [tcl::mathop::+ {*}$lengths] flops of $scan_flops."
+    utl::error FLW 815 "Scan chains hold [tcl::mathop::+ {*}$lengths] flops of $scan_flops."
   }
-  utl::info FLW 932 "Scan chains reordered by clock leaf ([join $lengths { }] flops): $before leaf changes before, $after after; $dropped unloaded buffers removed."
+  utl::info FLW 813 "Scan chains reordered by clock leaf ([join $lengths { }] flops): $before leaf changes before, $after after; $dropped unloaded buffers removed."
 }

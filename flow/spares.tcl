@@ -58,7 +58,7 @@ foreach {cluster prefix width rows} $spare_clusters {
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 920 "Spare cluster $cluster: no cells named $prefix*."
+    utl::error FLW 801 "Spare cluster $cluster: no cells named $prefix*."
   }
   set x [expr {$x / $count}]
   set y [expr {$y / $count}]
@@ -102,7 +102,7 @@ foreach {cluster prefix width rows} $spare_clusters {
   set untouchable {}
   foreach {master_name number} $spare_cells {
     set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} { utl::error FLW 921 "No cell $master_name for spares." }
+    if {$master eq "NULL"} { utl::error FLW 802 "No cell $master_name for spares." }
     for {set copy 0} {$copy < $number} {incr copy} {
       if {$index % $spares_per_tie == 0} {
         set tie [odb::dbInst_create $block $tie_master spare_${cluster}_tie_$index]
@@ -130,8 +130,8 @@ foreach {cluster prefix width rows} $spare_clusters {
     }
   }
   foreach object $untouchable { $object setDoNotTouch 1 }
-  utl::info FLW 922 [format "Spare cluster %s: free rows %.1f x %.2f um at (%.1f, %.1f), %d spare cells." \
+  utl::info FLW 803 [format "Spare cluster %s: free rows %.1f x %.2f um at (%.1f, %.1f), %d spare cells." \
     $cluster [expr {2.0 * $half_width / $dbu}] [expr {double($height) / $dbu}] \
     [expr {double($x_low) / $dbu}] [expr {double($y_low) / $dbu}] $index]
 }
-utl::info FLW 923 "Placed $total_spares spare cells and $total_ties tie cells."
+utl::info FLW 804 "Placed $total_spares spare cells and $total_ties tie cells."
