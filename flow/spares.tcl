@@ -44,6 +44,7 @@ set spares_per_tie 3
 #  Free rows and spare cells
 # ------------------------------------------------------------------------------
 set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
+set free_rows {}
 set total_spares 0
 set total_ties 0
 foreach {cluster prefix width rows} $spare_clusters {
@@ -70,6 +71,7 @@ foreach {cluster prefix width rows} $spare_clusters {
   set y_low  [expr {max([$core yMin], min([$core yMax] - $height - $row_height, [$core yMin] + $row * $row_height))}]
   set y_high [expr {$y_low + $height}]
   set x_high [expr {$x_low + 2 * $half_width}]
+  lappend free_rows [list $cluster $x_low $y_low $x_high $y_high]
 
   # The free rows stop at each tap cell, which stays where it is.
   set taps {}
@@ -135,3 +137,7 @@ foreach {cluster prefix width rows} $spare_clusters {
     [expr {double($x_low) / $dbu}] [expr {double($y_low) / $dbu}] $index]
 }
 utl::info FLW 804 "Placed $total_spares spare cells and $total_ties tie cells."
+
+# The blockages stay to the end, so that no repair and no fill takes the
+# free rows. The ECO finds them by this property.
+odb::dbStringProperty_create $block free_rows $free_rows
