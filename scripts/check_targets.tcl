@@ -37,6 +37,23 @@ set centre_tolerance      0.01
 set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 axi_clk}
 set unchained_flops {u_core_reset_sync* u_axi_reset_sync*}
 
+# A spare flop for the late change stays off the chains: named spare_*,
+# with every input on a tie cell.
+proc tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { return 0 }
+  }
+  return 1
+}
+
 # ----------------------------------------------------------------------------
 # Reporting
 # ----------------------------------------------------------------------------
@@ -637,6 +654,7 @@ measure scan_chains {
   report scan_chains [expr {[llength $misses] == 0}] "flops per chain [join $shown { }][expr {[llength $misses] ? "; [join $misses {, }]" : ""}]"
 
   set flops 0
+  set spares 0
   set outside {}
   foreach inst $cells {
     if {![is_flop $inst]} { continue }
@@ -646,10 +664,14 @@ measure scan_chains {
     foreach pattern $unchained_flops {
       if {[string match $pattern [$inst getName]]} { set excluded 1 }
     }
+    if {!$excluded && [tied_spare $inst]} {
+      incr spares
+      set excluded 1
+    }
     if {!$excluded} { lappend outside [$inst getName] }
   }
-  report scan_flops [expr {[llength $outside] == 0}] [format "%d of %d flops chained, %d outside the chains beyond the reset synchronizers%s" \
-    [dict size $chained] $flops [llength $outside] [expr {[llength $outside] ? ": [join [lrange $outside 0 4] {, }]" : ""}]]
+  report scan_flops [expr {[llength $outside] == 0}] [format "%d of %d flops chained, %d outside the chains beyond the reset synchronizers and %d tied spare flops%s" \
+    [dict size $chained] $flops [llength $outside] $spares [expr {[llength $outside] ? ": [join [lrange $outside 0 4] {, }]" : ""}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -33,7 +33,7 @@ expect_failure() {
 
 # The clean database must pass the targets that the faults break.
 scripts/check_targets.tcl "$placed" > "$work/clean.log" 2>&1
-for target in macro_orient pins_south keepouts; do
+for target in macro_orient pins_south keepouts scan_flops; do
   if ! grep -q "^PASS  $target " "$work/clean.log"; then
     echo "FAIL  clean database: $target does not pass (see $work/clean.log)"
     status=1
@@ -43,6 +43,7 @@ done
 expect_failure rotated_macro macro_orient
 expect_failure moved_pin pins_south
 expect_failure softened_blockage keepouts
+expect_failure untied_spare scan_flops
 
 # A database that is missing must stop the check with exit 2.
 scripts/check_targets.tcl "$work/missing.odb" > "$work/missing.log" 2>&1

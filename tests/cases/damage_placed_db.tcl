@@ -34,6 +34,21 @@ switch $fault {
     $victim setSoft
     puts "made the blockage at [[$victim getBBox] xMin] soft"
   }
+  untied_spare {
+    set spare NULL
+    set source NULL
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {$spare eq "NULL" && [string match spare_* [$inst getName]] && [string match DFF* $master]} { set spare $inst }
+      if {$source eq "NULL" && [string match SDF* $master]} { set source $inst }
+    }
+    if {$spare eq "NULL" || $source eq "NULL"} { error "the database has no spare flop or no scan flop" }
+    set data [$spare findITerm D]
+    [$data getNet] setDoNotTouch 0
+    $data disconnect
+    $data connect [[$source findITerm QN] getNet]
+    puts "fed [$spare getName]/D from [$source getName]"
+  }
   default {
     error "unknown fault $fault"
   }
