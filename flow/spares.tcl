@@ -16,25 +16,29 @@ set core [$block getCoreArea]
 # ------------------------------------------------------------------------------
 #  Clusters
 # ------------------------------------------------------------------------------
-# Free rows: width in um and height in rows, sized from the trial synthesis
-# of the change in the integration notes.
+# Free rows: width in um and height in rows. A trial synthesis of the
+# change (integration notes, Late change) added about 190 um2 of cells to
+# each intake and 325 um2 to the register block, so the rows hold about
+# 1.4 times that.
 set spare_clusters {
-  intake_0   {g_port\[0\].u_intake.}  50 4
-  intake_1   {g_port\[1\].u_intake.}  50 4
-  intake_2   {g_port\[2\].u_intake.}  50 4
-  intake_3   {g_port\[3\].u_intake.}  50 4
-  registers  {u_regs.}                80 6
+  intake_0   {g_port\[0\].u_intake.}   80 12
+  intake_1   {g_port\[1\].u_intake.}   80 12
+  intake_2   {g_port\[2\].u_intake.}   80 12
+  intake_3   {g_port\[3\].u_intake.}   80 12
+  registers  {u_regs.}                120 14
 }
 
+# The kinds that the trial synthesis added most
 set spare_cells {
-  NAND2x1_ASAP7_75t_R   6
-  NOR2x1_ASAP7_75t_R    6
-  INVx2_ASAP7_75t_R     6
-  AOI22x1_ASAP7_75t_R   4
-  OAI21x1_ASAP7_75t_R   4
-  XNOR2x1_ASAP7_75t_R   4
-  AND2x2_ASAP7_75t_R    2
-  OR2x2_ASAP7_75t_R     2
+  AO21x1_ASAP7_75t_R    6
+  AND3x1_ASAP7_75t_R    4
+  AND2x2_ASAP7_75t_R    4
+  XNOR2x2_ASAP7_75t_R   4
+  NAND2x1_ASAP7_75t_R   4
+  NOR2x1_ASAP7_75t_R    4
+  OAI22x1_ASAP7_75t_R   4
+  OR4x1_ASAP7_75t_R     2
+  INVx1_ASAP7_75t_R     6
   BUFx2_ASAP7_75t_R     4
   DFFHQNx1_ASAP7_75t_R  6
 }
