@@ -102,6 +102,10 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_SUMS)/route.sum
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_SUMS)/final.sum
 	$(ORFS) do-finish do-gds
 
+# The final database is written by the same step as the GDS.
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.gds
+	@test -s $@
+
 # ------------------------------------------------------------------------------
 #  Reports and pictures
 # ------------------------------------------------------------------------------
