@@ -185,3 +185,36 @@ pin order                        the die's controller and mesh-stop pins
 Each Liberty view is written with one corner loaded, because a view written
 with several corners loaded carries the slow clock-to-output at the fast
 corner and hides hold misses at the die.
+
+8. Spare cells and free rows
+============================
+
+The late change of the specification (section 13) adds a table of blocked
+requesters to the register block and a copy with its compare to each port
+intake. A trial synthesis of that change added about 190 um2 of cells to
+each intake and 325 um2 to the register block (1,343 and 2,479 cells,
+Yosys at the slow corner, before buffering and scan). The frozen layout
+therefore keeps, beside each of those units, free rows under a placement
+blockage and a cluster of spare cells with tied inputs in the row above
+them. Their places follow the units' cells after global placement, so they
+move with the placement. The table gives them as run s01 placed them.
+
+============  ======================  ==================  ===========
+Unit          Free rows, um           Lower left, um      Spare cells
+============  ======================  ==================  ===========
+intake 0      80.0 x 3.24 (12 rows)   (64.7, 4.6)         48
+intake 1      80.0 x 3.24 (12 rows)   (146.1, 4.9)        48
+intake 2      80.0 x 3.24 (12 rows)   (291.3, 3.2)        48
+intake 3      80.0 x 3.24 (12 rows)   (393.8, 5.4)        48
+registers     120.0 x 3.78 (14 rows)  (85.6, 31.1)        48
+============  ======================  ==================  ===========
+
+Each cluster holds the kinds that the trial synthesis added most, all RVT:
+6 AO21x1, 4 AND3x1, 4 AND2x2, 4 XNOR2x2, 4 NAND2x1, 4 NOR2x1, 4 OAI22x1,
+2 OR4x1, 6 INVx1, 4 BUFx2 and 6 DFFHQNx1, with one TIELOx1 for every three
+spares (240 spares and 80 tie cells in all). The gates and the tie cells
+are marked dont-touch. The flops are not, because the tree builder stops on
+a dont-touch register, and their clock pins are tied low, so no clock
+reaches them. The free rows stay blocked to the end of the flow and are
+not filled. The block property ``free_rows`` of the routed database lists
+them, so the ECO finds them without a fixed coordinate.
