@@ -20,3 +20,5 @@ e05_routed_repair_estimated,eco on r02 stopped in detailed route iteration 2 by 
 e06_routed_repair_full_route,eco_vt 6_final sign-off (a3874ba flow; ECO_ROUTE=all; variant eco_vt),+3.5,0,+1.8,n/a,0 (drc and routing pass),15270 final
 e07_routed_repair_port_registers,eco_vt 6_final sign-off (8b1a742 flow; ECO_ROUTE=all; variant eco_vt),+3.4,0,+1.6,n/a,0 (drc and routing pass),15271 final
 rt01_route_layer_adjustment,5_2_route of r02 global route again (scratch; not timed),n/a,n/a,n/a,0 at 0.40/0.35 on M2/M3 (37 at 0.60/0.45/0.35),36399 after iteration 0 then 0 in 2 h 39 min (r02: 43980; 3 h 8 min),n/a
+h01_hold_buffer_sources,r02's 5_1_grt and sign-off extraction read back (scratch; no new layout),n/a,n/a,n/a,n/a,n/a,n/a
+b01_tree_stage_trial,5_1_grt (1ac6b2e tree stage; stopped before detailed route),+10.4 placement estimate,0.0,n/a,0,n/a,14338
