@@ -127,6 +127,15 @@ flow-image: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/layout_image.tcl
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/layout_image.py $(FLOW_REPORTS)/$(FLOW_STAGE).rects $(FLOW_IMAGE)
 
+# Global-route usage per gcell, worst of CONGESTION_LAYERS (M2 to M7 unset)
+FLOW_CONGESTION_IMAGE ?= $(FLOW_REPORTS)/$(FLOW_STAGE)_congestion.png
+
+.PHONY: flow-congestion
+flow-congestion: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
+	CONGESTION_ODB=$< CONGESTION_OUT=$(FLOW_REPORTS)/$(FLOW_STAGE).gcells \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/flow/congestion_image.tcl
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/congestion_image.py $(FLOW_REPORTS)/$(FLOW_STAGE).gcells $(FLOW_CONGESTION_IMAGE)
+
 .PHONY: flow-ir
 flow-ir: $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 	rm -f $(FLOW_REPORTS)/flow_ir_$(FLOW_STAGE).txt
