@@ -80,7 +80,21 @@ The flow's own report on the global-route database (``make flow-report``,
 placement estimate): 94,246 cells, utilization 59.3%, SLVT 3.6%, setup
 +10.4 ps at the slow corner.
 
-4. Not done
+4. SRAM clocks ahead of their registers
+=======================================
+
+The tree stage hangs each SRAM's clock pin on the register-tree leaf
+nearest its pin. On run r02's placement that left the SRAMs' clock
+arrivals between 413 and 551 ps at the slow corner, against a mean of
+426.4 ps over the registers. A scratch copy of the tree stage (three
+threads, r02's placement) moved each SRAM's clock pin to the tree net
+ahead of it whose arrival lay nearest 20 ps before the mean: 15 of the 19
+SRAMs moved, to 404 to 415 ps, and one walk cache to 336 ps. Hold buffers
+after the tree rose from 5,271 to 7,889 (3,996 endpoints below the margin
+against 4,026). The read paths from the SRAMs lost more hold than the
+write paths into them gained, so the SRAMs stay on their nearest leaves.
+
+5. Not done
 ===========
 
 Detailed route, the routed repair and sign-off were not run on this
