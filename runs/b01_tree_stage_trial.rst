@@ -91,8 +91,9 @@ threads, r02's placement) moved each SRAM's clock pin to the tree net
 ahead of it whose arrival lay nearest 20 ps before the mean: 15 of the 19
 SRAMs moved, to 404 to 415 ps, and one walk cache to 336 ps. Hold buffers
 after the tree rose from 5,271 to 7,889 (3,996 endpoints below the margin
-against 4,026). The read paths from the SRAMs lost more hold than the
-write paths into them gained, so the SRAMs stay on their nearest leaves.
+against 4,026). Which paths took the added buffers was not traced (the
+read paths from the SRAMs, launched earlier, are the likely ones). The
+SRAMs stay on their nearest leaves.
 
 5. Not done
 ===========
