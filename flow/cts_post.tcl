@@ -262,7 +262,16 @@ if {abs($gap_slow) > 30 || abs($gap_fast) > 30} {
 source $::env(OEIRAS_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper -max_buffer_percent 60
+# Setup first with the flow's cells, then hold with the platform's delay
+# cells (HB1xp67 to HB4xp67) freed as well, which the dont-use list bars
+# as weak drivers. On run r02's placement the hold repair then put in
+# 3,979 cells (3,918 HB4xp67) against 7,898 BUFx2, and left one scan input
+# at -28.0 ps for the repair at global route, which keeps the flow's cells.
+repair_timing_helper -setup -max_buffer_percent 60
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold -max_buffer_percent 60
+set_dont_use $delay_cells
 
 # ------------------------------------------------------------------------------
 #  Reset bypass in shift mode

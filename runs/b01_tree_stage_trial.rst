@@ -95,7 +95,29 @@ against 4,026). Which paths took the added buffers was not traced (the
 read paths from the SRAMs, launched earlier, are the likely ones). The
 SRAMs stay on their nearest leaves.
 
-5. Not done
+5. Delay cells for hold
+=======================
+
+The dont-use list bars the platform's delay cells (HB1xp67 to HB4xp67)
+with every other weak cell, so hold repair strings BUFx2 cells. A second
+scratch copy of the tree stage (three threads, r02's placement, beside a
+copy of the unchanged stage as the reference) repaired setup first and
+then hold with the delay cells freed:
+
+=================================  ===============  ===============
+Item                               Reference        Delay cells
+=================================  ===============  ===============
+Endpoints below the hold margin    4,025            4,025
+Hold cells after the tree          7,898 BUFx2      3,979 (3,918 HB4xp67, 61 BUFx2)
+Instances after the tree           96,265           92,346
+Worst hold after the repair        +8.0 ps          -28.0 ps (one scan input, RSZ-0064)
+=================================  ===============  ===============
+
+The one scan input left is for the repair at global route, which keeps
+the flow's cells. The tree stage takes the delay cells from commit
+following this record; runs b01 and s01 do not have them.
+
+6. Not done
 ===========
 
 Detailed route, the routed repair and sign-off were not run on this
