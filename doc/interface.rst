@@ -118,6 +118,7 @@ Case                                          Response valid in cycle
 ============================================= ===============================
 hit in TRANSLATE mode, no contention          7 (limit 8)
 any request in BYPASS mode, no contention     at most 8
+a blocked request, no contention              at most 8
 miss                                          after its walk, no fixed bound
 ============================================= ===============================
 
@@ -131,7 +132,8 @@ a full response register) can delay any response, but never loses one.
 -----------
 
 In BYPASS mode (CTRL.MODE = 2) every request is answered OK with
-PPN = {4'b0, IOVA[47:12]}, without lookup, walk or permission check. In
+PPN = {4'b0, IOVA[47:12]}, without lookup, walk or permission check, unless
+its requester ID is blocked (section 8.7). In
 TRANSLATE mode (CTRL.MODE = 1) the response is set as in the following
 table, from the first row that applies.
 
@@ -142,6 +144,9 @@ table, from the first row that applies.
    * - Condition
      - Status
      - PPN
+   * - the requester ID is blocked, or the overflow bit is set (section 8.7)
+     - POISONED
+     - 0
    * - an uncorrectable error, a residue mismatch or poisoned fabric data met
        by this request (section 9)
      - POISONED
@@ -282,9 +287,13 @@ Access outcomes by address are given in the following table.
 Address                  Outcome
 ======================== ===================================================
 a register of section 8  as the register's access type says
-0x300 to 0x3FF           read zero with OKAY, writes ignored with OKAY
+other 0x300 to 0x3FF     read zero with OKAY, writes ignored with OKAY
 any other address        SLVERR, read data zero, writes ignored
 ======================== ===================================================
+
+The registers of section 8.7 exist in the ECO database only. In the frozen
+database every address from 0x300 to 0x3FF reads zero and ignores writes,
+with OKAY.
 
 A write to a read-only register is ignored and answered OKAY. A read of a
 write-only register returns zero with OKAY, except CMD. Byte lanes whose
@@ -322,6 +331,10 @@ Address Name            Access Reset value  Fields
 0x060   HIT_COUNT       RO     0            [31:0] count, wrapping
 0x064   MISS_COUNT      RO     0            [31:0] count, wrapping
 0x068   WALK_COUNT      RO     0            [31:0] count, wrapping
+0x300   BLOCK_STATUS    RO     0            [15:0] VALID, [16] OVERFLOW
+0x304   BLOCK_CLEAR     W      0            [15:0] ENTRY, [16] OVERFLOW
+0x340   BLOCK_ENTRY_n   RO     0            [15:0] RID, [31] VALID, entry n
+                                            (0 to 15) at 0x340 + 4n
 ======= =============== ====== ============ ====================================
 
 8.2 CTRL
@@ -466,6 +479,37 @@ counts as neither hit nor miss. Bypass requests count nothing. Errors are
 checked in the tag words of valid IOTLB ways, the data word of the hitting
 way, and the words of valid walk-cache ways read by a lookup.
 
+8.7 Blocked requesters
+----------------------
+
+The ECO database holds a table of 16 blocked requester IDs. An ID enters it
+when a bank answers one of its requests POISONED, and every request of a
+blocked ID is then answered POISONED with PPN 0 at intake, in TRANSLATE and in
+BYPASS mode. A sixteenth new ID fills the table, and a seventeenth sets
+OVERFLOW, after which every request of every ID is answered POISONED until
+software clears OVERFLOW. The rules, the entry order and the timing at the
+ports are given in the oeiras_iommu specification, section 13. The registers
+are given in the following table.
+
+=============== ======== ====================================================
+Register        Field    Meaning
+=============== ======== ====================================================
+BLOCK_STATUS    VALID    bit n is the valid bit of entry n
+BLOCK_STATUS    OVERFLOW set when a new ID found every entry valid, held
+                         until cleared
+BLOCK_CLEAR     ENTRY    a 1 in bit n clears entry n, and a 0 leaves it
+BLOCK_CLEAR     OVERFLOW a 1 clears OVERFLOW, and a 0 leaves it
+BLOCK_ENTRY_n   RID      requester ID held by entry n
+BLOCK_ENTRY_n   VALID    entry n is valid. An entry that is not valid reads
+                         zero as a whole.
+=============== ======== ====================================================
+
+A BLOCK_CLEAR write clears ENTRY bits 7:0 only with ``axi_wstrb[0]`` set,
+bits 15:8 only with ``axi_wstrb[1]`` set, and OVERFLOW only with
+``axi_wstrb[2]`` set. One write can clear several entries and OVERFLOW
+together. A clear of an entry that is not valid has no effect. BLOCK_CLEAR
+reads zero. Blocked requests count in no counter and are not logged.
+
 9. Containment
 ==============
 
@@ -532,7 +576,8 @@ alone does what is listed below.
 
 * It clears every translation state: IOTLB and walk-cache valid bits, walks
   and queues. Every register of section 8 returns to its reset value (MODE to
-  OFF), including the error log and counters.
+  OFF), including the error log, the counters and the blocked-requester
+  table.
 * While the core is in reset, ``rpN_req_ready``, ``rpN_rsp_valid``,
   ``fab_req_valid`` and ``fab_rsp_ready`` are low, and so are
   ``axi_awready``, ``axi_wready`` and ``axi_arready``.
@@ -549,7 +594,8 @@ alone does what is listed below.
 --------------
 
 ``axi_rst_n`` must be held low for at least 8 axi_clk cycles. An AXI reset
-alone changes no translation state, register, log or counter. Root ports and
+alone changes no translation state, register, log, counter or blocked
+requester. Root ports and
 walks keep running, and errors are logged and counted. While it lasts,
 ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
 ``axi_rvalid`` and ``err_irq`` are low. A transfer that it catches is given no
@@ -631,3 +677,11 @@ are correct.
      - section 10.1
    * - AXI reset during a transfer
      - section 10.2
+   * - poisoned response against later requests of its requester ID
+     - specification, section 13.4
+   * - poisoned responses from both banks in one cycle
+     - bank 0's ID takes the lower entry (specification, section 13.2)
+   * - BLOCK_CLEAR against a poisoned response of the same ID
+     - the clear acts first, so the ID enters again
+   * - BLOCK_CLEAR with requests of the ID in flight
+     - specification, section 13.5

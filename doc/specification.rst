@@ -46,7 +46,8 @@ The block contains the units in the following table.
      - 4
      - 2-entry request queue, bank select by IOVA[12], a credit counter for
        its arrival queue at each bank, the count of outstanding requests, and
-       the local answer path that serves bypass
+       the local answer path that serves bypass. The ECO database adds a copy
+       of the blocked-requester table (section 13).
    * - Port response (``port_response``)
      - 4
      - output register loaded directly when free, and a queue, which together
@@ -75,7 +76,8 @@ The block contains the units in the following table.
    * - Register block (``reg_block``)
      - 1
      - AXI4-Lite slave on axi_clk over core_clk registers for control,
-       commands, injection, the error log and counters, and ``err_irq``
+       commands, injection, the error log and counters, and ``err_irq``. The
+       ECO database adds the blocked-requester table (``block_table``).
 
 3. Hit pipeline
 ===============
@@ -662,17 +664,236 @@ density over the macros (15,904 um2)               5.0 W/mm2
 13. Late change
 ===============
 
-Requester blocking is added by ECO after freeze and closure, with the
-outline, pins and hit latency unchanged. A requester ID that has received a
-poisoned response from the containment rules of section 5 enters a 16-entry
-table of blocked requesters. The table is checked at I1 in each port, and a
-blocked request is answered poisoned by the intake's local answer path, the
-one that serves bypass. Responses poisoned at intake do not enter the table.
-Software reads and clears entries through registers in 0x300 to 0x3FF, which
-the frozen register map reserves.
+13.1 Requester blocking
+-----------------------
 
-A new ID that finds the table full sets a sticky overflow bit. While the bit
-is set, every request is answered poisoned at intake, because the block can
-no longer tell which requesters are blocked. Software can read the bit and
-clear it. The frozen layout leaves spare cells and free rows next to each
-intake and the register block.
+Requester blocking is added by ECO after freeze and closure. A requester ID
+that receives a poisoned response from the containment rules of section 5
+enters a 16-entry table of blocked requesters, and from then on every
+request of that ID is answered POISONED at the port intake until software
+clears the entry. The outline, the pins and the hit latency of 7 cycles are
+unchanged, and the change adds no port.
+
+The frozen database does not contain requester blocking. It is built from
+the RTL as frozen (``make final``) and judged by ``signoff/oeiras_iommu.toml``,
+and in it 0x300 to 0x3FF read zero. The ECO database contains it. Its RTL,
+testbench and reference model are the frozen files with the patches in
+``eco/`` applied to a copy (``make eco-source``), described by
+``eco/design.json`` and judged by ``signoff/oeiras_iommu_eco.toml`` against
+the same limits. The registers are given in the interface document,
+section 8.7. This section gives the rules and the design.
+
+13.2 Table
+----------
+
+The table holds 16 entries, each a 16-bit requester ID and a valid bit, and a
+sticky overflow bit. Entries are changed by the rules below.
+
+1. A POISONED response given by a bank enters its request's requester ID.
+   That covers every POISONED outcome of the interface document, sections 5.1
+   and 9, including a hit on a quarantined entry and a fill that does not
+   write. A POISONED response given at intake, by blocking or by the overflow
+   bit, never enters an ID.
+2. An ID that is already held in a valid entry is not entered again, so the
+   table never holds one ID twice.
+3. A new ID takes the lowest-numbered free entry.
+4. A new ID that finds no free entry is not stored, and it sets the overflow
+   bit. The bit stays set until software clears it, also when entries are
+   freed in the meantime.
+5. While the overflow bit is set, new IDs still take free entries when there
+   are any.
+6. A software clear of an entry or of the overflow bit acts before the
+   entries of the same cycle. An ID whose poisoned response meets the clear
+   of its own entry therefore enters again.
+7. A core reset empties the table and clears the overflow bit. An AXI reset
+   alone changes nothing in the table.
+
+Each bank gives at most one response per cycle, so at most two IDs can enter
+in one cycle, whatever the ports of their requests. Bank 0's ID is taken
+first, so it gets the lower entry, and an ID that both banks poison in one
+cycle takes one entry. With one entry free, bank 0's ID takes it and bank 1's
+sets the overflow bit.
+
+The outcomes at 16 and 17 blocked requesters follow from these rules and are
+given in the following table.
+
+================================== ==========================================
+Table                              Outcome
+================================== ==========================================
+15 entries held, a new ID          it takes entry 15, and only the 16 held
+                                   IDs are blocked
+16 entries held, an ID held        no change
+16 entries held, a new ID          the ID is not stored, the overflow bit is
+                                   set, and every request of every ID is
+                                   answered POISONED at intake
+overflow set, an entry cleared     every request is still answered POISONED
+                                   at intake, and the next new ID takes the
+                                   freed entry
+overflow cleared, table full       the 16 held IDs are blocked again, and the
+                                   ID that set the bit is not
+================================== ==========================================
+
+Software that finds the overflow bit set must find the requesters that it
+missed from its own records and the error log, clear the entries that it no
+longer needs, and then clear the bit.
+
+13.3 Check at the intake
+------------------------
+
+Each intake holds a copy of the table, and a request of a blocked ID is
+answered at I1 by the intake's local answer path, the one that serves bypass,
+with status POISONED and a PPN of zero. It is not dispatched to a bank, so it
+counts in no counter, is not logged and reads nothing. A blocked request is
+answered within 8 cycles without contention, as a bypass request is, and
+responses of blocked and translated requests of one port may leave in any
+order.
+
+The ID is compared with the intake's copy in the cycle in which the request
+is accepted (I0), and the result is stored with the request in the intake
+queue. The request then leaves the queue at I1 by the local path. A request
+that waits in the queue keeps the result of its acceptance cycle.
+
+Blocking applies in TRANSLATE and in BYPASS mode. A blocked request in BYPASS
+mode is answered POISONED, not with the bypass address, because the table
+records a fault of the requester and not of one translation. MODE does not
+change the table, and no bypass answer ever enters an ID.
+
+13.4 Timing at the ports
+------------------------
+
+Changes reach the intakes after the fixed delays in the following table,
+where cycle r is the cycle in which a poisoned response is given on its port
+and cycle w is the cycle of a write's response handshake on the AXI4-Lite
+port. A request is judged by its acceptance cycle.
+
+=================================== ============================================
+Event                               Requests of the ID accepted
+=================================== ============================================
+poisoned response given in cycle r  in cycle r + 2 or later are answered
+                                    POISONED at intake. Those accepted earlier
+                                    may be answered either way.
+overflow set by a response given    in cycle r + 2 or later are answered
+in cycle r                          POISONED at intake, for every ID
+BLOCK_CLEAR write, response in      after cycle w see the clear. Those accepted
+cycle w                             in cycle w or earlier may be answered
+                                    either way.
+=================================== ============================================
+
+A read of BLOCK_STATUS or BLOCK_ENTRY whose address handshake follows cycle r
+shows the entry, and one whose address handshake follows cycle w shows the
+clear.
+
+The table is changed in the order in which the banks decide their poisoned
+responses, which the ports can show out of order, because a response can wait
+in its port's response queue for up to 8 cycles. Two new IDs whose poisoned
+responses are given ``RSP_DEPTH`` (10) or more cycles apart take their
+entries in the order of their responses. For responses given closer
+together, the order of their entries is free.
+
+13.5 Requests in flight and resets
+----------------------------------
+
+The cases in the following table arise while requests of a changing ID are
+in the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - requests of an ID that were dispatched to a bank before the ID entered
+     - translated as usual. A second poisoned response among them enters
+       nothing, since the ID is held.
+   * - a clear while requests of that ID are in flight
+     - requests already judged at intake keep their answer. A request already
+       in a bank may still be answered POISONED by containment, also one
+       accepted before the clear, and that response enters the ID again.
+       Software should therefore invalidate the quarantined pages of the ID
+       and wait for CMD_BUSY to fall before it clears the entry.
+   * - poisoned responses of several ports in one cycle
+     - at most one a bank, entered in bank order (section 13.2)
+   * - one ID poisoned by both banks in one cycle, or again while held
+     - one entry
+   * - MODE written while IDs are blocked
+     - the table is kept, and blocking applies in both TRANSLATE and BYPASS
+   * - core reset
+     - the table, the overflow bit and every intake copy are cleared, and
+       requests accepted after the reset are not blocked until a new
+       poisoned response
+   * - AXI reset alone
+     - the table is a set of core_clk flops, so blocking goes on and new IDs
+       still enter. A BLOCK_CLEAR write caught by the reset takes full effect
+       or none.
+
+13.6 Design and placement
+-------------------------
+
+The table stands in the register block at the west end of the south band,
+and the four intakes stand along the south edge at 1/8 to 7/8 of the 505 um
+width. A table of 16 x 17 flops compared from all four intakes would put
+about 500 um of wire between the flops and the compare, so each intake keeps
+its own registered copy and compares locally. The paths that the change adds
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Path
+     - Length
+     - Logic
+   * - bank response register (B3) to the table's event register
+     - up to 450 um
+     - none. ``poison_valid`` and ``poison_rid`` are loaded with the
+       response at the end of B3.
+   * - event register to table entries and overflow bit
+     - local
+     - ID compare against 16 entries, lowest free entry, entry clock-gate
+       enable
+   * - table's update register to each intake copy
+     - up to 450 um
+     - a 4-bit entry decode into the entry's clock-gate enable, and a 2:1
+       ID select
+   * - request pins to the intake queue entry (I0)
+     - local
+     - ID compare against the copy's 16 entries, an OR, and the entry
+       multiplexer
+   * - intake queue head to the bank arrival queue (I1)
+     - up to 350 um
+     - unchanged but for one more input of the dispatch AND
+
+Only the changes are sent to the copies, not the table. The update register
+holds the clears of the cycle (16 bits), up to two new entries (a place bit,
+a 4-bit entry number and a 16-bit ID each) and is loaded at the edge at which
+the table changes, so each copy applies the same update one cycle after the
+table. The overflow bit reaches each intake through one register. The bus is
+58 bits wide instead of the 273 bits of the table, which keeps the ECO's new
+wire along the south band to about 26 mm instead of about 120 mm.
+
+The compare is made at I0 rather than from the queue head at I1, because the
+I1 path already carries the dispatch across up to 350 um of the block, while
+the request pins have 600 ps left after the 400 ps input delay and the
+copy stands next to them. Each entry has its own clock gate, so the 16 x 17
+flops of the table and of each copy are clocked only in the cycles that
+change them.
+
+13.7 Size
+---------
+
+The change adds the flops and clock gates in the following table, counted
+from the RTL. The frozen layout leaves spare cells and free rows next to each
+intake and the register block for them.
+
+============================================ ======= ===========
+Part                                         Flops   Clock gates
+============================================ ======= ===========
+table entries and overflow bit               273     16
+update register to the intakes               58      0
+event registers in the register block        34      0
+register read index and three selects        7       0
+event registers at the two banks             34      0
+each intake copy, its overflow bit and the   275     16
+blocked bits of the two queue entries
+total, with four intakes                     1,506   80
+============================================ ======= ===========
