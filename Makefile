@@ -15,6 +15,8 @@ help:
 	@echo "make model      Murphi models of the invalidation protocol and bank pipeline"
 	@echo "make place      synthesis, floorplan and global placement"
 	@echo "make final      the flow to the routed database and GDS"
+	@echo "make eco-source the requester-blocking ECO's patched sources"
+	@echo "make eco-bench  testbench runs on the ECO's patched sources"
 	@echo "make ci         the checks that CI runs"
 	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"
 
@@ -25,6 +27,7 @@ help:
 include tb/tb.mk
 include flow/flow.mk
 include flow/eco_vt.mk
+include eco/eco.mk
 -include scripts/scripts.mk
 
 # ----------------------------------------------------------------------------
