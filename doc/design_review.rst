@@ -212,8 +212,12 @@ is not yet written in the bench, the table says so.
      - The late change gives a 16-entry table of blocked requesters, and
        the seventeenth poisoned requester had no defined blocking.
      - serious
-     - Rule in the specification, section 13: a sticky overflow bit is set
-       when a new ID finds the table full, and while it is set every request
-       is answered poisoned at intake. Not built before the ECO.
-     - Seventeenth-requester case in the test plan: not in the bench yet,
-       and the ECO is not built.
+     - Rule in the specification, section 13.2: a sticky overflow bit is
+       set when a new ID finds the table full, and while it is set every
+       request is answered poisoned at intake. Built as the ECO
+       (``eco/rtl.patch``) in the ECO database only.
+     - ``+test=blocking`` of the ECO bench, cases ``block_sixteen``,
+       ``block_seventeen`` and ``block_both_banks`` (test plan, section
+       2.8): planned, not written yet, so that run fails. The frozen runs
+       pass on the ECO database with the blocking model of test plan
+       section 2.9 but never fill the table.

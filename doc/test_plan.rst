@@ -58,8 +58,11 @@ whatever the case.
 The bench has nine runs: ``+test=workload``, ``+test=mixed`` with seeds 1
 and 2, ``+test=invalidate +seed=1``, ``+test=containment``,
 ``+test=registers``, ``+test=resets +seed=3``, ``+test=review +seed=4`` and
-``+test=counterexamples +seed=5``. Together they must stay under the 40
-seconds that sign-off allows the bench.
+``+test=counterexamples +seed=5``. The bench of the ECO database
+(``eco/tb.patch``, runs listed in ``eco/design.json``) repeats the nine runs
+with the changes of section 2.9 and adds ``+test=blocking +seed=6``
+(section 2.8). Together the runs must stay under the 40 seconds that
+sign-off allows the bench.
 
 2.1 workload
 ------------
@@ -366,6 +369,124 @@ table.
      - R18: a set of four quarantined ways answers from the walk and caches
        nothing
 
+2.8 blocking (ECO database)
+---------------------------
+
+This run covers requester blocking, as the specification gives it in
+section 13 and the interface document in section 8.7. Its cases are listed
+in the following table. They are not written yet, so the run fails with
+"unknown test blocking" until they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Checks
+   * - ``block_reset_values``
+     - BLOCK_STATUS and every BLOCK_ENTRY read zero after reset, BLOCK_CLEAR
+       reads zero, other addresses of 0x300 to 0x3FF read zero and ignore
+       writes
+   * - ``block_enter_fabric_poison``
+     - a poisoned leaf enters its ID in entry 0 (BLOCK_ENTRY_0 = VALID and
+       RID, BLOCK_STATUS = 0x1). Requests of the ID accepted from cycle r + 2
+       on are answered POISONED with PPN 0 on every port, in no more than 8
+       cycles, with HIT_COUNT, MISS_COUNT, WALK_COUNT, ERR_COUNT and the
+       fabric unchanged. Other IDs still translate
+   * - ``block_enter_each_fault``
+     - each POISONED outcome of interface section 9 (quarantined hit,
+       uncorrectable data, uncorrectable tag with no other way hitting,
+       walk-cache word, residue) enters its ID, and a FAULT does not
+   * - ``block_timing_r_plus_2``
+     - requests of the ID offered back to back around the poisoned response:
+       every one accepted in cycle r + 2 or later is answered at intake
+   * - ``block_bypass``
+     - in BYPASS mode a blocked ID is answered POISONED with PPN 0, other
+       IDs get the bypass answer, and a bypass answer enters nothing. The
+       table is kept across MODE writes
+   * - ``block_no_entry_at_intake``
+     - responses given at intake, also under OVERFLOW, enter no ID
+   * - ``block_duplicate``
+     - one ID poisoned twice, on two ports, and by both banks in one cycle
+       takes one entry
+   * - ``block_both_banks``
+     - two new IDs poisoned in one cycle by bank 0 and bank 1 take the two
+       lowest free entries, bank 0's ID the lower. With one free entry, bank
+       0's ID takes it and OVERFLOW is set
+   * - ``block_order``
+     - new IDs whose poisoned responses are given 10 or more cycles apart
+       take entries 0, 1, 2 in that order, and a freed entry is taken
+       before a higher one
+   * - ``block_sixteen``
+     - 16 IDs fill entries 0 to 15, only they are blocked, and a poisoned
+       response of a held ID changes nothing
+   * - ``block_seventeen``
+     - a 17th ID is not stored and sets OVERFLOW. Every request of every ID,
+       in TRANSLATE and BYPASS, is then answered POISONED at intake. Clearing
+       an entry alone keeps that, and the next new ID takes the freed entry.
+       Clearing OVERFLOW restores translation for every ID that is not held
+   * - ``block_clear_entry``
+     - BLOCK_CLEAR of one entry with each byte lane: requests accepted after
+       the write response are translated, other entries stay, lanes without
+       strobe clear nothing, a clear of an invalid entry does nothing
+   * - ``block_clear_in_flight``
+     - a clear while requests of the ID are queued and in the banks: those
+       judged at intake stay POISONED, and a containment poisoned response
+       after the clear enters the ID again
+   * - ``block_clear_meets_poison``
+     - a clear of an entry in the cycle its ID is poisoned again leaves the
+       ID held
+   * - ``block_core_reset``
+     - a core reset in mid-traffic empties the table and clears OVERFLOW, and
+       requests after it are translated
+   * - ``block_axi_reset``
+     - an AXI reset alone keeps the table, blocking goes on, a new ID enters
+       during the reset, and a BLOCK_CLEAR write caught by it clears all or
+       nothing
+   * - ``block_hit_latency``
+     - with entries held, hits of other IDs keep the latency of 7 cycles and
+       2000 hits per 1,000 cycles
+
+2.9 Frozen runs on the ECO database
+-----------------------------------
+
+The frozen runs poison requesters, which the ECO database then blocks.
+``eco/tb.patch`` changes them as listed in the following table, and the
+nine runs pass on the ECO database with these changes (``make eco-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - blocking model in every response check
+     - Each request is judged at acceptance by the bench's model of the
+       table. A blocked request must be answered POISONED at intake, and one
+       accepted while its ID may be entering, or while a request of the ID
+       that a bank may poison is outstanding, may be answered POISONED.
+       Every POISONED response not given at intake enters its ID in the
+       model, from its cycle plus 2. A core reset empties the model.
+   * - ``translate`` clears the table
+     - Before a directed request, with the ports quiet and an entry held,
+       the bench writes BLOCK_CLEAR with every entry and OVERFLOW, as
+       software does after handling a poisoned response. The directed cases
+       then see the containment outcome that they were written for.
+   * - ``mixed``, case ``counters``
+     - HIT_COUNT + MISS_COUNT lies between the requests known to be
+       translated and that count plus the requests whose blocking was
+       undecided, because a blocked request counts nothing.
+   * - ``registers``, case ``reserved``
+     - 0x300 and 0x304 are registers now, so the case uses 0x308, 0x380,
+       0x3A8 and 0x3FC.
+   * - ``resets``, case ``axi_reset_mid_traffic``
+     - The poisoned page belongs to a second requester (0x0E21), so the
+       traffic requester is not blocked before the residue error that the
+       case takes during the AXI reset.
+   * - run summary
+     - The last lines count the requests of blocked requesters answered at
+       intake.
+
 3. Cases from the model counterexamples
 =======================================
 
@@ -432,10 +553,6 @@ design review and are not yet written in the bench.
 
    * - Case
      - Check
-   * - seventeenth requester (R19, ECO bench)
-     - sixteen requesters poisoned fill the blocking table, a seventeenth
-       sets the overflow bit, every request is then answered POISONED at
-       intake, and clearing the bit restores translation
    * - CTX_BASE changed with walks in flight
      - after invalidate all completes, every walk uses the new base
    * - INJECT write meeting an arm take

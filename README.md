@@ -227,6 +227,18 @@ registered-select assertions fire under Verilator's random initial state
 before reset arrives, and a walk-cache fill's own read counts a corrected
 word in CE_COUNT where the interface document counts only lookups.
 
+## Requester-blocking ECO
+
+Requester blocking (specification, section 13) is added after freeze as
+patches in `eco/` that `make eco-source` applies to a copy of the frozen
+files, so `rtl/`, `tb/` and `model/` stay as frozen and `make final` still
+builds the frozen database. `eco/design.json` describes the patched copy
+and `signoff/oeiras_iommu_eco.toml` judges it against the same limits; its
+`[files]` and `[frozen]` tables wait for the physical ECO, which is not done.
+The nine frozen bench runs pass on the ECO sources with the bench changes of
+the test plan, section 2.9, and the run of the new cases (`+test=blocking`)
+is planned there and not written yet.
+
 ## RTL freeze
 
 The RTL is frozen at commit 03fde78. From there on an RTL change needs a
@@ -268,6 +280,9 @@ On a clean clone of 01f9411 with an empty HOME it passed in 885 s, while
 | `make eco-placed` | the routed repair up to detailed routing only, for judging a change to it from its log |
 | `make eco-vt`    | the threshold-voltage repair of `eco`, written as flow variant `eco_vt`, which sign-off judges |
 | `make signoff`   | everything from a clean checkout to GDS, the own checks, and sign-off |
+| `make eco-source` | the requester-blocking ECO's sources: the frozen `rtl/`, `tb/` and `model/` copied to `build/eco/source` and patched from `eco/` |
+| `make eco-bench` | every testbench run of `eco/design.json` on those sources              |
+| `make eco-trial-synth` | Yosys trial synthesis of the frozen and the ECO RTL at the slow corner |
 
 Required tools, as installed on the build machine: `signoff` (the project's
 sign-off command; only its SIGNOFF PASS counts as signed off),
@@ -285,6 +300,7 @@ rumur from Debian's packages.
 | `constraints/` | SDC by mode (`func`, `shift`), in ps and fF                           |
 | `flow/`        | ORFS settings and the project's Tcl hooks, stage by stage             |
 | `signoff/`     | sign-off configuration, locked limits and the pending list            |
+| `eco/`         | the requester-blocking ECO: RTL, model and bench patches, design description, make targets |
 | `scripts/`     | the project's own checks (floorplan targets, scan, reset, physical)   |
 | `doc/`         | specification, interface, integration notes, design review, test plan |
 | `runs/`        | table of runs and a record of each run that decided something         |
