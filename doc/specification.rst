@@ -874,7 +874,11 @@ wire along the south band to about 26 mm instead of about 120 mm.
 The compare is made at I0 rather than from the queue head at I1, because the
 I1 path already carries the dispatch across up to 350 um of the block, while
 the request pins have 600 ps left after the 400 ps input delay and the
-copy stands next to them. Each entry has its own clock gate, so the 16 x 17
+copy stands next to them. In the trial synthesis of section 13.7 the path
+from ``rpN_req_rid`` to the queue entry has 392 ps of logic and a slack of
++147 ps at the slow corner, an estimate with an ideal clock and no wire
+(``make eco-trial-synth``, ``eco_port_intake.sta.txt``). The same compare at
+I1 would add that logic to the dispatch. Each entry has its own clock gate, so the 16 x 17
 flops of the table and of each copy are clocked only in the cycles that
 change them.
 
@@ -897,3 +901,23 @@ each intake copy, its overflow bit and the   275     16
 blocked bits of the two queue entries
 total, with four intakes                     1,506   80
 ============================================ ======= ===========
+
+A trial synthesis of the frozen and the ECO RTL (``make eco-trial-synth``)
+gives the cells in the following table. It maps to the slow-corner RVT
+Liberty with the flow's dont-use list, without buffering or scan flops, so
+the counts are estimates. The whole block differs from the sum of its units
+by the mapper's own variation.
+
+================= ============= ========== ======= ========== ==============
+Unit              Cells frozen  Cells ECO  Added   Of which   Area added
+                                                   flops      (um2)
+================= ============= ========== ======= ========== ==============
+each port intake  402           1,745      1,343   275        190
+register block    2,508         4,987      2,479   372        325
+each IOTLB bank   16,190        16,260     70      17         6
+whole block       68,368        74,609     6,241   1,503      950
+================= ============= ========== ======= ========== ==============
+
+Most of the added gates in an intake are AO21, AND3 and XNOR2 cells, for the
+copy's ID select and the compare, and in the register block AO21, XOR2 and
+inverters, for the two compares of the new IDs and the entry read-out.

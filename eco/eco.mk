@@ -2,7 +2,7 @@
 # eco.mk : requester-blocking ECO sources and bench
 # ============================================================================
 
-.PHONY: eco-source eco-bench eco-bench-build
+.PHONY: eco-source eco-bench eco-bench-build eco-trial-synth
 
 ECO_SOURCE_DIR  := build/eco/source
 ECO_PATCHES     := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
@@ -66,3 +66,12 @@ eco-bench: $(ECO_TB_BINARY)
 	done < $(ECO_TB_BUILD)/runs.txt; \
 	grep -h '^FIGURE' $(ECO_TB_BUILD)/*.log || true; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Trial synthesis
+# ----------------------------------------------------------------------------
+# Frozen and ECO RTL against the slow-corner Liberty, one thread each, to
+# count the cells that the spare cells must cover
+eco-trial-synth: $(ECO_SOURCE_DIR)/.patched
+	eco/trial_synth.sh frozen design.json build/eco/synth
+	eco/trial_synth.sh eco $(ECO_DESIGN) build/eco/synth

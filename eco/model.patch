@@ -35,29 +35,36 @@ diff -ruN a/model/reference/oeiras_reference.sv b/model/reference/oeiras_referen
      if (address >= 12'h300 && address <= 12'h3FF) begin
        info.kind = REG_RESERVED;
        return info;
-@@ -239,6 +252,12 @@
+@@ -239,6 +252,14 @@
      // Pages whose IOTLB entry is known to be quarantined
      bit        quarantined [bit [51:0]];
  
-+    // Blocked requesters, with the first acceptance cycle that is blocked
-+    // for certain. Set from the cycle of the poisoned response.
-+    longint    block_from [bit [15:0]];
++    // Blocked-requester table, each entry with the first acceptance cycle
++    // that it blocks for certain
++    bit        block_valid [BLOCK_ENTRIES];
++    bit [15:0] block_rid   [BLOCK_ENTRIES];
++    longint    block_from  [BLOCK_ENTRIES];
 +    bit        block_overflow;
 +    longint    block_overflow_from;
 +
      function new();
        version     = 0;
        ctx_base    = 52'h0_0010_0000_0000;
-@@ -246,6 +265,8 @@
+@@ -246,6 +267,13 @@
        table_limit = 40'h00_02FF_FFFF;
        scatter     = 1'b0;
        floor_all   = 0;
 +      block_overflow      = 1'b0;
 +      block_overflow_from = 0;
++      foreach (block_valid[entry]) begin
++        block_valid[entry] = 1'b0;
++        block_rid[entry]   = '0;
++        block_from[entry]  = 0;
++      end
      endfunction
  
      // ------------------------------------------------------------------------
-@@ -584,6 +605,7 @@
+@@ -584,6 +612,7 @@
        foreach (commands[index]) begin
          commands[index].pending = 1'b0;
        end
@@ -65,50 +72,101 @@ diff -ruN a/model/reference/oeiras_reference.sv b/model/reference/oeiras_referen
      endfunction
  
      // ------------------------------------------------------------------------
-@@ -603,6 +625,49 @@
+@@ -603,6 +632,100 @@
      endfunction
  
      // ------------------------------------------------------------------------
 +    // Blocked requesters
 +    // ------------------------------------------------------------------------
-+    // A POISONED response that a bank gave in `cycle` enters its ID. Requests
-+    // of the ID accepted two cycles later or after are answered at intake.
-+    function void block_enter(bit [15:0] rid, longint cycle);
-+      if (block_from.exists(rid)) begin
-+        return;
-+      end
-+      if (block_from.size() >= BLOCK_ENTRIES) begin
-+        if (!block_overflow) begin
-+          block_overflow      = 1'b1;
-+          block_overflow_from = cycle + 2;
++    function int block_find(bit [15:0] rid);
++      foreach (block_valid[entry]) begin
++        if (block_valid[entry] && block_rid[entry] == rid) begin
++          return entry;
 +        end
++      end
++      return -1;
++    endfunction
++
++    // A POISONED response that a bank gave in `cycle` enters its ID in the
++    // lowest free entry. Requests of the ID accepted two cycles later or
++    // after are answered at intake. The entry numbers follow the order of
++    // the calls, which is the design's only for responses 10 or more cycles
++    // apart.
++    function void block_enter(bit [15:0] rid, longint cycle);
++      if (block_find(rid) >= 0) begin
 +        return;
 +      end
-+      block_from[rid] = cycle + 2;
++      foreach (block_valid[entry]) begin
++        if (!block_valid[entry]) begin
++          block_valid[entry] = 1'b1;
++          block_rid[entry]   = rid;
++          block_from[entry]  = cycle + 2;
++          return;
++        end
++      end
++      if (!block_overflow) begin
++        block_overflow      = 1'b1;
++        block_overflow_from = cycle + 2;
++      end
 +    endfunction
 +
 +    // 0: not blocked, 1: may be blocked, 2: answered POISONED at intake, for
 +    // a request accepted in `cycle`
 +    function int block_state(bit [15:0] rid, longint cycle);
++      int entry;
++      entry = block_find(rid);
 +      if ((block_overflow && cycle >= block_overflow_from)
-+          || (block_from.exists(rid) && cycle >= block_from[rid])) begin
++          || (entry >= 0 && cycle >= block_from[entry])) begin
 +        return 2;
 +      end
-+      return (block_overflow || block_from.exists(rid)) ? 1 : 0;
++      return (block_overflow || entry >= 0) ? 1 : 0;
 +    endfunction
 +
 +    function bit block_held();
-+      return block_overflow || block_from.size() > 0;
++      foreach (block_valid[entry]) begin
++        if (block_valid[entry]) begin
++          return 1'b1;
++        end
++      end
++      return block_overflow;
 +    endfunction
 +
 +    function bit block_full();
-+      return block_from.size() >= BLOCK_ENTRIES;
++      foreach (block_valid[entry]) begin
++        if (!block_valid[entry]) begin
++          return 1'b0;
++        end
++      end
++      return 1'b1;
 +    endfunction
 +
-+    // Every entry and the overflow bit cleared, as of the write's response
-+    function void block_clear();
-+      block_from.delete();
-+      block_overflow = 1'b0;
++    // A BLOCK_CLEAR write, as of its response
++    function void block_clear(bit [15:0] entries = 16'hFFFF, bit overflow = 1'b1);
++      foreach (block_valid[entry]) begin
++        if (entries[entry]) begin
++          block_valid[entry] = 1'b0;
++        end
++      end
++      if (overflow) begin
++        block_overflow = 1'b0;
++      end
++    endfunction
++
++    // Read value of BLOCK_STATUS or a BLOCK_ENTRY register
++    function bit [31:0] block_register(bit [11:0] address);
++      int entry;
++      if (address == BLOCK_STATUS) begin
++        for (entry = 0; entry < BLOCK_ENTRIES; entry++) begin
++          block_register[entry] = block_valid[entry];
++        end
++        block_register[31:16] = {15'b0, block_overflow};
++        return block_register;
++      end
++      entry = (int'(address) - int'(BLOCK_ENTRY)) / 4;
++      if (address >= BLOCK_ENTRY && entry < BLOCK_ENTRIES && block_valid[entry]) begin
++        return {1'b1, 15'b0, block_rid[entry]};
++      end
++      return 32'd0;
 +    endfunction
 +
 +    // ------------------------------------------------------------------------

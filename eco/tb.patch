@@ -14,7 +14,7 @@ diff -ruN a/tb/oeiras_iommu_tb.sv b/tb/oeiras_iommu_tb.sv
    int       answered_count    [PORTS];
    int       next_request;
    int       translated_count;
-+  int       block_unsure_count;
++  int       unsure_count;
 +  int       blocked_count;
    int       status_count      [4];
    int       accept_check;
@@ -23,7 +23,7 @@ diff -ruN a/tb/oeiras_iommu_tb.sv b/tb/oeiras_iommu_tb.sv
    initial begin
      next_request     = 0;
      translated_count = 0;
-+    block_unsure_count = 0;
++    unsure_count     = 0;
 +    blocked_count    = 0;
      status_count     = '{0, 0, 0, 0};
      accept_check     = -1;
@@ -101,7 +101,7 @@ diff -ruN a/tb/oeiras_iommu_tb.sv b/tb/oeiras_iommu_tb.sv
      check_response(id, status, ppn);
 +    if (requests[id].block == 1 && requests[id].check == CHECK_MODEL && status != POISONED) begin
 +      translated_count++;
-+      block_unsure_count--;
++      unsure_count--;
 +    end
 +    if (status == POISONED && requests[id].block != 2 && requests[id].check != CHECK_ANY &&
 +        core_rst_n && core_low == 0) begin
@@ -114,7 +114,7 @@ diff -ruN a/tb/oeiras_iommu_tb.sv b/tb/oeiras_iommu_tb.sv
      if (core_low == 0) begin
        model.core_reset();
        translated_count = 0;
-+      block_unsure_count = 0;
++      unsure_count = 0;
        foreach (outstanding[key]) begin
          requests[outstanding[key]].check = CHECK_ANY;
        end
@@ -129,7 +129,7 @@ diff -ruN a/tb/oeiras_iommu_tb.sv b/tb/oeiras_iommu_tb.sv
              translated_count++;
            end
 +          if (requests[id].check == CHECK_MODEL && requests[id].block == 1) begin
-+            block_unsure_count++;
++            unsure_count++;
 +          end
            outstanding[port * 256 + int'(requests[id].tag)] = id;
            outstanding_count[port]++;
@@ -172,9 +172,9 @@ diff -ruN a/tb/oeiras_iommu_tests.svh b/tb/oeiras_iommu_tests.svh
 -    if (hits + misses != translated_count) begin
 -      fail($sformatf("HIT_COUNT %0d + MISS_COUNT %0d, expected %0d lookups", hits, misses,
 -                     translated_count));
-+    if (hits + misses < translated_count || hits + misses > translated_count + block_unsure_count) begin
++    if (hits + misses < translated_count || hits + misses > translated_count + unsure_count) begin
 +      fail($sformatf("HIT_COUNT %0d + MISS_COUNT %0d, expected %0d lookups and up to %0d more",
-+                     hits, misses, translated_count, block_unsure_count));
++                     hits, misses, translated_count, unsure_count));
      end
      if (walks != misses) begin
        fail($sformatf("WALK_COUNT %0d, MISS_COUNT %0d, expected equal with no command", walks,
