@@ -240,8 +240,8 @@ diff -ruN a/rtl/oeiras_iommu.sv b/rtl/oeiras_iommu.sv
    logic               stat_hit    [BANKS];
    logic               stat_miss   [BANKS];
    logic               stat_walk;
-+  logic               poison_valid  [BANKS];
-+  logic [RID_W-1:0]   poison_rid    [BANKS];
++  logic               poison_valid [BANKS];
++  logic [RID_W-1:0]   poison_rid   [BANKS];
 +  block_update_t      block_update;
 +  logic               block_overflow;
  
