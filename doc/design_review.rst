@@ -12,9 +12,14 @@ oeiras_iommu design review
 The plan of oeiras_iommu was reviewed against the requirements before any
 design work, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R13 come from that review. A second reading of the
-plan found R14 to R19. Every finding was fixed in the plan before the RTL,
-except R13, which is resolved without a change. The fixed rules stand in the
-oeiras_iommu specification and the oeiras_iommu interface document.
+plan found R14 to R19. Every one of R1 to R19 was fixed in the plan before
+the RTL, except R13, which is resolved without a change. The fixed rules stand
+in the oeiras_iommu specification and the oeiras_iommu interface document.
+
+The late change, requester blocking (specification, section 13, and
+interface document, section 8.7), got the same review from the requirements
+and the plan alone, which gave findings R20 to R23. They are open, so their
+fix column holds the proposed change, and no test covers them yet.
 
 A finding is serious when its case gives a wrong or lost translation, a
 deadlock, or a missed target, and minor otherwise. The bench cases named in
@@ -221,3 +226,61 @@ is not yet written in the bench, the table says so.
        2.8): planned, not written yet, so that run fails. The frozen runs
        pass on the ECO database with the blocking model of test plan
        section 2.9 but never fill the table.
+   * - R20
+     - Fifteen entries are held and the error log is empty. In one cycle bank
+       0 poisons a new ID A and bank 1 a new ID B, each by uncorrectable IOTLB
+       data. A takes entry 15 and B sets OVERFLOW. The log holds A, and B is
+       only counted, so no register shows B. Software frees entries and clears
+       OVERFLOW as specification section 13.2 directs, and B's requests to its
+       other pages are then answered OK, although B received a poisoned
+       response and was never cleared. No register can enter B either.
+     - serious
+     - open: keep every ID that finds the table full visible to software (for
+       example the first such ID in a register, with a count of the others)
+       and add a write that enters an ID by the rules of specification section
+       13.2, so that clearing OVERFLOW never unblocks a poisoned requester.
+     - none yet
+   * - R21
+     - Bank 0 decides a POISONED response for ID X at B3 in cycle t. Port 0
+       has eight earlier responses ahead of it in its output register and
+       queue, so X's response is given in cycle r = t + 10. X enters the table
+       at the end of t + 2. A BLOCK_CLEAR of X's entry takes effect at the end
+       of t + 3, and its write response, one registered crossing later, is
+       given before r. Requests of X accepted in r + 2 are then translated,
+       against the first row of the timing table of specification section
+       13.4, and a read after r shows no entry. X received a poisoned response
+       after the clear and is not blocked. A clear of OVERFLOW meets a
+       response that sets it in the same way.
+     - serious
+     - open: give the BLOCK_CLEAR write response only once every response
+       decided before the clear has left its port (at most 10 cycles), so that
+       a poisoned response given after the write response has always entered
+       after the clear, and state the outcome as order free for a response
+       given before it.
+     - none yet
+   * - R22
+     - MODE is BYPASS, OVERFLOW is set, and a request arrives whose ID no
+       entry holds. Interface section 5.1 answers it OK with the bypass PPN,
+       because it excepts only a blocked ID in BYPASS mode, and the MODE table
+       of interface section 8.2 answers every BYPASS request OK. Interface
+       section 8.7 and specification section 13.2 answer it POISONED, so a
+       bench written from the interface document cannot judge the case.
+     - minor
+     - open: name OVERFLOW beside the blocked ID in the BYPASS rule of
+       interface section 5.1, and refer the BYPASS row of section 8.2 to
+       section 8.7.
+     - none yet
+   * - R23
+     - The ECO is made on the routed frozen database, whose chains were
+       stitched after global placement. Specification section 13 gives the
+       1,503 new flops and 80 clock gates no chain and no stitch step, and
+       section 13.7 counts them as plain flops. As scan flops (SDFHx1 at
+       0.3645 um2 against DFFHQNx1 at 0.2916 um2 in the kit's slow-corner RVT
+       Liberty) each intake adds 210 um2 to its 259.2 um2 of free rows, 81%
+       rather than 73%, and the register block 352 um2 to its 453.6 um2, 78%
+       rather than 72%. A new flop left off every chain misses full scan.
+     - minor
+     - open: state how the new flops join the chains of the routed database
+       (chain, place in the order, new chain lengths), and count scan flops in
+       specification section 13.7 and in the free-row fill.
+     - none yet
