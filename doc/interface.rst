@@ -133,9 +133,10 @@ a full response register) can delay any response, but never loses one.
 
 In BYPASS mode (CTRL.MODE = 2) every request is answered OK with
 PPN = {4'b0, IOVA[47:12]}, without lookup, walk or permission check, unless
-its requester ID is blocked (section 8.7). In
-TRANSLATE mode (CTRL.MODE = 1) the response is set as in the following
-table, from the first row that applies.
+its requester ID is blocked or the overflow bit is set (section 8.7). Such a
+request is answered POISONED with PPN 0. In TRANSLATE mode (CTRL.MODE = 1)
+the response is set as in the following table, from the first row that
+applies.
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +332,10 @@ Address Name            Access Reset value  Fields
 0x060   HIT_COUNT       RO     0            [31:0] count, wrapping
 0x064   MISS_COUNT      RO     0            [31:0] count, wrapping
 0x068   WALK_COUNT      RO     0            [31:0] count, wrapping
-0x300   BLOCK_STATUS    RO     0            [15:0] VALID, [16] OVERFLOW
+0x300   BLOCK_STATUS    RO     0            [15:0] VALID, [16] OVERFLOW,
+                                            [17] WAITING, [18] LOST
 0x304   BLOCK_CLEAR     W      0            [15:0] ENTRY, [16] OVERFLOW
+0x308   BLOCK_WAITING   RO     0            [15:0] RID, [31] VALID
 0x340   BLOCK_ENTRY_n   RO     0            [15:0] RID, [31] VALID, entry n
                                             (0 to 15) at 0x340 + 4n
 ======= =============== ====== ============ ====================================
@@ -348,7 +351,8 @@ MODE  Name        Behaviour
 ===== =========== =========================================================
 0     OFF         every ``rpN_req_ready`` low
 1     TRANSLATE   requests are translated (section 5.1)
-2     BYPASS      requests are answered OK with PPN = {4'b0, IOVA[47:12]}
+2     BYPASS      requests are answered OK with PPN = {4'b0, IOVA[47:12]},
+                  except those answered POISONED by section 8.7
 3     (reserved)  treated as OFF
 ===== =========== =========================================================
 
@@ -485,9 +489,12 @@ way, and the words of valid walk-cache ways read by a lookup.
 The ECO database holds a table of 16 blocked requester IDs. An ID enters it
 when a bank answers one of its requests POISONED, and every request of a
 blocked ID is then answered POISONED with PPN 0 at intake, in TRANSLATE and in
-BYPASS mode. A sixteenth new ID fills the table, and a seventeenth sets
-OVERFLOW, after which every request of every ID is answered POISONED until
-software clears OVERFLOW. The rules, the entry order and the timing at the
+BYPASS mode. A sixteenth new ID fills the table. A seventeenth becomes the
+waiting ID and sets OVERFLOW, after which every request of every ID is
+answered POISONED at intake. The waiting ID takes the next entry that
+software frees, and OVERFLOW can be cleared once no ID waits. A further new
+ID that finds the table full while one waits is lost, and OVERFLOW then stays
+set until a core reset. The rules, the entry order and the timing at the
 ports are given in the oeiras_iommu specification, section 13. The registers
 are given in the following table.
 
@@ -496,9 +503,17 @@ Register        Field    Meaning
 =============== ======== ====================================================
 BLOCK_STATUS    VALID    bit n is the valid bit of entry n
 BLOCK_STATUS    OVERFLOW set when a new ID found every entry valid, held
-                         until cleared
+                         until cleared, and set while WAITING or LOST is set
+BLOCK_STATUS    WAITING  an ID that found every entry valid waits for one
+BLOCK_STATUS    LOST     a new ID found every entry valid while another ID
+                         waited and was not stored. Cleared only by a core
+                         reset.
 BLOCK_CLEAR     ENTRY    a 1 in bit n clears entry n, and a 0 leaves it
-BLOCK_CLEAR     OVERFLOW a 1 clears OVERFLOW, and a 0 leaves it
+BLOCK_CLEAR     OVERFLOW a 1 clears OVERFLOW if no ID waits and LOST is
+                         clear after the write's entries, and a 0 leaves it
+BLOCK_WAITING   RID      the waiting requester ID
+BLOCK_WAITING   VALID    an ID waits (as BLOCK_STATUS.WAITING). With no ID
+                         waiting the register reads zero as a whole.
 BLOCK_ENTRY_n   RID      requester ID held by entry n
 BLOCK_ENTRY_n   VALID    entry n is valid. An entry that is not valid reads
                          zero as a whole.
@@ -507,8 +522,12 @@ BLOCK_ENTRY_n   VALID    entry n is valid. An entry that is not valid reads
 A BLOCK_CLEAR write clears ENTRY bits 7:0 only with ``axi_wstrb[0]`` set,
 bits 15:8 only with ``axi_wstrb[1]`` set, and OVERFLOW only with
 ``axi_wstrb[2]`` set. One write can clear several entries and OVERFLOW
-together. A clear of an entry that is not valid has no effect. BLOCK_CLEAR
-reads zero. Blocked requests count in no counter and are not logged.
+together, and a waiting ID takes an entry that the same write frees before
+OVERFLOW is judged. A clear of an entry that is not valid has no effect.
+BLOCK_CLEAR reads zero. Its write response comes 8 core cycles later than
+that of a write to another register, so that it follows every poisoned
+response whose entry the clear removed (specification, section 13.4).
+Blocked requests count in no counter and are not logged.
 
 9. Containment
 ==============
@@ -682,6 +701,12 @@ are correct.
    * - poisoned responses from both banks in one cycle
      - bank 0's ID takes the lower entry (specification, section 13.2)
    * - BLOCK_CLEAR against a poisoned response of the same ID
-     - the clear acts first, so the ID enters again
+     - the clear acts first, so the ID enters again. A poisoned response
+       given after the write response always enters after the clear, and
+       for one given before it the order is free (specification, section
+       13.4).
+   * - BLOCK_CLEAR of OVERFLOW against a waiting ID
+     - the waiting ID takes an entry freed by the same write first, and
+       OVERFLOW is cleared only if no ID waits after that (section 8.7)
    * - BLOCK_CLEAR with requests of the ID in flight
      - specification, section 13.5

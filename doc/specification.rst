@@ -686,8 +686,9 @@ section 8.7. This section gives the rules and the design.
 13.2 Table
 ----------
 
-The table holds 16 entries, each a 16-bit requester ID and a valid bit, and a
-sticky overflow bit. Entries are changed by the rules below.
+The table holds 16 entries, each a 16-bit requester ID and a valid bit. Beside
+them it holds one waiting ID with its own valid bit, a sticky overflow bit and
+a lost bit. The table is changed by the rules below.
 
 1. A POISONED response given by a bank enters its request's requester ID.
    That covers every POISONED outcome of the interface document, sections 5.1
@@ -697,25 +698,34 @@ sticky overflow bit. Entries are changed by the rules below.
 2. An ID that is already held in a valid entry is not entered again, so the
    table never holds one ID twice.
 3. A new ID takes the lowest-numbered free entry.
-4. A new ID that finds no free entry is not stored, and it sets the overflow
-   bit. The bit stays set until software clears it, also when entries are
-   freed in the meantime.
-5. While the overflow bit is set, new IDs still take free entries when there
-   are any.
-6. A software clear of an entry or of the overflow bit acts before the
-   entries of the same cycle. An ID whose poisoned response meets the clear
-   of its own entry therefore enters again.
-7. A core reset empties the table and clears the overflow bit. An AXI reset
-   alone changes nothing in the table.
+4. A new ID that finds no free entry becomes the waiting ID if none is
+   waiting, and sets the overflow bit. A new ID that finds no free entry
+   while another ID waits is not stored, and it sets the lost bit.
+5. The waiting ID takes the lowest free entry in the first cycle in which an
+   entry is free and bank 0 gives no poisoned response. A poisoned response
+   of the waiting ID itself is entered as that of a new ID, and the ID stops
+   waiting when it takes an entry. It never sets the lost bit.
+6. The overflow bit is set while an ID waits or the lost bit is set, and it
+   then stays set until software clears it. A software clear of the overflow
+   bit takes effect only if, after the entries of its cycle, no ID waits and
+   the lost bit is clear. Otherwise it has no effect. Only a core reset clears
+   the lost bit.
+7. A software clear of an entry or of the overflow bit acts before the
+   entries of the same cycle. An ID whose poisoned response meets the clear of
+   its own entry therefore enters again, and a waiting ID can take an entry
+   freed by the write that also clears the overflow bit.
+8. A core reset empties the table and clears the waiting ID, the overflow
+   bit and the lost bit. An AXI reset alone changes nothing in the table.
 
 Each bank gives at most one response per cycle, so at most two IDs can enter
 in one cycle, whatever the ports of their requests. Bank 0's ID is taken
 first, so it gets the lower entry, and an ID that both banks poison in one
 cycle takes one entry. With one entry free, bank 0's ID takes it and bank 1's
-sets the overflow bit.
+becomes the waiting ID. In a cycle without a poisoned response from bank 0,
+the waiting ID takes bank 0's place in that order.
 
-The outcomes at 16 and 17 blocked requesters follow from these rules and are
-given in the following table.
+The outcomes at 16 and more blocked requesters follow from these rules and
+are given in the following table.
 
 ================================== ==========================================
 Table                              Outcome
@@ -723,27 +733,41 @@ Table                              Outcome
 15 entries held, a new ID          it takes entry 15, and only the 16 held
                                    IDs are blocked
 16 entries held, an ID held        no change
-16 entries held, a new ID          the ID is not stored, the overflow bit is
-                                   set, and every request of every ID is
-                                   answered POISONED at intake
-overflow set, an entry cleared     every request is still answered POISONED
-                                   at intake, and the next new ID takes the
-                                   freed entry
-overflow cleared, table full       the 16 held IDs are blocked again, and the
-                                   ID that set the bit is not
+16 entries held, a new ID          it becomes the waiting ID, the overflow
+                                   bit is set, and every request of every ID
+                                   is answered POISONED at intake
+an ID waiting, another new ID      it is not stored, and the lost bit is set
+and no free entry
+an ID waiting, an entry cleared    the waiting ID takes the freed entry, and
+                                   every request is still answered POISONED
+                                   at intake
+overflow bit cleared, no ID        the held IDs are blocked, and every other
+waiting, lost bit clear            ID is translated
+overflow bit cleared while an ID   no effect
+waits or with the lost bit set
 ================================== ==========================================
 
-Software that finds the overflow bit set must find the requesters that it
-missed from its own records and the error log, clear the entries that it no
-longer needs, and then clear the bit.
+Software that finds the overflow bit set reads the waiting ID, clears the
+entries that it no longer needs, which lets the waiting ID enter, and then
+clears the overflow bit. One BLOCK_CLEAR write can do both. Every requester
+that has received a poisoned response from a bank is then held in an entry
+until software clears it, so clearing the overflow bit never unblocks one.
+
+The waiting ID enters by itself, so no software write has to race a new ID
+for the freed entry. A second ID that finds the table full while the first
+waits can come only from a request that was past intake before the overflow
+bit reached the intakes. No register can show such an ID, so the lost bit
+keeps every request POISONED at intake until a core reset, rather than let a
+clear of the overflow bit unblock a requester that software does not know.
 
 13.3 Check at the intake
 ------------------------
 
-Each intake holds a copy of the table, and a request of a blocked ID is
+Each intake holds a copy of the entries and of the overflow bit, and a
+request of a blocked ID, or any request while the overflow bit is set, is
 answered at I1 by the intake's local answer path, the one that serves bypass,
 with status POISONED and a PPN of zero. It is not dispatched to a bank, so it
-counts in no counter, is not logged and reads nothing. A blocked request is
+counts in no counter, is not logged and reads nothing. Such a request is
 answered within 8 cycles without contention, as a bypass request is, and
 responses of blocked and translated requests of one port may leave in any
 order.
@@ -753,18 +777,19 @@ is accepted (I0), and the result is stored with the request in the intake
 queue. The request then leaves the queue at I1 by the local path. A request
 that waits in the queue keeps the result of its acceptance cycle.
 
-Blocking applies in TRANSLATE and in BYPASS mode. A blocked request in BYPASS
-mode is answered POISONED, not with the bypass address, because the table
-records a fault of the requester and not of one translation. MODE does not
-change the table, and no bypass answer ever enters an ID.
+Blocking applies in TRANSLATE and in BYPASS mode. In BYPASS mode a request of
+a blocked ID, and every request while the overflow bit is set, is answered
+POISONED, not with the bypass address, because the table records a fault of
+the requester and not of one translation. MODE does not change the table, and
+no bypass answer ever enters an ID.
 
 13.4 Timing at the ports
 ------------------------
 
 Changes reach the intakes after the fixed delays in the following table,
 where cycle r is the cycle in which a poisoned response is given on its port
-and cycle w is the cycle of a write's response handshake on the AXI4-Lite
-port. A request is judged by its acceptance cycle.
+and cycle w is the cycle of a BLOCK_CLEAR write's response handshake on the
+AXI4-Lite port. A request is judged by its acceptance cycle.
 
 =================================== ============================================
 Event                               Requests of the ID accepted
@@ -772,23 +797,34 @@ Event                               Requests of the ID accepted
 poisoned response given in cycle r  in cycle r + 2 or later are answered
                                     POISONED at intake. Those accepted earlier
                                     may be answered either way.
-overflow set by a response given    in cycle r + 2 or later are answered
-in cycle r                          POISONED at intake, for every ID
-BLOCK_CLEAR write, response in      after cycle w see the clear. Those accepted
-cycle w                             in cycle w or earlier may be answered
-                                    either way.
+overflow bit set by a response      in cycle r + 2 or later are answered
+given in cycle r                    POISONED at intake, for every ID
+BLOCK_CLEAR write, response in      after cycle w see the clear, unless a
+cycle w                             poisoned response enters the ID again.
+                                    Those accepted in cycle w or earlier may be
+                                    answered either way.
 =================================== ============================================
 
-A read of BLOCK_STATUS or BLOCK_ENTRY whose address handshake follows cycle r
-shows the entry, and one whose address handshake follows cycle w shows the
-clear.
+The write response of a BLOCK_CLEAR write is held until every poisoned
+response that the clear can have removed has been given on its port. A
+poisoned response given after cycle w has therefore entered its ID, or made
+it the waiting ID, after the clear, and the first two rows apply to it in
+full. For a poisoned response given in cycle w or earlier, the order of its
+entry and the clear is free, so its ID may or may not be held after the
+write.
+
+A read of BLOCK_STATUS, BLOCK_WAITING or BLOCK_ENTRY whose address handshake
+follows cycle r shows the entry or the waiting ID, and one whose address
+handshake follows cycle w shows the clear, within the order rule above. With
+no poisoned response given between the write's data handshake and cycle w,
+such a read shows a waiting ID in the lowest entry that the write freed.
 
 The table is changed in the order in which the banks decide their poisoned
 responses, which the ports can show out of order, because a response can wait
 in its port's response queue for up to 8 cycles. Two new IDs whose poisoned
 responses are given ``RSP_DEPTH`` (10) or more cycles apart take their
-entries in the order of their responses. For responses given closer
-together, the order of their entries is free.
+entries, or become the waiting ID, in the order of their responses. For
+responses given closer together, the order is free.
 
 13.5 Requests in flight and resets
 ----------------------------------
@@ -813,18 +849,19 @@ in the block.
        and wait for CMD_BUSY to fall before it clears the entry.
    * - poisoned responses of several ports in one cycle
      - at most one a bank, entered in bank order (section 13.2)
-   * - one ID poisoned by both banks in one cycle, or again while held
-     - one entry
+   * - one ID poisoned by both banks in one cycle, or again while held or
+       waiting
+     - one entry, or the waiting ID alone
    * - MODE written while IDs are blocked
      - the table is kept, and blocking applies in both TRANSLATE and BYPASS
    * - core reset
-     - the table, the overflow bit and every intake copy are cleared, and
-       requests accepted after the reset are not blocked until a new
-       poisoned response
+     - the table, the waiting ID, the overflow and lost bits and every intake
+       copy are cleared, and requests accepted after the reset are not
+       blocked until a new poisoned response
    * - AXI reset alone
      - the table is a set of core_clk flops, so blocking goes on and new IDs
-       still enter. A BLOCK_CLEAR write caught by the reset takes full effect
-       or none.
+       still enter. A BLOCK_CLEAR write caught by the reset, also while its
+       response is held, takes full effect or none.
 
 13.6 Design and placement
 -------------------------
@@ -847,10 +884,11 @@ are listed in the following table.
      - up to 450 um
      - none. ``poison_valid`` and ``poison_rid`` are loaded with the
        response at the end of B3.
-   * - event register to table entries and overflow bit
+   * - event register and waiting ID to table entries, waiting ID, overflow
+       and lost bits
      - local
-     - ID compare against 16 entries, lowest free entry, entry clock-gate
-       enable
+     - a 2:1 select of bank 0's or the waiting ID, ID compare against 16
+       entries, lowest free entry, entry clock-gate enable
    * - table's update register to each intake copy
      - up to 450 um
      - a 4-bit entry decode into the entry's clock-gate enable, and a 2:1
@@ -867,9 +905,12 @@ Only the changes are sent to the copies, not the table. The update register
 holds the clears of the cycle (16 bits), up to two new entries (a place bit,
 a 4-bit entry number and a 16-bit ID each) and is loaded at the edge at which
 the table changes, so each copy applies the same update one cycle after the
-table. The overflow bit reaches each intake through one register. The bus is
-58 bits wide instead of the 273 bits of the table, which keeps the ECO's new
-wire along the south band to about 26 mm instead of about 120 mm.
+table. A waiting ID that takes an entry uses bank 0's place in the update, so
+the bus needs no third place. The waiting ID and the lost bit stay in the
+register block, because while either is set the overflow bit already blocks
+every request. The overflow bit reaches each intake through one register. The
+bus is 58 bits wide instead of the 273 bits of the table, which keeps the
+ECO's new wire along the south band to about 26 mm instead of about 120 mm.
 
 The compare is made at I0 rather than from the queue head at I1, because the
 I1 path already carries the dispatch across up to 350 um of the block, while
@@ -878,46 +919,125 @@ copy stands next to them. In the trial synthesis of section 13.7 the path
 from ``rpN_req_rid`` to the queue entry has 392 ps of logic and a slack of
 +147 ps at the slow corner, an estimate with an ideal clock and no wire
 (``make eco-trial-synth``, ``eco_port_intake.sta.txt``). The same compare at
-I1 would add that logic to the dispatch. Each entry has its own clock gate, so the 16 x 17
-flops of the table and of each copy are clocked only in the cycles that
-change them.
+I1 would add that logic to the dispatch. Each entry has its own clock gate,
+so the 16 x 17 flops of the table and of each copy are clocked only in the
+cycles that change them.
+
+The register block holds the acknowledge of a BLOCK_CLEAR write for
+``RSP_DEPTH`` - 2 = 8 core cycles after the clear takes effect in cycle c.
+An entry is made two cycles after its bank decides the response at B3, so an
+entry that the clear removes belongs to a response decided in cycle c - 3 or
+earlier. That response enters its port's output register or queue at the end
+of cycle c - 2 at the latest and waits there at most 8 cycles, so it is given
+by cycle c + 7. Without the hold
+the write response could be given in cycle c + 2, and with it the earliest is
+c + 10. A poisoned response given after the write response was therefore
+decided in cycle c + 1 or later, and its entry follows the clear. The hold
+adds 8 core cycles to a write that software makes rarely, and it leaves the
+path from the banks to the table unchanged.
 
 13.7 Size
 ---------
 
 The change adds the flops and clock gates in the following table, counted
-from the RTL. The frozen layout leaves spare cells and free rows next to each
-intake and the register block for them.
+from the RTL.
 
 ============================================ ======= ===========
 Part                                         Flops   Clock gates
 ============================================ ======= ===========
 table entries and overflow bit               273     16
+waiting ID, its valid bit and the lost bit   18      0
 update register to the intakes               58      0
 event registers in the register block        34      0
-register read index and three selects        7       0
+register read index and four selects         8       0
+BLOCK_CLEAR acknowledge hold                 4       0
 event registers at the two banks             34      0
 each intake copy, its overflow bit and the   275     16
 blocked bits of the two queue entries
-total, with four intakes                     1,506   80
+total, with four intakes                     1,529   80
 ============================================ ======= ===========
+
+Every new flop becomes a scan flop in the physical ECO (section 13.8). The
+kit's slow-corner RVT Liberty gives SDFHx1 0.3645 um2 against 0.2916 um2 for
+DFFHQNx1, so each new flop takes 0.0729 um2 more than a trial synthesis
+counts.
 
 A trial synthesis of the frozen and the ECO RTL (``make eco-trial-synth``)
 gives the cells in the following table. It maps to the slow-corner RVT
 Liberty with the flow's dont-use list, without buffering or scan flops, so
-the counts are estimates. The whole block differs from the sum of its units
-by the mapper's own variation.
+the counts are estimates. The last column adds the scan flops. The whole
+block differs from the sum of its units by the mapper's own variation.
 
-================= ============= ========== ======= ========== ==============
-Unit              Cells frozen  Cells ECO  Added   Of which   Area added
-                                                   flops      (um2)
-================= ============= ========== ======= ========== ==============
-each port intake  402           1,745      1,343   275        190
-register block    2,508         4,987      2,479   372        325
-each IOTLB bank   16,190        16,260     70      17         6
-whole block       68,368        74,609     6,241   1,503      950
-================= ============= ========== ======= ========== ==============
+================= ============= ========== ======= ========== ========== ==========
+Unit              Cells frozen  Cells ECO  Added   Of which   Area added Area added
+                                                   flops      (um2)      with scan
+                                                                         flops (um2)
+================= ============= ========== ======= ========== ========== ==========
+each port intake  402           1,745      1,343   275        190        210
+register block    2,508         4,987      2,479   372        325        352
+each IOTLB bank   16,190        16,260     70      17         6          7
+whole block       68,368        74,609     6,241   1,503      950        1,060
+================= ============= ========== ======= ========== ========== ==========
 
-Most of the added gates in an intake are AO21, AND3 and XNOR2 cells, for the
-copy's ID select and the compare, and in the register block AO21, XOR2 and
-inverters, for the two compares of the new IDs and the entry read-out.
+These are the figures of the trial at commit a45225d, before the waiting ID,
+the lost bit and the acknowledge hold were added. Most of the added gates in
+an intake are AO21, AND3 and XNOR2 cells, for the copy's ID select and the
+compare, and in the register block AO21, XOR2 and inverters, for the two
+compares of the new IDs and the entry read-out.
+
+The frozen layout keeps free rows beside each intake, 80 um by 12 rows
+(259.2 um2), and beside the register block, 120 um by 14 rows (453.6 um2),
+as the oeiras_iommu integration notes give them (section 8). The new cells
+with scan flops fill them as given in the following table.
+
+================= ============ ============== =========
+Unit              Free rows    Area added     Fill
+                  (um2)        with scan
+                               flops (um2)
+================= ============ ============== =========
+each port intake  259.2        210            81%
+register block    453.6        352            78%
+================= ============ ============== =========
+
+13.8 Scan chains
+----------------
+
+The frozen database has 8 chains, stitched by location after global
+placement, with 2,496 or 2,497 flops on each of chains 0 to 6 (core_clk) and
+104 on chain 7 (axi_clk), as run p09 records. The ECO keeps every frozen
+chain connection but one for each run of new flops. Every new flop is on
+core_clk, and the flow's scan swap makes it a scan flop (SDFHx1) as it does
+every other flop. The tied spare flops of the frozen layout are plain flops
+without a scan input, so the ECO does not use them for these registers.
+
+The new flops of each unit are spliced into a chain as runs, between two
+consecutive flops of that chain at the point where the chain passes nearest
+to the unit. Within a run the flops of one clock gate (one entry of the table
+or of a copy, 17 flops) follow each other, and the unit's other new flops come
+last, so that a run changes clock gate only between entries. The free rows
+of the four intakes all lie between y = 3.2 and 8.6 um, so splicing by
+location alone would put the four intake runs, about 1,100 flops, on one or
+two chains. The runs are therefore dealt to the chains as listed in the
+following table. The longest chain, which sets the shift cycles of a
+pattern, then grows from 2,497 to 2,772 flops (11%).
+
+====================================== ========= ======= ================
+Run                                    New flops Chain   Length after ECO
+====================================== ========= ======= ================
+intake 0                               275       0       2,771
+intake 1                               275       1       2,771
+intake 2                               275       2       2,771
+intake 3                               275       3       2,772
+table entries 0 to 7, bank 0 events    153       4       2,649
+table entries 8 to 15, bank 1 events   153       5       2,649
+other register block flops             123       6       2,620
+none                                   0         7       104
+====================================== ========= ======= ================
+
+The lengths hold for the flop counts of section 13.7. A run adds two shift
+paths between clock gates, whose hold is mended by the ECO's routed repair
+as on any other changed net. The project's target check
+(``scripts/check_targets.tcl``, checks ``scan_chains`` and ``scan_flops``)
+and the scan shift simulation are to judge the ECO database as they judge
+the frozen one. Neither has run on it, because the physical ECO is not made
+yet.

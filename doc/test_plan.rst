@@ -384,9 +384,9 @@ in the following table. They are not written yet, so the run fails with
    * - Case
      - Checks
    * - ``block_reset_values``
-     - BLOCK_STATUS and every BLOCK_ENTRY read zero after reset, BLOCK_CLEAR
-       reads zero, other addresses of 0x300 to 0x3FF read zero and ignore
-       writes
+     - BLOCK_STATUS, BLOCK_WAITING and every BLOCK_ENTRY read zero after
+       reset, BLOCK_CLEAR reads zero, other addresses of 0x300 to 0x3FF read
+       zero and ignore writes
    * - ``block_enter_fabric_poison``
      - a poisoned leaf enters its ID in entry 0 (BLOCK_ENTRY_0 = VALID and
        RID, BLOCK_STATUS = 0x1). Requests of the ID accepted from cycle r + 2
@@ -402,7 +402,8 @@ in the following table. They are not written yet, so the run fails with
        every one accepted in cycle r + 2 or later is answered at intake
    * - ``block_bypass``
      - in BYPASS mode a blocked ID is answered POISONED with PPN 0, other
-       IDs get the bypass answer, and a bypass answer enters nothing. The
+       IDs get the bypass answer, and a bypass answer enters nothing. With
+       OVERFLOW set, every ID is answered POISONED in BYPASS mode (R22). The
        table is kept across MODE writes
    * - ``block_no_entry_at_intake``
      - responses given at intake, also under OVERFLOW, enter no ID
@@ -412,7 +413,8 @@ in the following table. They are not written yet, so the run fails with
    * - ``block_both_banks``
      - two new IDs poisoned in one cycle by bank 0 and bank 1 take the two
        lowest free entries, bank 0's ID the lower. With one free entry, bank
-       0's ID takes it and OVERFLOW is set
+       0's ID takes it, and bank 1's becomes the waiting ID and sets
+       OVERFLOW
    * - ``block_order``
      - new IDs whose poisoned responses are given 10 or more cycles apart
        take entries 0, 1, 2 in that order, and a freed entry is taken
@@ -421,10 +423,21 @@ in the following table. They are not written yet, so the run fails with
      - 16 IDs fill entries 0 to 15, only they are blocked, and a poisoned
        response of a held ID changes nothing
    * - ``block_seventeen``
-     - a 17th ID is not stored and sets OVERFLOW. Every request of every ID,
-       in TRANSLATE and BYPASS, is then answered POISONED at intake. Clearing
-       an entry alone keeps that, and the next new ID takes the freed entry.
-       Clearing OVERFLOW restores translation for every ID that is not held
+     - a 17th ID becomes the waiting ID (BLOCK_WAITING, WAITING) and sets
+       OVERFLOW. Every request of every ID, in TRANSLATE and BYPASS, is then
+       answered POISONED at intake. A clear of OVERFLOW alone has no effect
+       while the ID waits. Clearing an entry keeps every request POISONED
+       and lets the waiting ID take the entry, and clearing OVERFLOW then
+       restores translation for every ID that is not held
+   * - ``block_waiting_both_banks``
+     - R20: with 15 entries held, bank 0 and bank 1 poison two new IDs in
+       one cycle. The first takes entry 15 and the second waits. One
+       BLOCK_CLEAR write of some entries and OVERFLOW puts the waiting ID in
+       the lowest freed entry and clears OVERFLOW, and the ID stays blocked
+   * - ``block_lost``
+     - R20: a further new ID that finds the table full while one waits sets
+       LOST, a clear of OVERFLOW then has no effect even with entries freed,
+       and only a core reset clears LOST and OVERFLOW
    * - ``block_clear_entry``
      - BLOCK_CLEAR of one entry with each byte lane: requests accepted after
        the write response are translated, other entries stay, lanes without
@@ -433,6 +446,13 @@ in the following table. They are not written yet, so the run fails with
      - a clear while requests of the ID are queued and in the banks: those
        judged at intake stay POISONED, and a containment poisoned response
        after the clear enters the ID again
+   * - ``block_clear_against_queued_poison``
+     - R21: a poisoned response held behind 8 responses in its port's queue
+       meets a BLOCK_CLEAR of its entry, swept over the offsets of the write.
+       When the response is given after the write response, requests of the
+       ID from r + 2 are answered POISONED and BLOCK_ENTRY shows the ID. The
+       write response comes 8 core cycles later than one to another register.
+       The same sweep with a clear of OVERFLOW against an overflowing ID
    * - ``block_clear_meets_poison``
      - a clear of an entry in the cycle its ID is poisoned again leaves the
        ID held
@@ -477,8 +497,8 @@ nine runs pass on the ECO database with these changes (``make eco-bench``).
        translated and that count plus the requests whose blocking was
        undecided, because a blocked request counts nothing.
    * - ``registers``, case ``reserved``
-     - 0x300 and 0x304 are registers now, so the case uses 0x308, 0x380,
-       0x3A8 and 0x3FC.
+     - 0x300, 0x304 and 0x308 are registers now, so the case uses 0x30C,
+       0x380, 0x3A8 and 0x3FC.
    * - ``resets``, case ``axi_reset_mid_traffic``
      - The poisoned page belongs to a second requester (0x0E21), so the
        traffic requester is not blocked before the residue error that the
