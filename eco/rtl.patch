@@ -62,7 +62,7 @@ diff -ruN a/rtl/block_entries.sv b/rtl/block_entries.sv
 diff -ruN a/rtl/block_table.sv b/rtl/block_table.sv
 --- a/rtl/block_table.sv
 +++ b/rtl/block_table.sv
-@@ -0,0 +1,138 @@
+@@ -0,0 +1,187 @@
 +// ============================================================================
 +// block_table.sv : blocked-requester table in the register block
 +// ============================================================================
@@ -82,6 +82,9 @@ diff -ruN a/rtl/block_table.sv b/rtl/block_table.sv
 +  output logic [BLOCK_ENTRIES-1:0] valid,
 +  output logic [RID_W-1:0]         rid [BLOCK_ENTRIES],
 +  output logic                     overflow,
++  output logic                     waiting,
++  output logic [RID_W-1:0]         waiting_rid,
++  output logic                     lost,
 +  output block_update_t            copy_update
 +);
 +
@@ -125,6 +128,10 @@ diff -ruN a/rtl/block_table.sv b/rtl/block_table.sv
 +  // ==========================================================================
 +  // Clears act first, so an ID poisoned in the cycle of its own clear enters
 +  // again. Bank 0's ID is placed before bank 1's, and one ID is placed once.
++  // In a cycle without a bank 0 event the waiting ID takes bank 0's place.
++  logic                     first_valid;
++  logic [RID_W-1:0]         first_rid;
++  logic [RID_W-1:0]         candidate_rid [BANKS];
 +  logic [BLOCK_ENTRIES-1:0] kept;
 +  logic                     held       [BANKS];
 +  logic                     new_id     [BANKS];
@@ -136,20 +143,25 @@ diff -ruN a/rtl/block_table.sv b/rtl/block_table.sv
 +  logic                     place_second;
 +  block_update_t            update;
 +
++  assign first_valid      = event_valid[0] | waiting;
++  assign first_rid        = event_valid[0] ? event_rid[0] : waiting_rid;
++  assign candidate_rid[0] = first_rid;
++  assign candidate_rid[1] = event_rid[1];
++
 +  assign kept = valid & ~clear_entries;
 +
 +  for (genvar bank = 0; bank < BANKS; bank++) begin : g_held
 +    logic [BLOCK_ENTRIES-1:0] match;
 +
 +    for (genvar entry = 0; entry < BLOCK_ENTRIES; entry++) begin : g_match
-+      assign match[entry] = kept[entry] & (rid[entry] == event_rid[bank]);
++      assign match[entry] = kept[entry] & (rid[entry] == candidate_rid[bank]);
 +    end
 +
 +    assign held[bank] = |match;
 +  end
 +
-+  assign new_id[0] = event_valid[0] & !held[0];
-+  assign new_id[1] = event_valid[1] & !held[1] & !(event_valid[0] & (event_rid[0] == event_rid[1]));
++  assign new_id[0] = first_valid & !held[0];
++  assign new_id[1] = event_valid[1] & !held[1] & !(first_valid & (first_rid == event_rid[1]));
 +
 +  assign free_first   = ~kept;
 +  assign index_first  = lowest(free_first);
@@ -163,11 +175,11 @@ diff -ruN a/rtl/block_table.sv b/rtl/block_table.sv
 +  assign update.place[1] = place_second;
 +  assign update.index[0] = index_first;
 +  assign update.index[1] = index_second;
-+  assign update.rid[0]   = event_rid[0];
++  assign update.rid[0]   = first_rid;
 +  assign update.rid[1]   = event_rid[1];
 +
 +  // ==========================================================================
-+  // Entries and overflow
++  // Entries
 +  // ==========================================================================
 +  block_entries u_entries (
 +    .clk     (clk),
@@ -178,13 +190,50 @@ diff -ruN a/rtl/block_table.sv b/rtl/block_table.sv
 +    .rid     (rid)
 +  );
 +
-+  // A new ID that finds no free entry is not stored, so from then on the
-+  // intakes poison every request until software clears the bit.
++  // ==========================================================================
++  // Waiting ID, lost bit and overflow
++  // ==========================================================================
++  // A new ID that finds no free entry waits for the next one, and a second
++  // such ID is lost. Neither goes to the intakes, because the overflow bit
++  // poisons every request there while either is set. A clear of the bit acts
++  // only once nothing waits or is lost, so it never unblocks a poisoned ID.
++  logic stuck_first;
++  logic stuck_second;
++  logic first_waiting;
++  logic second_waiting;
++  logic waiting_placed;
++  logic waiting_free;
++  logic take_first;
++  logic take_second;
++  logic waiting_next;
++  logic lost_next;
++
++  assign stuck_first    = new_id[0] & !place_first;
++  assign stuck_second   = new_id[1] & !place_second;
++  assign first_waiting  = waiting & (first_rid == waiting_rid);
++  assign second_waiting = waiting & (event_rid[1] == waiting_rid);
++  assign waiting_placed = (first_waiting & place_first) | (second_waiting & place_second);
++  assign waiting_free   = !waiting | waiting_placed;
++  assign take_first     = stuck_first & !first_waiting;
++  assign take_second    = stuck_second & !second_waiting;
++  assign waiting_next   = !waiting_free | take_first | take_second;
++  assign lost_next      = lost | (take_first & !waiting_free) | (take_second & (take_first | !waiting_free));
++
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
++      waiting  <= 1'b0;
++      lost     <= 1'b0;
 +      overflow <= 1'b0;
 +    end else begin
-+      overflow <= (overflow & !clear_overflow) | (new_id[0] & !place_first) | (new_id[1] & !place_second);
++      waiting  <= waiting_next;
++      lost     <= lost_next;
++      overflow <= (overflow & !clear_overflow) | waiting_next | lost_next;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (waiting_free & (take_first | take_second)) begin
++      waiting_rid <= take_first ? first_rid : event_rid[1];
 +    end
 +  end
 +
@@ -369,19 +418,20 @@ diff -ruN a/rtl/oeiras_pkg.sv b/rtl/oeiras_pkg.sv
  
    // --------------------------------------------------------------------------
    // Response status on rpN_rsp_status
-@@ -105,6 +107,11 @@
+@@ -105,6 +107,12 @@
    localparam logic [11:0] REG_RSVD_LO     = 12'h300;
    localparam logic [11:0] REG_RSVD_HI     = 12'h3FF;
  
 +  // Blocked-requester table, inside the range reserved at freeze
-+  localparam logic [11:0] REG_BLOCK_STATUS = 12'h300;
-+  localparam logic [11:0] REG_BLOCK_CLEAR  = 12'h304;
-+  localparam logic [11:0] REG_BLOCK_ENTRY  = 12'h340;
++  localparam logic [11:0] REG_BLOCK_STATUS  = 12'h300;
++  localparam logic [11:0] REG_BLOCK_CLEAR   = 12'h304;
++  localparam logic [11:0] REG_BLOCK_WAITING = 12'h308;
++  localparam logic [11:0] REG_BLOCK_ENTRY   = 12'h340;
 +
    localparam logic [31:0] ID_VALUE = 32'h0E1A_0100;
  
    localparam logic [1:0] AXI_OKAY   = 2'b00;
-@@ -188,6 +195,15 @@
+@@ -188,6 +196,15 @@
      logic [VPN_W-1:0] vpn;
    } inval_t;
  
@@ -549,7 +599,7 @@ diff -ruN a/rtl/reg_core.sv b/rtl/reg_core.sv
  );
  
    // ==========================================================================
-@@ -61,7 +66,10 @@
+@@ -61,7 +66,11 @@
    localparam int SEL_WALK_COUNT    = 16;
    localparam int SEL_ERR_CLEAR     = 17;
    localparam int SEL_RESERVED      = 18;
@@ -557,19 +607,24 @@ diff -ruN a/rtl/reg_core.sv b/rtl/reg_core.sv
 +  localparam int SEL_BLOCK_STATUS  = 19;
 +  localparam int SEL_BLOCK_CLEAR   = 20;
 +  localparam int SEL_BLOCK_ENTRY   = 21;
-+  localparam int SELECTS           = 22;
++  localparam int SEL_BLOCK_WAITING = 22;
++  localparam int SELECTS           = 23;
  
    logic               start;
    logic               accessing;
-@@ -72,6 +80,7 @@
+@@ -72,8 +81,10 @@
    logic [SELECTS-1:0] select;
    logic [31:0]        wdata;
    logic [3:0]         wstrb;
 +  logic [BLOCK_W-1:0] block_index;
++  logic               clear_holding;
  
-   assign start   = request & !ack & !accessing;
+-  assign start   = request & !ack & !accessing;
++  assign start   = request & !ack & !accessing & !clear_holding;
    assign address = {request_address, 2'b00};
-@@ -96,17 +105,23 @@
+   assign wdata   = request_wdata;
+   assign wstrb   = request_wstrb;
+@@ -96,17 +107,25 @@
    assign decode[SEL_MISS_COUNT]  = address == REG_MISS_COUNT;
    assign decode[SEL_WALK_COUNT]  = address == REG_WALK_COUNT;
    assign decode[SEL_ERR_CLEAR]   = address == REG_ERR_CLEAR;
@@ -577,8 +632,10 @@ diff -ruN a/rtl/reg_core.sv b/rtl/reg_core.sv
 +  assign decode[SEL_BLOCK_STATUS] = address == REG_BLOCK_STATUS;
 +  assign decode[SEL_BLOCK_CLEAR]  = address == REG_BLOCK_CLEAR;
 +  assign decode[SEL_BLOCK_ENTRY]  = address[11:6] == REG_BLOCK_ENTRY[11:6];
++  assign decode[SEL_BLOCK_WAITING] = address == REG_BLOCK_WAITING;
 +  assign decode[SEL_RESERVED]     = (address[11:8] == REG_RSVD_LO[11:8]) & !decode[SEL_BLOCK_STATUS]
-+                                  & !decode[SEL_BLOCK_CLEAR] & !decode[SEL_BLOCK_ENTRY];
++                                  & !decode[SEL_BLOCK_CLEAR] & !decode[SEL_BLOCK_ENTRY]
++                                  & !decode[SEL_BLOCK_WAITING];
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -594,7 +651,7 @@ diff -ruN a/rtl/reg_core.sv b/rtl/reg_core.sv
      end
    end
  
-@@ -269,6 +284,32 @@
+@@ -269,6 +288,66 @@
    );
  
    // ==========================================================================
@@ -604,6 +661,9 @@ diff -ruN a/rtl/reg_core.sv b/rtl/reg_core.sv
 +  logic [RID_W-1:0]         block_rid [BLOCK_ENTRIES];
 +  logic [BLOCK_ENTRIES-1:0] block_clear;
 +  logic                     block_clear_overflow;
++  logic                     block_waiting;
++  logic [RID_W-1:0]         block_waiting_rid;
++  logic                     block_lost;
 +
 +  assign block_clear[7:0]     = {8{write & select[SEL_BLOCK_CLEAR] & wstrb[0]}} & wdata[7:0];
 +  assign block_clear[15:8]    = {8{write & select[SEL_BLOCK_CLEAR] & wstrb[1]}} & wdata[15:8];
@@ -620,20 +680,69 @@ diff -ruN a/rtl/reg_core.sv b/rtl/reg_core.sv
 +    .valid          (block_valid),
 +    .rid            (block_rid),
 +    .overflow       (block_overflow),
++    .waiting        (block_waiting),
++    .waiting_rid    (block_waiting_rid),
++    .lost           (block_lost),
 +    .copy_update    (block_update)
 +  );
++
++  // A poisoned response can leave its port up to RSP_DEPTH - 2 cycles after
++  // its entry is made, having waited in the port's queue. The acknowledge of
++  // a BLOCK_CLEAR write is held that long, so every response whose entry the
++  // clear removed has left before the write response, and a later one
++  // entered after the clear.
++  localparam int CLEAR_HOLD   = RSP_DEPTH - 2;
++  localparam int CLEAR_WAIT_W = $clog2(CLEAR_HOLD);
++
++  logic                    clear_write;
++  logic [CLEAR_WAIT_W-1:0] clear_wait;
++  logic                    clear_release;
++
++  assign clear_write   = write & select[SEL_BLOCK_CLEAR];
++  assign clear_release = clear_holding & (clear_wait == '0) & request;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      clear_holding <= 1'b0;
++      clear_wait    <= '0;
++    end else if (clear_write) begin
++      clear_holding <= 1'b1;
++      clear_wait    <= CLEAR_WAIT_W'(CLEAR_HOLD - 1);
++    end else if (clear_holding) begin
++      clear_holding <= request & (clear_wait != '0);
++      clear_wait    <= clear_wait - 1'b1;
++    end
++  end
 +
 +  // ==========================================================================
    // Event counters
    // ==========================================================================
    logic [2:0]  corrected_event;
-@@ -344,6 +385,9 @@
+@@ -344,6 +423,10 @@
    assign read_value[SEL_WALK_COUNT]  = walk_count;
    assign read_value[SEL_ERR_CLEAR]   = '0;
    assign read_value[SEL_RESERVED]    = '0;
-+  assign read_value[SEL_BLOCK_STATUS] = {15'b0, block_overflow, block_valid};
++  assign read_value[SEL_BLOCK_STATUS] = {13'b0, block_lost, block_waiting, block_overflow, block_valid};
 +  assign read_value[SEL_BLOCK_CLEAR]  = '0;
 +  assign read_value[SEL_BLOCK_ENTRY]  = block_valid[block_index] ? {1'b1, 15'b0, block_rid[block_index]} : '0;
++  assign read_value[SEL_BLOCK_WAITING] = block_waiting ? {1'b1, 15'b0, block_waiting_rid} : '0;
  
    always_comb begin
      read_data = '0;
+@@ -373,13 +456,13 @@
+     end
+   end
+ 
+-  // The acknowledge rises after the access and falls one cycle after the
+-  // request is dropped.
++  // The acknowledge rises after the access, or after the hold of a
++  // BLOCK_CLEAR write, and falls one cycle after the request is dropped.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       ack <= 1'b0;
+     end else begin
+-      ack <= accessing | (ack & request);
++      ack <= (accessing & !clear_write) | clear_release | (ack & request);
+     end
+   end
+ 

@@ -183,7 +183,7 @@ diff -ruN a/tb/oeiras_iommu_tests.svh b/tb/oeiras_iommu_tests.svh
      unmapped  = '{12'h00C, 12'h018, 12'h01C, 12'h02C, 12'h034, 12'h03C, 12'h058, 12'h05C,
                    12'h06C, 12'h070, 12'h100, 12'h200, 12'h2FC, 12'h400, 12'h800, 12'hFFC};
 -    reserved  = '{12'h300, 12'h304, 12'h3A8, 12'h3FC};
-+    reserved  = '{12'h308, 12'h380, 12'h3A8, 12'h3FC};
++    reserved  = '{12'h30C, 12'h380, 12'h3A8, 12'h3FC};
  
      begin_case("reset_values");
      check_reset_values("value after reset");
