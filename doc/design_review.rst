@@ -18,8 +18,10 @@ in the oeiras_iommu specification and the oeiras_iommu interface document.
 
 The late change, requester blocking (specification, section 13, and
 interface document, section 8.7), got the same review from the requirements
-and the plan alone, which gave findings R20 to R23. They are open, so their
-fix column holds the proposed change, and no test covers them yet.
+and the plan alone, which gave findings R20 to R23. Their fixes stand in the
+specification and the interface document and, for R20 and R21, in the ECO's
+RTL patch. The bench cases that cover them belong to the ECO's own run
+(``+test=blocking``) and are not written yet.
 
 A finding is serious when its case gives a wrong or lost translation, a
 deadlock, or a missed target, and minor otherwise. The bench cases named in
@@ -235,11 +237,12 @@ is not yet written in the bench, the table says so.
        other pages are then answered OK, although B received a poisoned
        response and was never cleared. No register can enter B either.
      - serious
-     - open: keep every ID that finds the table full visible to software (for
-       example the first such ID in a register, with a count of the others)
-       and add a write that enters an ID by the rules of specification section
-       13.2, so that clearing OVERFLOW never unblocks a poisoned requester.
-     - none yet
+     - The first ID that finds the table full waits in BLOCK_WAITING and
+       takes the next free entry by itself, a further one sets LOST, and a
+       clear of OVERFLOW acts only when no ID waits and LOST is clear, so
+       LOST holds OVERFLOW until a core reset (specification, section 13.2).
+       No software enter is needed, and none could name the lost IDs.
+     - bench case to be written (``+test=blocking``)
    * - R21
      - Bank 0 decides a POISONED response for ID X at B3 in cycle t. Port 0
        has eight earlier responses ahead of it in its output register and
@@ -252,12 +255,12 @@ is not yet written in the bench, the table says so.
        after the clear and is not blocked. A clear of OVERFLOW meets a
        response that sets it in the same way.
      - serious
-     - open: give the BLOCK_CLEAR write response only once every response
-       decided before the clear has left its port (at most 10 cycles), so that
-       a poisoned response given after the write response has always entered
-       after the clear, and state the outcome as order free for a response
-       given before it.
-     - none yet
+     - The BLOCK_CLEAR acknowledge is held for 8 core cycles, so the write
+       response follows every poisoned response whose entry the clear
+       removed. A poisoned response given after it always enters after the
+       clear, and for one given before it the order is free (specification,
+       sections 13.4 and 13.6).
+     - bench case to be written (``+test=blocking``)
    * - R22
      - MODE is BYPASS, OVERFLOW is set, and a request arrives whose ID no
        entry holds. Interface section 5.1 answers it OK with the bypass PPN,
@@ -266,10 +269,10 @@ is not yet written in the bench, the table says so.
        section 8.7 and specification section 13.2 answer it POISONED, so a
        bench written from the interface document cannot judge the case.
      - minor
-     - open: name OVERFLOW beside the blocked ID in the BYPASS rule of
-       interface section 5.1, and refer the BYPASS row of section 8.2 to
-       section 8.7.
-     - none yet
+     - Interface section 5.1 names the overflow bit beside the blocked ID in
+       the BYPASS rule, and the BYPASS row of section 8.2 refers to section
+       8.7. The RTL already answered such requests POISONED.
+     - bench case to be written (``+test=blocking``)
    * - R23
      - The ECO is made on the routed frozen database, whose chains were
        stitched after global placement. Specification section 13 gives the
@@ -280,7 +283,12 @@ is not yet written in the bench, the table says so.
        rather than 73%, and the register block 352 um2 to its 453.6 um2, 78%
        rather than 72%. A new flop left off every chain misses full scan.
      - minor
-     - open: state how the new flops join the chains of the routed database
-       (chain, place in the order, new chain lengths), and count scan flops in
-       specification section 13.7 and in the free-row fill.
-     - none yet
+     - Each unit's new flops are spliced into the frozen chains as runs, one
+       clock gate's flops together, with the intakes on chains 0 to 3 and
+       the register block and bank events on chains 4 to 6, so the longest
+       chain grows from 2,497 to 2,772 flops (specification, section 13.8).
+       Section 13.7 counts them as SDFHx1 scan flops in the area and the
+       free-row fill.
+     - the target check's ``scan_chains`` and ``scan_flops`` and the scan
+       shift simulation on the ECO database, not run until the physical ECO
+       is made
