@@ -962,11 +962,12 @@ kit's slow-corner RVT Liberty gives SDFHx1 0.3645 um2 against 0.2916 um2 for
 DFFHQNx1, so each new flop takes 0.0729 um2 more than a trial synthesis
 counts.
 
-A trial synthesis of the frozen and the ECO RTL (``make eco-trial-synth``)
-gives the cells in the following table. It maps to the slow-corner RVT
-Liberty with the flow's dont-use list, without buffering or scan flops, so
-the counts are estimates. The last column adds the scan flops. The whole
-block differs from the sum of its units by the mapper's own variation.
+A trial synthesis of the frozen and the ECO RTL (``make eco-trial-synth`` at
+commit 141a41f) gives the cells in the following table. It maps to the
+slow-corner RVT Liberty with the flow's dont-use list, without buffering or
+scan flops, so the counts are estimates. The last column adds the scan flops.
+The whole block differs from the sum of its units by the mapper's own
+variation.
 
 ================= ============= ========== ======= ========== ========== ==========
 Unit              Cells frozen  Cells ECO  Added   Of which   Area added Area added
@@ -974,16 +975,16 @@ Unit              Cells frozen  Cells ECO  Added   Of which   Area added Area ad
                                                                          flops (um2)
 ================= ============= ========== ======= ========== ========== ==========
 each port intake  402           1,745      1,343   275        190        210
-register block    2,508         4,987      2,479   372        325        352
+register block    2,508         5,258      2,750   395        356        384
 each IOTLB bank   16,190        16,260     70      17         6          7
-whole block       68,368        74,609     6,241   1,503      950        1,060
+whole block       68,368        74,426     6,058   1,526      952        1,063
 ================= ============= ========== ======= ========== ========== ==========
 
-These are the figures of the trial at commit a45225d, before the waiting ID,
-the lost bit and the acknowledge hold were added. Most of the added gates in
-an intake are AO21, AND3 and XNOR2 cells, for the copy's ID select and the
-compare, and in the register block AO21, XOR2 and inverters, for the two
-compares of the new IDs and the entry read-out.
+The whole block keeps 3 flops fewer than the RTL count, as the frozen trial
+did. Most of the added gates in an intake are AO21, AND3 and XNOR2 cells, for
+the copy's ID select and the compare, and in the register block AO21, NOR2,
+XOR2 and inverters, for the compares of the new IDs and the waiting ID and
+for the read-out.
 
 The frozen layout keeps free rows beside each intake, 80 um by 12 rows
 (259.2 um2), and beside the register block, 120 um by 14 rows (453.6 um2),
@@ -996,7 +997,7 @@ Unit              Free rows    Area added     Fill
                                flops (um2)
 ================= ============ ============== =========
 each port intake  259.2        210            81%
-register block    453.6        352            78%
+register block    453.6        384            85%
 ================= ============ ============== =========
 
 13.8 Scan chains
