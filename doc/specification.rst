@@ -528,7 +528,10 @@ shift    1            1              scan shift at 10 ns on both clocks
 
 Clock gates are ASAP7 ICG cells behind the ``clock_gate`` wrapper, whose test
 enable is ``scan_en``. Scan has 8 chains, chains 0 to 6 on core_clk and
-chain 7 on axi_clk, stitched by location after global placement.
+chain 7 on axi_clk. They are stitched by location after global placement
+and, once the clock tree is built, each chain is reordered to take the
+flops of one clock leaf in turn, so that most shift paths stay within one
+leaf. Each chain keeps its flops and its scan_in and scan_out ports.
 
 Within the functional mode, CTRL.MODE selects OFF, TRANSLATE or BYPASS. OFF
 is the value after a core reset, so the root ports stay closed until software
@@ -1004,8 +1007,9 @@ register block    453.6        384            85%
 ----------------
 
 The frozen database has 8 chains, stitched by location after global
-placement, with 2,496 or 2,497 flops on each of chains 0 to 6 (core_clk) and
-104 on chain 7 (axi_clk), as run p09 records. The ECO keeps every frozen
+placement and reordered by clock leaf after the tree, with 2,496 or 2,497
+flops on each of chains 0 to 6 (core_clk) and 104 on chain 7 (axi_clk), as
+run s01 records. The ECO keeps every frozen
 chain connection but one for each run of new flops. Every new flop is on
 core_clk, and the flow's scan swap makes it a scan flop (SDFHx1) as it does
 every other flop. The tied spare flops of the frozen layout are plain flops
