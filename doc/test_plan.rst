@@ -61,8 +61,9 @@ and 2, ``+test=invalidate +seed=1``, ``+test=containment``,
 ``+test=counterexamples +seed=5``. The bench of the ECO database
 (``eco/tb.patch``, runs listed in ``eco/design.json``) repeats the nine runs
 with the changes of section 2.9 and adds ``+test=blocking +seed=6``
-(section 2.8). Together the runs must stay under the 40 seconds that
-sign-off allows the bench.
+(section 2.8) and ``+test=blocking_traffic +seed=7`` (section 2.10).
+Together the runs must stay under the 40 seconds that sign-off allows the
+bench.
 
 2.1 workload
 ------------
@@ -372,10 +373,13 @@ table.
 2.8 blocking (ECO database)
 ---------------------------
 
-This run covers requester blocking, as the specification gives it in
-section 13 and the interface document in section 8.7. Its cases are listed
-in the following table. They are not written yet, so the run fails with
-"unknown test blocking" until they are.
+This run covers requester blocking as the specification gives it in
+section 13 and the interface document in section 8.7. Every response is
+judged by the blocking rules of section 2.9. Where a case knows the order of
+its poisoned responses, it also places the entries in the reference model's
+copy of the table and compares BLOCK_STATUS and the BLOCK_ENTRY registers
+with that copy. The cases are listed in the following table. Figures in
+brackets are those of seed 6 (``make eco-bench``).
 
 .. list-table::
    :header-rows: 1
@@ -383,76 +387,135 @@ in the following table. They are not written yet, so the run fails with
 
    * - Case
      - Checks
-   * - ``block_reset_values``
+   * - ``empty_after_reset``
      - BLOCK_STATUS and every BLOCK_ENTRY read zero after reset, BLOCK_CLEAR
-       reads zero, other addresses of 0x300 to 0x3FF read zero and ignore
-       writes
-   * - ``block_enter_fabric_poison``
-     - a poisoned leaf enters its ID in entry 0 (BLOCK_ENTRY_0 = VALID and
-       RID, BLOCK_STATUS = 0x1). Requests of the ID accepted from cycle r + 2
-       on are answered POISONED with PPN 0 on every port, in no more than 8
-       cycles, with HIT_COUNT, MISS_COUNT, WALK_COUNT, ERR_COUNT and the
-       fabric unchanged. Other IDs still translate
-   * - ``block_enter_each_fault``
-     - each POISONED outcome of interface section 9 (quarantined hit,
-       uncorrectable data, uncorrectable tag with no other way hitting,
-       walk-cache word, residue) enters its ID, and a FAULT does not
-   * - ``block_timing_r_plus_2``
-     - requests of the ID offered back to back around the poisoned response:
-       every one accepted in cycle r + 2 or later is answered at intake
-   * - ``block_bypass``
-     - in BYPASS mode a blocked ID is answered POISONED with PPN 0, other
-       IDs get the bypass answer, and a bypass answer enters nothing. The
-       table is kept across MODE writes
-   * - ``block_no_entry_at_intake``
-     - responses given at intake, also under OVERFLOW, enter no ID
-   * - ``block_duplicate``
-     - one ID poisoned twice, on two ports, and by both banks in one cycle
-       takes one entry
-   * - ``block_both_banks``
-     - two new IDs poisoned in one cycle by bank 0 and bank 1 take the two
-       lowest free entries, bank 0's ID the lower. With one free entry, bank
-       0's ID takes it and OVERFLOW is set
-   * - ``block_order``
-     - new IDs whose poisoned responses are given 10 or more cycles apart
-       take entries 0, 1, 2 in that order, and a freed entry is taken
-       before a higher one
-   * - ``block_sixteen``
-     - 16 IDs fill entries 0 to 15, only they are blocked, and a poisoned
-       response of a held ID changes nothing
-   * - ``block_seventeen``
-     - a 17th ID is not stored and sets OVERFLOW. Every request of every ID,
-       in TRANSLATE and BYPASS, is then answered POISONED at intake. Clearing
-       an entry alone keeps that, and the next new ID takes the freed entry.
-       Clearing OVERFLOW restores translation for every ID that is not held
-   * - ``block_clear_entry``
-     - BLOCK_CLEAR of one entry with each byte lane: requests accepted after
-       the write response are translated, other entries stay, lanes without
-       strobe clear nothing, a clear of an invalid entry does nothing
-   * - ``block_clear_in_flight``
-     - a clear while requests of the ID are queued and in the banks: those
-       judged at intake stay POISONED, and a containment poisoned response
-       after the clear enters the ID again
-   * - ``block_clear_meets_poison``
-     - a clear of an entry in the cycle its ID is poisoned again leaves the
-       ID held
-   * - ``block_core_reset``
-     - a core reset in mid-traffic empties the table and clears OVERFLOW, and
-       requests after it are translated
-   * - ``block_axi_reset``
-     - an AXI reset alone keeps the table, blocking goes on, a new ID enters
-       during the reset, and a BLOCK_CLEAR write caught by it clears all or
-       nothing
-   * - ``block_hit_latency``
-     - with entries held, hits of other IDs keep the latency of 7 cycles and
-       2000 hits per 1,000 cycles
+       reads zero, and writes to them and to 0x308, 0x33C, 0x380 and 0x3FC
+       change nothing, those addresses reading zero
+   * - ``fault_enters_nothing``
+     - a not-present leaf answered FAULT enters no ID
+   * - ``entry_timing_r_plus_2``
+     - one port sends hits of an ID in every cycle while a walk of the ID
+       returns poisoned on another port in cycle r. The hit accepted in cycle
+       r + 2 and every later one are POISONED, and at least one accepted
+       before is OK (last OK hit accepted in cycle r + 1)
+   * - ``portP_bankB_CAUSE``
+     - eight cases, each port with each bank and each with its own cause:
+       leaf and level-3 poison, residue, uncorrectable IOTLB data,
+       uncorrectable IOTLB tag, hit on a quarantined entry, and uncorrectable
+       level-1 and level-2 walk-cache words. The ID takes the lowest free
+       entry and the error log holds the cause (a quarantined hit logs
+       nothing). Hits and unwalked pages of the ID from every port to both
+       banks are then POISONED within 8 cycles, with HIT_COUNT, MISS_COUNT,
+       WALK_COUNT, CE_COUNT, ERR_STATUS and the fabric unchanged, and hits of
+       an unblocked ID take 7 cycles
+   * - ``sixteen_entries``
+     - 16 IDs hold entries 0 to 15 and only they are blocked
+   * - ``seventeenth_sets_overflow``
+     - R19: a 17th ID is not stored and sets OVERFLOW. Requests of every ID,
+       held, never seen and unblocked, are then POISONED at intake in
+       TRANSLATE and in BYPASS, count nothing and enter nothing
+   * - ``entry_cleared_with_overflow_set``
+     - clearing entry 5 leaves every request POISONED. A walk of another new
+       ID, dispatched before the overflow and held at its leaf, then ends
+       POISONED and takes entry 5 with OVERFLOW still set
+   * - ``overflow_strobes``
+     - OVERFLOW written without strobe 2 stays set, and with strobe 2 it
+       clears
+   * - ``overflow_cleared_table_full``
+     - the 16 held IDs stay blocked, while the ID that set OVERFLOW, the ID
+       cleared from entry 5 and unblocked IDs translate, hits in 7 cycles
+   * - ``unblocked_full_rate``
+     - with 16 IDs held, ports 0 and 1 hit on an unblocked ID at full rate on
+       banks 0 and 1 while ports 2 and 3 send the blocked IDs at full rate.
+       At least 2000 hits in 1,000 cycles at a largest latency of 7 (2000
+       hits, 2000 blocked answers, latency 7)
+   * - ``clear_strobes``
+     - BLOCK_CLEAR bits 15:8 act only with strobe 1 and bits 7:0 only with
+       strobe 0, a clear of an entry that is not valid does nothing, cleared
+       IDs translate and the others stay blocked, and two new IDs take
+       entries 0 and 15
+   * - ``seventeenth_again``
+     - the ID that set OVERFLOW hits its quarantined page with the table
+       full and sets OVERFLOW again, and one write clears entries 4 to 7 and
+       OVERFLOW
+   * - ``both_banks_*``
+     - two IDs with quarantined pages in both banks are sent on two ports in
+       one cycle and answered POISONED in one cycle. Bank 0's ID takes the
+       lower entry from ports 0 and 1 and from ports 3 and 2, one ID poisoned
+       by both banks takes one entry, and with one entry free bank 0's ID
+       takes it and bank 1's sets OVERFLOW
+   * - ``core_reset_clears_table``
+     - a core reset in traffic with the table full and OVERFLOW set: every
+       register and the table read their reset values, and the IDs blocked
+       before the reset translate after it
+   * - ``block_with_hits_and_misses_in_flight``
+     - ports 1 to 3 send hits and misses of an ID at full rate while two of
+       its walks return poisoned on port 0 from both banks. Requests
+       dispatched before the entry are translated, every one accepted from
+       r + 2 on is POISONED, the second poisoned walk enters nothing, and
+       HIT_COUNT + MISS_COUNT rises by the requests that were not blocked
+       (28 misses in flight answered OK, 239 blocked)
+   * - ``clear_with_requests_in_flight``
+     - the entry is cleared in traffic that still hits a quarantined page of
+       the ID. Requests accepted after the write's response are translated,
+       and the quarantined hit enters the ID again
+   * - ``invalidate_then_clear``
+     - once the quarantined pages are invalidated and CMD_BUSY has fallen, a
+       clear keeps the ID out under the same traffic
+   * - ``clear_meets_entry_N``
+     - N from 4 to 17: a walk dispatched before its ID entered returns
+       POISONED at N - 3 cycles from the start of a clear of that entry.
+       A walk answered more than ``RSP_DEPTH`` cycles after the clear's
+       response must leave the ID held, one answered before the clear began
+       must not, and the outcome changes once over N, from out to held
+       (held from the walk answered 8 cycles after the clear began, the
+       clear answered after 12)
+   * - ``blocked_in_bypass``
+     - in BYPASS a blocked ID is POISONED within 8 cycles, another ID gets
+       the bypass answer, and nothing enters
+   * - ``mode_off_keeps_table``
+     - MODE 0 accepts nothing and keeps the table
+   * - ``mode_switches_with_blocked_traffic``
+     - MODE is switched between BYPASS and TRANSLATE 8 times under traffic
+       of a blocked and an unblocked ID, and every request of the blocked ID
+       is POISONED in either mode
+   * - ``axi_reset_keeps_blocking``
+     - an AXI reset alone in traffic: blocking goes on, and a new ID
+       poisoned during the reset enters and is logged
+   * - ``clear_caught_by_axi_reset_N``
+     - N from 0 to 5: an AXI reset starts N axi_clk cycles after a
+       BLOCK_CLEAR of one entry is queued. The write is never answered
+       SLVERR, the entry is cleared wholly or not at all (always when OKAY),
+       nothing else changes, and the ID then answers as the table says
 
-2.9 Frozen runs on the ECO database
------------------------------------
+2.9 Blocking rules and the frozen runs on the ECO database
+----------------------------------------------------------
 
-The frozen runs poison requesters, which the ECO database then blocks.
-``eco/tb.patch`` changes them as listed in the following table, and the
-nine runs pass on the ECO database with these changes (``make eco-bench``).
+The ECO database blocks the requesters that the frozen runs poison, so
+``eco/tb.patch`` judges every response of every run by the rules of the
+specification, section 13.4, and changes the frozen runs as listed further
+below.
+
+A bank's POISONED response in cycle r enters its ID. Requests of the ID
+accepted from r + 2 on must be POISONED, and those accepted from
+r - ``RSP_DEPTH`` on may be. The specification bounds the second window on
+one side only, and the bench takes ``RSP_DEPTH`` cycles because a response
+waits at most 8 cycles in its port's queue. A BLOCK_CLEAR write offered in
+cycle s and answered in cycle w leaves requests accepted from s to w
+undecided, and those accepted after w must see the clear. The overflow bit
+is tracked the same way. An entry whose response comes within
+``RSP_DEPTH`` cycles of a clear of its ID, or of another new ID's entry that
+took the last free entry, stays undecided, because the bank's decision may
+have come before the clear or in the other order.
+
+Each response is judged ``RSP_DEPTH`` + 1 cycles after its acceptance, once
+every entry that its acceptance could meet is known. A request that must be
+blocked must be POISONED. An undecided one may be POISONED, and otherwise it
+is judged as before. An undecided request settles its ID for later
+requests: an answer other than POISONED shows that it was not blocked, and
+a POISONED answer that no translation allows shows that it was.
+
+The changes to the frozen runs are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -460,22 +523,19 @@ nine runs pass on the ECO database with these changes (``make eco-bench``).
 
    * - Change
      - Reason
-   * - blocking model in every response check
-     - Each request is judged at acceptance by the bench's model of the
-       table. A blocked request must be answered POISONED at intake, and one
-       accepted while its ID may be entering, or while a request of the ID
-       that a bank may poison is outstanding, may be answered POISONED.
-       Every POISONED response not given at intake enters its ID in the
-       model, from its cycle plus 2. A core reset empties the model.
-   * - ``translate`` clears the table
-     - Before a directed request, with the ports quiet and an entry held,
-       the bench writes BLOCK_CLEAR with every entry and OVERFLOW, as
-       software does after handling a poisoned response. The directed cases
-       then see the containment outcome that they were written for.
+   * - the table is cleared after a poisoned answer
+     - Once a wait for a request or for quiet ports has seen a bank's
+       POISONED response, the bench writes BLOCK_CLEAR with every entry and
+       OVERFLOW, as software does after handling it. The directed cases
+       then see the containment outcomes that they were written for.
+   * - ``mixed``, case ``traffic``
+     - The table is cleared at random, every 100 to 400 cycles, wholly or a
+       random part of it after reading the entries, so that the poisoned
+       requesters keep being translated.
    * - ``mixed``, case ``counters``
      - HIT_COUNT + MISS_COUNT lies between the requests known to be
-       translated and that count plus the requests whose blocking was
-       undecided, because a blocked request counts nothing.
+       translated and that count plus the undecided requests answered
+       POISONED, because a blocked request counts nothing.
    * - ``registers``, case ``reserved``
      - 0x300 and 0x304 are registers now, so the case uses 0x308, 0x380,
        0x3A8 and 0x3FC.
@@ -483,9 +543,38 @@ nine runs pass on the ECO database with these changes (``make eco-bench``).
      - The poisoned page belongs to a second requester (0x0E21), so the
        traffic requester is not blocked before the residue error that the
        case takes during the AXI reset.
+   * - AXI4-Lite master
+     - Callers wait for their transfer on one event for all, instead of a
+       condition of their own, which the simulator evaluated at every step.
+       In ``make eco-bench`` the eleven runs took 7.8 s together with this
+       change and 48.8 s without it.
    * - run summary
      - The last lines count the requests of blocked requesters answered at
        intake.
+
+2.10 blocking_traffic (ECO database)
+------------------------------------
+
+This run sends random traffic on the four ports over 24 requesters with six
+pages each, of which 12% have a poisoned leaf, 4% a poisoned level-3 entry
+and 6% a not-present leaf, judged by the rules of section 2.9. Its cases are
+listed in the following table.
+
+=========================== ===================================================
+Case                        Checks
+=========================== ===================================================
+traffic_within_sixteen      12 requesters, 600 requests a port, the table
+                            cleared at random every 80 to 300 cycles.
+                            OVERFLOW is never set, and the table read at the
+                            end holds every ID that must be held and none
+                            that must not
+traffic_beyond_sixteen      24 requesters, the table cleared every 300 to
+                            900 cycles, so that OVERFLOW is set and cleared
+                            in traffic, and the same check of the table
+counters                    HIT_COUNT + MISS_COUNT as in ``mixed``, WALK_COUNT
+                            equal to MISS_COUNT, some requests blocked, and
+                            only fabric poison logged
+=========================== ===================================================
 
 3. Cases from the model counterexamples
 =======================================

@@ -61,7 +61,8 @@
       "+test=resets +seed=3",
       "+test=review +seed=4",
       "+test=counterexamples +seed=5",
-      "+test=blocking +seed=6"
+      "+test=blocking +seed=6",
+      "+test=blocking_traffic +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
