@@ -377,9 +377,9 @@ This run covers requester blocking as the specification gives it in
 section 13 and the interface document in section 8.7. Every response is
 judged by the blocking rules of section 2.9. Where a case knows the order of
 its poisoned responses, it also places the entries in the reference model's
-copy of the table and compares BLOCK_STATUS and the BLOCK_ENTRY registers
-with that copy. The cases are listed in the following table. Figures in
-brackets are those of seed 6 (``make eco-bench``).
+copy of the table and compares BLOCK_STATUS, BLOCK_WAITING and the
+BLOCK_ENTRY registers with that copy. The cases are listed in the following
+table. Figures in brackets are those of seed 6 (``make eco-bench``).
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +388,12 @@ brackets are those of seed 6 (``make eco-bench``).
    * - Case
      - Checks
    * - ``empty_after_reset``
-     - BLOCK_STATUS and every BLOCK_ENTRY read zero after reset, BLOCK_CLEAR
-       reads zero, and writes to them and to 0x308, 0x33C, 0x380 and 0x3FC
-       change nothing, those addresses reading zero
+     - BLOCK_STATUS, BLOCK_WAITING and every BLOCK_ENTRY read zero after
+       reset, BLOCK_CLEAR reads zero, and writes to them and to 0x30C, 0x33C,
+       0x380 and 0x3FC change nothing, those addresses reading zero
+   * - ``clear_response_held``
+     - R21: a BLOCK_CLEAR write is answered 8 core cycles later than a write
+       to CMD_IOVA_LO, three times (20 and 12 cycles from the write's start)
    * - ``fault_enters_nothing``
      - a not-present leaf answered FAULT enters no ID
    * - ``entry_timing_r_plus_2``
@@ -409,21 +412,28 @@ brackets are those of seed 6 (``make eco-bench``).
        WALK_COUNT, CE_COUNT, ERR_STATUS and the fabric unchanged, and hits of
        an unblocked ID take 7 cycles
    * - ``sixteen_entries``
-     - 16 IDs hold entries 0 to 15 and only they are blocked
-   * - ``seventeenth_sets_overflow``
-     - R19: a 17th ID is not stored and sets OVERFLOW. Requests of every ID,
-       held, never seen and unblocked, are then POISONED at intake in
-       TRANSLATE and in BYPASS, count nothing and enter nothing
-   * - ``entry_cleared_with_overflow_set``
-     - clearing entry 5 leaves every request POISONED. A walk of another new
-       ID, dispatched before the overflow and held at its leaf, then ends
-       POISONED and takes entry 5 with OVERFLOW still set
+     - R19: 16 IDs hold entries 0 to 15 and only they are blocked
+   * - ``seventeenth_waits``
+     - R19, R20 and R22: a 17th ID becomes the waiting ID and sets OVERFLOW.
+       Requests of every ID, held, waiting, never seen and unblocked, are
+       then POISONED at intake in TRANSLATE and in BYPASS, count nothing and
+       enter nothing
+   * - ``overflow_clear_while_waiting``
+     - a clear of OVERFLOW alone has no effect while an ID waits
+   * - ``waiting_takes_freed_entry``
+     - clearing entry 5 puts the waiting ID there, OVERFLOW stays set, and
+       every request stays POISONED
+   * - ``walk_after_overflow_waits``
+     - a walk of another new ID, dispatched before the overflow and held at
+       its leaf, ends POISONED with the table full, so its ID waits. One
+       write then frees entry 6 for it and clears OVERFLOW
    * - ``overflow_strobes``
-     - OVERFLOW written without strobe 2 stays set, and with strobe 2 it
+     - with an ID waiting, entry 7 and OVERFLOW written without strobe 2
+       free the entry for it and leave OVERFLOW set, which strobe 2 then
        clears
    * - ``overflow_cleared_table_full``
-     - the 16 held IDs stay blocked, while the ID that set OVERFLOW, the ID
-       cleared from entry 5 and unblocked IDs translate, hits in 7 cycles
+     - the 16 held IDs stay blocked, and the IDs cleared from entries 5 and 6
+       and unblocked IDs translate, hits in 7 cycles
    * - ``unblocked_full_rate``
      - with 16 IDs held, ports 0 and 1 hit on an unblocked ID at full rate on
        banks 0 and 1 while ports 2 and 3 send the blocked IDs at full rate.
@@ -434,27 +444,32 @@ brackets are those of seed 6 (``make eco-bench``).
        strobe 0, a clear of an entry that is not valid does nothing, cleared
        IDs translate and the others stay blocked, and two new IDs take
        entries 0 and 15
-   * - ``seventeenth_again``
-     - the ID that set OVERFLOW hits its quarantined page with the table
-       full and sets OVERFLOW again, and one write clears entries 4 to 7 and
-       OVERFLOW
+   * - ``entries_and_overflow_in_one_write``
+     - a new ID waits, and one write clears entries 4 to 7 and OVERFLOW. The
+       waiting ID takes entry 4 and OVERFLOW clears
    * - ``both_banks_*``
      - two IDs with quarantined pages in both banks are sent on two ports in
        one cycle and answered POISONED in one cycle. Bank 0's ID takes the
-       lower entry from ports 0 and 1 and from ports 3 and 2, one ID poisoned
-       by both banks takes one entry, and with one entry free bank 0's ID
-       takes it and bank 1's sets OVERFLOW
+       lower entry from ports 0 and 1 and from ports 3 and 2, and one ID
+       poisoned by both banks takes one entry. With one entry free, bank 0's
+       ID takes it and bank 1's waits, and one write then frees entry 0 for
+       it and clears OVERFLOW
+   * - ``lost_id``
+     - R20: a walk dispatched before a new ID starts to wait ends POISONED,
+       so its ID is lost and LOST is set. Freeing an entry and clearing
+       OVERFLOW in one write places the waiting ID but leaves OVERFLOW set,
+       and every request stays POISONED
    * - ``core_reset_clears_table``
-     - a core reset in traffic with the table full and OVERFLOW set: every
-       register and the table read their reset values, and the IDs blocked
-       before the reset translate after it
+     - a core reset in traffic with the table full and OVERFLOW and LOST set:
+       every register and the table read their reset values, and the IDs
+       blocked before the reset translate after it
    * - ``block_with_hits_and_misses_in_flight``
      - ports 1 to 3 send hits and misses of an ID at full rate while two of
        its walks return poisoned on port 0 from both banks. Requests
        dispatched before the entry are translated, every one accepted from
        r + 2 on is POISONED, the second poisoned walk enters nothing, and
        HIT_COUNT + MISS_COUNT rises by the requests that were not blocked
-       (28 misses in flight answered OK, 239 blocked)
+       (26 misses in flight answered OK, 338 blocked)
    * - ``clear_with_requests_in_flight``
      - the entry is cleared in traffic that still hits a quarantined page of
        the ID. Requests accepted after the write's response are translated,
@@ -463,13 +478,12 @@ brackets are those of seed 6 (``make eco-bench``).
      - once the quarantined pages are invalidated and CMD_BUSY has fallen, a
        clear keeps the ID out under the same traffic
    * - ``clear_meets_entry_N``
-     - N from 4 to 17: a walk dispatched before its ID entered returns
-       POISONED at N - 3 cycles from the start of a clear of that entry.
-       A walk answered more than ``RSP_DEPTH`` cycles after the clear's
-       response must leave the ID held, one answered before the clear began
-       must not, and the outcome changes once over N, from out to held
-       (held from the walk answered 8 cycles after the clear began, the
-       clear answered after 12)
+     - R21, N from 4 to 29: a walk dispatched before its ID entered returns
+       POISONED at N - 3 cycles from the start of a clear of that entry. A
+       walk answered after the clear's write response must leave the ID
+       held, one answered before the clear began must not, and the outcome
+       changes once over N, from out to held (held from the walk answered 8
+       cycles after the clear began, the clear answered after 20)
    * - ``blocked_in_bypass``
      - in BYPASS a blocked ID is POISONED within 8 cycles, another ID gets
        the bypass answer, and nothing enters
@@ -488,25 +502,33 @@ brackets are those of seed 6 (``make eco-bench``).
        SLVERR, the entry is cleared wholly or not at all (always when OKAY),
        nothing else changes, and the ID then answers as the table says
 
+No case holds a poisoned response behind eight others in its port's queue,
+the case that R21 was found with. ``clear_meets_entry_N`` meets the clear
+with unqueued responses, and the queue waits of the random runs are judged by
+the rules of section 2.9.
+
 2.9 Blocking rules and the frozen runs on the ECO database
 ----------------------------------------------------------
 
 The ECO database blocks the requesters that the frozen runs poison, so
 ``eco/tb.patch`` judges every response of every run by the rules of the
-specification, section 13.4, and changes the frozen runs as listed further
-below.
+specification, sections 13.2 and 13.4, and changes the frozen runs as listed
+further below.
 
-A bank's POISONED response in cycle r enters its ID. Requests of the ID
+A bank's POISONED response in cycle r enters its ID, or makes it the waiting
+ID with the table full, or sets LOST with an ID waiting. Requests of the ID
 accepted from r + 2 on must be POISONED, and those accepted from
 r - ``RSP_DEPTH`` on may be. The specification bounds the second window on
 one side only, and the bench takes ``RSP_DEPTH`` cycles because a response
-waits at most 8 cycles in its port's queue. A BLOCK_CLEAR write offered in
-cycle s and answered in cycle w leaves requests accepted from s to w
-undecided, and those accepted after w must see the clear. The overflow bit
-is tracked the same way. An entry whose response comes within
-``RSP_DEPTH`` cycles of a clear of its ID, or of another new ID's entry that
-took the last free entry, stays undecided, because the bank's decision may
-have come before the clear or in the other order.
+waits at most 8 cycles in its port's queue. A waiting ID is taken as held,
+since it takes the next freed entry before OVERFLOW can clear. A
+BLOCK_CLEAR write offered in cycle s and answered in cycle w leaves requests
+accepted from s to w undecided, and those accepted after w must see the
+clear. A clear of OVERFLOW counts only when no ID waits after the write's
+entries and LOST is clear. An entry whose response is given in cycle w or
+earlier stays undecided, since its order against the clear is free, and so
+does a new ID's entry within ``RSP_DEPTH`` cycles of another that took the
+last free entry.
 
 Each response is judged ``RSP_DEPTH`` + 1 cycles after its acceptance, once
 every entry that its acceptance could meet is known. A request that must be
@@ -537,8 +559,8 @@ The changes to the frozen runs are given in the following table.
        translated and that count plus the undecided requests answered
        POISONED, because a blocked request counts nothing.
    * - ``registers``, case ``reserved``
-     - 0x300 and 0x304 are registers now, so the case uses 0x308, 0x380,
-       0x3A8 and 0x3FC.
+     - 0x300, 0x304 and 0x308 are registers now, so the case uses 0x30C,
+       0x380, 0x3A8 and 0x3FC.
    * - ``resets``, case ``axi_reset_mid_traffic``
      - The poisoned page belongs to a second requester (0x0E21), so the
        traffic requester is not blocked before the residue error that the
@@ -555,10 +577,11 @@ The changes to the frozen runs are given in the following table.
 2.10 blocking_traffic (ECO database)
 ------------------------------------
 
-This run sends random traffic on the four ports over 24 requesters with six
-pages each, of which 12% have a poisoned leaf, 4% a poisoned level-3 entry
-and 6% a not-present leaf, judged by the rules of section 2.9. Its cases are
-listed in the following table.
+This run sends random traffic on the four ports over 32 requesters with six
+pages each, judged by the rules of section 2.9. The first page of each
+requester has a poisoned leaf, and of the others 8% have a poisoned leaf, 4%
+a poisoned level-3 entry and 6% a not-present leaf. Its cases are listed in
+the following table.
 
 =========================== ===================================================
 Case                        Checks
@@ -568,9 +591,9 @@ traffic_within_sixteen      12 requesters, 600 requests a port, the table
                             OVERFLOW is never set, and the table read at the
                             end holds every ID that must be held and none
                             that must not
-traffic_beyond_sixteen      24 requesters, the table cleared every 300 to
-                            900 cycles, so that OVERFLOW is set and cleared
-                            in traffic, and the same check of the table
+traffic_beyond_sixteen      32 requesters, the table cleared every 300 to
+                            1,000 cycles, so that OVERFLOW is set in
+                            traffic, and the same check of the table
 counters                    HIT_COUNT + MISS_COUNT as in ``mixed``, WALK_COUNT
                             equal to MISS_COUNT, some requests blocked, and
                             only fabric poison logged
