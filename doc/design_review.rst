@@ -20,8 +20,8 @@ The late change, requester blocking (specification, section 13, and
 interface document, section 8.7), got the same review from the requirements
 and the plan alone, which gave findings R20 to R23. Their fixes stand in the
 specification and the interface document and, for R20 and R21, in the ECO's
-RTL patch. The bench cases that cover them belong to the ECO's own run
-(``+test=blocking``) and are not written yet.
+RTL patch. The bench cases that cover them are in the ECO bench's run
+``+test=blocking`` (test plan, section 2.8).
 
 A finding is serious when its case gives a wrong or lost translation, a
 deadlock, or a missed target, and minor otherwise. The bench cases named in
@@ -223,11 +223,10 @@ is not yet written in the bench, the table says so.
        set when a new ID finds the table full, and while it is set every
        request is answered poisoned at intake. Built as the ECO
        (``eco/rtl.patch``) in the ECO database only.
-     - ``+test=blocking`` of the ECO bench, cases ``block_sixteen``,
-       ``block_seventeen`` and ``block_both_banks`` (test plan, section
-       2.8): planned, not written yet, so that run fails. The frozen runs
-       pass on the ECO database with the blocking model of test plan
-       section 2.9 but never fill the table.
+     - ``+test=blocking`` of the ECO bench, cases ``sixteen_entries``,
+       ``seventeenth_waits``, ``overflow_cleared_table_full`` and
+       ``both_banks_one_free_entry`` (test plan, section 2.8), and
+       ``+test=blocking_traffic`` beyond 16 requesters (section 2.10)
    * - R20
      - Fifteen entries are held and the error log is empty. In one cycle bank
        0 poisons a new ID A and bank 1 a new ID B, each by uncorrectable IOTLB
@@ -242,7 +241,10 @@ is not yet written in the bench, the table says so.
        clear of OVERFLOW acts only when no ID waits and LOST is clear, so
        LOST holds OVERFLOW until a core reset (specification, section 13.2).
        No software enter is needed, and none could name the lost IDs.
-     - bench case to be written (``+test=blocking``)
+     - ``+test=blocking``, cases ``seventeenth_waits``,
+       ``overflow_clear_while_waiting``, ``waiting_takes_freed_entry``,
+       ``walk_after_overflow_waits``, ``entries_and_overflow_in_one_write``,
+       ``both_banks_one_free_entry`` and ``lost_id``
    * - R21
      - Bank 0 decides a POISONED response for ID X at B3 in cycle t. Port 0
        has eight earlier responses ahead of it in its output register and
@@ -260,7 +262,10 @@ is not yet written in the bench, the table says so.
        removed. A poisoned response given after it always enters after the
        clear, and for one given before it the order is free (specification,
        sections 13.4 and 13.6).
-     - bench case to be written (``+test=blocking``)
+     - ``+test=blocking``, cases ``clear_response_held`` and
+       ``clear_meets_entry_N``, and the blocking rules of every ECO run (test
+       plan, section 2.9). No case queues the poisoned response behind eight
+       others.
    * - R22
      - MODE is BYPASS, OVERFLOW is set, and a request arrives whose ID no
        entry holds. Interface section 5.1 answers it OK with the bypass PPN,
@@ -272,7 +277,7 @@ is not yet written in the bench, the table says so.
      - Interface section 5.1 names the overflow bit beside the blocked ID in
        the BYPASS rule, and the BYPASS row of section 8.2 refers to section
        8.7. The RTL already answered such requests POISONED.
-     - bench case to be written (``+test=blocking``)
+     - ``+test=blocking``, case ``seventeenth_waits``
    * - R23
      - The ECO is made on the routed frozen database, whose chains were
        stitched after global placement. Specification section 13 gives the

@@ -439,6 +439,10 @@ table. Figures in brackets are those of seed 6 (``make eco-bench``).
        banks 0 and 1 while ports 2 and 3 send the blocked IDs at full rate.
        At least 2000 hits in 1,000 cycles at a largest latency of 7 (2000
        hits, 2000 blocked answers, latency 7)
+   * - ``blocked_and_translated_on_one_port``
+     - every port sends hits to both banks and requests of blocked IDs at
+       full rate for 600 cycles, so bank responses and intake answers meet
+       in each port's queue, and each is answered once as section 2.9 says
    * - ``clear_strobes``
      - BLOCK_CLEAR bits 15:8 act only with strobe 1 and bits 7:0 only with
        strobe 0, a clear of an entry that is not valid does nothing, cleared
@@ -463,17 +467,22 @@ table. Figures in brackets are those of seed 6 (``make eco-bench``).
      - a core reset in traffic with the table full and OVERFLOW and LOST set:
        every register and the table read their reset values, and the IDs
        blocked before the reset translate after it
+   * - ``held_id_poisoned_again_N``
+     - rule 2 at every entry and both banks: 16 new IDs fill the table in
+       turn, and two walks of each, dispatched before it entered and held at
+       their leaves, then return poisoned from bank 0 and bank 1 and enter
+       nothing. Round 1 takes the complement of each ID of round 0
    * - ``block_with_hits_and_misses_in_flight``
      - ports 1 to 3 send hits and misses of an ID at full rate while two of
        its walks return poisoned on port 0 from both banks. Requests
        dispatched before the entry are translated, every one accepted from
        r + 2 on is POISONED, the second poisoned walk enters nothing, and
        HIT_COUNT + MISS_COUNT rises by the requests that were not blocked
-       (26 misses in flight answered OK, 338 blocked)
+       (28 misses in flight answered OK, 239 blocked)
    * - ``clear_with_requests_in_flight``
-     - the entry is cleared in traffic that still hits a quarantined page of
-       the ID. Requests accepted after the write's response are translated,
-       and the quarantined hit enters the ID again
+     - the entry is cleared in traffic of the ID in which port 0 still hits
+       a quarantined page now and then. Some requests accepted after the
+       write began are translated, and a quarantined hit enters the ID again
    * - ``invalidate_then_clear``
      - once the quarantined pages are invalidated and CMD_BUSY has fallen, a
        clear keeps the ID out under the same traffic

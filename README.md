@@ -235,9 +235,11 @@ files, so `rtl/`, `tb/` and `model/` stay as frozen and `make final` still
 builds the frozen database. `eco/design.json` describes the patched copy
 and `signoff/oeiras_iommu_eco.toml` judges it against the same limits; its
 `[files]` and `[frozen]` tables wait for the physical ECO, which is not done.
-The nine frozen bench runs pass on the ECO sources with the bench changes of
-the test plan, section 2.9, and the run of the new cases (`+test=blocking`)
-is planned there and not written yet.
+The bench of the ECO sources repeats the nine frozen runs with the blocking
+rules and changes of the test plan, section 2.9, and adds `+test=blocking`
+(section 2.8) and `+test=blocking_traffic` (section 2.10). All eleven runs
+pass in `make eco-bench`, with 2000 hits per 1,000 cycles at a hit latency of
+7 cycles in the workload run, and the new runs fail on the frozen RTL.
 
 ## RTL freeze
 
