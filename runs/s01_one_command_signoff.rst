@@ -1,0 +1,86 @@
+=====================================================================
+s01: make signoff from a clean checkout, one command
+=====================================================================
+
+1. Run
+======
+
+A clean clone of commit 3dc7160 with its build folder a new, empty link,
+eight threads (``FLOW_CORES`` and ``SIGNOFF_CORES`` at their default of 8),
+started at 07:22 UTC::
+
+   /usr/bin/time -v make signoff
+
+A first start of the same command on commit 2261c20 stopped at once::
+
+   make: *** No rule to make target '.../build/flow/results/asap7/oeiras_iommu/base/6_final.odb', needed by '.../build/flow/sums/base/eco.sum'.
+
+The routed repair's inputs name the final database, which only the GDS
+rule made, so ``make signoff`` had never worked from an empty folder.
+Commit 3dc7160 gives the database a rule of its own.
+
+The machine was not left to the run alone: a scratch build stopped at
+global route (run b01) shared its first 15 minutes, scratch trials of the
+tree stage (three threads each) ran beside its tree and global-route
+stages, and two helpers' bench and mutant runs (three threads) beside its
+detailed route. A scratch start of the routed repair on r02's database
+was stopped after seven minutes, when the detailed route's memory grew
+past 34 GB.
+
+2. Stages up to detailed routing
+================================
+
+ORFS's own step times and peak memory:
+
+==========================================  ==============  ============
+Step                                        Elapsed         Peak memory
+==========================================  ==============  ============
+Synthesis (1_1 to 1_synth)                  3 min 44 s      0.9 GB
+Floorplan, scan swap, taps, grid (2_1-2_4)  1 min 27 s      1.2 GB
+Placement, scan stitch, spares (3_1-3_5)    11 min 34 s     2.0 GB
+Clock tree and its hooks (4_1)              13 min 38 s     2.6 GB
+Global route and repair (5_1)               21 min 38 s     4.0 GB
+==========================================  ==============  ============
+
+The tree stage's own lines::
+
+   [INFO FLW-0965] Buffered 38 clock leaf nets over 50 ps at the slow corner; 273 clock pins remain over it.
+   [INFO FLW-0813] Scan chains reordered by clock leaf (2496 2496 2496 2497 2496 2496 2497 104 flops): 8310 leaf changes before, 3284 after; 4 unloaded buffers removed.
+   [INFO FLW-0977] core_clk: worst register +79.0 ps off the mean at the slow corner; 134 clock gates moved.
+   [INFO FLW-0958] core_clk: 850 port registers, 0 early and 25 late beyond their limits (scan 30 ps, functional 30 ps), one at a time.
+   [INFO FLW-0963] Inserted 10 axi_clk delay buffers. Gap now -13.5 ps slow, -4.1 ps fast.
+   [INFO RSZ-0046] Found 4155 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6646 hold buffers.
+   [INFO FLW-0988] Reset bypass in shift mode: worst hold 8.0 ps after repair.
+
+At global route: no overflow on any layer (M2 45.1%, M3 39.1%, M4 45.2%
+of their derated capacity), 751 endpoints below the hold margin and 866
+hold buffers, 444 setup endpoints below the 30 ps margin. Hold buffers in
+all: 7,515, against 21,479 in run r02.
+
+Spare cells and free rows (``FLW-0803``): 48 spares in each of five
+clusters, free rows of 80 x 3.24 um beside each intake and 120 x 3.78 um
+beside the register block; the integration notes, section 8, give their
+places.
+
+3. Detailed route
+=================
+
+Started 08:21 UTC. Its first iteration ended with 45,469 violations after
+44 min 59 s, peak 37.1 GB, by rule and layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    771      0    519      0    140      0     22      0
+   EOL                  0   2175      0    454      0    492      0     49      0     14      0      1
+   Metal Spacing      171   1077      0   2457      0   1694      0    210      0    100      0      2
+   Recheck             34   5865      0   3973      0   1342      0    291      0    111      0     14
+   Short                0   3486    149   1044     40   1461     50    196     23    328     11     10
+   eolKeepOut           0  12183      0   1590      0   2615      0    247      0     54      0      3
+
+Run r02 had 43,980 after the same iteration (45 min 6 s), and run rt01,
+r02's placement with this flow's layer adjustments, 36,399 (36 min 1 s).
+The fewer cells did not shorten the first iteration, and M2's end-of-line
+keep-out (12,183) and shorts (3,486) still lead. Where the violations lie
+was not read: the router writes its marker file only at the end, and this
+run did not ask for one an iteration.

@@ -10,11 +10,14 @@ ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
 ![Routed layout of run e07, the design that sign-off judges](runs/e07_routed_repair_port_registers.png)
 
-The design is signed off: the whole sign-off run (`signoff run
-signoff/oeiras_iommu.toml`) of run e07's routed database and GDS ends in
-SIGNOFF PASS, 29 checks passed and none pending (flow of commit 8b1a742).
-`make signoff` has still not run from a clean checkout as one command (see
-below). The table below gives each target of the specification with the
+The design was signed off on run e07: the whole sign-off run (`signoff run
+signoff/oeiras_iommu.toml`) of its routed database and GDS ends in SIGNOFF
+PASS, 29 checks passed and none pending (flow of commit 8b1a742). That
+result came from a base flow of 5 h and a routed repair that routes every
+net again, about 8 h 50 min in all, so it has not been rebuilt in one run.
+The flow has since been changed to close before detailed routing and route
+once (section "Closure in one route" below); its first one-command
+`make signoff` from a clean checkout, run s01, is recorded there. The table below gives each target of the specification with the
 best measured figure, the run that produced it and the commit it was
 measured on.
 
@@ -64,6 +67,41 @@ estimates with ideal clocks and typical-only SRAM views derated by 10%.
 | Threshold-voltage repair (`make eco-vt`) | no cell moved, no wire changed | 3 cells swapped on e07's repair, setup -22.2 to +3.4 ps, hold +1.6 ps at its three-corner view; e06, 5 cells, -11.3 to +3.5 ps; on e03, 13 cells, setup -29.6 to +6.5 ps, hold -18.0 to -12.1 ps (e04) | e07, 8b1a742 |
 
 
+## Closure in one route
+
+The work that the routed repair did after routing now happens before it,
+on estimates checked against sign-off's extraction:
+
+* Hold buffers. In run r02, 17,902 of its 21,479 hold buffers sat behind
+  flop outputs, most of them on shift paths between flops of two clock
+  leaves (median hold slack 4.0 ps at the fast corner, against 18.3 ps
+  within one leaf). The chains are now reordered by clock leaf after the
+  tree (`flow/scan_reorder.tcl`), and the hold margin is 8 ps, from the
+  measured loss between the global-route estimate and sign-off (run h01).
+* Clock tree. Every clock gate whose registers lie more than 20 ps off the
+  clock's mean is moved once after the tree, each port register is then
+  held within 30 ps of the mean on its own, and the reset bypass's hold in
+  shift mode is repaired there too (`flow/cts_post.tcl`).
+* Routing. The global-route adjustments are 0.40 on M2 and 0.35 on M3
+  (run rt01).
+* The late change. Free rows and 240 spare cells stand beside each port
+  intake and the register block (`flow/spares.tcl`, integration notes,
+  section 8).
+* scan_en is timed in shift mode against the shift clock and its port
+  budget; it had been held by case analysis in both modes.
+
+On a trial build (run b01) the hold buffers fell from 21,479 to 8,556 and
+the global-route stage from 1 h 18 min to 21 min, with no overflow. A
+later change, not yet in any full run, repairs hold after the tree with
+the platform's delay cells, which on r02's placement halved the hold cells
+there (3,979 against 7,898).
+
+Run s01 is `make signoff` of commit 3dc7160 from a clean clone with an
+empty build folder, at eight threads. Its stages up to detailed routing
+took 59 min (global route 21 min 38 s, the tree stage 13 min 38 s); the
+detailed route's first iteration ended with 45,469 violations after 45 min
+(r02: 43,980), peak 37.1 GB. Its record is runs/s01_one_command_signoff.rst.
+
 ## Closed and open
 
 Closed: the specification and interface documents (doc/), the design review
@@ -80,14 +118,11 @@ placed database passes lock, placement, sdc, constrained and exceptions.
 The routed repair of run e07 and its whole sign-off run (SIGNOFF PASS; run
 e07's paragraph below) close the routed design.
 
-Open: `make signoff` from a clean checkout as one command (its parts take
-about 8 h 50 min, more than a build session; each part has run from
-committed files), and routing only the changed nets in the routed repair
-(`ECO_ROUTE = changed`, which stops with DRT-1231 in run e05). Raising the
-global-route adjustment to 0.40 on M2 and 0.35 on M3 shortened r02's
-detailed route from 3 h 8 min to 2 h 39 min for 0.8% more wire (run rt01,
-outside the flow, not timed; runs/rt01_route_layer_adjustment.rst); the
-flow does not use it yet. Thin
+Open: `make signoff` from a clean checkout as one command within 5 h and
+ending in SIGNOFF PASS (run s01 above), and routing only the changed nets
+in the routed repair (`ECO_ROUTE = changed`, now the default, which retries
+on DRT-1231 with the named pins' nets routed again; it stopped with
+DRT-1231 in run e05 before that retry existed). Thin
 margins that pass: the clock pin slew of u_walker.fab_req_addr[22], which
 e07's repair moved onto a tree net about 62 um away, is 58.2 ps at TT
 against 60 ps, and hold at FF is +1.6 ps (run e07).
