@@ -107,6 +107,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 #  Routing and reports
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+# The router's markers after every iteration, so that the first
+# iteration's violations can be read by place; ORFS writes them from the
+# fifth only.
+export DETAILED_ROUTE_ARGS  = -verbose 1 -drc_report_iter_step 1
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
