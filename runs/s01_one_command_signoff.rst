@@ -84,3 +84,58 @@ The fewer cells did not shorten the first iteration, and M2's end-of-line
 keep-out (12,183) and shorts (3,486) still lead. Where the violations lie
 was not read: the router writes its marker file only at the end, and this
 run did not ask for one an iteration.
+
+The later iterations, against run r02's:
+
+=========  ==============  ============  ==============  ============
+Iteration  s01 violations  s01 elapsed   r02 violations  r02 elapsed
+=========  ==============  ============  ==============  ============
+0          45,469          44 min 59 s   43,980          45 min 6 s
+1          8,256           1 h 2 min     6,884           1 h 4 min
+2          7,047           50 min 20 s   5,243           47 min 36 s
+3          439             29 min 40 s   183             27 min 4 s
+4          21              8 min 40 s    8               3 min 56 s
+5          4               2 min 17 s    0               10 s
+6          4               40 s
+=========  ==============  ============  ==============  ============
+
+Peak memory 39.8 GB, as in r02. The four left after iteration 6, from the
+router's report of iteration 5 (``5_route_drc.rpt-5.rpt``), all lie 8 to
+12 um from the south edge, above the free rows of intakes 0 and 2::
+
+   violation type: Short
+           srcs: net:net12397 net:net10118
+           bbox = (111.7390, 8.2440) - (111.8750, 8.2620) on Layer M2
+   violation type: Metal Spacing
+           srcs: net:net13395 net:VSS
+           bbox = (337.3050, 11.3230) - (337.3200, 11.3570) on Layer M3
+   violation type: Metal Spacing
+           srcs: net:net13932 net:VDD
+           bbox = (332.0970, 8.3530) - (332.1000, 8.3870) on Layer M3
+   violation type: Metal Spacing
+           srcs: net:_031293_ net:VSS
+           bbox = (321.1050, 9.7030) - (321.1200, 9.7370) on Layer M3
+
+The seventh iteration (stubborn tiles) was still running at 11:50 UTC,
+3 h 29 min into the detailed route; the record was written then. Neither
+the cells nor the wires at those four places were read yet.
+
+4. Pictures
+===========
+
+``s01_one_command_signoff.png`` is the global-routed database (units
+coloured, free rows red). ``s01_congestion_m4.png`` is M4's global-route
+usage per gcell (``make flow-congestion`` with ``CONGESTION_LAYERS=M4``):
+the dense band runs along the middle of the block, under the walker and
+the bank logic, and along the SRAMs' pin fronts. M4 is shown because the
+worst layer of each gcell, as the router stores usage, is full wherever
+cells stand (the M2 pins and rails count as used).
+
+5. Not yet known
+================
+
+The rest of the run (fill, final report, sign-off's extraction, the routed
+repair with only the changed nets routed again, the threshold-voltage
+repair, sign-off and the own checks) had not run when this record was
+written. Its wall time already exceeds the 5 h that the closure asks for:
+59 min to detailed routing and more than 3 h 29 min in it.
