@@ -22,4 +22,4 @@ e07_routed_repair_port_registers,eco_vt 6_final sign-off (8b1a742 flow; ECO_ROUT
 rt01_route_layer_adjustment,5_2_route of r02 global route again (scratch; not timed),n/a,n/a,n/a,0 at 0.40/0.35 on M2/M3 (37 at 0.60/0.45/0.35),36399 after iteration 0 then 0 in 2 h 39 min (r02: 43980; 3 h 8 min),n/a
 h01_hold_buffer_sources,r02's 5_1_grt and sign-off extraction read back (scratch; no new layout),n/a,n/a,n/a,n/a,n/a,n/a
 b01_tree_stage_trial,5_1_grt (1ac6b2e tree stage; stopped before detailed route),+10.4 placement estimate,0.0,n/a,0,n/a,14338
-s01_one_command_signoff,5_2_route in progress (make signoff of 3dc7160 from a clean clone),n/a,n/a,n/a,0,4 after iteration 6 (45469 after iteration 0),n/a
+s01_one_command_signoff,5_2_route (make signoff of 3dc7160 from a clean clone; later stages running),n/a,n/a,n/a,0,0 after iteration 7 in 3 h 34 min (45469 after iteration 0),n/a

@@ -97,7 +97,11 @@ Iteration  s01 violations  s01 elapsed   r02 violations  r02 elapsed
 4          21              8 min 40 s    8               3 min 56 s
 5          4               2 min 17 s    0               10 s
 6          4               40 s
+7          0               14 min 34 s
 =========  ==============  ============  ==============  ============
+
+The detailed route ended clean after 3 h 33 min 45 s (r02: 3 h 7 min 57 s
+of router time, 3 h 15 min for the step).
 
 Peak memory 39.8 GB, as in r02. The four left after iteration 6, from the
 router's report of iteration 5 (``5_route_drc.rpt-5.rpt``), all lie 8 to
@@ -116,9 +120,8 @@ router's report of iteration 5 (``5_route_drc.rpt-5.rpt``), all lie 8 to
            srcs: net:_031293_ net:VSS
            bbox = (321.1050, 9.7030) - (321.1200, 9.7370) on Layer M3
 
-The seventh iteration (stubborn tiles) was still running at 11:50 UTC,
-3 h 29 min into the detailed route; the record was written then. Neither
-the cells nor the wires at those four places were read yet.
+The seventh iteration (stubborn tiles) cleared them in 14 min 34 s.
+Neither the cells nor the wires at those four places were read.
 
 4. Pictures
 ===========
@@ -138,4 +141,4 @@ The rest of the run (fill, final report, sign-off's extraction, the routed
 repair with only the changed nets routed again, the threshold-voltage
 repair, sign-off and the own checks) had not run when this record was
 written. Its wall time already exceeds the 5 h that the closure asks for:
-59 min to detailed routing and more than 3 h 29 min in it.
+59 min to detailed routing and 3 h 34 min in it.
