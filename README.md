@@ -99,13 +99,13 @@ there (3,979 against 7,898).
 Run s01 is `make signoff` of commit 3dc7160 from a clean clone with an
 empty build folder, at eight threads. Its stages up to detailed routing
 took 59 min (global route 21 min 38 s, the tree stage 13 min 38 s). The
-detailed route took as long as r02's: 45,469 violations after its first
+detailed route took longer than r02's: 45,469 violations after its first
 iteration (r02: 43,980), 4 left after the sixth next to two of the free
-rows, clean after the seventh, 3 h 33 min 45 s in all, peak 39.8 GB. That
-is already past the 5 h that the
-closure aims at, before the routed repair and sign-off, so the detailed
-route is now the part to shorten. Its record, written while the run went
-on, is runs/s01_one_command_signoff.rst.
+rows, clean after the seventh, 3 h 33 min 45 s in all (r02: 3 h 8 min),
+peak 39.8 GB. With 4 h 33 min spent before the routed repair and sign-off,
+the run cannot meet the 5 h that the closure aims at, so the detailed route
+is now the part to shorten. Its record, written while the run went on, is
+runs/s01_one_command_signoff.rst.
 
 ## Closed and open
 
