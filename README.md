@@ -310,7 +310,8 @@ database and the floorplan and scan target check with its bad-input test.
 On a clean clone of 01f9411 with an empty HOME it passed in 885 s, while
 `make final` ran beside it on a machine whose build folder had been lost
 (run r02); on a clean clone of b41140e with an empty HOME, in 975 s
-(after run e07).
+(after run e07); on a clean clone of 65b93f3 with an empty HOME, in
+1,139 s, beside run s01.
 
 | Command          | What it does                                                        |
 |------------------|---------------------------------------------------------------------|
