@@ -75,3 +75,77 @@ eco-bench: $(ECO_TB_BINARY)
 eco-trial-synth: $(ECO_SOURCE_DIR)/.patched
 	eco/trial_synth.sh frozen design.json build/eco/synth
 	eco/trial_synth.sh eco $(ECO_DESIGN) build/eco/synth
+
+# ----------------------------------------------------------------------------
+# Netlist patch into the start database
+# ----------------------------------------------------------------------------
+# The late RTL is synthesized with the flow's own settings as variant late,
+# its cones are compared with the frozen synthesis, and the changed and new
+# ones are copied into the start database. ECO_START is the signed-off
+# routed database unless named, with its SDC beside it.
+.PHONY: late-synth late-measure late-change-place late-change-check late-change-faults
+
+LATE_VARIANT   := late
+LATE_WORK      := build/eco/late
+LATE_RESULTS    = $(FLOW_WORK)/results/asap7/oeiras_iommu/$(LATE_VARIANT)
+LATE_NETLIST    = $(LATE_RESULTS)/1_2_yosys.v
+LATE_FROZEN    ?= $(FLOW_RESULTS)/1_2_yosys.v
+ECO_START      ?= $(FLOW_RESULTS)/6_final.odb
+ECO_START_SDC  ?= $(basename $(ECO_START)).sdc
+LATE_CORES     ?= 2
+LATE_RTL        = $(shell python3 -c 'import json; print(" ".join("$(CURDIR)/" + f for f in json.load(open("$(ECO_DESIGN)"))["files"]))')
+LATE_SCRIPTS   := eco/late_cones.py eco/late_netlist.py
+
+LATE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  OEIRAS_ROOT=$(FLOW_ROOT) \
+  WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(LATE_VARIANT) \
+  SDC_FILE=$(FLOW_SDC) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  NUM_CORES=$(LATE_CORES)
+
+late-synth: $(LATE_NETLIST)
+
+# The patched copy is made again whenever this file changes, so synthesis
+# follows a sum of the sources' content and not their times.
+$(LATE_WORK)/synth.sum: $(ECO_SOURCE_DIR)/.patched FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(LATE_ORFS)'; sha256sum $(LATE_RTL) $(FLOW_SETTINGS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LATE_NETLIST): $(LATE_WORK)/synth.sum
+	$(LATE_ORFS) VERILOG_FILES="$(LATE_RTL)" do-yosys-canonicalize do-yosys do-1_synth
+
+late-measure: $(LATE_WORK)/match.json
+
+$(LATE_WORK)/match.json: $(LATE_FROZEN) $(LATE_NETLIST) $(LATE_SCRIPTS)
+	mkdir -p $(LATE_WORK)
+	python3 eco/late_cones.py measure $(LATE_FROZEN) $(LATE_NETLIST) $(LATE_WORK)
+
+$(LATE_WORK)/start.dump: $(ECO_START) flow/late_dump.tcl eco/late_start.tcl
+	mkdir -p $(LATE_WORK)
+	ECO_START=$(abspath $(ECO_START)) LATE_DUMP=$(abspath $@) OEIRAS_ROOT=$(CURDIR) \
+	  openroad -no_init -no_splash -exit eco/late_start.tcl > $(LATE_WORK)/start_dump.log 2>&1
+
+$(LATE_WORK)/patch.tcl: $(LATE_WORK)/match.json $(LATE_WORK)/start.dump eco/late_patch.py $(LATE_SCRIPTS)
+	python3 eco/late_patch.py $(LATE_FROZEN) $(LATE_NETLIST) $(LATE_WORK)/match.json $(LATE_WORK)/start.dump $@
+
+late-change-place: $(LATE_RESULTS)/late_placed.odb
+
+$(LATE_RESULTS)/late_placed.odb: $(LATE_WORK)/patch.tcl flow/late_change.tcl flow/late_dump.tcl
+	rm -f $@
+	$(LATE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/late_change.tcl RUN_LOG_NAME_STEM=late_change \
+	  ECO_START=$(abspath $(ECO_START)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) \
+	  LATE_PATCH=$(abspath $(LATE_WORK)/patch.tcl)
+	@test -s $@
+
+# Changed and new cone ends are proven against the late netlist, and every
+# other one must be as in the start database.
+late-change-check: $(LATE_RESULTS)/late_placed.odb
+	python3 eco/late_cones.py check $(LATE_NETLIST) $(LATE_WORK)/start.dump \
+	  $(LATE_RESULTS)/late_placed.dump $(LATE_WORK)/match.json $(LATE_WORK)/check
+
+# The check must fail on each fault planted in a copy of the patched dump.
+late-change-faults: late-change-check
+	tests/cases/late_check_bad_input.sh $(LATE_WORK) $(LATE_NETLIST) $(LATE_RESULTS)/late_placed.dump

@@ -41,6 +41,11 @@ def unit_of(name):
     return "other"
 
 
+def module_of(name):
+    match = re.match(r"(g_port\[\d\]\.u_[a-z]+|g_bank\[\d\]\.u_bank|u_regs\.u_[a-z_]+|u_[a-z_]+)", name)
+    return match.group(1) if match else "top"
+
+
 def tcl(value):
     """A Tcl list element for a name with brackets, dollars or backslashes."""
     text = str(value)
@@ -103,6 +108,7 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
 
     def new_name(cell_name):
         return renames.get(cell_name, cell_name)
+
     added = set(match["added"]) | set(match["gates_added"])
 
     # Nets of the frozen netlist by cone, with the database net of each
@@ -158,6 +164,8 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
         cells = {}
         candidates = set()
         reused = collections.Counter()
+        origins = collections.Counter()
+        origin = [""]
         new_nets = {}
 
         def reference(net, unit):
@@ -204,6 +212,7 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
                 for output_pin in driver.outputs:
                     pins[output_pin] = ("new", new_nets.setdefault(driver.pins[output_pin], len(new_nets)))
                 cells[driver_name] = (driver.type, unit, pins)
+                origins[origin[0]] += 1
             return ("new", new_nets[net])
 
         sys.setrecursionlimit(100000)
@@ -217,6 +226,7 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
         for key in match["changed"] + match["new"]:
             kind, name = key.split(":", 1)
             unit = unit_of(name)
+            origin[0] = module_of(name)
             target = reference(late_sinks[key], unit)
             if kind == "D":
                 cell = late_registers[name]
@@ -241,7 +251,7 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
             elif kind == "O":
                 ports.append((name, target))
 
-        return cells, reused, sinks, ports, flops, gates, candidates
+        return cells, reused, sinks, ports, flops, gates, candidates, origins
 
     # Each candidate pair is proven once. A refused pair is not taken again,
     # and a late net refused twice is copied, which brings its inputs in as
@@ -251,7 +261,7 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
     proven = set()
     failures = collections.Counter()
     for attempt in range(1, 21):
-        cells, reused, sinks, ports, flops, gates, candidates = build()
+        cells, reused, sinks, ports, flops, gates, candidates, origins = build()
         fresh = sorted(pair for pair in candidates if pair not in proven)
         keys = [f"N:{index}" for index in range(len(fresh))]
         frozen_nets = {key: pair[1] for key, pair in zip(keys, fresh)}
@@ -315,6 +325,8 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
         }
         for unit, count in sorted(by_unit.items()):
             summary[f"logic_cells_{unit}"] = count
+        for module, count in sorted(origins.items()):
+            summary[f"logic_cells_for_{module}"] = count
         for key, value in summary.items():
             handle.write(f"  {key} {value}\n")
         handle.write("}\n")

@@ -28,6 +28,16 @@ utl::info FLW 700 "Patch: [llength $late_cells] logic cells, [llength $late_flop
 # ------------------------------------------------------------------------------
 #  Start state
 # ------------------------------------------------------------------------------
+# The database escapes the brackets of instance names, the patch does not.
+proc plain_name {inst} {
+  return [string map {\\[ [ \\] ]} [$inst getName]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -59,6 +69,8 @@ set start_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set start_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 701 [format "Start at the placement estimate: setup %.1f ps, hold %.1f ps." \
   $start_setup $start_hold]
+report_tns -digits 1
+report_design_area
 
 # ------------------------------------------------------------------------------
 #  Free rows
@@ -66,15 +78,6 @@ utl::info FLW 701 [format "Start at the placement estimate: setup %.1f ps, hold 
 # The block property free_rows lists them as spares.tcl left them. A
 # database from before that property gets its free rows back from the
 # one-row blockages, each group named after the spare cluster nearest it.
-proc plain_name {inst} {
-  return [string map {\\[ [ \\] ]} [$inst getName]]
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set free_rows {}
 set property [odb::dbStringProperty_find $block free_rows]
 if {$property ne "NULL"} {
@@ -196,7 +199,7 @@ dict for {unit cells} $by_unit {
     set y 0
     set count 0
     foreach inst [$block getInsts] {
-      if {[string first $prefix [$inst getName]] != 0} { continue }
+      if {[string first $prefix [plain_name $inst]] != 0} { continue }
       lassign [centre $inst] cx cy
       set x [expr {$x + $cx}]
       set y [expr {$y + $cy}]
@@ -853,6 +856,8 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 727 [format "Patched at the placement estimate: setup %.1f ps, hold %.1f ps (start %.1f, %.1f)." \
   $setup $hold $start_setup $start_hold]
+report_tns -digits 1
+report_design_area
 
 # The new flops' data pins and outputs, found through the database since
 # their names hold brackets
