@@ -22,3 +22,4 @@ e07_routed_repair_port_registers,eco_vt 6_final sign-off (8b1a742 flow; ECO_ROUT
 rt01_route_layer_adjustment,5_2_route of r02 global route again (scratch; not timed),n/a,n/a,n/a,0 at 0.40/0.35 on M2/M3 (37 at 0.60/0.45/0.35),36399 after iteration 0 then 0 in 2 h 39 min (r02: 43980; 3 h 8 min),n/a
 h01_hold_buffer_sources,r02's 5_1_grt and sign-off extraction read back (scratch; no new layout),n/a,n/a,n/a,n/a,n/a,n/a
 b01_tree_stage_trial,5_1_grt (1ac6b2e tree stage; stopped before detailed route),+10.4 placement estimate,0.0,n/a,0,n/a,14338
+l01_late_change_patch_prototype,late_placed (netlist patch of b01 5_1_grt; placement estimate; not repaired or routed),-2154.3,-1236670.0,-185.2,n/a,n/a,15524
