@@ -281,6 +281,17 @@ rules and changes of the test plan, section 2.9, and adds `+test=blocking`
 pass in `make eco-bench`, with 2000 hits per 1,000 cycles at a hit latency of
 7 cycles in the workload run, and the new runs fail on the frozen RTL.
 
+The physical ECO is a prototype (run l01, `make late-change-place`): it
+synthesizes the changed design, finds the 1,868 of 20,078 cone ends whose
+function changed (structure, simulation, then an ABC proof), copies those
+cones into a start database onto proven nets and sweeps the dead gates. On
+run b01's global-routed database it added 12,672 cells and removed 5,443,
+moved no start cell, and every patched end is proven equal to the changed
+netlist; it is neither repaired nor routed (setup -2,154 ps at the
+placement estimate), and the patch, half of it the response queues' input
+muxes that synthesis rebuilt, is larger than the free rows
+(runs/l01_late_change_patch_prototype.rst).
+
 ## RTL freeze
 
 The RTL is frozen at commit 03fde78. From there on an RTL change needs a
