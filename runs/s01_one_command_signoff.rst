@@ -123,7 +123,37 @@ router's report of iteration 5 (``5_route_drc.rpt-5.rpt``), all lie 8 to
 The seventh iteration (stubborn tiles) cleared them in 14 min 34 s.
 Neither the cells nor the wires at those four places were read.
 
-4. Pictures
+4. The routed repair, on sign-off's extraction
+===============================================
+
+Fill, the final report and GDS followed, then sign-off's extraction of the
+routed database (``signoff run --only parasitics``, 541 s) and the routed
+repair with only the changed nets routed again (``ECO_ROUTE = changed``).
+Its lines::
+
+   [INFO FLW-0990] Routed: setup -29.1 ps, hold -7.5 ps, 104 clock pins over 55 ps.
+   [INFO FLW-0991] Buffered 17 clock leaf nets.
+   [INFO FLW-0977] core_clk: worst register +41.7 ps off the mean at the slow corner; 0 clock gates moved.
+   [INFO FLW-0958] core_clk: 850 port registers, 0 early and 1 late beyond their limits (scan 30 ps, functional 45 ps), one at a time.
+   [INFO FLW-0943] axi_clk at the crossing registers: 18.1 ps slow, 18.5 ps fast below core_clk.
+   [INFO FLW-0990] Clock network repaired: setup -29.1 ps, hold -24.3 ps, 23 clock pins over 55 ps.
+   [INFO FLW-0995] Buffered 89 input hold endpoints.
+   [INFO RSZ-0032] Inserted 420 hold buffers.
+   [INFO FLW-0992] Repair added or resized 599 cells and swapped the threshold voltage of 19.
+   [INFO FLW-0993] Removed the wires of 605 nets.
+   [INFO FLW-0996] Kept the wires of 95429 nets.
+   [INFO FLW-0990] Placed repair (extraction and estimate): setup 10.3 ps, hold 8.0 ps, 23 clock pins over 55 ps.
+
+Against run r02's routed database (e07's repair): setup -29.1 ps against
+-23.7, hold -7.5 against -14.1, 104 clock pins over 55 ps at the slow
+corner against 105, and 599 cells added or resized against 770. The worst
+port register at sign-off's extraction, +41.7 ps, stands within the 50 ps
+limit without a move. The changed nets' detailed route then started; its
+first iteration passes over the whole die (2,165 violations at half way,
+39.8 GB), so the one-command run was still in the routed repair when this
+record was last written, about 5 h 30 min after its start.
+
+5. Pictures
 ===========
 
 ``s01_one_command_signoff.png`` is the global-routed database (units
@@ -134,7 +164,7 @@ the bank logic, and along the SRAMs' pin fronts. M4 is shown because the
 worst layer of each gcell, as the router stores usage, is full wherever
 cells stand (the M2 pins and rails count as used).
 
-5. Not yet known
+6. Not yet known
 ================
 
 The rest of the run (fill, final report, sign-off's extraction, the routed
