@@ -148,10 +148,12 @@ Against run r02's routed database (e07's repair): setup -29.1 ps against
 -23.7, hold -7.5 against -14.1, 104 clock pins over 55 ps at the slow
 corner against 105, and 599 cells added or resized against 770. The worst
 port register at sign-off's extraction, +41.7 ps, stands within the 50 ps
-limit without a move. The changed nets' detailed route then started; its
-first iteration passes over the whole die (2,165 violations at half way,
-39.8 GB), so the one-command run was still in the routed repair when this
-record was last written, about 5 h 30 min after its start.
+limit without a move. The changed nets' detailed route then started. Its
+first iteration passed over the whole die and ended with 6,184 violations
+after 39 min 47 s, peak 42.1 GB: routing 605 nets again cost as much time
+and memory as a full pass. The one-command run was in that route's second
+iteration when this record was last written, 5 h 51 min after its start,
+and the session's end stops it there.
 
 5. Pictures
 ===========
