@@ -4,7 +4,9 @@
 
 SHELL          := /bin/bash
 CONFIG         := signoff/oeiras_iommu.toml
-SIGNOFF_CORES  ?= 8
+# make signoff has the machine to itself: sign-off takes twelve threads, and
+# its own checks run beside it.
+SIGNOFF_CORES  ?= 12
 
 .PHONY: all help ci ci-function ci-early ci-targets signoff signoff-own
 
@@ -38,12 +40,13 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The function checks run beside the flow, six threads and eight.
 CI_SIGNOFF_CORES ?= 6
+CI_FLOW_CORES    ?= 8
 
 # The flow is started without -j, since ORFS would run its synthesis steps
 # side by side under a job server.
 ci:
 	@$(MAKE) --no-print-directory ci-function SIGNOFF_CORES=$(CI_SIGNOFF_CORES) & function=$$!; \
-	$(MAKE) --no-print-directory ci-early ci-targets SIGNOFF_CORES=$(CI_SIGNOFF_CORES); flow=$$?; \
+	$(MAKE) --no-print-directory ci-early ci-targets SIGNOFF_CORES=$(CI_SIGNOFF_CORES) FLOW_CORES=$(CI_FLOW_CORES); flow=$$?; \
 	wait $$function; function=$$?; \
 	echo "ci: function checks exit $$function, flow checks exit $$flow"; \
 	test $$function -eq 0 && test $$flow -eq 0

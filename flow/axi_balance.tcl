@@ -156,7 +156,9 @@ proc ::axi_balance::add_buffer {} {
 
 # Adds buffers while one more brings the slow corner's gap nearer zero and
 # the fast corner stays within the limit.
-proc ::axi_balance::balance {{limit_ps 30.0}} {
+# Buffers are added only when axi_clk lies more than start_ps below
+# core_clk at the slow corner.
+proc ::axi_balance::balance {{limit_ps 30.0} {start_ps 0.0}} {
   variable added
   set crossing [crossing]
   utl::info FLW 942 [format "Crossing registers: %d of core_clk, %d of axi_clk." \
@@ -167,7 +169,7 @@ proc ::axi_balance::balance {{limit_ps 30.0}} {
   set step 0.0
   while {$added < 4} {
     if {$step > 0 && $slow < $step / 2} { break }
-    if {$step == 0 && $slow <= 0} { break }
+    if {$step == 0 && $slow <= $start_ps} { break }
     # The new net has no parasitics; every other net keeps the extraction.
     add_buffer
     set before $slow

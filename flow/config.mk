@@ -89,18 +89,26 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold slack lost between the global-route estimate and sign-off's
 # extraction, over the 3,443 endpoints that repair had left within 8 to
 # 14 ps (run r02): 1.8% lost more than 10 ps, 3.8% more than 8 and 7.6%
-# more than 5. At 8 ps the routed repair is left about 4% of them.
-export HOLD_SLACK_MARGIN      = 8
+# more than 5. At 8 ps, run s01's routed database missed hold at FF on 18
+# endpoints by up to 6.3 ps at sign-off (a loss of up to 14.3 ps), so the
+# margin is 12: the routed repair swaps threshold voltages and adds no
+# hold buffer where it can.
+export HOLD_SLACK_MARGIN      = 12
 # The first routed database lost up to 41 ps of setup slack and met the
 # 320 ps slew limit at the estimate on pins that missed it once extracted
-# (run p07). Repair aims 30 ps above zero slack and 20% inside the slew and
-# capacitance limits.
+# (run p07). Repair aims 30 ps above zero slack and 30% inside the slew
+# limit: at 20%, three data pins of run s01 read 325 ps at SS on sign-off's
+# extraction. Capacitance stays 20% inside.
 export SETUP_SLACK_MARGIN     = 30
-export SLEW_MARGIN            = 20
+export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 # Clock leaf sinks over this slew at the slow corner and the placement
 # estimate get a buffer of their own after the tree (cts_post.tcl).
 export OEIRAS_CLOCK_LEAF_SLEW = 50
+# Those sinks are split into groups no wider than this, in um, each with a
+# buffer of its own (run s01: one buffer for sinks 100 um apart left them
+# at 72.3 ps at TT).
+export OEIRAS_CLOCK_LEAF_SPAN = 25
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------

@@ -99,36 +99,70 @@ foreach pin [all_registers -clock_pins] {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
+
+# One buffer for all of a net's slow sinks left them over 60 ps at TT on
+# sign-off's extraction of run s01 where they lay apart: clock_leaf_net_29
+# fed data_read_b1 and b2 of three ways of bank 1 from their centre, up to
+# 72.3 ps at TT. The sinks are therefore split into groups no wider than
+# OEIRAS_CLOCK_LEAF_SPAN in x or y, each with a buffer at its centre.
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc leaf_groups {pins span} {
+  set xs [lmap pin $pins { lindex [pin_location $pin] 0 }]
+  set ys [lmap pin $pins { lindex [pin_location $pin] 1 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || ($width <= $span && $height <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap pin $pins { list $pin [lindex [pin_location $pin] $axis] }]]
+  set half [expr {[llength $sorted] / 2}]
+  set low  [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 0 }]
+  set high [lmap item [lrange $sorted $half end] { lindex $item 0 }]
+  return [concat [leaf_groups $low $span] [leaf_groups $high $span]]
+}
+
+set leaf_span $::env(OEIRAS_CLOCK_LEAF_SPAN)
 set leaf_buffers 0
+set leaf_nets 0
 dict for {net pins} $leaves {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  incr leaf_nets
+  foreach group [leaf_groups $pins $leaf_span] {
+    set x 0.0
+    set y 0.0
+    foreach pin $group {
+      lassign [pin_location $pin] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $group -location [list $x $y] \
+      -buffer_name clock_leaf_buffer_${leaf_buffers}_ -net_name clock_leaf_net_${leaf_buffers}_
+    # insert_buffer may append a number to the names it is given, so the new
+    # net is taken from a load pin, and its driver must be a new buffer.
+    set new_net [[sta::sta_to_db_pin [lindex $group 0]] getNet]
+    set driver [[lindex [lmap iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0] getInst]
+    if {![string match clock_leaf_buffer* [$driver getName]]} {
+      utl::error FLW 966 "Clock leaf net [$new_net getName] is driven by [$driver getName], not by a new buffer."
+    }
+    $new_net setSigType CLOCK
+    incr leaf_buffers
   }
-  set x [expr {$x / [llength $pins]}]
-  set y [expr {$y / [llength $pins]}]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name clock_leaf_buffer_${leaf_buffers}_ -net_name clock_leaf_net_${leaf_buffers}_
-  # insert_buffer may append a number to the names it is given, so the new
-  # net is taken from a load pin, and its driver must be a new buffer.
-  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  set driver [[lindex [lmap iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0] getInst]
-  if {![string match clock_leaf_buffer* [$driver getName]]} {
-    utl::error FLW 966 "Clock leaf net [$net getName] is driven by [$driver getName], not by a new buffer."
-  }
-  $net setSigType CLOCK
-  incr leaf_buffers
 }
 estimate_parasitics -placement
 set still_over 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $leaf_slew_limit} { incr still_over }
 }
-utl::info FLW 965 "Buffered $leaf_buffers clock leaf nets over [format %.0f $leaf_slew_limit] ps at the slow corner; $still_over clock pins remain over it."
+utl::info FLW 965 "Buffered $leaf_nets clock leaf nets over [format %.0f $leaf_slew_limit] ps at the slow corner with $leaf_buffers buffers; $still_over clock pins remain over it."
 
 # ------------------------------------------------------------------------------
 #  Scan chains by clock leaf
@@ -308,6 +342,13 @@ if {[llength $bypass_paths] > 0} {
 }
 utl::info FLW 988 [format "Reset bypass in shift mode: worst hold %.1f ps after repair." \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# test_mode is a case constant in both readings of the flow constraints, so
+# no repair_design saw its net: in run s01 the port buffer drove it to both
+# reset synchronizers' bypass gates with 366 ps of slew at SS on sign-off's
+# extraction, against the 320 ps limit. Slew and capacitance are repaired
+# here with test_mode free, before the flow constraints are read again.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source $::env(OEIRAS_SDC)
 set_propagated_clock [all_clocks]
 

@@ -47,8 +47,11 @@ proc eco_report {label} {
 }
 
 # The specification limits clock slew to 60 ps at the typical corner. The
-# flow has no typical corner, so the slow corner is held to 55 ps.
-set ::eco_clock_slew 55.0
+# flow has no typical corner, so the slow corner is held to 78 ps: on
+# sign-off's extraction of run s01, clock pins behind long leaf wires read
+# 1.39 times their TT slew at SS (100.7 against 72.3 ps), so 60 ps at TT
+# is about 83 ps at SS there.
+set ::eco_clock_slew 78.0
 eco_report "Routed"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -156,8 +159,12 @@ if {[::eco_scan_ports::move $late] > 0} {
 # ------------------------------------------------------------------------------
 #  axi_clk to core_clk's mean at the crossing registers
 # ------------------------------------------------------------------------------
+# A buffer is added only where axi_clk lies more than 25 ps below core_clk:
+# run s01's routed database lay 18.1 ps below, and none of its sign-off
+# misses crossed between the clocks (the worst five of each mode and corner
+# read).
 source $::env(OEIRAS_ROOT)/flow/axi_balance.tcl
-::axi_balance::balance
+::axi_balance::balance 30.0 25.0
 ::eco_estimate::refresh
 eco_constraints
 eco_report "Clock network repaired"
@@ -165,14 +172,20 @@ eco_report "Clock network repaired"
 # ------------------------------------------------------------------------------
 #  Slew, setup and hold
 # ------------------------------------------------------------------------------
-repair_design -slew_margin 10 -cap_margin 10
+# Every net the repair adds is routed again, and the router passes over the
+# whole die for even a few of them (39 min 47 s for 605 nets in run s01),
+# so the repairs here act on sign-off's own misses only, with no margin;
+# what a threshold-voltage swap can mend is left to the second repair
+# (flow/eco_vt.tcl), which changes no wire.
+repair_design -slew_margin 0 -cap_margin 0
 
 # Sign-off takes an input's hold budget from a register of its own choice,
-# up to 6 ps later than the flow's. Inputs within 10 ps of a hold miss get
-# a buffer at their load pin.
+# up to 6 ps later than the flow's, and the flow constraints hold the data
+# inputs 10 ps earlier than sign-off does. Inputs that miss hold under them
+# get a buffer at their load pin.
 set input_buffers 0
 set input_loads {}
-foreach path [find_timing_paths -path_delay min -from [all_inputs] -slack_max 10 \
+foreach path [find_timing_paths -path_delay min -from [all_inputs] -slack_max 0 \
                 -group_path_count 1000 -endpoint_path_count 1] {
   lappend input_loads [$path pin]
 }
@@ -187,12 +200,10 @@ foreach pin $input_loads {
 }
 utl::info FLW 995 "Buffered $input_buffers input hold endpoints."
 
-# The nets that are routed again, and their neighbours, move by a few ps
-# (with ECO_ROUTE = all, every path does), so repair aims above zero. On
-# sign-off's extraction of run p09, 25 endpoints lay within 10 ps of a setup
-# miss at the slow corner and 483 within 8 ps of a hold miss at the fast one.
-repair_timing -setup -setup_margin 10 -max_buffer_percent 1
-repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+# Setup and hold are left to the threshold-voltage repair. On sign-off's
+# extraction of run s01's routed database, 21 endpoints missed setup at
+# func/SS (worst -29.1 ps) and 18 missed hold at FF (worst -6.3 ps); this
+# step's former margins of 10 and 8 ps had added or resized 599 cells there.
 
 # ------------------------------------------------------------------------------
 #  Reset bypass in shift mode
@@ -225,14 +236,14 @@ proc eco_reset_bypass_constraints {} {
 }
 eco_reset_bypass_constraints
 set bypass_paths [find_timing_paths -path_delay min -from [get_ports {core_rst_n axi_rst_n}] \
-                    -slack_max 8 -group_path_count 1000 -endpoint_path_count 1]
-utl::info FLW 986 "Reset bypass in shift mode: [llength $bypass_paths] endpoints within 8 ps of a hold miss."
+                    -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+utl::info FLW 986 "Reset bypass in shift mode: [llength $bypass_paths] endpoints below 0 ps of hold."
 foreach path [lrange $bypass_paths 0 9] {
   utl::info FLW 987 [format "  %s: hold slack %.1f ps" [get_full_name [$path pin]] \
     [sta::time_sta_ui [$path slack]]]
 }
 if {[llength $bypass_paths] > 0} {
-  repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 1
 }
 set bypass_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 988 [format "Reset bypass in shift mode: worst hold %.1f ps after repair." $bypass_worst]
@@ -362,8 +373,14 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) 
 # e05, on scan inputs and scan enables). The pins are read from this run's
 # log, their nets lose their wires and get their guides back, and the
 # route starts again, at most three times.
+# With no net to route again (threshold-voltage swaps alone), the router is
+# not started: on run s01's database a route of 605 changed nets took
+# 39 min 47 s for its first iteration, as long as a pass of the whole die.
 set seen_pins {}
-for {set attempt 1} {1} {incr attempt} {
+if {$rerouted == 0} {
+  utl::info FLW 824 "No net lost its wires: detailed routing is skipped."
+}
+for {set attempt 1} {$rerouted > 0} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
     break
   }

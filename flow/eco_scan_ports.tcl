@@ -37,7 +37,11 @@ namespace eval ::eco_scan_ports {
   # 56 core_clk port registers of +30.6 to +39.7 ps, which sign-off had
   # passed on e06, 45 of them onto one tree net (clknet_5_26_0): run e02
   # had moved 56 registers onto two leaves and broken the clock slew limit.
-  variable margin_ps 20.0
+  # A move sends the register's clock net to the router again, which
+  # passes over the whole die (run s01), so from run s02 on scan-port
+  # registers too keep only 5 ps of the limit: sign-off holds every port
+  # register to the same 5% of the period.
+  variable margin_ps 5.0
   variable functional_margin_ps 5.0
   # No tree net takes more than this many moved registers.
   variable per_net 4

@@ -22,9 +22,20 @@ FLOW_SUMS    = $(FLOW_WORK)/sums/$(FLOW_VARIANT)
 # scan twin. SDF cells stay usable, so that the resizer can size the scan
 # flops that the swap puts in; synthesis maps no flop to them.
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
-FLOW_CORES    ?= 8
+# Fourteen threads: the run has the machine (15 cores) to itself, and with
+# jemalloc the detailed route's memory stays near half of the 48 GB.
+FLOW_CORES    ?= 14
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# OpenROAD under glibc's allocator kept the detailed route's freed memory:
+# run s01 peaked at 39.8 GB at eight threads. Under jemalloc (Debian's
+# libjemalloc2) the first iteration of s01's route, started again at
+# fourteen threads, stayed under 23.7 GB and reached 40% in 4 min 54 s
+# against 9 min 53 s (run d01). A missing library stops the flow rather
+# than fall back, since fourteen threads under glibc would not fit.
+FLOW_MALLOC   ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
+ORFS = test -r $(FLOW_MALLOC) || { echo "flow: $(FLOW_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }; \
+  LD_PRELOAD=$(FLOW_MALLOC) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   OEIRAS_ROOT=$(FLOW_ROOT) \
   WORK_HOME=$(FLOW_WORK) \
