@@ -166,11 +166,56 @@ the bank logic, and along the SRAMs' pin fronts. M4 is shown because the
 worst layer of each gcell, as the router stores usage, is full wherever
 cells stand (the M2 pins and rails count as used).
 
-6. Not yet known
-================
+6. Sign-off's reading of the routed database
+============================================
 
-The rest of the run (fill, final report, sign-off's extraction, the routed
-repair with only the changed nets routed again, the threshold-voltage
-repair, sign-off and the own checks) had not run when this record was
-written. Its wall time already exceeds the 5 h that the closure asks for:
+After the session's end, sign-off judged s01's routed database itself
+(variant base, no repair) for slack, clocks and electrical rules, eight
+threads, 12 min 31 s::
+
+   signoff run signoff/oeiras_iommu.toml -D variant=base --only slack,clocks,electrical -j 8
+
+   FAIL  electrical   7 of 13 items passed, 200 s
+           fail slew/func/SS: 5 pins over; worst _081878_/A 0.3663 ns (at most 0.32), _081879_/A2 0.3663 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed, 201 s
+           fail setup/func/SS: -0.029122 ns (at least 0), g_bank[0].u_bank.response_valid[1]$_SDFF_PN0_/QN to g_port[2].u_response.g_entry[6].u_gate.u_cell/ENA; 21 of 37174 endpoints miss, by 0.2091 ns in all
+           fail hold/func/FF: -0.006265 ns (at least 0), u_walker.g_cache[2].u_cache.stage_c[34]$_SDFF_PN0_/QN to u_walker.g_cache[2].u_cache.e_set[0]$_DFF_P_/D; 18 of 37170 endpoints miss, by 0.03869 ns in all
+   FAIL  clocks       14 of 16 items passed, 750 s
+           fail slew/func/TT: 72.31 ps (at most 60), g_bank[1].u_bank.way1.data_read_b1$_SDFF_PN0_/CLK; 10 of 17582 pins over
+
+Hold also missed at SS (3 endpoints, -3.7 ps) and TT (2, -0.4 ps), in
+both modes alike. Port skew passed. The misses have four causes, each
+changed in the flow of run s02 (commit 7d65add):
+
+==========================  ==============================================  ==============================================
+Miss                        Cause                                           Change
+==========================  ==============================================  ==============================================
+Clock pin slew, 10 pins     The tree stage's leaf buffer sat at the centre  Slow sinks are split into groups no wider than
+                            of sinks up to 100 um apart                     25 um, each with a buffer
+                            (clock_leaf_net_29 fed data_read_b1 and b2 of
+                            three ways of bank 1; 72.3 ps at TT)
+Slew, 2 pins at 366 ps      test_mode's net, from its port buffer to both   The tree stage repairs slew with test_mode
+                            reset synchronizers' bypass gates, is a case    free
+                            constant in the flow, so no repair saw it
+Slew, 3 pins at 325 ps      Estimate-to-extraction loss over the 20%        Slew margin 30%
+                            margin
+Setup, 21 endpoints         Loss over the 30 ps margin on the responses'    Left to the threshold-voltage repair
+                            clock-gate enables
+Hold, 18 endpoints at FF    Loss of up to 14.3 ps over the 8 ps margin      Hold margin 12 ps; the rest left to the
+                                                                            threshold-voltage repair
+==========================  ==============================================  ==============================================
+
+The routed repair's own reading had counted 104 clock pins over its 55 ps
+at SS, since it has no typical corner. A scratch reading of the same
+extraction at SS and TT (OpenSTA, clock pins of the registers) found the
+same 10 pins over 60 ps at TT, where they read 1.39 times as much at SS
+(100.7 against 72.3 ps at the worst). The repair now holds the slow corner
+to 78 ps.
+
+7. Not measured
+===============
+
+The rest of the run (the routed repair with only the changed nets routed
+again, the threshold-voltage repair, sign-off and the own checks) did not
+finish. Its wall time already exceeded the 5 h that the closure asks for:
 59 min to detailed routing and 3 h 34 min in it.

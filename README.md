@@ -333,7 +333,7 @@ On a clean clone of 01f9411 with an empty HOME it passed in 885 s, while
 | `make eco`       | the routed repair, written as flow variant `eco` (sign-off reads it with `-D variant=eco`) |
 | `make eco-placed` | the routed repair up to detailed routing only, for judging a change to it from its log |
 | `make eco-vt`    | the threshold-voltage repair of `eco`, written as flow variant `eco_vt`, which sign-off judges |
-| `make signoff`   | everything from a clean checkout to GDS, the own checks, and sign-off |
+| `make signoff`   | everything from a clean checkout to GDS, the own checks, and sign-off (14 flow threads, 12 for sign-off) |
 | `make eco-source` | the requester-blocking ECO's sources: the frozen `rtl/`, `tb/` and `model/` copied to `build/eco/source` and patched from `eco/` |
 | `make eco-bench` | every testbench run of `eco/design.json` on those sources              |
 | `make eco-trial-synth` | Yosys trial synthesis of the frozen and the ECO RTL at the slow corner |
@@ -341,8 +341,9 @@ On a clean clone of 01f9411 with an empty HOME it passed in 885 s, while
 Required tools, as installed on the build machine: `signoff` (the project's
 sign-off command; only its SIGNOFF PASS counts as signed off),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys
-with read_slang, Verilator, Icarus Verilog and KLayout. `make model` installs
-rumur from Debian's packages.
+with read_slang, Verilator, Icarus Verilog and KLayout, and Debian's
+libjemalloc2, under which the flow runs OpenROAD (run d01). `make model`
+installs rumur from Debian's packages.
 
 ## Layout of the repository
 
