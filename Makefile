@@ -67,10 +67,13 @@ ci-targets: place
 # ----------------------------------------------------------------------------
 # Sign-off judges the threshold-voltage repair (variant eco_vt) of the
 # routed repair (variant eco) of the routed database (variant base). The
-# own checks run beside it, and either failure fails the target.
+# own checks run beside it, and either failure fails the target. The run
+# writes its figures to runs/signoff.csv (--record), to be committed with
+# the run's record: compared with an earlier build's figures instead, the
+# record check fails on any flow change that moves them by 2%.
 signoff: eco-vt
 	@$(MAKE) --no-print-directory signoff-own > build/signoff-own.log 2>&1 & own=$$!; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/oeiras_iommu; status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/oeiras_iommu; status=$$?; \
 	wait $$own; own_status=$$?; \
 	cat build/signoff-own.log; \
 	echo "signoff: sign-off exit $$status, own checks exit $$own_status"; \
