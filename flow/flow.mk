@@ -26,16 +26,7 @@ FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 # jemalloc the detailed route's memory stays near half of the 48 GB.
 FLOW_CORES    ?= 14
 
-# OpenROAD under glibc's allocator kept the detailed route's freed memory:
-# run s01 peaked at 39.8 GB at eight threads. Under jemalloc (Debian's
-# libjemalloc2) the first iteration of s01's route, started again at
-# fourteen threads, stayed under 23.7 GB and reached 40% in 4 min 54 s
-# against 9 min 53 s (run d01). A missing library stops the flow rather
-# than fall back, since fourteen threads under glibc would not fit.
-FLOW_MALLOC   ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-
-ORFS = test -r $(FLOW_MALLOC) || { echo "flow: $(FLOW_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }; \
-  LD_PRELOAD=$(FLOW_MALLOC) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   OEIRAS_ROOT=$(FLOW_ROOT) \
   WORK_HOME=$(FLOW_WORK) \
@@ -44,6 +35,19 @@ ORFS = test -r $(FLOW_MALLOC) || { echo "flow: $(FLOW_MALLOC) is missing (Debian
   SDC_FILE=$(FLOW_SDC) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   NUM_CORES=$(FLOW_CORES)
+
+# OpenROAD under glibc's allocator kept the detailed route's freed memory:
+# run s01 peaked at 39.8 GB at eight threads. Under jemalloc (Debian's
+# libjemalloc2) the first iteration of s01's route, started again at
+# fourteen threads, stayed under 23.7 GB and reached 40% in 4 min 54 s
+# against 9 min 53 s (run d01). Only the detailed router runs under it: the
+# tree stage under jemalloc stopped with signal 11 in the timer, twice and
+# at two different points, and passed under glibc (run d01). A missing
+# library stops the flow rather than fall back, since fourteen threads
+# under glibc would not fit.
+FLOW_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ORFS_ROUTER  = test -r $(FLOW_MALLOC) || { echo "flow: $(FLOW_MALLOC) is missing (Debian package libjemalloc2)"; exit 1; }; \
+  LD_PRELOAD=$(FLOW_MALLOC) $(ORFS)
 
 FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC)
 
@@ -108,7 +112,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_SUMS)/cts.sum
 	$(ORFS) do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_SUMS)/route.sum
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(ORFS_ROUTER) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_SUMS)/final.sum
 	$(ORFS) do-finish do-gds
@@ -163,6 +169,9 @@ ECO_VARIANT  = eco
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/oeiras_iommu/$(ECO_VARIANT)
 ECO_SIGNOFF  = $(FLOW_ROOT)/build/signoff/eco_parasitics
 # The repaired nets alone, or every net (ECO_ROUTE = all), are routed again.
+# The repair times paths as it goes, so it runs under glibc's allocator
+# (run d01), where eight router threads took up to 42.1 GB (run s01).
+ECO_CORES   ?= 8
 ECO_ROUTE   ?= changed
 ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
                $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_skew.tcl $(FLOW_ROOT)/flow/port_skew_registers.tcl $(FLOW_ROOT)/flow/axi_balance.tcl \
@@ -190,7 +199,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 .PHONY: eco-placed
 eco-placed: $(ECO_SIGNOFF)/parasitics/SS.spef $(FLOW_SUMS)/eco.sum
 	rm -rf $(FLOW_WORK)/results/asap7/oeiras_iommu/eco_placed
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_placed \
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_placed \
 	  ECO_RESULTS=$(FLOW_WORK)/results/asap7/oeiras_iommu/eco_placed ECO_ROUTE=$(ECO_ROUTE) \
 	  ECO_STOP_BEFORE_ROUTE=1 \
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
@@ -198,7 +207,7 @@ eco-placed: $(ECO_SIGNOFF)/parasitics/SS.spef $(FLOW_SUMS)/eco.sum
 
 $(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum $(ECO_SIGNOFF)/parasitics/SS.spef
 	rm -rf $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE=$(ECO_ROUTE) ECO_LOG=$(FLOW_LOGS)/eco.log \
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef

@@ -74,17 +74,49 @@ before the iteration took 2 min 19 s against 5 min 14 s::
 Under jemalloc the memory falls back as tiles finish, where glibc's stayed
 near its high mark.
 
-4. Change
+4. The timer under jemalloc
+===========================
+
+The first start of run s02 (commit f409409) ran every ORFS step under
+jemalloc. Its tree stage stopped after the hold repair::
+
+   [INFO RSZ-0032] Inserted 113 hold buffers.
+   Took 71 seconds: repair_timing -setup_margin 30 -hold_margin 12 -repair_tns 100 -hold -max_buffer_percent 60 -verbose
+   Signal 11 received
+    2# sta::LibertyPort::capacitance(sta::RiseFall const*, sta::MinMax const*, sta::OperatingConditions const*, sta::Pvt const*) const in /usr/local/bin/openroad.bin
+    3# sta::FindNetCaps::operator()(sta::Pin const*) in /usr/local/bin/openroad.bin
+
+The same step was started three more times on s02's placed database, each
+in a scratch work folder of its own:
+
+==========  ==========  ==================================================
+Allocator   Threads     Result
+==========  ==========  ==================================================
+jemalloc    14          signal 11 in the setup repair, after 6 min 22 s
+glibc       14          finished in 10 min 3 s
+jemalloc    8           "Error: out of memory", signal 6, in the setup
+                        repair after 6 min 30 s at 2.2 GB
+==========  ==========  ==================================================
+
+The stops fall at different points, so they do not come from one bad
+input. Under glibc the same step ran through, as in every earlier run.
+The flow therefore runs only the detailed router (``do-5_2_route``) under
+jemalloc, whose first iteration ran without fault in the trial above, and
+every step that times paths under glibc. The routed repair, which times
+paths and may route again, stays under glibc at eight threads.
+
+5. Change
 =========
 
-The flow runs every ORFS step under jemalloc (``FLOW_MALLOC`` in
-``flow/flow.mk``, Debian package libjemalloc2, which ``.ci/run`` installs)
-and pins fourteen threads (``FLOW_CORES``), since a run of ``make signoff``
-has the machine to itself. A missing library stops the flow, because
-fourteen threads under glibc would not fit in 48 GB. CI keeps eight
-threads for its placement beside the function checks.
+The detailed route runs under jemalloc (``FLOW_MALLOC`` and
+``ORFS_ROUTER`` in ``flow/flow.mk``, Debian package libjemalloc2, which
+``.ci/run`` installs), and the flow pins fourteen threads (``FLOW_CORES``),
+since a run of ``make signoff`` has the machine to itself. A missing
+library stops the flow, because fourteen router threads under glibc would
+not fit in 48 GB. CI keeps eight threads for its placement beside the
+function checks.
 
-5. Not checked
+6. Not checked
 ==============
 
 Only 40% of one iteration was run. The later iterations of s01 peaked

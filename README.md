@@ -342,7 +342,7 @@ Required tools, as installed on the build machine: `signoff` (the project's
 sign-off command; only its SIGNOFF PASS counts as signed off),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys
 with read_slang, Verilator, Icarus Verilog and KLayout, and Debian's
-libjemalloc2, under which the flow runs OpenROAD (run d01). `make model`
+libjemalloc2, under which the flow runs the detailed router (run d01). `make model`
 installs rumur from Debian's packages.
 
 ## Layout of the repository
