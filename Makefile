@@ -21,6 +21,7 @@ help:
 	@echo "make eco-bench  testbench runs on the ECO's patched sources"
 	@echo "make ci         the checks that CI runs"
 	@echo "make signoff    everything from a clean checkout to GDS, then sign-off"
+	@echo "make handoff    the hand-off views of the routed block in build/handoff"
 
 # ----------------------------------------------------------------------------
 # Areas
@@ -30,6 +31,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/eco_vt.mk
 include eco/eco.mk
+include flow/handoff.mk
 -include scripts/scripts.mk
 
 # ----------------------------------------------------------------------------
@@ -61,6 +63,7 @@ ci-targets: place
 	scripts/check_targets.tcl $(PLACED_ODB)
 	tests/cases/check_targets_bad_input.sh $(PLACED_ODB)
 	tests/cases/spef_merge/run.sh
+	tests/cases/handoff/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off

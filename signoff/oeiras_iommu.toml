@@ -124,3 +124,30 @@ reason = "the block answers only OKAY (00) or SLVERR (10), so bit 0 of every res
 what   = "constant_output"
 names  = ["fab_req_id[3]"]
 reason = "the request ID names one of WALKERS = 6 walk slots, so its top bit of four is 0"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make handoff writes the views into build/handoff, and the small text views
+# are kept in views/ (make handoff-views). The entries stay commented out
+# until a layout of this variant signs off and its views are committed.
+# make signoff must then build the views before sign-off runs.
+# [[rebuilt]]
+# committed = "views/oeiras_iommu.lef"
+# built     = "build/handoff/oeiras_iommu.lef"
+#
+# [[rebuilt]]
+# committed = "views/oeiras_iommu_*.lib"
+# built     = "build/handoff/oeiras_iommu_*.lib"
+#
+# [[rebuilt]]
+# committed = "views/oeiras_iommu_*.sdc"
+# built     = "build/handoff/oeiras_iommu_*.sdc"
+#
+# [[rebuilt]]
+# committed = "views/oeiras_iommu_pins.csv"
+# built     = "build/handoff/oeiras_iommu_pins.csv"
+#
+# [[rebuilt]]
+# committed = "views/oeiras_iommu_scan.txt"
+# built     = "build/handoff/oeiras_iommu_scan.txt"
