@@ -165,26 +165,137 @@ full-activity power and 60 mW an estimate of the logic).
 7. Hand-off views
 =================
 
+7.1 Views
+---------
+
 The block is handed over twice, as the frozen database and as the database
 after the requester-blocking ECO, with the same outline, pins and limits.
-Each hand-off holds the views in the following table, built by the Makefile
-from a clean checkout.
+Each hand-off holds the views in the following table. ``make handoff``
+builds them into ``build/handoff`` from the routed database and GDS of one
+flow variant.
 
-================================ ============================================
-View                             Use
-================================ ============================================
-GDS                              die assembly and physical verification
-netlist (Verilog)                die netlist and gate-level simulation
-parasitics (SPEF)                die timing with the block flat
-constraints (SDC)                die timing in the func and shift modes
-LEF abstract                     die floorplan and routing
-Liberty, slow and fast corners   die timing with the block as a cell
-pin order                        the die's controller and mesh-stop pins
-================================ ============================================
+================================ =============================== ==================================================
+View                             File                            Source and use
+================================ =============================== ==================================================
+GDS                              ``oeiras_iommu.gds``            the flow's final GDS, for die assembly and
+                                                                 physical verification
+DEF                              ``oeiras_iommu.def``            the routed database, for die routing checks
+netlist (Verilog)                ``oeiras_iommu.v``              the routed netlist without taps, fill and decap,
+                                                                 for die timing and gate-level simulation
+netlist with supplies            ``oeiras_iommu.pg.v``           every cell with its VDD and VSS pins, for LVS
+parasitics (SPEF)                ``oeiras_iommu_SS.spef``,       sign-off's own extraction at each corner, for
+                                 ``_TT``, ``_FF``                die timing with the block flat
+constraints (SDC)                ``oeiras_iommu_func.sdc``,      each mode's constraints written out on the
+                                 ``oeiras_iommu_shift.sdc``      routed block, for die timing in that mode
+LEF abstract                     ``oeiras_iommu.lef``            pins, supply straps and obstructions, for the
+                                                                 die floorplan and routing
+Liberty                          ``oeiras_iommu_SS.lib``,        the block as a cell at each corner in the func
+                                 ``_TT``, ``_FF``                mode, for die timing
+pin list                         ``oeiras_iommu_pins.csv``       name, edge, layer and centre of every signal pin,
+                                                                 for the controllers and the mesh stop
+scan description                 ``oeiras_iommu_scan.txt``       chains and test pin settings, for test
+================================ =============================== ==================================================
 
-Each Liberty view is written with one corner loaded, because a view written
-with several corners loaded carries the slow clock-to-output at the fast
-corner and hides hold misses at the die.
+Coordinates in the pin list and the LEF are in um from the block's lower
+left corner. The pin list runs along each edge, south and north from west
+to east and west from south to north.
+
+7.2 Abstract
+------------
+
+Signal pins lie on M4 (west edge) and M5 (south and north edges). VDD and
+VSS are the block's M9 straps, where the die's grid lands. Every routing
+layer from M1 to M9 is obstructed over the whole outline, including the
+die margin east of the core, so no die wire crosses the block and the die
+reaches it only at its pins.
+
+7.3 Constraints and timing models
+---------------------------------
+
+The mode SDCs stand alone. They source no file and hold no variable. The
+port budgets count from the mean clock arrival at the port registers, so
+each budget names the register whose clock pin is nearest that mean
+(``-reference_pin``), as picked on the routed block at the SS corner. Die
+timing of the flat block therefore needs the netlist's instance names.
+
+Each Liberty view is written in an OpenROAD session of its own, with only
+that corner's libraries and sign-off's extraction at that corner loaded.
+With several corners loaded, the fast view would carry the slow corner's
+clock-to-output and hide hold misses at the die. The views are written
+from the stand-alone func SDC without the driving cells of ``core_clk`` and
+``axi_clk``, because the timing model counts a clock port's driving cell
+into every arc and the die adds its own clock driver. Each view carries
+the block's clock insertion at its corner (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``core_clk`` and ``axi_clk``), which the die's
+clock tree must allow for.
+
+The Liberty views carry no OCV derate, because ``write_timing_model``
+leaves the SDC's ``set_timing_derate`` out (run v01). The die's own cell
+derate then reaches the clock-to-output arcs but not the setup and hold
+constraints at the block's inputs, which hold the block's internal paths
+at nominal delay. Die timing that must agree with the block's sign-off
+therefore uses the netlist and SPEF with the block flat.
+
+7.4 Scan
+--------
+
+The scan description gives each chain's input and output port, clock,
+length and flop order, traced on the routed database from the scan output
+back through buffers, inverters and the scan input of each flop. Every
+ASAP7 scan flop drives its chain from QN, so each flop inverts the shifted
+data, and the description marks for each flop whether the data at its scan
+input is inverted against the chain's input. It also gives the settings of
+the test pins in each mode, listed in the following table, and confirms
+that ``scan_en`` reaches the SE pin of every chained flop without
+inversion.
+
+====== ============ ============== ==============================================
+Mode   ``scan_en``  ``test_mode``  Effect
+====== ============ ============== ==============================================
+func   0            0              scan flops take their data inputs, reset
+                                   synchronizers in the reset paths
+shift  1            1              chains shift, reset pins bypass the
+                                   synchronizers
+====== ============ ============== ==============================================
+
+7.5 Building and checks
+-----------------------
+
+``make handoff`` describes the variant that sign-off judges (``[vars]`` of
+the sign-off configuration). The variant and the folders are taken from
+the environment, as listed in the following table, and never from make's
+command line, because values given there reach every sub-make of the flow.
+
+======================= =========================================================
+Variable                Meaning
+======================= =========================================================
+``HANDOFF_VARIANT``     flow variant to describe, such as ``base`` or ``eco_vt``
+``HANDOFF_RESULTS``     folder of its ``6_final.odb`` and ``6_final.gds``, by
+                        default the flow's results folder of that variant
+``HANDOFF_PARASITICS``  folder of sign-off's ``SS.spef``, ``TT.spef`` and
+                        ``FF.spef``, by default a fresh ``signoff run --only
+                        parasitics`` into ``build/handoff_extraction``
+``HANDOFF_OUT``         output folder, by default ``build/handoff``
+======================= =========================================================
+
+Sign-off extracts the layout that its configuration names for the variant,
+so a layout outside the flow's results folder needs its extraction given
+in ``HANDOFF_PARASITICS`` as well.
+
+The target fails unless three checks pass on the views just built:
+``scripts/check_pins.tcl`` (edges, signal layers, the four root-port groups
+in order from port 0 in the west to port 3 in the east, and the LEF's pins,
+supply pins and obstructions against the pin list),
+``scripts/check_sdc.tcl`` (no source, variable or script in either SDC)
+and ``scripts/check_scan_netlist.tcl`` (each chain traced again through the
+routed netlist and compared flop by flop with the description).
+``tests/cases/handoff/run.sh`` plants a bad input for each of them.
+
+The LEF, the Liberty views, the SDCs, the pin list and the scan
+description are kept in ``views/`` (``make handoff-views``), and sign-off's
+rebuilt check compares them with a fresh build. GDS, DEF, netlists and
+SPEF are not committed. Views are committed only from a layout that has
+signed off.
 
 8. Spare cells and free rows
 ============================

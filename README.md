@@ -337,6 +337,7 @@ On a clean clone of 01f9411 with an empty HOME it passed in 885 s, while
 | `make eco-source` | the requester-blocking ECO's sources: the frozen `rtl/`, `tb/` and `model/` copied to `build/eco/source` and patched from `eco/` |
 | `make eco-bench` | every testbench run of `eco/design.json` on those sources              |
 | `make eco-trial-synth` | Yosys trial synthesis of the frozen and the ECO RTL at the slow corner |
+| `make handoff`   | the hand-off views (GDS, DEF, netlists, LEF, Liberty, SPEF, SDC, pin list, scan chains) of the variant that sign-off judges, in `build/handoff`, with their checks (integration notes, section 7) |
 
 Required tools, as installed on the build machine: `signoff` (the project's
 sign-off command; only its SIGNOFF PASS counts as signed off),
