@@ -25,3 +25,4 @@ b01_tree_stage_trial,5_1_grt (1ac6b2e tree stage; stopped before detailed route)
 s01_one_command_signoff,5_2_route (make signoff of 3dc7160 from a clean clone; later stages running),n/a,n/a,n/a,0,0 after iteration 7 in 3 h 34 min (45469 after iteration 0),n/a
 l01_late_change_patch_prototype,late_placed (netlist patch of b01 5_1_grt; placement estimate; not repaired or routed),-2154.3,-1236670.0,-185.2,n/a,n/a,15524
 d01_router_memory,5_2_route iteration 0 of s01 started again at 14 threads under jemalloc (scratch; stopped at 40%),n/a,n/a,n/a,n/a,11525 at 30% as s01,n/a
+v01_handoff_views,handoff views of s01 base 6_final (not signed off; slack of the stand-alone func SDC at SS),-29.1,-209.1,-3.7 at SS,n/a,n/a,n/a
