@@ -51,7 +51,13 @@ handoff: $(HANDOFF_VIEWS)
 # ------------------------------------------------------------------------------
 #  Sign-off's extraction
 # ------------------------------------------------------------------------------
+# Sign-off reads the variant's layout from its own [files] entry, which
+# must be the database that the views are written from.
+HANDOFF_SIGNOFF_ODB = $(FLOW_ROOT)/build/flow/results/asap7/oeiras_iommu/$(HANDOFF_VARIANT)/6_final.odb
+
 $(HANDOFF_EXTRACTION)/parasitics/SS.spef: $(HANDOFF_ODB) $(HANDOFF_GDS)
+	@test "$$(realpath -e $(HANDOFF_SIGNOFF_ODB))" = "$$(realpath -e $(HANDOFF_ODB))" || \
+	  { echo "handoff: sign-off would extract $(HANDOFF_SIGNOFF_ODB), not $(HANDOFF_ODB); give its extraction in HANDOFF_PARASITICS"; exit 1; }
 	cd $(FLOW_ROOT) && signoff run $(CONFIG) -D variant=$(HANDOFF_VARIANT) \
 	  --only parasitics -j 1 --out $(HANDOFF_EXTRACTION)
 	@for corner in $(HANDOFF_CORNERS); do test -s $(@D)/$$corner.spef || exit 1; done
