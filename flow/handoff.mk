@@ -17,8 +17,9 @@ HANDOFF_CORNERS  = SS TT FF
 HANDOFF_MODES    = func shift
 
 # The routed database and GDS are the flow's own, which the flow rules make
-# when they are missing. HANDOFF_RESULTS points at a layout elsewhere; sign-off
-# then cannot extract it, so HANDOFF_PARASITICS must name its extraction too.
+# when they are missing. HANDOFF_RESULTS can name a layout elsewhere, which
+# sign-off cannot extract, so HANDOFF_PARASITICS must then name its
+# extraction too.
 HANDOFF_RESULTS ?= $(FLOW_WORK)/results/asap7/oeiras_iommu/$(HANDOFF_VARIANT)
 HANDOFF_ODB      = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS      = $(HANDOFF_RESULTS)/6_final.gds
@@ -80,7 +81,7 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_ODB) $(HANDOFF_SCRIPTS)/handoff_layout.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_OUT=$(HANDOFF_OUT) \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/handoff_layout.tcl > $(HANDOFF_LOGS)/layout.log 2>&1 \
-	  || { tail -5 $(HANDOFF_LOGS)/layout.log; exit 1; }
+	  || { tail -5 $(HANDOFF_LOGS)/layout.log; rm -f $(HANDOFF_LAYOUT); exit 1; }
 	@tail -1 $(HANDOFF_LOGS)/layout.log
 
 # ------------------------------------------------------------------------------

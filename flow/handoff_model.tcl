@@ -29,5 +29,7 @@ set handle [open $model_sdc w]
 puts $handle [join $kept \n]
 close $handle
 
+# The SDC's OCV derate reaches no arc of the model (run v01), so the model
+# holds the block's paths at nominal delay.
 read_sdc $model_sdc
 write_timing_model -library_name oeiras_iommu_$corner -cell_name oeiras_iommu $::env(HANDOFF_LIBERTY)

@@ -169,6 +169,13 @@ temporary copy of the sign-off configuration, with the views copied into
 
    PASS  rebuilt      8 of 8 items passed, 0 s
 
+The target stops before sign-off's extraction when sign-off would read a
+different database from the one that the views come from. Given the clean
+clone's s01 database in ``HANDOFF_RESULTS`` while the flow's results folder
+pointed at the copy, it stopped with::
+
+   handoff: sign-off would extract .../build/flow/results/asap7/oeiras_iommu/base/6_final.odb, not .../clean/build/flow/results/asap7/oeiras_iommu/base/6_final.odb; give its extraction in HANDOFF_PARASITICS
+
 6. Not checked
 ==============
 
