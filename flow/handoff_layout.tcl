@@ -258,6 +258,8 @@ puts $handle [format "mode     %-6s   %-7s  %s" func  0 0]
 puts $handle [format "mode     %-6s   %-7s  %s" shift 1 1]
 puts $handle [format "scan_en  reaches SE of %d chained flops and %d clock gates, none inverted" $scan_enable_flops $scan_enable_gates]
 puts $handle [format "test_mode reaches %s" [join [lsort [lmap load $test_mode_loads { format "%s/%s" [lindex $load 0] [lindex $load 1] }]] {, }]]
+puts $handle ""
+puts $handle "# position  inverted at SI  cell  instance"
 set index 0
 foreach traced $chains {
   lassign $traced head tail inversions flops
