@@ -25,9 +25,9 @@ set described [dict create]
 set handle [open $scan_path r]
 while {[gets $handle line] >= 0} {
   if {[regexp {^chain (\d+)\s+input (\S+)\s+output (\S+)\s+clock (\S+)\s+length (\d+)\s+inversions (\d+)} $line -> chain input output clock length inversions]} {
-    dict set described $chain [dict create input $input output $output length $length flops {}]
-  } elseif {[regexp {^\s+(\d+)\s+[01]\s+(\S+)\s+(\S+)$} $line -> position master name]} {
-    dict with described $chain { lappend flops $name }
+    dict set described $chain [dict create input $input output $output length $length inversions $inversions flops {}]
+  } elseif {[regexp {^\s+(\d+)\s+([01])\s+(\S+)\s+(\S+)$} $line -> position inverted master name]} {
+    dict with described $chain { lappend flops [list $name $inverted] }
   }
 }
 close $handle
@@ -85,6 +85,7 @@ set failures 0
 dict for {chain expected} $described {
   set net [dict get $expected output]
   set flops {}
+  set inversions 0
   set problem ""
   while {$net ne [dict get $expected input]} {
     if {![dict exists $drivers $net]} {
@@ -92,14 +93,24 @@ dict for {chain expected} $described {
       break
     }
     lassign [dict get $drivers $net] name master input
-    if {[string match SDF* $master]} { lappend flops $name }
+    if {[string match SDF* $master]} {
+      lappend flops [list $name $inversions]
+      incr inversions
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+    }
     set net $input
     if {[llength $flops] > [dict size $drivers]} {
       set problem "the chain does not end"
       break
     }
   }
-  set flops [lreverse $flops]
+  # Each flop with the parity of the inversions between the chain's input
+  # and its scan input
+  set flops [lmap flop [lreverse $flops] {
+    lassign $flop name after
+    list $name [expr {($inversions - $after - 1) % 2}]
+  }]
   set wanted [dict get $expected flops]
 
   if {$problem eq "" && [llength $flops] != [dict get $expected length]} {
@@ -108,16 +119,25 @@ dict for {chain expected} $described {
   if {$problem eq "" && [llength $wanted] != [dict get $expected length]} {
     set problem "[llength $wanted] flops listed against length [dict get $expected length]"
   }
+  if {$problem eq "" && $inversions != [dict get $expected inversions]} {
+    set problem "$inversions inversions in the netlist against [dict get $expected inversions]"
+  }
   if {$problem eq ""} {
     for {set index 0} {$index < [llength $flops]} {incr index} {
-      if {[lindex $flops $index] ne [lindex $wanted $index]} {
-        set problem "flop [expr {$index + 1}] is [lindex $flops $index] in the netlist and [lindex $wanted $index] in the description"
+      lassign [lindex $flops $index] found found_inverted
+      lassign [lindex $wanted $index] listed listed_inverted
+      if {$found ne $listed} {
+        set problem "flop [expr {$index + 1}] is $found in the netlist and $listed in the description"
+        break
+      }
+      if {$found_inverted != $listed_inverted} {
+        set problem "flop [expr {$index + 1}] ($found) has inversion $found_inverted at SI in the netlist and $listed_inverted in the description"
         break
       }
     }
   }
   if {$problem eq ""} {
-    puts [format "PASS  chain_%s  %d flops from %s to %s" $chain [llength $flops] [dict get $expected input] [dict get $expected output]]
+    puts [format "PASS  chain_%s  %d flops from %s to %s, %d inversions" $chain [llength $flops] [dict get $expected input] [dict get $expected output] $inversions]
   } else {
     puts [format "FAIL  chain_%s  %s" $chain $problem]
     incr failures

@@ -45,15 +45,27 @@ expect 1 standalone_variable.sdc $sdc "$here/standalone_variable.sdc"
 expect 1 func.sdc                $sdc "$root/constraints/func.sdc"
 
 # ----------------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------------
+liberty=$root/scripts/check_liberty.tcl
+expect 0 corner_order $liberty "$here/model_SS.lib" "$here/model_TT.lib" "$here/model_FF.lib"
+# The fast view with the slow clock to output, as a session with several
+# corners loaded writes it
+expect 1 corner_order $liberty "$here/model_SS.lib" "$here/model_TT.lib" "$here/model_FF_slow_output.lib"
+expect 1 conditions   $liberty "$here/model_SS.lib" "$here/model_TT.lib" "$here/model_SS.lib"
+
+# ----------------------------------------------------------------------------
 # Scan description against the netlist
 # ----------------------------------------------------------------------------
 scan=$root/scripts/check_scan_netlist.tcl
 expect 0 chain_0 $scan "$here/chain_scan.txt" "$here/chain.v"
 expect 1 chain_0 $scan "$here/chain_scan_swapped.txt" "$here/chain.v"
+expect 1 chain_0 $scan "$here/chain_scan_polarity.txt" "$here/chain.v"
 expect 1 chain_0 $scan "$here/chain_scan.txt" "$here/chain_gated.v"
 
 # A missing input stops each check with exit 2.
-for check in "$pins $here/missing.csv $here/block.lef" "$sdc $here/missing.sdc" "$scan $here/missing.txt $here/chain.v"; do
+for check in "$pins $here/missing.csv $here/block.lef" "$sdc $here/missing.sdc" \
+             "$liberty $here/model_SS.lib $here/model_TT.lib $here/missing.lib" "$scan $here/missing.txt $here/chain.v"; do
   $check > /dev/null 2>&1
   code=$?
   if [ "$code" -eq 2 ]; then
