@@ -282,14 +282,26 @@ Sign-off extracts the layout that its configuration names for the variant,
 so a layout outside the flow's results folder needs its extraction given
 in ``HANDOFF_PARASITICS`` as well.
 
-The target fails unless three checks pass on the views just built:
-``scripts/check_pins.tcl`` (edges, signal layers, the four root-port groups
-in order from port 0 in the west to port 3 in the east, and the LEF's pins,
-supply pins and obstructions against the pin list),
-``scripts/check_sdc.tcl`` (no source, variable or script in either SDC)
-and ``scripts/check_scan_netlist.tcl`` (each chain traced again through the
-routed netlist and compared flop by flop with the description).
-``tests/cases/handoff/run.sh`` plants a bad input for each of them.
+The target fails unless the checks in the following table pass on the
+views just built. ``tests/cases/handoff/run.sh`` plants a bad input for
+each of them.
+
+=================================== ====================================================
+Check                               Items
+=================================== ====================================================
+``scripts/check_pins.tcl``          every signal pin on its interface's edge and on M1
+                                    to M7, the four root-port groups in order from
+                                    port 0 in the west to port 3 in the east, the
+                                    LEF's pins against the pin list, VDD and VSS on
+                                    M9, obstructions over the whole outline on M1 to M9
+``scripts/check_sdc.tcl``           no source, variable or script in either SDC
+``scripts/check_liberty.tcl``       each view at its corner's voltage and temperature,
+                                    the same pins in every view, and every
+                                    clock-to-output arc slower at SS than at TT and at
+                                    TT than at FF
+``scripts/check_scan_netlist.tcl``  each chain traced again through the routed netlist
+                                    and compared flop by flop with the description
+=================================== ====================================================
 
 The LEF, the Liberty views, the SDCs, the pin list and the scan
 description are kept in ``views/`` (``make handoff-views``), and sign-off's

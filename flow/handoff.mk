@@ -112,6 +112,7 @@ $(HANDOFF_OUT)/oeiras_iommu_%.lib: $(HANDOFF_OUT)/oeiras_iommu_func.sdc $(HANDOF
 define HANDOFF_CHECK
 $(HANDOFF_CHECKS)/check_pins.tcl $(HANDOFF_OUT)/oeiras_iommu_pins.csv $(HANDOFF_OUT)/oeiras_iommu.lef
 $(HANDOFF_CHECKS)/check_sdc.tcl $(HANDOFF_SDC)
+$(HANDOFF_CHECKS)/check_liberty.tcl $(HANDOFF_LIBERTY)
 $(HANDOFF_CHECKS)/check_scan_netlist.tcl $(HANDOFF_OUT)/oeiras_iommu_scan.txt $(HANDOFF_OUT)/oeiras_iommu.v
 endef
 

@@ -40,7 +40,8 @@ checks                                 8 s          none
 
 Sign-off's ``--only parasitics`` spends most of its 930 s in timing runs of
 both modes at the three corners after the extraction itself, which took
-about 3 minutes.
+about 3 minutes. A last build of the final scripts from empty folders took
+1,138 s, of which 825 s were sign-off's extraction, and gave the same views.
 
 3. Views
 ========
@@ -107,18 +108,21 @@ after its date. The netlist with supply pins keeps the taps, fill and decap
 5. Checks
 =========
 
-The three checks passed on the views::
+The four checks passed on the views::
 
    PASS  root_port_order  rp0 45.7 to 81.7 um, rp1 173.1 to 209.1 um, rp2 300.4 to 336.4 um, rp3 427.8 to 463.8 um
    PASS  lef_supplies  VDD, VSS on M9
    PASS  lef_obstructions  outline 509.495 x 105.355 um, covered on M1 M2 M3 M4 M5 M6 M7 M8 M9
    PASS  oeiras_iommu_func.sdc  2311 lines, no source, variable or script
    PASS  oeiras_iommu_shift.sdc  2313 lines, no source, variable or script
-   PASS  chain_0  2496 flops from scan_in[0] to scan_out[0]
-   PASS  chain_7  104 flops from scan_in[7] to scan_out[7]
+   PASS  conditions  SS 0.63 V 100.0 C, TT 0.70 V 25.0 C, FF 0.77 V 0.0 C
+   PASS  corner_order  626 of 626 clock-to-output arcs slower at SS than TT and at TT than FF
+   PASS  chain_0  2496 flops from scan_in[0] to scan_out[0], 2496 inversions
+   PASS  chain_7  104 flops from scan_in[7] to scan_out[7], 104 inversions
 
 Chains 0 to 6 hold 2,496 or 2,497 flops on core_clk and chain 7 holds 104
-on axi_clk. ``scan_en`` reaches the SE pin of all 17,578 chained flops and
+on axi_clk, with no inverter between flops, so each chain inverts once per
+flop. ``scan_en`` reaches the SE pin of all 17,578 chained flops and
 of 212 clock gates without inversion. ``tests/cases/handoff/run.sh`` makes
 each check fail on its planted bad input.
 
