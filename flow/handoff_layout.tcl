@@ -153,8 +153,9 @@ proc clock_port {inst} {
 }
 
 # A chain is followed back from its scan output through repeaters and scan
-# flops (SI to QN). Each element is {instance master inversions}, counted
-# from the chain's head.
+# flops (SI to QN). Its flops come back in order from the head, each as
+# {name master inverted clock}, where inverted is the parity of the
+# inversions ahead of its SI.
 proc trace_chain {chain} {
   set block [ord::get_db_block]
   set port [$block findBTerm "scan_out\[$chain\]"]

@@ -3,8 +3,6 @@
 # check_liberty.tcl : hand-off timing models agree across corners
 # ============================================================================
 # usage: check_liberty.tcl SS_LIB TT_LIB FF_LIB
-# Exit 0 when every item passes, 1 on a failure, 2 when a view cannot be
-# read.
 
 if {[llength $argv] != 3} {
   puts "usage: check_liberty.tcl SS_LIB TT_LIB FF_LIB"

@@ -3,8 +3,6 @@
 # check_pins.tcl : hand-off pin list and LEF abstract
 # ============================================================================
 # usage: check_pins.tcl PIN_LIST LEF
-# Exit 0 when every item passes, 1 on a failure, 2 when the inputs cannot
-# be read.
 
 if {[llength $argv] != 2} {
   puts "usage: check_pins.tcl PIN_LIST LEF"

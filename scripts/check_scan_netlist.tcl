@@ -3,8 +3,6 @@
 # check_scan_netlist.tcl : scan description against the routed netlist
 # ============================================================================
 # usage: check_scan_netlist.tcl SCAN_DESCRIPTION NETLIST
-# Exit 0 when every chain matches, 1 on a mismatch, 2 when the inputs
-# cannot be read.
 
 if {[llength $argv] != 2} {
   puts "usage: check_scan_netlist.tcl SCAN_DESCRIPTION NETLIST"

@@ -3,8 +3,6 @@
 # check_sdc.tcl : hand-off SDC stands alone
 # ============================================================================
 # usage: check_sdc.tcl SDC...
-# Exit 0 when every file passes, 1 on a failure, 2 when a file cannot be
-# read.
 
 if {[llength $argv] == 0} {
   puts "usage: check_sdc.tcl SDC..."
