@@ -6,8 +6,10 @@
 # other values in the environment, not on make's command line, since
 # command-line values reach every sub-make.
 
+# The ECO database is extracted under its own sign-off configuration.
+HANDOFF_CONFIG  ?= $(CONFIG)
 ifndef HANDOFF_VARIANT
-HANDOFF_VARIANT := $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["vars"]["variant"])' $(FLOW_ROOT)/$(CONFIG))
+HANDOFF_VARIANT := $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb")).get("vars", {}).get("variant", ""))' $(FLOW_ROOT)/$(HANDOFF_CONFIG))
 endif
 HANDOFF_OUT     ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_LOGS     = $(HANDOFF_OUT)/logs
@@ -43,23 +45,28 @@ HANDOFF_SDC     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/oeiras_iommu_$(
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/oeiras_iommu_$(corner).lib)
 HANDOFF_VIEWS   = $(HANDOFF_OUT)/oeiras_iommu.gds $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY)
 
-.PHONY: handoff handoff-check handoff-views
+.PHONY: handoff handoff-variant handoff-check handoff-views
 
-handoff: $(HANDOFF_VIEWS)
+handoff: handoff-variant $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK)
 	@echo "handoff: views of variant $(HANDOFF_VARIANT) from $(HANDOFF_ODB) in $(HANDOFF_OUT)"
+
+handoff-variant:
+	@test -n "$(HANDOFF_VARIANT)" || { echo "handoff: no variant in HANDOFF_VARIANT or in [vars] of $(HANDOFF_CONFIG)"; exit 1; }
 
 # ------------------------------------------------------------------------------
 #  Sign-off's extraction
 # ------------------------------------------------------------------------------
 # Sign-off reads the variant's layout from its own [files] entry, which
 # must be the database that the views are written from.
-HANDOFF_SIGNOFF_ODB = $(FLOW_ROOT)/build/flow/results/asap7/oeiras_iommu/$(HANDOFF_VARIANT)/6_final.odb
+HANDOFF_SIGNOFF_ODB = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb")).get("files", {}).get("odb", "").replace("$$variant", sys.argv[2]))' \
+                        $(FLOW_ROOT)/$(HANDOFF_CONFIG) "$(HANDOFF_VARIANT)")
 
 $(HANDOFF_EXTRACTION)/parasitics/SS.spef: $(HANDOFF_ODB) $(HANDOFF_GDS)
-	@test "$$(realpath -e $(HANDOFF_SIGNOFF_ODB))" = "$$(realpath -e $(HANDOFF_ODB))" || \
-	  { echo "handoff: sign-off would extract $(HANDOFF_SIGNOFF_ODB), not $(HANDOFF_ODB); give its extraction in HANDOFF_PARASITICS"; exit 1; }
-	cd $(FLOW_ROOT) && signoff run $(CONFIG) -D variant=$(HANDOFF_VARIANT) \
+	@cd $(FLOW_ROOT) && test -n "$(HANDOFF_SIGNOFF_ODB)" && \
+	  test "$$(realpath -e $(HANDOFF_SIGNOFF_ODB))" = "$$(realpath -e $(HANDOFF_ODB))" || \
+	  { echo "handoff: sign-off would extract '$(HANDOFF_SIGNOFF_ODB)', not $(HANDOFF_ODB); give its extraction in HANDOFF_PARASITICS"; exit 1; }
+	cd $(FLOW_ROOT) && signoff run $(HANDOFF_CONFIG) -D variant=$(HANDOFF_VARIANT) \
 	  --only parasitics -j 1 --out $(HANDOFF_EXTRACTION)
 	@for corner in $(HANDOFF_CORNERS); do test -s $(@D)/$$corner.spef || exit 1; done
 
