@@ -269,6 +269,9 @@ command line, because values given there reach every sub-make of the flow.
 ======================= =========================================================
 Variable                Meaning
 ======================= =========================================================
+``HANDOFF_CONFIG``      sign-off configuration that extracts the layout and
+                        names the default variant, by default the frozen
+                        block's, and the ECO's own for the ECO database
 ``HANDOFF_VARIANT``     flow variant to describe, such as ``base`` or ``eco_vt``
 ``HANDOFF_RESULTS``     folder of its ``6_final.odb`` and ``6_final.gds``, by
                         default the flow's results folder of that variant

@@ -40,8 +40,10 @@ checks                                 8 s          none
 
 Sign-off's ``--only parasitics`` spends most of its 930 s in timing runs of
 both modes at the three corners after the extraction itself, which took
-about 3 minutes. A last build of the final scripts from empty folders took
-1,138 s, of which 825 s were sign-off's extraction, and gave the same views.
+about 3 minutes. Two later builds of the final scripts, each with a fresh
+extraction, took 1,138 s and 1,154 s (825 s and 852 s of them sign-off's
+extraction) and gave the same views, the scan description apart from its
+new column header.
 
 3. Views
 ========
@@ -187,6 +189,8 @@ The views were built from a layout that is not signed off, so none is
 committed and the ``[[rebuilt]]`` entries stay commented out. The
 variant that sign-off judges (``eco_vt``) has no database in this trial,
 so the default path of the target, which builds its layout first, was not
-run. The Liberty views were not compared with flat timing of the block
+run. Nor was the ECO database's hand-off (``HANDOFF_CONFIG`` set to the
+ECO's configuration), whose configuration names no layout yet and stops
+the target at its first step. The Liberty views were not compared with flat timing of the block
 inside a die, the LEF was not read by a die router, the GDS and DEF were
 not opened, and the netlist with supply pins was not run through LVS.
