@@ -326,20 +326,16 @@ utl::info FLW 993 "Removed the wires of $rerouted nets."
 global_route -end_incremental
 write_guides $out/eco.guide
 
-# The router takes every net with a guide as its own to route again. Nets
-# that kept their wires lose their guides, so only the touched nets are
-# routed and the rest stand as they are.
-proc clear_kept_guides {} {
-  set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr kept
-    }
+# Nets that keep their wires lose their guides. The nets to route are
+# those left with guides and no wire.
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
   }
-  return $kept
 }
-utl::info FLW 996 "Kept the wires of [clear_kept_guides] nets."
+utl::info FLW 996 "Kept the wires of $kept nets."
 
 set unguided 0
 foreach net [$block getNets] {
@@ -368,52 +364,14 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) 
   exit
 }
 
-# The router can stop on a pin of an untouched net whose wire no longer
-# meets an access point beside a new or moved cell (DRT-1231, runs e01 and
-# e05, on scan inputs and scan enables). The pins are read from this run's
-# log, their nets lose their wires and get their guides back, and the
-# route starts again, at most three times.
-# With no net to route again (threshold-voltage swaps alone), the router is
-# not started: on run s01's database a route of 605 changed nets took
-# 39 min 47 s for its first iteration, as long as a pass of the whole die.
-set seen_pins {}
+# Only the nets that lost their wires are routed, in a scratch session
+# that holds every other wire (flow/eco_route.tcl). With no such net
+# (threshold-voltage swaps alone), the router is not started.
 if {$rerouted == 0} {
   utl::info FLW 824 "No net lost its wires: detailed routing is skipped."
+} else {
+  source $::env(OEIRAS_ROOT)/flow/eco_route.tcl
 }
-for {set attempt 1} {$rerouted > 0} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt > 3} {
-    error $message
-  }
-  set log [open $::env(ECO_LOG)]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
-  set nets {}
-  foreach {line pin} $pins {
-    if {$pin in $seen_pins} { continue }
-    lappend seen_pins $pin
-    set slash [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 822 "DRT-1231 names $pin, which is not a connected pin."
-    }
-    lappend nets [$iterm getNet]
-  }
-  if {[llength $nets] == 0} {
-    utl::error FLW 823 "The route stopped again with DRT-1231 on pins already routed again."
-  }
-  foreach net [lsort -unique $nets] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    utl::info FLW 821 "Attempt $attempt: [$net getName] loses its wires after DRT-1231."
-  }
-  foreach net [$block getNets] { $net clearGuides }
-  read_guides $out/eco.guide
-  clear_kept_guides
-}
-
 
 filler_placement $::env(FILL_CELLS)
 global_connect

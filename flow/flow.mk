@@ -167,7 +167,8 @@ ECO_ROUTE   ?= changed
 ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
                $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_skew.tcl $(FLOW_ROOT)/flow/port_skew_registers.tcl $(FLOW_ROOT)/flow/axi_balance.tcl \
                $(FLOW_ROOT)/flow/final_pre.tcl $(FLOW_ROOT)/flow/flow.mk \
-               $(FLOW_ROOT)/flow/eco_estimate.tcl $(FLOW_ROOT)/flow/eco_scan_ports.tcl $(FLOW_ROOT)/flow/spef_merge.py
+               $(FLOW_ROOT)/flow/eco_estimate.tcl $(FLOW_ROOT)/flow/eco_scan_ports.tcl $(FLOW_ROOT)/flow/spef_merge.py \
+               $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/eco_route_scratch.tcl
 
 $(eval $(call flow_sum,eco,$(ECO_INPUTS)))
 
@@ -199,7 +200,7 @@ eco-placed: $(ECO_SIGNOFF)/parasitics/SS.spef $(FLOW_SUMS)/eco.sum
 $(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum $(ECO_SIGNOFF)/parasitics/SS.spef
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE=$(ECO_ROUTE) ECO_LOG=$(FLOW_LOGS)/eco.log \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE=$(ECO_ROUTE) \
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
