@@ -232,36 +232,6 @@ close $file
 utl::info FLW 614 "Encoded the wires of $encoded nets."
 
 # ------------------------------------------------------------------------------
-#  Router's check of the merged wires
-# ------------------------------------------------------------------------------
-# The router's own check reads some shapes that it leaves while routing
-# (corner spacing at its own line ends, also on the base route of the
-# platform's gcd), so its count is reported beside the router's and not
-# acted on.
-set start [clock seconds]
-drt::check_drc -output_file $route_dir/check.rpt
-set markers [drc_markers $route_dir/check.rpt]
-set new_markers 0
-foreach marker $markers {
-  set new 0
-  foreach source [lindex $marker 1] {
-    lassign [split $source :] kind name
-    if {$kind eq "net" && [dict exists $route_nets $name]} {
-      set new 1
-    } elseif {$kind eq "inst" && [set inst [$block findInst $name]] ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [dict exists $route_nets [[$iterm getNet] getName]]} {
-          set new 1
-        }
-      }
-    }
-  }
-  incr new_markers $new
-}
-utl::info FLW 615 [format "Router's check: %d violations, %d of them at routed nets or their cells (%d s)." \
-                     [llength $markers] $new_markers [expr {[clock seconds] - $start}]]
-
-# ------------------------------------------------------------------------------
 #  Kept wires and routed pins
 # ------------------------------------------------------------------------------
 set changed 0
@@ -279,6 +249,7 @@ set path_iterator [odb::dbWirePathItr]
 set path          [odb::dbWirePath]
 set path_shape    [odb::dbWirePathShape]
 set unreached 0
+set extent {}
 foreach name [dict keys $route_nets] {
   set net  [$block findNet $name]
   set wire [$net getWire]
@@ -303,6 +274,7 @@ foreach name [dict keys $route_nets] {
           set box [$shape getBox]
           dict lappend shapes [[$shape getTechLayer] getName] \
             [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend extent [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         }
       }
     }
@@ -356,3 +328,45 @@ utl::info FLW 622 "[dict size $kept_sums] kept nets, $changed of them changed; [
 if {$changed > 0 || $unreached > 0} {
   utl::error FLW 623 "The merged wires do not match the scratch route."
 }
+
+# ------------------------------------------------------------------------------
+#  Router's check of the merged wires
+# ------------------------------------------------------------------------------
+# The router's own check flags some shapes that it leaves while routing
+# (corner spacing at its own line ends, also on the base route of the
+# platform's gcd), so its count is reported beside the router's and not
+# acted on. It covers the routed wires' extent and 2 um around, because
+# over the whole of run s01's die it passed 9.5 GB within 80 s.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set xs {}
+set ys {}
+foreach {x1 y1 x2 y2} $extent {
+  lappend xs $x1 $x2
+  lappend ys $y1 $y2
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set start [clock seconds]
+drt::check_drc -output_file $route_dir/check.rpt \
+  -box [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+             [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
+set markers [drc_markers $route_dir/check.rpt]
+set new_markers 0
+foreach marker $markers {
+  set new 0
+  foreach source [lindex $marker 1] {
+    lassign [split $source :] kind name
+    if {$kind eq "net" && [dict exists $route_nets $name]} {
+      set new 1
+    } elseif {$kind eq "inst" && [set inst [$block findInst $name]] ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [dict exists $route_nets [[$iterm getNet] getName]]} {
+          set new 1
+        }
+      }
+    }
+  }
+  incr new_markers $new
+}
+utl::info FLW 615 [format "Router's check: %d violations, %d of them at routed nets or their cells (%d s)." \
+                     [llength $markers] $new_markers [expr {[clock seconds] - $start}]]
