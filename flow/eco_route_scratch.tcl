@@ -116,11 +116,11 @@ utl::info FLW 601 "Routing $guided of [dict size $routed] listed nets."
 # ------------------------------------------------------------------------------
 #  Route
 # ------------------------------------------------------------------------------
-# The route ends after four iterations. On the west end of run s01's
-# repair two shorts stood from the third iteration to the twelfth, and
-# the first stubborn tiles iteration took 80 s at one thread, longer than
-# the four before it. flow/eco_route.tcl routes again the held nets that
-# the remaining violations name.
+# The route ends with iteration 4, its first stubborn tiles iteration. On
+# the west end of run s01's repair two shorts against held wires stood
+# from iteration 2 to iteration 11, and iteration 4 alone took 80 s at one
+# thread, longer than the four before it. flow/eco_route.tcl routes again
+# the held nets that the remaining violations name.
 detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter 4
 
 # ------------------------------------------------------------------------------

@@ -125,9 +125,10 @@ e07's paragraph below) close the routed design.
 
 Open: `make signoff` from a clean checkout as one command within 5 h and
 ending in SIGNOFF PASS (run s01 above), and routing only the changed nets
-in the routed repair (`ECO_ROUTE = changed`, now the default, which retries
-on DRT-1231 with the named pins' nets routed again; it stopped with
-DRT-1231 in run e05 before that retry existed). Thin
+in the routed repair (`ECO_ROUTE = changed`, the default). That route now
+runs in a scratch session in which every kept wire is held as a special
+wire (run er01). It was clean on the west end of s01's repair and has not
+been run on the whole repair or through `make eco`. Thin
 margins that pass: the clock pin slew of u_walker.fab_req_addr[22], which
 e07's repair moved onto a tree net about 62 um away, is 58.2 ps at TT
 against 60 ps, and hold at FF is +1.6 ps (run e07).
