@@ -40,8 +40,8 @@ set path_iterator [odb::dbWirePathItr]
 set path          [odb::dbWirePath]
 set path_shape    [odb::dbWirePathShape]
 set decoder       [odb::dbWireDecoder]
-set kept   0
-set boxes  0
+set kept    0
+set boxes   0
 set cleared 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -116,12 +116,13 @@ utl::info FLW 601 "Routing $guided of [dict size $routed] listed nets."
 # ------------------------------------------------------------------------------
 #  Route
 # ------------------------------------------------------------------------------
-# The route ends with iteration 4, its first stubborn tiles iteration. On
-# the west end of run s01's repair two shorts against held wires stood
+# The route ends with iteration 3, ahead of the stubborn tiles iterations.
+# On the west end of run s01's repair two shorts against held wires stood
 # from iteration 2 to iteration 11, and iteration 4 alone took 80 s at one
-# thread, longer than the four before it. flow/eco_route.tcl routes again
-# the held nets that the remaining violations name.
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter 4
+# thread, longer than the four before it, and passed 9.5 GB half way on a
+# wider window. flow/eco_route.tcl routes again the held nets that the
+# remaining violations name.
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter 3
 
 # ------------------------------------------------------------------------------
 #  Routed wires

@@ -20,7 +20,7 @@ The repair now routes the changed nets in a scratch session
   the platform's LEFs, turns every net that kept its wires into a special
   net whose segments, vias and patches become special shapes, reads the
   guides of the changed nets only, and runs ``detailed_route`` to
-  iteration 4.
+  iteration 3.
 * A kept net that a remaining violation names, or that DRT-1231 names, is
   routed again with the changed nets in a fresh scratch route from the
   same DEF, at most three times.
@@ -59,6 +59,8 @@ w2      s01, x < 45 um, 145 nets             > 4 min   3.8 GB       16, 7, 2, 2,
 w3      s01, x < 45 um, 145 then 147 nets    > 6 min   9.6 GB       16, 7, 2, 2, 2; then 18, 2, 1, 0    not reached  stopped at 9.6 GB
 w4      s01, x < 45 um, 145 then 147 nets    5 min 46  3.9 GB       16, 7, 2, 2, 2; then 18, 2, 1, 0    95,427 of    10 (6 at routed
                                                                                                         95,427       nets)
+w5      s01, x < 45 um, 145 then 147 nets    4 min 25  3.1 GB       16, 7, 2, 2; then 19, 6, 1, 0       95,427 of    9 (5 at routed
+                                                                                                        95,427       nets)
 ======  ===================================  ========  ===========  ==================================  ===========  ==================
 
 g2 ran ``detailed_route`` on gcd's placed repair in place, as
@@ -80,9 +82,9 @@ at 13.1 GB::
 w1 and w2 had no iteration limit. In w1, iteration 4 (the first stubborn
 tiles iteration) passed 9.5 GB half way. In w2, two shorts stood from
 iteration 2 to iteration 11, where w2 was stopped, and iteration 4 took
-80 s against 67 s for iterations 0 to 3. The scratch route now ends with
-iteration 4 (24e2f5b). w3 and w4 ran that route. Both shorts named a kept
-net, so the second scratch route took them in and ended clean::
+80 s against 67 s for iterations 0 to 3. w3 and w4 ended the scratch
+route with iteration 4 (24e2f5b). Both shorts named a kept net, so the
+second scratch route took them in and ended clean::
 
    [INFO FLW-0613] Scratch route 1: 2 violations at the router's last iteration.
    [INFO FLW-0618] Scratch route 1: kept net _021801_ is routed again.
@@ -94,7 +96,10 @@ net, so the second scratch route took them in and ended clean::
 
 The two scratch routes of w4 took 183 s and 107 s. In w3 the router's
 check ran over the whole die and passed 9.6 GB within 80 s, so the check
-now covers the routed wires' extent and 2 um around it (24e2f5b).
+now covers the routed wires' extent and 2 um around it (24e2f5b). w5 ended
+the scratch route with iteration 3, as the flow now does. Its first
+scratch route took 102 s and named ``_005768_`` in place of
+``_021801_``, and the second ended clean after 109 s.
 
 3. The router's check against the base
 ======================================

@@ -24,4 +24,4 @@ h01_hold_buffer_sources,r02's 5_1_grt and sign-off extraction read back (scratch
 b01_tree_stage_trial,5_1_grt (1ac6b2e tree stage; stopped before detailed route),+10.4 placement estimate,0.0,n/a,0,n/a,14338
 s01_one_command_signoff,5_2_route (make signoff of 3dc7160 from a clean clone; later stages running),n/a,n/a,n/a,0,0 after iteration 7 in 3 h 34 min (45469 after iteration 0),n/a
 l01_late_change_patch_prototype,late_placed (netlist patch of b01 5_1_grt; placement estimate; not repaired or routed),-2154.3,-1236670.0,-185.2,n/a,n/a,15524
-er01_changed_net_route,route of s01's placed repair in a scratch session (west 45 um window routed; whole die stopped at 13.1 GB),n/a,n/a,n/a,n/a,0 from the router after two scratch routes (window; 6 corner spacing markers from its own check),n/a
+er01_changed_net_route,route of s01's placed repair in a scratch session (west 45 um window routed; whole die stopped at 13.1 GB),n/a,n/a,n/a,n/a,0 from the router after two scratch routes (window; 5 corner spacing markers from its own check in w5),n/a
