@@ -121,8 +121,13 @@ utl::info FLW 601 "Routing $guided of [dict size $routed] listed nets."
 # from iteration 2 to iteration 11, and iteration 4 alone took 80 s at one
 # thread, longer than the four before it, and passed 9.5 GB half way on a
 # wider window. flow/eco_route.tcl routes again the held nets that the
-# remaining violations name.
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter 3
+# remaining violations name. With no wire held (ECO_ROUTE = all) the
+# router keeps its own schedule.
+set route_options {}
+if {$kept > 0} {
+  lappend route_options -droute_end_iter 3
+}
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 {*}$route_options
 
 # ------------------------------------------------------------------------------
 #  Routed wires
