@@ -99,7 +99,9 @@ check ran over the whole die and passed 9.6 GB within 80 s, so the check
 now covers the routed wires' extent and 2 um around it (24e2f5b). w5 ended
 the scratch route with iteration 3, as the flow now does. Its first
 scratch route took 102 s and named ``_005768_`` in place of
-``_021801_``, and the second ended clean after 109 s.
+``_021801_``, and the second ended clean after 109 s. Its 147 new wires,
+decoded again from the database it wrote, equal the scratch session's
+4,917 lines line for line.
 
 3. The router's check against the base
 ======================================
@@ -145,5 +147,6 @@ crop was a trial script and is not in the flow. Guides of released kept
 nets come from ``eco.guide`` as written before the route. The route keeps
 no non-default rule spacing around held clock wires, since special shapes
 carry none. DRT-1231 did not occur in any trial, so its branch is not
-exercised. Whether sign-off's DRC flags the corner spacing markers above
+exercised. With ``ECO_ROUTE = all`` no wire is held and the router keeps
+its own iteration schedule, which no trial ran. Whether sign-off's DRC flags the corner spacing markers above
 is not known.
