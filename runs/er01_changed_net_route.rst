@@ -66,8 +66,9 @@ w5      s01, x < 45 um, 145 then 147 nets    4 min 25  3.1 GB       16, 7, 2, 2;
 g2 ran ``detailed_route`` on gcd's placed repair in place, as
 ``flow/eco.tcl`` did. Four M1 spacing violations stood from iteration 1,
 the count then rose, and the route was stopped in iteration 57. g1 ran the
-scripts of commit ef6b805. The new wires, decoded from the repaired
-database, equal the scratch session's line for line. f1 ran the scratch
+scripts of commit 24e2f5b, and those of 759231a gave the same lines in
+11.0 s. On gcd the new wires, decoded from the repaired database, equal
+the scratch session's line for line. f1 ran the scratch
 script of ef6b805 on the whole of s01. Its pin access took 22 min 39 s
 (606 unique instances, 52,343 groups), and its first iteration reached 10%
 in 2 min 34 s at 8.5 GB, against 2 min 50 s at eight threads for run s01's
@@ -118,9 +119,8 @@ as::
    	srcs: net:_021787_ net:net25181
    	bbox = (10.1080, 35.5320) - (10.1110, 35.5500) on Layer M2
 
-On gcd, the same kind of marker stood after the kept neighbours were routed
-again with the changed nets, so it comes from the router's own line ends
-and not from the held wires. The count is therefore reported and not acted
+On gcd, the same markers stood after the kept neighbours were routed again
+with the changed nets, so they do not come from the held wires. The count is therefore reported and not acted
 on. Each of these two checks read a database afresh and took 8.4 and
 9.3 GB for that box.
 
@@ -141,9 +141,10 @@ the whole repair (``make eco``) was not run with this route, so the
 repaired database's timing, its fill and its sign-off are untested. At
 fourteen threads the scratch route's memory and time on the whole die are
 not measured. Pin access of every instance is most of the scratch route's
-time on the whole die (22 min 39 s of f1 at one thread). A scratch block
-cropped to the changed nets' surroundings cut it to 12 s in w4, but that
-crop was a trial script and is not in the flow. Guides of released kept
+time on the whole die (22 min 39 s of f1 at one thread). With all but the
+west 45 um removed from the scratch block it took 12 s in w4. A scratch
+block cropped to the changed nets' surroundings could shorten it on the
+whole die too, but no such crop is in the flow. Guides of released kept
 nets come from ``eco.guide`` as written before the route. The route keeps
 no non-default rule spacing around held clock wires, since special shapes
 carry none. DRT-1231 did not occur in any trial, so its branch is not
