@@ -212,6 +212,29 @@ same 10 pins over 60 ps at TT, where they read 1.39 times as much at SS
 (100.7 against 72.3 ps at the worst). The repair now holds the slow corner
 to 78 ps.
 
+Two scratch trials on the same database and extraction, two threads,
+flow of commit 3393221's parent (the routed repair as changed for run
+s02). The threshold-voltage repair alone (``flow/eco_vt.tcl`` on variant
+base) mended setup but not hold, since the paths that missed had no
+faster cell to slow::
+
+   [INFO FLW-0960] Before: setup -29.1 ps (21 endpoints below 0), hold -7.5 ps (45 endpoints below 0), three corners.
+   [INFO FLW-0960] After hold swaps: setup -29.1 ps (21 endpoints below 0), hold -5.5 ps (36 endpoints below 0), three corners.
+   [INFO FLW-0960] After setup swaps: setup 3.1 ps (0 endpoints below 0), hold -5.5 ps (36 endpoints below 0), three corners.
+   [INFO FLW-0965] Swapped the threshold voltage of 72 cells (44 for hold, 0 clock leaf buffers, 30 for setup); none moved, no wire changed.
+
+The routed repair up to its route (``ECO_STOP_BEFORE_ROUTE = 1``) would
+have buffered 4 clock leaf nets and 26 data inputs below 0 ps under the
+flow constraints, 33 cells in all::
+
+   [INFO FLW-0990] Routed: setup -29.1 ps, hold -7.5 ps, 41 clock pins over 78 ps.
+   [INFO FLW-0995] Buffered 26 input hold endpoints.
+   [INFO FLW-0992] Repair added or resized 33 cells and swapped the threshold voltage of 0.
+
+The flow constraints hold the data inputs 10 ps earlier than sign-off,
+which may take a reference register up to 6 ps later, so the repair now
+buffers inputs only below -4 ps.
+
 7. Not measured
 ===============
 

@@ -76,36 +76,51 @@ on estimates checked against sign-off's extraction:
   flop outputs, most of them on shift paths between flops of two clock
   leaves (median hold slack 4.0 ps at the fast corner, against 18.3 ps
   within one leaf). The chains are now reordered by clock leaf after the
-  tree (`flow/scan_reorder.tcl`), and the hold margin is 8 ps, from the
-  measured loss between the global-route estimate and sign-off (run h01).
+  tree (`flow/scan_reorder.tcl`), and hold after the tree is repaired with
+  the platform's delay cells. The hold margin is 12 ps, from the loss
+  between the global-route estimate and sign-off (runs h01 and s01).
 * Clock tree. Every clock gate whose registers lie more than 20 ps off the
   clock's mean is moved once after the tree, each port register is then
   held within 30 ps of the mean on its own, and the reset bypass's hold in
-  shift mode is repaired there too (`flow/cts_post.tcl`).
+  shift mode is repaired there too (`flow/cts_post.tcl`). Clock leaf sinks
+  over 50 ps at SS are split into groups no wider than 25 um, each with its
+  own buffer.
+* Slew. The margin is 30%, and test_mode's net, a case constant in the
+  flow's constraints, is repaired with test_mode free.
 * Routing. The global-route adjustments are 0.40 on M2 and 0.35 on M3
-  (run rt01).
+  (run rt01). The detailed router runs at fourteen threads under jemalloc,
+  which halved its time at 36.5 GB (runs d01 and s02). Every step that
+  times paths stays under glibc's allocator: under jemalloc the tree stage
+  stopped with signal 11 three times at different points (run d01).
+* The routed repair acts on sign-off's own misses only, leaves setup and
+  hold to threshold-voltage swaps, and starts no router when no wire
+  changed. When nets change, only those are routed, in a scratch session
+  that holds every other wire (run er01).
 * The late change. Free rows and 240 spare cells stand beside each port
   intake and the register block (`flow/spares.tcl`, integration notes,
   section 8).
 * scan_en is timed in shift mode against the shift clock and its port
   budget; it had been held by case analysis in both modes.
 
-On a trial build (run b01) the hold buffers fell from 21,479 to 8,556 and
-the global-route stage from 1 h 18 min to 21 min, with no overflow. A
-later change, not yet in any full run, repairs hold after the tree with
-the platform's delay cells, which on r02's placement halved the hold cells
-there (3,979 against 7,898).
+Run s01 is `make signoff` of commit 3dc7160 from a clean clone at eight
+threads. Its detailed route took 3 h 33 min 45 s (45,469 violations after
+the first iteration, peak 39.8 GB), and its routed repair added 599 cells
+whose route passed over the whole die again (39 min 47 s for the first
+iteration), so the session's end stopped it. Sign-off's reading of its
+routed database (runs/s01_one_command_signoff.rst, section 6) found setup
+-29.1 ps on 21 endpoints, hold -6.3 ps on 18 at FF, 10 clock pins up to
+72.3 ps at TT behind one leaf buffer for sinks 100 um apart, and 5 slew
+pins, two on test_mode's net. Port skew passed. The threshold-voltage
+repair alone, tried on that database, brought setup to +3.1 ps with 30
+swaps but left hold at -5.5 ps, since the missing paths had no faster
+cell to slow.
 
-Run s01 is `make signoff` of commit 3dc7160 from a clean clone with an
-empty build folder, at eight threads. Its stages up to detailed routing
-took 59 min (global route 21 min 38 s, the tree stage 13 min 38 s). The
-detailed route took longer than r02's: 45,469 violations after its first
-iteration (r02: 43,980), 4 left after the sixth next to two of the free
-rows, clean after the seventh, 3 h 33 min 45 s in all (r02: 3 h 8 min),
-peak 39.8 GB. With 4 h 33 min spent before the routed repair and sign-off,
-the run cannot meet the 5 h that the closure aims at, so the detailed route
-is now the part to shorten. Its record, written while the run went on, is
-runs/s01_one_command_signoff.rst.
+Run s02 is `make signoff` of commit 78e672e at fourteen threads
+(runs/s02_one_command_signoff.rst). Its stages to detailed routing took
+43 min, with 337 hold cells against s01's 7,515. Its detailed route's
+first four iterations took 1 h 41 min against 3 h 7 min, peak 36.5 GB,
+and then one M3 spacing miss stayed above intake 2's free rows, where
+s01's last misses lay too.
 
 ## Closed and open
 
