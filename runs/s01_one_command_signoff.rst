@@ -213,8 +213,7 @@ same 10 pins over 60 ps at TT, where they read 1.39 times as much at SS
 to 78 ps.
 
 Two scratch trials on the same database and extraction, two threads,
-flow of commit 3393221's parent (the routed repair as changed for run
-s02). The threshold-voltage repair alone (``flow/eco_vt.tcl`` on variant
+with the routed repair of commit 78e672e (the flow of run s02). The threshold-voltage repair alone (``flow/eco_vt.tcl`` on variant
 base) mended setup but not hold, since the paths that missed had no
 faster cell to slow::
 
