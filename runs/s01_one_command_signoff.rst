@@ -213,9 +213,10 @@ same 10 pins over 60 ps at TT, where they read 1.39 times as much at SS
 to 78 ps.
 
 Two scratch trials on the same database and extraction, two threads,
-with the routed repair of commit 78e672e (the flow of run s02). The threshold-voltage repair alone (``flow/eco_vt.tcl`` on variant
-base) mended setup but not hold, since the paths that missed had no
-faster cell to slow::
+with the routed repair of commit 78e672e (the flow of run s02). The
+threshold-voltage repair alone (``flow/eco_vt.tcl`` on variant base)
+mended setup but not hold, since the paths that missed had no cell left
+to slow::
 
    [INFO FLW-0960] Before: setup -29.1 ps (21 endpoints below 0), hold -7.5 ps (45 endpoints below 0), three corners.
    [INFO FLW-0960] After hold swaps: setup -29.1 ps (21 endpoints below 0), hold -5.5 ps (36 endpoints below 0), three corners.
