@@ -112,8 +112,8 @@ routed database (runs/s01_one_command_signoff.rst, section 6) found setup
 72.3 ps at TT behind one leaf buffer for sinks 100 um apart, and 5 slew
 pins, two on test_mode's net. Port skew passed. The threshold-voltage
 repair alone, tried on that database, brought setup to +3.1 ps with 30
-swaps but left hold at -5.5 ps, since the missing paths had no faster
-cell to slow.
+swaps but left hold at -5.5 ps, since the paths that missed had no cell
+left to slow.
 
 Run s02 is `make signoff` of commit 78e672e at fourteen threads
 (runs/s02_one_command_signoff.rst). Its stages to detailed routing took
