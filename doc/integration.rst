@@ -322,17 +322,21 @@ each intake and 325 um2 to the register block (1,343 and 2,479 cells,
 Yosys at the slow corner, before buffering and scan). The frozen layout
 therefore keeps, beside each of those units, free rows under a placement
 blockage and a cluster of spare cells with tied inputs in the row above
-them. Their places follow the units' cells after global placement, so they
-move with the placement. The table gives them as run s01 placed them.
+them. An intake's rows are centred on its port's pins, four rows above the
+core's south edge, and are blocked before global placement, so the placer
+spreads the intake's logic around them. The register block's rows follow
+its cells after global placement. The table gives them as the placement
+trial fr01 placed them (run s02 had the intakes' rows after global
+placement, at (64.7, 4.6), (146.1, 4.9), (291.3, 3.2) and (393.8, 5.4)).
 
 ============  ======================  ==================  ===========
 Unit          Free rows, um           Lower left, um      Spare cells
 ============  ======================  ==================  ===========
-intake 0      80.0 x 3.24 (12 rows)   (64.7, 4.6)         48
-intake 1      80.0 x 3.24 (12 rows)   (146.1, 4.9)        48
-intake 2      80.0 x 3.24 (12 rows)   (291.3, 3.2)        48
-intake 3      80.0 x 3.24 (12 rows)   (393.8, 5.4)        48
-registers     120.0 x 3.78 (14 rows)  (85.6, 31.1)        48
+intake 0      80.0 x 3.24 (12 rows)   (23.7, 3.2)         48
+intake 1      80.0 x 3.24 (12 rows)   (151.1, 3.2)        48
+intake 2      80.0 x 3.24 (12 rows)   (278.4, 3.2)        48
+intake 3      80.0 x 3.24 (12 rows)   (405.8, 3.2)        48
+registers     120.0 x 3.78 (14 rows)  (87.1, 30.8)        48
 ============  ======================  ==================  ===========
 
 Each cluster holds the kinds that the trial synthesis added most, all RVT:

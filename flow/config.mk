@@ -78,6 +78,7 @@ export PLACE_DENSITY         = 0.60
 # The stage reports take two thirds of detailed placement. The flow's own
 # report (flow-report) gives the figures instead.
 export SKIP_REPORT_METRICS   = 1
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/free_rows.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 
 # ------------------------------------------------------------------------------

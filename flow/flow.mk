@@ -62,7 +62,7 @@ SYNTH_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RTL)
 FLOORPLAN_INPUTS = $(FLOW_SETTINGS) $(FLOW_RESULTS)/1_synth.odb \
                    $(addprefix $(FLOW_ROOT)/flow/,pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/2_floorplan.odb \
-                   $(addprefix $(FLOW_ROOT)/flow/,global_place_post.tcl scan_stitch.tcl spares.tcl)
+                   $(addprefix $(FLOW_ROOT)/flow/,free_rows.tcl global_place_post.tcl scan_stitch.tcl spares.tcl)
 CTS_INPUTS       = $(FLOW_SETTINGS) $(FLOW_RESULTS)/3_place.odb \
                    $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl port_skew.tcl scan_reorder.tcl eco_scan_ports.tcl)
 ROUTE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/grt_pre.tcl

@@ -1,32 +1,12 @@
 # ==============================================================================
-#  spares.tcl  spare cells and free rows for the late change
+#  spares.tcl  spare cells beside the free rows
 # ==============================================================================
-# The late change (specification, Late change) adds a blocked-requester
-# check to each port intake and its registers to the register block. Beside
-# each of those units the layout keeps free rows, as a placement blockage
-# that the ECO removes, and a cluster of spare cells with tied inputs just
-# above them. Sourced after global placement, so the units' places are
-# known; detailed placement then moves the cells out of the free rows.
+# A cluster of spare cells with tied inputs stands just above each set of
+# free rows (flow/free_rows.tcl). Sourced after global placement, since the
+# tree builder and the repairs must see the spares as placed cells.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set core [$block getCoreArea]
-
-# ------------------------------------------------------------------------------
-#  Clusters
-# ------------------------------------------------------------------------------
-# Free rows: width in um and height in rows. A trial synthesis of the
-# change (integration notes, Late change) added about 190 um2 of cells to
-# each intake and 325 um2 to the register block, so the rows hold about
-# 1.4 times that.
-set spare_clusters {
-  intake_0   {g_port\[0\].u_intake.}   80 12
-  intake_1   {g_port\[1\].u_intake.}   80 12
-  intake_2   {g_port\[2\].u_intake.}   80 12
-  intake_3   {g_port\[3\].u_intake.}   80 12
-  registers  {u_regs.}                120 14
-}
 
 # The kinds that the trial synthesis added most
 set spare_cells {
@@ -45,61 +25,21 @@ set spare_cells {
 set spares_per_tie 3
 
 # ------------------------------------------------------------------------------
-#  Free rows and spare cells
+#  Spare cells
 # ------------------------------------------------------------------------------
+set free_row_kind cells
+source $::env(OEIRAS_ROOT)/flow/free_rows.tcl
+set property [odb::dbStringProperty_find $block free_rows]
+if {$property eq "NULL"} {
+  utl::error FLW 806 "No free rows in the database (flow/free_rows.tcl)."
+}
 set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
-set free_rows {}
 set total_spares 0
 set total_ties 0
-foreach {cluster prefix width rows} $spare_clusters {
-  set count 0
-  set x 0.0
-  set y 0.0
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] != 0} { continue }
-    set box [$inst getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
-  }
-  if {$count == 0} {
-    utl::error FLW 801 "Spare cluster $cluster: no cells named $prefix*."
-  }
-  set x [expr {$x / $count}]
-  set y [expr {$y / $count}]
-
-  set half_width [expr {round($width * $dbu / 2.0)}]
-  set height [expr {$rows * $row_height}]
-  set x_low  [expr {max([$core xMin], min([$core xMax] - 2 * $half_width, round($x) - $half_width))}]
-  set row    [expr {round(($y - $height / 2.0 - [$core yMin]) / $row_height)}]
-  set y_low  [expr {max([$core yMin], min([$core yMax] - $height - $row_height, [$core yMin] + $row * $row_height))}]
-  set y_high [expr {$y_low + $height}]
-  set x_high [expr {$x_low + 2 * $half_width}]
-  lappend free_rows [list $cluster $x_low $y_low $x_high $y_high]
-
-  # The free rows stop at each tap cell, which stays where it is.
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {![string match TAP* [$inst getName]]} { continue }
-    set box [$inst getBBox]
-    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
-      lappend taps [list [$box xMin] [$box xMax] [$box yMin]]
-    }
-  }
-  for {set row_y $y_low} {$row_y < $y_high} {incr row_y $row_height} {
-    set start $x_low
-    foreach tap [lsort -integer -index 0 $taps] {
-      lassign $tap tap_low tap_high tap_y
-      if {$tap_y != $row_y} { continue }
-      if {$tap_low > $start} {
-        odb::dbBlockage_create $block $start $row_y $tap_low [expr {$row_y + $row_height}]
-      }
-      set start $tap_high
-    }
-    if {$start < $x_high} {
-      odb::dbBlockage_create $block $start $row_y $x_high [expr {$row_y + $row_height}]
-    }
-  }
+foreach free_row [$property getValue] {
+  lassign $free_row cluster x_low y_low x_high y_high
+  set half_width [expr {($x_high - $x_low) / 2}]
+  set height [expr {$y_high - $y_low}]
 
   # Spare cells in the row above, ties among them
   set index 0
@@ -142,6 +82,3 @@ foreach {cluster prefix width rows} $spare_clusters {
 }
 utl::info FLW 804 "Placed $total_spares spare cells and $total_ties tie cells."
 
-# The blockages stay to the end, so that no repair and no fill takes the
-# free rows. The ECO finds them by this property.
-odb::dbStringProperty_create $block free_rows $free_rows
