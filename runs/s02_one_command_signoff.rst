@@ -103,36 +103,75 @@ Iteration  s02 violations  s02 elapsed   s01 violations  s01 elapsed
 5          54              3 min 36 s    4               2 min 17 s
 6          17              2 min 57 s    4               40 s
 7          10              2 min 32 s    0               14 min 34 s
-8 to 11    6 to 4          6 min 46 s
+8 to 11    6 to 4          4 min 46 s
 12         1               7 min 45 s
-13 to 16   1               6 min 18 s
+13 to 26   1               18 min 0 s
+27         0               2 min 4 s
 =========  ==============  ============  ==============  ============
 
-Peak memory 36.5 GB at fourteen threads (s01: 39.8 GB at eight). The
-first four iterations took 1 h 41 min against 3 h 7 min.
+The router ended clean after 2 h 29 min 37 s (s01: 3 h 33 min 45 s), the
+step after 2 h 32 min 58 s at 37.4 GB peak (s01: 39.8 GB at eight
+threads). The first four iterations took 1 h 41 min 45 s against
+3 h 7 min, and the last miss 20 min 4 s, from the thirteenth iteration to
+the twenty-seventh.
 
 From the eighth iteration on, the violations left lie in one place, 5 to
 15 um above intake 2's free rows (x 315 to 332 um, y 9 to 19 um), around
 the clock nets of the walker's miss-queue rows and the scan enable. Run
 s01's last four lay there too. The stubborn-tiles iteration (12th) left
-one, which four further iterations did not clear. From the sixteenth
-iteration's report::
+one, which the 27th, another stubborn-tiles iteration, cleared. From the
+sixteenth iteration's report::
 
    violation type: Metal Spacing
            srcs: net:clknet_0_u_walker.u_miss_queue.g_lane\[0\].g_row\[9\].entry_clk net:VSS
            bbox = (315.7050, 11.3230) - (315.7200, 11.3570) on Layer M3
 
-4. Pictures
+4. Final stages, extraction and the routed repair
+=================================================
+
+Fill, the final report and the GDS took 6 min 44 s (the final database at
+18:10:24 UTC, 3 h 23 min 29 s after the start), and sign-off's extraction
+of the routed database 501 s. Cells without fill: 95,488 (s01: 98,934),
+12,360 of them timing repair buffers (s01: 15,861); utilization 60%.
+
+The routed repair, started at 18:19 UTC, read sign-off's extraction::
+
+   [INFO FLW-0990] Routed: setup -39.0 ps, hold -3.3 ps, 12 clock pins over 78 ps.
+   [INFO FLW-0991] Buffered 0 clock leaf nets.
+   [INFO FLW-0977] core_clk: worst register +53.0 ps off the mean at the slow corner; 0 clock gates moved.
+   [INFO FLW-0958] core_clk: 850 port registers, 0 early and 18 late beyond their limits (scan 45 ps, functional 45 ps), one at a time.
+   [INFO FLW-0954] g_port\[2\].u_intake.occupancy\[0\]$_SDFF_PN0_: port register +53.0 ps off the mean at the slow corner, clock taken from clknet_5_18_0_core_clk_regs.
+   [WARNING FLW-0963] g_port\[2\].u_intake.outstanding\[0\]$_SDFF_PN0_: port register +52.5 ps off the mean at the slow corner, late; clknet_5_18_0_core_clk_regs already takes 4 moved registers, not moved.
+   [INFO FLW-0943] axi_clk at the crossing registers: 20.9 ps slow, 21.8 ps fast below core_clk.
+   [INFO FLW-0995] Buffered 6 input hold endpoints.
+   [INFO FLW-0992] Repair added or resized 6 cells and swapped the threshold voltage of 0.
+   [INFO FLW-0993] Removed the wires of 10 nets.
+
+The 12 clock pins over 78 ps are SRAM clock pins, which the repair leaves
+on their leaves and sign-off's clock slew check leaves out. No flop's
+clock pin needed a leaf buffer. Port registers, not the tree's leaves, set
+the repair's work: 18 lay beyond 45 ps of core_clk's mean at SS, the worst
++53.0 ps at intake 2's occupancy and outstanding registers, beyond the
+specification's 50 ps. Eight were moved, and the rest of intake 2's stayed
+at +52.2 to +52.5 ps, since their tree net had taken its four moves.
+
+With 10 nets to route again, the repair started the router of commit
+78e672e, which passes over the whole die under glibc at eight threads (39
+min 47 s an iteration in s01). The run was stopped there at 18:34 UTC,
+3 h 47 min after its start, since it could not end within 5 h, and since
+the port registers left beyond 50 ps would fail sign-off anyway.
+
+5. Pictures
+
 ===========
 
 ``s02_global_route.png`` is the global-routed database, and
 ``s02_congestion_m4.png`` M4's global-route usage per gcell
 (``flow/congestion_image.tcl``), both drawn from s02's ``5_1_grt.odb``.
 
-5. Not measured
+6. Not measured
 ===============
 
-This record was written while the run was still in its detailed route's
-later iterations, 3 h 5 min after its start. The fill, the final report,
-sign-off's extraction, the routed repair, the threshold-voltage repair,
-sign-off and the own checks had not run.
+The routed repair's route, the threshold-voltage repair, sign-off and
+the own checks did not run. Sign-off's reading of the routed database
+itself follows in section 7.

@@ -117,10 +117,17 @@ left to slow.
 
 Run s02 is `make signoff` of commit 78e672e at fourteen threads
 (runs/s02_one_command_signoff.rst). Its stages to detailed routing took
-43 min, with 337 hold cells against s01's 7,515. Its detailed route's
-first four iterations took 1 h 41 min against 3 h 7 min, peak 36.5 GB,
-and then one M3 spacing miss stayed above intake 2's free rows, where
-s01's last misses lay too.
+43 min, with 337 hold cells against s01's 7,515. Its detailed route ended
+clean after 2 h 30 min (s01: 3 h 34 min), peak 37.4 GB, of which one M3
+spacing miss above intake 2's free rows, where s01's last misses lay too,
+took the last 20 min. The final database stood 3 h 23 min after the start.
+The routed repair then found no flop clock pin to buffer, but 18 port
+registers beyond 45 ps of core_clk's mean at SS (worst +53.0 ps at
+intake 2), moved 8 of them and buffered 6 inputs, and its route of those
+10 nets would have passed over the whole die again, so the run was
+stopped at 3 h 47 min. The intakes' free rows are now blocked before
+global placement, which thinned the band above intake 2 from 71% to 58%
+of cell area in a placement trial (run fr01).
 
 ## Closed and open
 
