@@ -175,3 +175,44 @@ the port registers left beyond 50 ps would fail sign-off anyway.
 The routed repair's route, the threshold-voltage repair, sign-off and
 the own checks did not run. Sign-off's reading of the routed database
 itself follows in section 7.
+
+7. Sign-off's reading of the routed database
+============================================
+
+After the stop, sign-off judged s02's routed database itself (variant
+base, no repair) for slack, clocks and electrical rules, twelve threads::
+
+   signoff run signoff/oeiras_iommu.toml -D variant=base --only slack,clocks,electrical -j 12
+
+   PASS  electrical   13 of 13 items passed, 202 s
+   FAIL  slack        33 of 36 items passed, 203 s
+           fail setup/func/SS: -0.039009 ns (at least 0), u_core_reset_sync.second_stage$_DFF_P_/QN to g_bank[0].u_bank.u_valid.g_group[3].g_set[14].tree[0]$_SDFFE_PN0P_/D; 87 of 37174 endpoints miss, by 1.503 ns in all
+           fail hold/func/FF: -0.001144 ns (at least 0), u_walker.g_cache[0].u_cache.e_mask[2]$_DFF_P_/QN to u_walker.g_cache[0].u_cache.u_sram.u_macro/wd_in[250]; 1 of 37170 endpoints miss, by 0.001144 ns in all
+   FAIL  clocks       14 of 16 items passed, 759 s
+           fail port_skew/func/SS/core_clk: 0.052965 ns (at most 0.05), g_port[2].u_intake.occupancy[0]$_SDFF_PN0_/CLK at 0.5072, mean 0.4542; 7 of 842 port registers over
+           fail port_skew/func/TT/core_clk: 0.05011 ns (at most 0.05), g_port[2].u_intake.occupancy[0]$_SDFF_PN0_/CLK at 0.3843, mean 0.3342; 2 of 842 port registers over
+
+Against s01's routed database:
+
+=====================  ==============================  ==============================
+Check                  s01                             s02
+=====================  ==============================  ==============================
+Setup, func/SS         -29.1 ps, 21 endpoints          -39.0 ps, 87 endpoints
+Hold, FF               -6.3 ps, 18 endpoints           -1.1 ps, 1 endpoint
+Clock pin slew, TT     72.3 ps, 10 pins over 60 ps     passes
+Port skew              passes                          53.0 ps at SS, 7 registers
+                                                       over 50 ps
+Signal slew            5 pins, worst 366 ps            passes
+=====================  ==============================  ==============================
+
+The leaf groups, the slew margin with test_mode's repair, and the 12 ps
+hold margin each closed the class they were aimed at. Two misses are new.
+The worst setup paths run from the core reset synchronizer's second stage
+through the reset buffer tree (buffers of fanout 69 to 87) to the valid
+arrays' synchronous resets; global route had left every path at +30 ps or
+more, so this tree lost about 69 ps to extraction. The port registers over
+50 ps are intake 2's occupancy, outstanding and ready registers. The tree
+stage did not name them, so they lay within its 30 ps at the placement
+estimate and lost over 20 ps to extraction. The routed repair moved four
+of them before their tree net reached its four moves.
+

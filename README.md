@@ -125,7 +125,11 @@ The routed repair then found no flop clock pin to buffer, but 18 port
 registers beyond 45 ps of core_clk's mean at SS (worst +53.0 ps at
 intake 2), moved 8 of them and buffered 6 inputs, and its route of those
 10 nets would have passed over the whole die again, so the run was
-stopped at 3 h 47 min. The intakes' free rows are now blocked before
+stopped at 3 h 47 min. Sign-off's reading of s02's routed database passed
+clock pin slew and the electrical limits and missed hold by 1.1 ps on one
+endpoint, but missed setup by 39.0 ps on 87 endpoints of the synchronous
+reset tree and port skew by 3 ps on 7 registers of intake 2 (record,
+section 7). The intakes' free rows are now blocked before
 global placement, which thinned the band above intake 2 from 71% to 58%
 of cell area in a placement trial (run fr01).
 
