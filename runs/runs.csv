@@ -27,5 +27,5 @@ l01_late_change_patch_prototype,late_placed (netlist patch of b01 5_1_grt; place
 d01_router_memory,5_2_route iteration 0 of s01 started again at 14 threads under jemalloc (scratch; stopped at 40%),n/a,n/a,n/a,n/a,11525 at 30% as s01,n/a
 v01_handoff_views,handoff views of s01 base 6_final (not signed off; slack of the stand-alone func SDC at SS),-29.1,-209.1,-3.7 at SS,n/a,n/a,n/a
 er01_changed_net_route,route of s01's placed repair in a scratch session (west 45 um window routed; whole die stopped at 13.1 GB),n/a,n/a,n/a,n/a,0 from the router after two scratch routes (window; 5 corner spacing markers from its own check in w5),n/a
-s02_one_command_signoff,5_2_route (make signoff of 78e672e from a clean clone; 14 threads; later stages running),+30.0 at global route,n/a,+12.0 at global route,0,1 left after iteration 16 (44997 after iteration 0),n/a
+s02_one_command_signoff,base 6_final (make signoff of 78e672e from a clean clone; 14 threads; stopped at the routed repair's route),-39.0 at sign-off (func/SS),n/a,-1.1 at sign-off (FF),0,0 after iteration 27 in 2 h 30 min (44997 after iteration 0),n/a
 fr01_free_rows_before_placement,3_place of s02 floorplan with the intakes free rows blocked before global placement (scratch; not routed),n/a,n/a,n/a,n/a,n/a,n/a
