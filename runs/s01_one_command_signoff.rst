@@ -22,7 +22,7 @@ Commit 3dc7160 gives the database a rule of its own.
 The machine was not left to the run alone: a scratch build stopped at
 global route (run b01) shared its first 15 minutes, scratch trials of the
 tree stage (three threads each) ran beside its tree and global-route
-stages, and two helpers' bench and mutant runs (three threads) beside its
+stages, and two bench and mutant runs (three threads) beside its
 detailed route. A scratch start of the routed repair on r02's database
 was stopped after seven minutes, when the detailed route's memory grew
 past 34 GB.

@@ -30,7 +30,7 @@ The flow changes against run s01, each from s01's sign-off reading
 * The routed repair acts on sign-off's misses only and starts no router
   when no wire changed.
 
-Helpers' trials ran beside it at one thread each for its first three hours.
+Two other trials, at one thread each, ran beside it for its first three hours.
 
 2. Stages up to detailed routing
 ================================
