@@ -111,11 +111,22 @@ export OEIRAS_CLOCK_LEAF_SLEW = 50
 # at 72.3 ps at TT).
 export OEIRAS_CLOCK_LEAF_SPAN = 25
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The core reset synchronizer's second stage takes its clock this many ps
+# earlier at the slow corner (cts_post.tcl): its reset tree lost 60 ps of
+# data path and 24 ps of capture clock from the global-route estimate to
+# sign-off's extraction on run s02 (run c02).
+export OEIRAS_RESET_EARLY     = 100
 
 # ------------------------------------------------------------------------------
 #  Routing and reports
 # ------------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+# Port registers are moved at global route when they lie more than 50 ps
+# less this margin off their clock's mean (grt_post.tcl): from that
+# estimate to sign-off's extraction, offsets moved by up to +15 ps on run
+# s02 (run c02).
+export OEIRAS_PORT_SKEW_GRT_MARGIN = 18
 # The router's markers after every iteration, so that the first
 # iteration's violations can be read by place; ORFS writes them from the
 # fifth only.

@@ -289,6 +289,43 @@ if {abs($gap_slow) > 30 || abs($gap_fast) > 30} {
 }
 
 # ------------------------------------------------------------------------------
+#  Core reset synchronizer's second stage clocked early
+# ------------------------------------------------------------------------------
+# Run s02 missed setup at func/SS by up to 39.0 ps on 87 endpoints, all from
+# u_core_reset_sync.second_stage through the synchronous reset's buffer tree
+# (fanouts of 69 to 87) to the valid arrays. On s02's global-routed
+# database read with sign-off's extraction (run c02), against the global
+# route estimate of the flow: data path +60.4 ps (the long reset nets), the
+# capture clock -24.2 ps, the launch clock -9.2 ps; slack +36.5 ps estimated,
+# -39.0 ps extracted. The stage hung on a register leaf at 517.6 ps, behind
+# the register tree's six latency buffers, 63 ps after core_clk's mean.
+# The stage takes its clock from the tree net ahead of it whose arrival lies
+# nearest to its own less OEIRAS_RESET_EARLY ps at the slow corner; hold on
+# its paths is repaired below with every other path. Its first stage keeps
+# its leaf, and the path between them gains the same amount of hold.
+set reset_stage [$block findInst {u_core_reset_sync.second_stage$_DFF_P_}]
+if {$reset_stage eq "NULL"} {
+  utl::error FLW 990 "u_core_reset_sync.second_stage is not in the database."
+}
+set reset_early $::env(OEIRAS_RESET_EARLY)
+set reset_clk [$reset_stage findITerm CLK]
+sta::find_timing_cmd 0
+set reset_before [::port_skew::arrival core_clk $reset_clk]
+set reset_net [::port_skew::earlier_net core_clk $reset_stage $reset_early]
+if {$reset_net eq "NULL"} {
+  utl::error FLW 991 "No core_clk tree net ahead of u_core_reset_sync.second_stage lies nearer to $reset_early ps earlier."
+}
+if {[::eco_scan_ports::inverted $reset_clk $reset_net]} {
+  utl::error FLW 992 "The tree net [$reset_net getName] ahead of u_core_reset_sync.second_stage has the opposite polarity."
+}
+$reset_clk disconnect
+$reset_clk connect $reset_net
+estimate_parasitics -placement
+sta::find_timing_cmd 0
+utl::info FLW 993 [format "u_core_reset_sync.second_stage: clock taken from %s, %.1f ps at the slow corner (%.1f before)." \
+  [$reset_net getName] [::port_skew::arrival core_clk $reset_clk] $reset_before]
+
+# ------------------------------------------------------------------------------
 #  Port budgets against the built tree, then repair
 # ------------------------------------------------------------------------------
 # The SDC computes its port delays from the mean clock arrival, which exists
