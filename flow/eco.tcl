@@ -139,6 +139,13 @@ source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
 # from an earlier tree net. In run e06 the ungated u_walker.fab_req_addr[22]
 # was left 62.0 ps late at SS, since only scan registers were taken then.
 source $::env(OEIRAS_ROOT)/flow/eco_scan_ports.tcl
+# The global route stage now holds the port registers to 32 ps of the
+# mean at its estimate (flow/grt_post.tcl), and every move here sends nets
+# to the router again. So gates move only beyond 45 ps, and registers only
+# beyond 48 ps of sign-off's 50.
+set ::port_skew::limit_ps                  45.0
+set ::eco_scan_ports::margin_ps            2.0
+set ::eco_scan_ports::functional_margin_ps 2.0
 # The gates move through connections made in the database itself, after
 # which the parasitics are estimated again (EST-0104 otherwise).
 ::port_skew::balance core_clk

@@ -16,38 +16,57 @@
 # an earlier tree net, an early one gets buffers ahead of its clock pin
 # (flow/eco_scan_ports.tcl). The changed nets are routed again globally,
 # hold and setup are repaired on those paths, and the guides are written
-# again for the detailed router.
+# again for the detailed router. Clock gates whose port registers lie off
+# the mean are moved first, as in the tree stage (flow/port_skew.tcl).
 #
 # Sourced by ORFS's global route step as POST_GLOBAL_ROUTE_TCL, after it has
 # written the guides and before it writes 5_1_grt.odb.
 
 source $::env(OEIRAS_ROOT)/flow/port_skew.tcl
 source $::env(OEIRAS_ROOT)/flow/eco_scan_ports.tcl
-set ::eco_scan_ports::margin_ps            $::env(OEIRAS_PORT_SKEW_GRT_MARGIN)
-set ::eco_scan_ports::functional_margin_ps $::env(OEIRAS_PORT_SKEW_GRT_MARGIN)
+set margin $::env(OEIRAS_PORT_SKEW_GRT_MARGIN)
+set ::eco_scan_ports::margin_ps            $margin
+set ::eco_scan_ports::functional_margin_ps $margin
 # Before routing a tree net may take six moved registers: the clock pin
 # slew is measured again at sign-off's extraction.
 set ::eco_scan_ports::per_net 6
+# Whole clock gates first, as the tree stage moves them, at the limit less
+# 7 ps: on s02's global-routed database the registers of intake 0's head
+# and tail gates stood +41 to +52 ps off the mean at this estimate (run
+# t03), more than one tree net could take one at a time.
+set ::port_skew::limit_ps [expr {50.0 - $margin - 7.0}]
+
+# The legalizer places every buffer that insert_buffer adds. In a session
+# whose legalizer had not run, insert_buffer stopped with signal 8 in
+# dpl::Opendp::pointOffMacro (run t03), so it runs first here.
+proc ::oeiras_grt_round {label body} {
+  global_route -start_incremental
+  uplevel 1 $body
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_${label}.rpt
+  estimate_parasitics -global_routing
+}
 
 estimate_parasitics -global_routing
-global_route -start_incremental
-set late [concat [::eco_scan_ports::balance core_clk] [::eco_scan_ports::balance axi_clk]]
-set moved [::eco_scan_ports::move $late]
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_skew.rpt
-estimate_parasitics -global_routing
+::oeiras_grt_round port_skew_gates {
+  detailed_placement
+  foreach clock {core_clk axi_clk} {
+    ::port_skew::balance $clock
+  }
+}
+set moved 0
+::oeiras_grt_round port_skew_registers {
+  set late [concat [::eco_scan_ports::balance core_clk] [::eco_scan_ports::balance axi_clk]]
+  set moved [::eco_scan_ports::move $late]
+}
 if {$moved > 0} {
   ::eco_scan_ports::report
 }
-utl::info FLW 994 "Port registers at global route: $moved moved to an earlier tree net, $::eco_scan_ports::added clock buffers added ahead of early ones, $::eco_scan_ports::removed tree buffers left without a load removed."
+utl::info FLW 994 "Port registers at global route: $::port_skew::added buffers ahead of early gates, $moved registers moved to an earlier tree net, $::eco_scan_ports::added clock buffers ahead of early registers, $::eco_scan_ports::removed tree buffers left without a load removed."
 
-# Hold and setup on the moved registers' paths
-if {$moved > 0 || $::eco_scan_ports::added > 0} {
-  global_route -start_incremental
+# Hold and setup on the changed paths
+::oeiras_grt_round port_skew_repair {
   repair_timing_helper
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_skew_repair.rpt
-  estimate_parasitics -global_routing
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
