@@ -12,8 +12,9 @@ intake 2 (53.0 ps at SS against 50). Runs c02 and t03 read s02's own
 databases in OpenROAD, once with the flow's estimate and once with
 sign-off's extraction of the routed database (``signoff run ... --only
 parasitics``, the SPEF files that the routed repair reads), to find where
-the slack was lost. All ran at four threads on commit d5dfd66's scripts,
-beside run s03's first stages.
+the slack was lost. Each ran at four threads beside run s03's first stages;
+c02 read the flow constraints of d5dfd66, and t03 ran the flow scripts of
+commits f576d50 (reset stage) and beb7da5 (global route hook).
 
 2. Reset tree
 =============
