@@ -28,8 +28,10 @@ set margin $::env(OEIRAS_PORT_SKEW_GRT_MARGIN)
 set ::eco_scan_ports::margin_ps            $margin
 set ::eco_scan_ports::functional_margin_ps $margin
 # Before routing a tree net may take six moved registers: the clock pin
-# slew is measured again at sign-off's extraction.
-set ::eco_scan_ports::per_net 6
+# slew is measured again at sign-off's extraction. A register whose nearest
+# earlier net is full takes the next nearest with room (::oeiras_spread).
+set per_net 6
+set ::eco_scan_ports::per_net 100000
 # Whole clock gates first, as the tree stage moves them, at the limit less
 # 7 ps: on s02's global-routed database the registers of intake 0's head
 # and tail gates stood +41 to +52 ps off the mean at this estimate (run
@@ -47,6 +49,56 @@ proc ::oeiras_grt_round {label body} {
   estimate_parasitics -global_routing
 }
 
+# In run s03's tree stage, 48 port registers behind u_walker's response
+# gate stayed +56 ps late, since the gate could go no earlier and its own
+# output net took four of them.
+proc ::oeiras_next_net {clock inst offset counts per_net} {
+  set clk [$inst findITerm CLK]
+  set want [expr {[::port_skew::arrival $clock $clk] - $offset}]
+  set candidates {}
+  set net [$clk getNet]
+  for {set level 0} {$level < 12} {incr level} {
+    set out [::port_skew::driver $net]
+    if {$out eq "NULL" || ![::port_skew::is_buffer [$out getInst]]} { break }
+    set input NULL
+    foreach in [[$out getInst] getITerms] {
+      if {[$in isInputSignal]} { set input $in }
+    }
+    set error [expr {abs([::port_skew::arrival $clock $input] - $want)}]
+    if {$error < abs($offset) - 5.0} {
+      lappend candidates [list $error [$input getNet]]
+    }
+    set net [$input getNet]
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set target [lindex $candidate 1]
+    set name [$target getName]
+    if {[dict exists $counts $name] && [dict get $counts $name] >= $per_net} { continue }
+    if {[::eco_scan_ports::inverted $clk $target]} { continue }
+    return $target
+  }
+  return NULL
+}
+
+proc ::oeiras_spread {late per_net} {
+  set counts [dict create]
+  set kept {}
+  foreach entry [lsort -real -decreasing -index 2 $late] {
+    lassign $entry inst net offset clock
+    if {[dict exists $counts [$net getName]] && [dict get $counts [$net getName]] >= $per_net} {
+      set net [::oeiras_next_net $clock $inst $offset $counts $per_net]
+      if {$net eq "NULL"} {
+        utl::warn FLW 995 [format "%s: port register %+.1f ps off the mean at the slow corner, late; every earlier tree net that is nearer takes %d moved registers, not moved." \
+          [$inst getName] $offset $per_net]
+        continue
+      }
+    }
+    dict incr counts [$net getName]
+    lappend kept [list $inst $net $offset $clock]
+  }
+  return $kept
+}
+
 estimate_parasitics -global_routing
 ::oeiras_grt_round port_skew_gates {
   detailed_placement
@@ -57,7 +109,7 @@ estimate_parasitics -global_routing
 set moved 0
 ::oeiras_grt_round port_skew_registers {
   set late [concat [::eco_scan_ports::balance core_clk] [::eco_scan_ports::balance axi_clk]]
-  set moved [::eco_scan_ports::move $late]
+  set moved [::eco_scan_ports::move [::oeiras_spread $late $per_net]]
 }
 if {$moved > 0} {
   ::eco_scan_ports::report
