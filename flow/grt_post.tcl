@@ -41,9 +41,13 @@ set ::port_skew::limit_ps [expr {50.0 - $margin - 7.0}]
 # The legalizer places every buffer that insert_buffer adds. In a session
 # whose legalizer had not run, insert_buffer stopped with signal 8 in
 # dpl::Opendp::pointOffMacro (run t03), so it runs first here.
+# Connections changed in the database leave the resizer's parasitics
+# stale, and the next command stopped with EST-0104 in run s03 until they
+# were estimated again.
 proc ::oeiras_grt_round {label body} {
   global_route -start_incremental
   uplevel 1 $body
+  estimate_parasitics -placement
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_${label}.rpt
   estimate_parasitics -global_routing

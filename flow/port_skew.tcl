@@ -27,6 +27,12 @@ namespace eval ::port_skew {
   variable limit_ps  30.0
   variable buffer    BUFx4_ASAP7_75t_L
   variable added     0
+  # No tree net takes more than this many moved gates in one call. Run
+  # s03's tree stage hung 40 gates on delaynet_32 and 18 on delaynet_14;
+  # the latter drove 66.5 fF with 119 ps of slew, and u_walker's response
+  # gate, 113 um from its driver, then took 145 ps and left its 52
+  # registers +120 ps off the mean at the placement estimate.
+  variable gates_per_net 4
 }
 
 proc ::port_skew::is_buffer {inst} {
@@ -196,6 +202,33 @@ proc ::port_skew::earlier_net {clock gate offset} {
   return $best
 }
 
+# Every tree net ahead of a gate whose arrival lies nearer to the gate's
+# own less the offset than the offset itself, nearest first
+proc ::port_skew::earlier_nets {clock gate offset} {
+  set clk [$gate findITerm CLK]
+  set want [expr {[arrival $clock $clk] - $offset}]
+  set candidates {}
+  set net [$clk getNet]
+  for {set level 0} {$level < 12} {incr level} {
+    set out [driver $net]
+    if {$out eq "NULL" || ![is_buffer [$out getInst]]} { break }
+    set input NULL
+    foreach in [[$out getInst] getITerms] {
+      if {[$in isInputSignal]} { set input $in }
+    }
+    set error [expr {abs([arrival $clock $input] - $want)}]
+    if {$error < abs($offset)} {
+      lappend candidates [list $error [$input getNet]]
+    }
+    set net [$input getNet]
+  }
+  set nets {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lappend nets [lindex $candidate 1]
+  }
+  return $nets
+}
+
 # An early gate gets buffers ahead of its clock pin, one per 20 ps.
 proc ::port_skew::later {gate offset} {
   variable buffer
@@ -219,15 +252,28 @@ proc ::port_skew::balance {clock {names {}}} {
   set registers [dict create]
   if {[llength $names] == 0} { set names [port_registers] }
   foreach name $names { dict set registers $name 1 }
+  variable gates_per_net
   lassign [offsets $clock $registers] worst gates
   set moves {}
+  set taken [dict create]
+  set order {}
   dict for {gate entry} $gates {
-    lassign $entry count offset
+    lappend order [list $gate {*}$entry]
+  }
+  foreach entry [lsort -real -decreasing -index 2 $order] {
+    lassign $entry gate count offset
     set inst [$block findInst $gate]
     if {$offset > $limit_ps} {
-      set net [earlier_net $clock $inst $offset]
+      set net NULL
+      foreach candidate [earlier_nets $clock $inst $offset] {
+        set name [$candidate getName]
+        if {[dict exists $taken $name] && [dict get $taken $name] >= $gates_per_net} { continue }
+        set net $candidate
+        dict incr taken $name
+        break
+      }
       if {$net eq "NULL"} {
-        utl::warn FLW 978 [format "%s: %d port registers %+.1f ps off the mean, and no earlier tree net is nearer." $gate $count $offset]
+        utl::warn FLW 978 [format "%s: %d port registers %+.1f ps off the mean, and no earlier tree net with room is nearer." $gate $count $offset]
       } else {
         lappend moves [list earlier $inst $net $count $offset]
       }
