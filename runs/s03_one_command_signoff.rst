@@ -1,0 +1,96 @@
+=====================================================================
+s03: make signoff at fourteen threads, with the reset stage clocked early
+=====================================================================
+
+1. Run
+======
+
+A clean clone of commit f576d50 with its build folder a new, empty link,
+fourteen flow threads, the detailed router under jemalloc, started at
+19:26:13 UTC::
+
+   /usr/bin/time -v make signoff
+
+The flow changes against run s02 come from run c02, which read s02's
+databases against sign-off's extraction (runs/c02_estimate_against_extraction.rst):
+
+* The core reset synchronizer's second stage takes its clock about 100 ps
+  earlier at SS after the tree (``OEIRAS_RESET_EARLY``).
+* Port registers are measured again at global route, after the stage's
+  repair (``flow/grt_post.tcl``), and moved beyond 32 ps of the mean.
+* The routed repair moves gates only beyond 45 ps and registers only
+  beyond 48 ps, since every move there sends nets to the router.
+
+Commit beb7da5, which changed only the global-route hook and the routed
+repair, was pulled into the clone during the tree stage, before the
+global route step summed its inputs.
+
+2. First start: the tree stage's gate moves and the hook's EST-0104
+===================================================================
+
+The first start stopped 40 min 24 s in, at the end of the global route
+hook's first round::
+
+   [INFO FLW-0975] u_walker.u_response_gate.u_cell: 52 registers +127.1 ps off the mean, clock taken from delaynet_15_core_clk.
+   [INFO FLW-0977] core_clk: worst register +135.8 ps off the mean at the slow corner; 3 clock gates moved.
+   [ERROR EST-0104] inconsistent parasitics state
+
+The round moves clock gates through connections made in the database,
+and the incremental global route that ends the round read the resizer's
+parasitics before they were estimated again. Trial t03 had not moved a
+gate, so it had not reached that line. The hook now estimates the
+parasitics after each round's edits; a trial with the gate limit lowered
+to 8 ps (t03, grt4) then moved a gate and 30 registers and ran through.
+
+The gate that the hook moved stood +127 ps late. On the tree stage's
+database (trial t04, placement estimate) its registers stood up to
++120.7 ps off the mean, through this clock path::
+
+   21   66.5  118.9   65.2 1362.6 ^ delaybuf_14_core_clk/Y (BUFx8_ASAP7_75t_L)
+    5    7.0  111.3  145.0 1507.6 ^ u_walker.u_response_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+
+The tree stage's gate step had hung 18 gates on ``delaynet_14_core_clk``
+and 40 on ``delaynet_32_core_clk``, the nets nearest in arrival. The first
+drove 66.5 fF with 119 ps of slew, and the response gate, 113 um from
+its driver, took 145 ps. Run s02's stage had put 21 gates on
+``delaynet_33_core_clk``, among them intake 0's head and tail gates,
+whose registers stood 42 to 48 ps late after the tree. A tree net now
+takes at most four moved gates a pass, and the others the next nearest
+earlier net with room (commit 1129c72).
+
+3. Second start, from the tree stage
+====================================
+
+The clone was brought to commit 1129c72 and ``make signoff`` started
+again at 20:13:04 UTC in the same build folder. Synthesis, floorplan and
+placement had the same inputs by content, so their results stood, and
+the run began at the tree stage. The tree stage's gate step, before and
+after the cap:
+
+==========================================  ==================  ==================
+Tree stage (placement estimate, SS)         First start         Second start
+==========================================  ==================  ==================
+Gates moved, three passes                   155, 6, 3           122, 7, 3
+Worst register after the last pass          +63.1 ps            -33.1 ps
+Port registers beyond 30 ps, then moved     74 early, 53 late   7 early, 1 late
+Reset stage's clock                         470.9 to 385.1 ps   470.9 to 385.1 ps
+==========================================  ==================  ==================
+
+The tree stage took 9 min 23 s at 2.6 GB. Its setup repair resized 171
+cells (150 of them by threshold voltage), and its hold repair, with the
+platform's delay cells, took the 4,554 endpoints below the 12 ps margin to
++12.0 ps for 1.4% more cell area.
+
+The global route step took 15 min 59 s at 4.2 GB. Its own repair found
+634 endpoints below the setup margin and 976 below the hold margin (1,086
+hold buffers; s02: 220). The hook then moved one gate and buffered 57
+early port registers, most of them u_walker's fabric request registers::
+
+   [INFO FLW-0975] g_port\[2\].u_intake.u_head_gate.u_cell: 62 registers +35.3 ps off the mean, clock taken from clknet_leaf_40_core_clk.
+   [INFO FLW-0958] core_clk: 851 port registers, 57 early and 0 late beyond their limits (scan 32 ps, functional 32 ps), one at a time.
+   [INFO FLW-0994] Port registers at global route: 0 buffers ahead of early gates, 0 registers moved to an earlier tree net, 59 clock buffers ahead of early registers, 0 tree buffers left without a load removed.
+
+Its repair round then found 50 setup and 26 hold endpoints below the
+margins and left setup at +30.6 ps and hold at +12.0 ps at the estimate.
+Global route ended without overflow (M2 45.9%, M3 38.4%, M4 45.2%), with
+1,163,073 um of wire.
