@@ -34,3 +34,58 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 982 "Renamed $renamed instances with brackets inside their names."
+
+# ------------------------------------------------------------------------------
+#  Free rows filled, supply pins connected
+# ------------------------------------------------------------------------------
+# The free rows' blockages kept repair and fill out of them. Left empty, they
+# cut the rows' n-wells, and sign-off's LVS found 5 wells beside intake 1's
+# free rows that reach no tap (run s02). They are filled here like every
+# other gap, and the late change removes those fillers as it uses the rows.
+# Cells made in the database after the grid, the spare cells and ties
+# among them, have no supply connection until global_connect runs again:
+# sign-off's grid check found 580 such pins on run s02.
+set property [odb::dbStringProperty_find $block free_rows]
+if {$property eq "NULL"} {
+  utl::error FLW 983 "No free rows in the database (flow/free_rows.tcl)."
+}
+set freed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach free_row [$property getValue] {
+    lassign $free_row cluster x_low y_low x_high y_high
+    if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+      odb::dbBlockage_destroy $blockage
+      incr freed
+      break
+    }
+  }
+}
+filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+# global_connect skips dont_touch instances (ODB-0383), which every spare is.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
+global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+utl::info FLW 984 "Filled the free rows ($freed blockages removed); $unconnected supply pins left without a net."
+if {$unconnected > 0} {
+  utl::error FLW 985 "$unconnected supply pins of standard cells have no net after global_connect."
+}
