@@ -6,7 +6,9 @@
 # session (flow/eco_route_scratch.tcl) in which every kept net is special,
 # and their new wires are encoded into this database. On run s01 the
 # router, given the whole database, re-routed kept nets as well and passed
-# over the die for 39 min 47 s.
+# over the die for 39 min 47 s. The scratch block holds only windows
+# around the nets to route, ECO_ROUTE_MARGIN um beyond their pins and
+# guides.
 
 set route_dir $out/eco_route
 file mkdir $route_dir
@@ -52,83 +54,198 @@ foreach net [$block getNets] {
 }
 utl::info FLW 610 "[dict size $route_nets] nets to route, [dict size $kept_sums] nets hold their wires."
 
-write_def $route_dir/eco_placed.def
-
-set file [open $out/eco.guide]
-set guide_lines [split [string trim [read $file]] \n]
-close $file
+write_db $route_dir/eco_placed.odb
 
 # ------------------------------------------------------------------------------
 #  Scratch route
 # ------------------------------------------------------------------------------
 # A kept net that the router names in a violation it leaves, or in DRT-1231
 # (a pin without access point), is routed again with the changed nets in
-# the next scratch route, from the same DEF, at most three times. Its held
-# wire can stand in the way of a new or moved cell.
-set ::env(ECO_ROUTE_DEF)    $route_dir/eco_placed.def
-set ::env(ECO_ROUTE_NETS)   $route_dir/nets.txt
-set ::env(ECO_ROUTE_GUIDES) $route_dir/nets.guide
-set ::env(ECO_ROUTE_WIRES)  $route_dir/wires.txt
+# the next scratch route, cropped afresh from the same database, at most
+# three times. Its held wire can stand in the way of a new or moved cell.
+set ::env(ECO_ROUTE_DB)      $route_dir/eco_placed.odb
+set ::env(ECO_ROUTE_DEF)     $route_dir/eco_window.def
+set ::env(ECO_ROUTE_WINDOWS) $route_dir/windows.txt
 set tech    [[ord::get_db] getTech]
 set encoder [odb::dbWireEncoder]
+set die     [$block getDieArea]
+set margin  [expr {round($::env(ECO_ROUTE_MARGIN) * [$block getDbUnitsPerMicron])}]
+set finished [dict create]
 for {set attempt 1} {1} {incr attempt} {
 
-  # Net list and guides
+  # Guides of the nets to route
+  set ::env(ECO_ROUTE_NETS) $route_dir/nets.txt
   set file [open $::env(ECO_ROUTE_NETS) w]
   puts $file [join [dict keys $route_nets] \n]
   close $file
-  set file [open $::env(ECO_ROUTE_GUIDES) w]
-  set name ""
-  foreach line $guide_lines {
+  set file [open $out/eco.guide]
+  set name   ""
+  set guides [dict create]
+  while {[gets $file line] >= 0} {
     if {$name eq ""} {
       set name $line
       set copy [dict exists $route_nets $name]
+      set net  $name
     } elseif {$line eq ")"} {
       set name ""
     }
     if {$copy} {
-      puts $file $line
+      dict lappend guides $net $line
     }
   }
   close $file
 
-  # Scratch route
-  set ::env(ECO_ROUTE_DRC) $route_dir/route_$attempt.rpt
-  set log $route_dir/route_$attempt.log
-  file delete $::env(ECO_ROUTE_WIRES)
-  set start [clock seconds]
-  # The scratch session only routes, so it runs under jemalloc as the base
-  # route does (run d01).
-  set failed [catch {exec env LD_PRELOAD=$::env(ECO_ROUTE_MALLOC) $::env(OPENROAD_EXE) -no_init -no_splash -exit -log $log \
-                        $::env(OEIRAS_ROOT)/flow/eco_route_scratch.tcl >@ stdout 2>@ stderr} message]
-  utl::info FLW 611 "Scratch route $attempt took [expr {[clock seconds] - $start}] s."
-
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set released {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 612 "DRT-1231 names $pin, which is not a connected pin."
-    }
-    lappend released [[$iterm getNet] getName]
-  }
-
-  if {$failed && [llength $released] == 0} {
-    utl::error FLW 616 "Scratch route $attempt failed: $message"
-  }
-  if {!$failed} {
-    set violations [lindex [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $text] end]
-    utl::info FLW 613 "Scratch route $attempt: $violations violations at the router's last iteration."
-    foreach marker [drc_markers $::env(ECO_ROUTE_DRC)] {
-      foreach source [lindex $marker 1] {
-        lassign [split $source :] kind name
-        if {$kind eq "net" && [dict exists $kept_sums $name]} {
-          lappend released $name
+  # Windows: each net's pins and guides widened by the margin, merged
+  # until no two touch. A window is {x1 y1 x2 y2 nets}.
+  set boxes {}
+  foreach name [dict keys $route_nets] {
+    set net   [$block findNet $name]
+    set rects {}
+    if {[dict exists $guides $name]} {
+      foreach line [dict get $guides $name] {
+        if {[llength $line] == 5} {
+          lappend rects [lrange $line 0 3]
         }
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $rects] == 0} {
+      continue
+    }
+    lassign [lindex $rects 0] x1 y1 x2 y2
+    foreach rect $rects {
+      lassign $rect u1 v1 u2 v2
+      set x1 [expr {min($x1, $u1)}]
+      set y1 [expr {min($y1, $v1)}]
+      set x2 [expr {max($x2, $u2)}]
+      set y2 [expr {max($y2, $v2)}]
+    }
+    lappend boxes [list [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
+                        [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}] \
+                        [list $name]]
+  }
+  for {set merged 1} {$merged} {} {
+    set merged 0
+    set windows {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2 names
+      set index 0
+      foreach window $windows {
+        lassign $window u1 v1 u2 v2 others
+        if {$u1 <= $x2 && $x1 <= $u2 && $v1 <= $y2 && $y1 <= $v2} {
+          lset windows $index [list [expr {min($x1, $u1)}] [expr {min($y1, $v1)}] \
+                                    [expr {max($x2, $u2)}] [expr {max($y2, $v2)}] [concat $others $names]]
+          set merged 1
+          break
+        }
+        incr index
+      }
+      if {$index == [llength $windows]} {
+        lappend windows $box
+      }
+    }
+    set boxes $windows
+  }
+  set file [open $::env(ECO_ROUTE_WINDOWS) w]
+  set area 0.0
+  foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    puts $file [list $x1 $y1 $x2 $y2]
+    set area [expr {$area + double($x2 - $x1) * ($y2 - $y1)}]
+  }
+  close $file
+  utl::info FLW 625 [format "Scratch route %d: %d windows, %.1f%% of the die." $attempt [llength $windows] \
+                       [expr {100.0 * $area / (double([$die dx]) * [$die dy])}]]
+
+  # Cropped block
+  set start [clock seconds]
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -log $route_dir/window_$attempt.log \
+                $::env(OEIRAS_ROOT)/flow/eco_route_window.tcl >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 627 "Crop for scratch route $attempt failed: $message"
+  }
+  utl::info FLW 628 "Crop for scratch route $attempt took [expr {[clock seconds] - $start}] s."
+
+  # Scratch route, one a window
+  # The scratch session only routes, so it runs under jemalloc as the base
+  # route does (run d01). A window that a former scratch route left clean,
+  # with the same outline and nets, keeps its wires: the nets routed again
+  # lie in other windows, at least two margins away.
+  set released   {}
+  set wire_files {}
+  set crashed    0
+  set index      0
+  foreach window $windows {
+    incr index
+    set label "Scratch route $attempt, window $index"
+    set names [lindex $window 4]
+    set stem  $route_dir/route_${attempt}_$index
+    set key   [concat [lrange $window 0 3] [lsort $names]]
+    if {[dict exists $finished $key]} {
+      utl::info FLW 629 "$label: [llength $names] nets keep their wires of [file tail [dict get $finished $key]]."
+      lappend wire_files [dict get $finished $key]
+      continue
+    }
+    set before [llength $released]
+    set ::env(ECO_ROUTE_WINDOW) [lrange $window 0 3]
+    set ::env(ECO_ROUTE_NETS)   $stem.nets
+    set ::env(ECO_ROUTE_GUIDES) $stem.guide
+    set ::env(ECO_ROUTE_DRC)    $stem.rpt
+    set ::env(ECO_ROUTE_WIRES)  $stem.wires
+    set file [open $stem.nets w]
+    puts $file [join $names \n]
+    close $file
+    set file [open $stem.guide w]
+    foreach name $names {
+      if {[dict exists $guides $name]} {
+        puts $file [join [dict get $guides $name] \n]
+      }
+    }
+    close $file
+    file delete $stem.wires
+    set start [clock seconds]
+    set failed [catch {exec env LD_PRELOAD=$::env(ECO_ROUTE_MALLOC) $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+                          -log $stem.log $::env(OEIRAS_ROOT)/flow/eco_route_scratch.tcl >@ stdout 2>@ stderr} message]
+    utl::info FLW 611 "$label: [llength $names] nets took [expr {[clock seconds] - $start}] s."
+    lappend wire_files $stem.wires
+
+    set file [open $stem.log]
+    set text [read $file]
+    close $file
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 612 "DRT-1231 names $pin, which is not a connected pin."
+      }
+      lappend released [[$iterm getNet] getName]
+    }
+
+    if {$failed && [llength $pins] == 0} {
+      utl::error FLW 616 "$label failed: $message"
+    }
+    incr crashed $failed
+    if {!$failed} {
+      set violations [lindex [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $text] end]
+      utl::info FLW 613 "$label: $violations violations at the router's last iteration."
+      foreach marker [drc_markers $stem.rpt] {
+        foreach source [lindex $marker 1] {
+          lassign [split $source :] kind name
+          if {$kind eq "net" && [dict exists $kept_sums $name]} {
+            lappend released $name
+          }
+        }
+      }
+      if {[llength $released] == $before} {
+        dict set finished $key $stem.wires
       }
     }
   }
@@ -138,7 +255,7 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   if {$attempt == 3} {
-    if {$failed} {
+    if {$crashed > 0} {
       utl::error FLW 617 "Scratch route $attempt failed with DRT-1231 on kept nets."
     }
     utl::warn FLW 619 "[llength $released] kept nets still meet violations after three scratch routes."
@@ -158,79 +275,86 @@ for {set attempt 1} {1} {incr attempt} {
 #  Encode the new wires
 # ------------------------------------------------------------------------------
 # Junction identifiers of the scratch wire map to those the encoder
-# gives, so that branches start from the same shapes.
+# gives, so that branches start from the same shapes. Block vias that a
+# scratch route made take the window's number into their name, since each
+# window's router names its own from the same start.
 set encoded 0
-set file [open $::env(ECO_ROUTE_WIRES)]
-while {[gets $file line] >= 0} {
-  set arguments [lrange $line 1 end]
-  switch [lindex $line 0] {
-    net {
-      if {$encoded > 0} {
-        $encoder end
+set index   0
+foreach wire_file $wire_files {
+  incr index
+  set file [open $wire_file]
+  while {[gets $file line] >= 0} {
+    set arguments [lrange $line 1 end]
+    switch [lindex $line 0] {
+      net {
+        if {$encoded > 0} {
+          $encoder end
+        }
+        set net [$block findNet [lindex $line 1]]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $encoder begin [odb::dbWire_create $net]
+        set junctions [dict create]
+        incr encoded
       }
-      set net [$block findNet [lindex $line 1]]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $encoder begin [odb::dbWire_create $net]
-      set junctions [dict create]
-      incr encoded
-    }
-    blockvia {
-      lassign $arguments name boxes
-      if {[$block findVia $name] eq "NULL"} {
-        set via [odb::dbVia_create $block $name]
-        foreach box $boxes {
-          lassign $box layer x1 y1 x2 y2
-          odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      blockvia {
+        lassign $arguments name boxes
+        set name eco_route_${index}_$name
+        if {[$block findVia $name] eq "NULL"} {
+          set via [odb::dbVia_create $block $name]
+          foreach box $boxes {
+            lassign $box layer x1 y1 x2 y2
+            odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
+          }
         }
       }
-    }
-    path {
-      lassign $arguments layer type rule
-      set layer [$tech findLayer $layer]
-      if {$rule eq ""} {
-        $encoder newPath $layer $type
-      } else {
-        $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
+      path {
+        lassign $arguments layer type rule
+        set layer [$tech findLayer $layer]
+        if {$rule eq ""} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
+        }
       }
-    }
-    junction {
-      lassign $arguments junction layer type rule
-      set junction [dict get $junctions $junction]
-      if {$rule eq ""} {
-        $encoder newPath $junction $type
-      } else {
-        $encoder newPath $junction $type \
-          [[$block findNonDefaultRule $rule] getLayerRule [$tech findLayer $layer]]
+      junction {
+        lassign $arguments junction layer type rule
+        set junction [dict get $junctions $junction]
+        if {$rule eq ""} {
+          $encoder newPath $junction $type
+        } else {
+          $encoder newPath $junction $type \
+            [[$block findNonDefaultRule $rule] getLayerRule [$tech findLayer $layer]]
+        }
       }
-    }
-    point {
-      lassign $arguments junction x y extension
-      if {$extension eq ""} {
-        dict set junctions $junction [$encoder addPoint $x $y]
-      } else {
-        dict set junctions $junction [$encoder addPoint $x $y $extension]
+      point {
+        lassign $arguments junction x y extension
+        if {$extension eq ""} {
+          dict set junctions $junction [$encoder addPoint $x $y]
+        } else {
+          dict set junctions $junction [$encoder addPoint $x $y $extension]
+        }
       }
-    }
-    techvia {
-      lassign $arguments junction name
-      dict set junctions $junction [$encoder addTechVia [$tech findVia $name]]
-    }
-    via {
-      lassign $arguments junction name
-      dict set junctions $junction [$encoder addVia [$block findVia $name]]
-    }
-    rect {
-      lassign $arguments junction x1 y1 x2 y2
-      dict set junctions $junction [$encoder addRect $x1 $y1 $x2 $y2]
+      techvia {
+        lassign $arguments junction name
+        dict set junctions $junction [$encoder addTechVia [$tech findVia $name]]
+      }
+      via {
+        lassign $arguments junction name
+        dict set junctions $junction [$encoder addVia [$block findVia eco_route_${index}_$name]]
+      }
+      rect {
+        lassign $arguments junction x1 y1 x2 y2
+        dict set junctions $junction [$encoder addRect $x1 $y1 $x2 $y2]
+      }
     }
   }
+  close $file
 }
 if {$encoded > 0} {
   $encoder end
 }
-close $file
 utl::info FLW 614 "Encoded the wires of $encoded nets."
 
 # ------------------------------------------------------------------------------
@@ -245,13 +369,29 @@ dict for {name sum} $kept_sums {
   }
 }
 
+# Window that holds a box wholly, or -1
+proc window_of {windows x1 y1 x2 y2} {
+  set index 0
+  foreach window $windows {
+    lassign $window u1 v1 u2 v2
+    if {$u1 <= $x1 && $x2 <= $u2 && $v1 <= $y1 && $y2 <= $v2} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
 # A pin counts as reached when a segment, via or patch of its net's wire
-# overlaps one of its shapes on the same layer.
+# overlaps one of its shapes on the same layer. Every segment and via must
+# lie inside a window, where the scratch block held all that the repaired
+# database holds.
 set path_iterator [odb::dbWirePathItr]
 set path          [odb::dbWirePath]
 set path_shape    [odb::dbWirePathShape]
 set unreached 0
-set extent {}
+set outside   0
+set extents   [dict create]
 foreach name [dict keys $route_nets] {
   set net  [$block findNet $name]
   set wire [$net getWire]
@@ -267,16 +407,27 @@ foreach name [dict keys $route_nets] {
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
+          set rects {}
           foreach box [$via getBoxes] {
-            dict lappend shapes [[$box getTechLayer] getName] \
-              [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                           [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            dict lappend shapes [[$box getTechLayer] getName] $rect
+            lappend rects $rect
           }
         } else {
-          set box [$shape getBox]
-          dict lappend shapes [[$shape getTechLayer] getName] \
-            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          lappend extent [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          set box  [$shape getBox]
+          set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          dict lappend shapes [[$shape getTechLayer] getName] $rect
+          set rects [list $rect]
+        }
+        foreach rect $rects {
+          set index [window_of $windows {*}$rect]
+          if {$index < 0} {
+            utl::warn FLW 626 "$name has a shape outside the windows at ($rect)."
+            incr outside
+          } else {
+            dict lappend extents $index {*}$rect
+          }
         }
       }
     }
@@ -326,8 +477,8 @@ foreach name [dict keys $route_nets] {
     }
   }
 }
-utl::info FLW 622 "[dict size $kept_sums] kept nets, $changed of them changed; [dict size $route_nets] routed nets, $unreached pins not reached."
-if {$changed > 0 || $unreached > 0} {
+utl::info FLW 622 "[dict size $kept_sums] kept nets, $changed of them changed; [dict size $route_nets] routed nets, $unreached pins not reached, $outside shapes outside the windows."
+if {$changed > 0 || $unreached > 0 || $outside > 0} {
   utl::error FLW 623 "The merged wires do not match the scratch route."
 }
 
@@ -337,22 +488,38 @@ if {$changed > 0 || $unreached > 0} {
 # The router's own check flags some shapes that it leaves while routing
 # (corner spacing at its own line ends, also on the base route of the
 # platform's gcd), so its count is reported beside the router's and not
-# acted on. It covers the routed wires' extent and 2 um around, because
-# over the whole of run s01's die it passed 9.5 GB within 80 s.
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set xs {}
-set ys {}
-foreach {x1 y1 x2 y2} $extent {
-  lappend xs $x1 $x2
-  lappend ys $y1 $y2
+# acted on. It covers the routed wires' extent in each window and 2 um
+# around, in a session of its own (flow/eco_route_check.tcl) that cuts the
+# block down to those boxes.
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set file  [open $route_dir/check_boxes.txt w]
+dict for {index rects} $extents {
+  set xs {}
+  set ys {}
+  foreach {x1 y1 x2 y2} $rects {
+    lappend xs $x1 $x2
+    lappend ys $y1 $y2
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  puts $file [list [expr {[lindex $xs 0] - $reach}] [expr {[lindex $ys 0] - $reach}] \
+                   [expr {[lindex $xs end] + $reach}] [expr {[lindex $ys end] + $reach}]]
 }
-set xs [lsort -integer $xs]
-set ys [lsort -integer $ys]
+close $file
+write_db $route_dir/eco_merged.odb
+
 set start [clock seconds]
-drt::check_drc -output_file $route_dir/check.rpt \
-  -box [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
-             [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
-set markers [drc_markers $route_dir/check.rpt]
+set ::env(ECO_ROUTE_DB)    $route_dir/eco_merged.odb
+set ::env(ECO_ROUTE_BOXES) $route_dir/check_boxes.txt
+set ::env(ECO_ROUTE_CHECK) $route_dir/check
+if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -log $route_dir/check.log \
+              $::env(OEIRAS_ROOT)/flow/eco_route_check.tcl >@ stdout 2>@ stderr} message]} {
+  utl::error FLW 631 "Router's check failed: $message"
+}
+set markers {}
+for {set index 0} {$index < [dict size $extents]} {incr index} {
+  lappend markers {*}[drc_markers $route_dir/check_$index.rpt]
+}
 set new_markers 0
 foreach marker $markers {
   set new 0
@@ -370,5 +537,5 @@ foreach marker $markers {
   }
   incr new_markers $new
 }
-utl::info FLW 615 [format "Router's check: %d violations, %d of them at routed nets or their cells (%d s)." \
-                     [llength $markers] $new_markers [expr {[clock seconds] - $start}]]
+utl::info FLW 615 [format "Router's check: %d violations in %d windows, %d of them at routed nets or their cells (%d s)." \
+                     [llength $markers] [dict size $extents] $new_markers [expr {[clock seconds] - $start}]]

@@ -1,9 +1,10 @@
 # ==============================================================================
 #  eco_route_scratch.tcl  changed-net route in a scratch session
 # ==============================================================================
-# Started by flow/eco_route.tcl as an openroad process of its own. Every
-# net that keeps its wires is made special here, so that the router takes
-# its shapes as fixed and routes only the nets listed in ECO_ROUTE_NETS.
+# Started by flow/eco_route.tcl as an openroad process of its own, on the
+# block that flow/eco_route_window.tcl cropped to the route windows. There
+# every net that keeps its wires is special, so that the router takes its
+# shapes as fixed and routes only the nets listed in ECO_ROUTE_NETS.
 
 set_thread_count $::env(NUM_CORES)
 
@@ -11,7 +12,7 @@ set_thread_count $::env(NUM_CORES)
 #  Placed repair
 # ------------------------------------------------------------------------------
 # A routed .odb made special in place has crashed the router (sign-off's
-# closing notes, ECOs), so the scratch block is read from the DEF.
+# closing notes, ECOs), so the cropped block is read from its DEF.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -30,76 +31,91 @@ foreach name [split [string trim [read $file]] \n] {
 close $file
 
 # ------------------------------------------------------------------------------
-#  Kept wires as special wires
+#  This route's window
 # ------------------------------------------------------------------------------
-# Segments and vias come from the path iterator, which adds the line-end
-# extensions. It skips the router's patches (RECT), so those are taken from
-# the wire's own data: an offset box around the last point, on the current
-# layer.
-set path_iterator [odb::dbWirePathItr]
-set path          [odb::dbWirePath]
-set path_shape    [odb::dbWirePathShape]
-set decoder       [odb::dbWireDecoder]
-set kept    0
-set boxes   0
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {[dict exists $routed [$net getName]]} {
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-    continue
-  }
-  if {$wire eq "NULL"} {
-    continue
-  }
-
-  set special [odb::dbSWire_create $net ROUTED]
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $special $via $x $y NONE
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $special [$shape getTechLayer] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-      incr boxes
-    }
-  }
-
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint] x y
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      set index [$decoder getJunctionId]
-      set x1 [expr {$x + [$wire getData $index]}]
-      set y1 [expr {$y + [$wire getData [expr {$index + 1}]]}]
-      set x2 [expr {$x + [$wire getData [expr {$index + 2}]]}]
-      set y2 [expr {$y + [$wire getData [expr {$index + 3}]]}]
-      odb::dbSBox_create $special [$decoder getLayer] $x1 $y1 $x2 $y2 NONE
-      incr boxes
-    }
-  }
-
-  odb::dbWire_destroy $wire
-  $net setSpecial
-  incr kept
+# The cropped block holds every window, and each is routed in a session of
+# its own with the die cut down to it. On run s02's repair that took the
+# router's peak from 3.3 GB to 2.0 GB, in the same time (run er02).
+lassign $::env(ECO_ROUTE_WINDOW) x1 y1 x2 y2
+proc overlaps {box} {
+  upvar x1 x1 y1 y1 x2 x2 y2 y2
+  expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}
 }
-utl::info FLW 600 "Held $kept nets as $boxes special shapes, cleared the wires of $cleared nets to route."
+
+# The die takes in every cell that overlaps the window.
+set die [odb::new_Rect $x1 $y1 $x2 $y2]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[overlaps $box]} {
+    $die merge [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![overlaps [$bterm getBBox]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+
+# Nets of the other windows, and special shapes wholly outside
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    if {![dict exists $routed [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+    continue
+  }
+  set shapes 0
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[overlaps $box]} {
+        incr shapes
+      } else {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  if {$shapes == 0 && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  } elseif {[$net getSigType] ni {POWER GROUND}} {
+    incr kept
+  }
+}
+
+# Die edges on lines of the global router's cells, whose grid the guides
+# follow. As on the whole die, the last cell before an edge of the die can
+# be wider than the step.
+set grid    [$block getGCellGrid]
+set outline [$block getDieArea]
+set edges   {}
+foreach axis {X Y} low [list [$die xMin] [$die yMin]] high [list [$die xMax] [$die yMax]] \
+        edge [list [$outline xMax] [$outline yMax]] {
+  set lines [$grid getGrid$axis]
+  set step  [expr {[lindex $lines 1] - [lindex $lines 0]}]
+  set first [lindex $lines 0]
+  set last  [lindex $lines 0]
+  foreach line $lines {
+    if {$line <= $low} {
+      set first $line
+    }
+    if {$line < $high} {
+      set last $line
+    }
+  }
+  set end [expr {$last == [lindex $lines end] ? $edge : $last + $step}]
+  lappend edges $first $end [expr {($last - $first) / $step + 1}] $step
+}
+lassign $edges left right columns column_step bottom top rows row_step
+$block setDieArea [odb::new_Rect $left $bottom $right $top]
+$grid resetGrid
+$grid addGridPatternX $left $columns $column_step
+$grid addGridPatternY $bottom $rows $row_step
+utl::info FLW 608 [format "Window %s: die %.2f x %.2f um, %d cells, %d held nets." $::env(ECO_ROUTE_WINDOW) \
+                     [expr {($right - $left) / double([$block getDbUnitsPerMicron])}] \
+                     [expr {($top - $bottom) / double([$block getDbUnitsPerMicron])}] \
+                     [llength [$block getInsts]] $kept]
 
 # ------------------------------------------------------------------------------
 #  Guides of the nets to route
@@ -134,7 +150,8 @@ detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 {*}$route_options
 # ------------------------------------------------------------------------------
 # One line an opcode, as Tcl lists. Block vias that the router made are
 # written with their boxes, since the repaired database may not have them.
-set output [open $::env(ECO_ROUTE_WIRES) w]
+set decoder [odb::dbWireDecoder]
+set output  [open $::env(ECO_ROUTE_WIRES) w]
 set vias [dict create]
 foreach name [dict keys $routed] {
   set net  [$block findNet $name]

@@ -174,11 +174,15 @@ ECO_SIGNOFF  = $(FLOW_ROOT)/build/signoff/eco_parasitics
 # (run d01), where eight router threads took up to 42.1 GB (run s01).
 ECO_CORES   ?= 8
 ECO_ROUTE   ?= changed
+# The changed nets' scratch route holds only windows this many um beyond
+# their pins and guides.
+ECO_ROUTE_MARGIN ?= 10
 ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
                $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_skew.tcl $(FLOW_ROOT)/flow/port_skew_registers.tcl $(FLOW_ROOT)/flow/axi_balance.tcl \
                $(FLOW_ROOT)/flow/final_pre.tcl $(FLOW_ROOT)/flow/flow.mk \
                $(FLOW_ROOT)/flow/eco_estimate.tcl $(FLOW_ROOT)/flow/eco_scan_ports.tcl $(FLOW_ROOT)/flow/spef_merge.py \
-               $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/eco_route_scratch.tcl
+               $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/eco_route_window.tcl $(FLOW_ROOT)/flow/eco_route_scratch.tcl \
+               $(FLOW_ROOT)/flow/eco_route_check.tcl
 
 $(eval $(call flow_sum,eco,$(ECO_INPUTS)))
 
@@ -211,6 +215,7 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum $(ECO_SIGNOFF)/parasitics/SS.sp
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_MALLOC=$(FLOW_MALLOC) \
+	  ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) \
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -1,0 +1,88 @@
+# ==============================================================================
+#  eco_route_check.tcl  router's check of the merged wires
+# ==============================================================================
+# Started by flow/eco_route.tcl as an openroad process of its own, on the
+# repaired database with the new wires. The router's check reads the whole
+# block into its own structures: in the session of run s02's repair it
+# passed 5 GB, so here the block is first cut down to the boxes checked.
+
+read_db $::env(ECO_ROUTE_DB)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+set boxes {}
+set file [open $::env(ECO_ROUTE_BOXES)]
+foreach line [split [string trim [read $file]] \n] {
+  lappend boxes $line
+}
+close $file
+
+proc overlaps_box {x1 y1 x2 y2} {
+  foreach box $::boxes {
+    lassign $box u1 v1 u2 v2
+    if {$u1 < $x2 && $x1 < $u2 && $v1 < $y2 && $y1 < $v2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ------------------------------------------------------------------------------
+#  Cells, power shapes and wires outside
+# ------------------------------------------------------------------------------
+# The boxes hold the routed wires with 2 um around, and a cell, shape or
+# wire that overlaps one stays whole.
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![overlaps_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+}
+
+set path_iterator [odb::dbWirePathItr]
+set path          [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+set wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {![overlaps_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set inside 0
+  $path_iterator begin $wire
+  while {!$inside && [$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set box [[odb::dbWirePathShape_shape_get $path_shape] getBox]
+      if {[overlaps_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set inside 1
+        break
+      }
+    }
+  }
+  if {$inside} {
+    incr wires
+  } else {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 630 "Checking [llength $boxes] boxes: [llength [$block getInsts]] cells and $wires wires left."
+
+# ------------------------------------------------------------------------------
+#  Check
+# ------------------------------------------------------------------------------
+set index 0
+foreach box $boxes {
+  drt::check_drc -output_file $::env(ECO_ROUTE_CHECK)_$index.rpt -box $box
+  incr index
+}
