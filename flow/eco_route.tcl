@@ -391,7 +391,7 @@ set path          [odb::dbWirePath]
 set path_shape    [odb::dbWirePathShape]
 set unreached 0
 set outside   0
-set extents   [dict create]
+set routed_shapes {}
 foreach name [dict keys $route_nets] {
   set net  [$block findNet $name]
   set wire [$net getWire]
@@ -426,7 +426,7 @@ foreach name [dict keys $route_nets] {
             utl::warn FLW 626 "$name has a shape outside the windows at ($rect)."
             incr outside
           } else {
-            dict lappend extents $index {*}$rect
+            lappend routed_shapes $rect
           }
         }
       }
@@ -488,38 +488,44 @@ if {$changed > 0 || $unreached > 0 || $outside > 0} {
 # The router's own check flags some shapes that it leaves while routing
 # (corner spacing at its own line ends, also on the base route of the
 # platform's gcd), so its count is reported beside the router's and not
-# acted on. It covers the routed wires' extent in each window and 2 um
-# around, in a session of its own (flow/eco_route_check.tcl) that cuts the
-# block down to those boxes.
+# acted on. It covers every 10 um tile within 2 um of a routed wire, in a
+# session of its own (flow/eco_route_check.tcl) that cuts the block down to
+# those tiles. The check's memory grows with the area that one call
+# covers: on run s02's merged database a 20 um square took 3.2 GB and a
+# 10 um square 2.1 GB.
 set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set file  [open $route_dir/check_boxes.txt w]
-dict for {index rects} $extents {
-  set xs {}
-  set ys {}
-  foreach {x1 y1 x2 y2} $rects {
-    lappend xs $x1 $x2
-    lappend ys $y1 $y2
+set tile  [expr {10 * [$block getDbUnitsPerMicron]}]
+set tiles [dict create]
+foreach rect $routed_shapes {
+  lassign $rect x1 y1 x2 y2
+  set x1 [expr {max($x1 - $reach, [$die xMin])}]
+  set y1 [expr {max($y1 - $reach, [$die yMin])}]
+  set x2 [expr {min($x2 + $reach, [$die xMax] - 1)}]
+  set y2 [expr {min($y2 + $reach, [$die yMax] - 1)}]
+  for {set column [expr {$x1 / $tile}]} {$column <= $x2 / $tile} {incr column} {
+    for {set row [expr {$y1 / $tile}]} {$row <= $y2 / $tile} {incr row} {
+      dict set tiles [list $column $row] 1
+    }
   }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  puts $file [list [expr {[lindex $xs 0] - $reach}] [expr {[lindex $ys 0] - $reach}] \
-                   [expr {[lindex $xs end] + $reach}] [expr {[lindex $ys end] + $reach}]]
+}
+set file [open $route_dir/check_tiles.txt w]
+foreach key [dict keys $tiles] {
+  lassign $key column row
+  puts $file [list [expr {max($column * $tile, [$die xMin])}] [expr {max($row * $tile, [$die yMin])}] \
+                   [expr {min(($column + 1) * $tile, [$die xMax])}] [expr {min(($row + 1) * $tile, [$die yMax])}]]
 }
 close $file
 write_db $route_dir/eco_merged.odb
 
 set start [clock seconds]
 set ::env(ECO_ROUTE_DB)    $route_dir/eco_merged.odb
-set ::env(ECO_ROUTE_BOXES) $route_dir/check_boxes.txt
-set ::env(ECO_ROUTE_CHECK) $route_dir/check
+set ::env(ECO_ROUTE_BOXES) $route_dir/check_tiles.txt
+set ::env(ECO_ROUTE_CHECK) $route_dir/check.rpt
 if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -log $route_dir/check.log \
               $::env(OEIRAS_ROOT)/flow/eco_route_check.tcl >@ stdout 2>@ stderr} message]} {
   utl::error FLW 631 "Router's check failed: $message"
 }
-set markers {}
-for {set index 0} {$index < [dict size $extents]} {incr index} {
-  lappend markers {*}[drc_markers $route_dir/check_$index.rpt]
-}
+set markers [drc_markers $route_dir/check.rpt]
 set new_markers 0
 foreach marker $markers {
   set new 0
@@ -537,5 +543,5 @@ foreach marker $markers {
   }
   incr new_markers $new
 }
-utl::info FLW 615 [format "Router's check: %d violations in %d windows, %d of them at routed nets or their cells (%d s)." \
-                     [llength $markers] [dict size $extents] $new_markers [expr {[clock seconds] - $start}]]
+utl::info FLW 615 [format "Router's check: %d violations in %d tiles, %d of them at routed nets or their cells (%d s)." \
+                     [llength $markers] [dict size $tiles] $new_markers [expr {[clock seconds] - $start}]]

@@ -3,7 +3,7 @@
 # ==============================================================================
 # Started by flow/eco_route.tcl as an openroad process of its own, on the
 # repaired database with the new wires. The router's check reads the whole
-# block into its own structures: in the session of run s02's repair it
+# block into its own structures, and in the session of run s02's repair it
 # passed 5 GB, so here the block is first cut down to the boxes checked.
 
 read_db $::env(ECO_ROUTE_DB)
@@ -30,8 +30,12 @@ proc overlaps_box {x1 y1 x2 y2} {
 # ------------------------------------------------------------------------------
 #  Cells, power shapes and wires outside
 # ------------------------------------------------------------------------------
-# The boxes hold the routed wires with 2 um around, and a cell, shape or
-# wire that overlaps one stays whole.
+# A cell, shape or wire that overlaps a box stays whole. Spare cells and
+# their tie nets are dont_touch, which odb keeps from being removed or
+# disconnected.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {![overlaps_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
@@ -81,8 +85,18 @@ utl::info FLW 630 "Checking [llength $boxes] boxes: [llength [$block getInsts]] 
 # ------------------------------------------------------------------------------
 #  Check
 # ------------------------------------------------------------------------------
-set index 0
+# A marker that two neighbouring boxes report is counted once.
+set markers [dict create]
+set report  $::env(ECO_ROUTE_CHECK).box
 foreach box $boxes {
-  drt::check_drc -output_file $::env(ECO_ROUTE_CHECK)_$index.rpt -box $box
-  incr index
+  drt::check_drc -output_file $report -box $box
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach marker [regexp -all -inline -line {^violation type: .*\n.*\n.*bbox = .*$} $text] {
+    dict set markers $marker 1
+  }
 }
+set file [open $::env(ECO_ROUTE_CHECK) w]
+puts -nonewline $file [join [dict keys $markers] \n]
+close $file
