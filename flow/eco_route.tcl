@@ -24,6 +24,8 @@ proc wire_checksum {wire} {
 }
 
 # Sources of each violation in a router report, as {type {kind:name ...}}.
+# The sources are split at blanks, not read as a Tcl list, which would drop
+# the backslashes of names such as clknet_0_g_port\[0\].u_intake.tail_clk.
 proc drc_markers {report} {
   set file [open $report]
   set text [read $file]
@@ -31,7 +33,7 @@ proc drc_markers {report} {
   set markers {}
   foreach {match type sources} [regexp -all -inline -line \
                                   {^violation type: (.*)\n\s*srcs:(.*)$} $text] {
-    lappend markers [list [string trim $type] [string trim $sources]]
+    lappend markers [list [string trim $type] [regexp -all -inline {\S+} $sources]]
   }
   return $markers
 }
