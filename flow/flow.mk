@@ -219,3 +219,9 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum $(ECO_SIGNOFF)/parasitics/SS.sp
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# The changed-net route's window crop against a planted cut pin, on the
+# last routed repair's scratch folder.
+.PHONY: eco-route-faults
+eco-route-faults:
+	tests/cases/eco_route/run.sh $(ECO_RESULTS)/eco_route $(FLOW_ROOT)/build/eco_route_faults
