@@ -29,3 +29,4 @@ v01_handoff_views,handoff views of s01 base 6_final (not signed off; slack of th
 er01_changed_net_route,route of s01's placed repair in a scratch session (west 45 um window routed; whole die stopped at 13.1 GB),n/a,n/a,n/a,n/a,0 from the router after two scratch routes (window; 5 corner spacing markers from its own check in w5),n/a
 s02_one_command_signoff,base 6_final (make signoff of 78e672e from a clean clone; 14 threads; stopped at the routed repair's route),-39.0 at sign-off (func/SS),n/a,-1.1 at sign-off (FF),0,0 after iteration 27 in 2 h 30 min (44997 after iteration 0),n/a
 fr01_free_rows_before_placement,3_place of s02 floorplan with the intakes free rows blocked before global placement (scratch; not routed),n/a,n/a,n/a,n/a,n/a,n/a
+er02_windowed_eco_route,route of s02's placed repair in windows (whole die; 17 nets in 3 windows; s01 not routed: one window over 93.7% of its die),n/a,n/a,n/a,n/a,1 from the router (NDR spacing of intake 0's tail clock to a VSS pad); router's check 2 corner spacing markers beyond the placed repair's 119 in the same tiles,n/a

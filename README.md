@@ -95,7 +95,9 @@ on estimates checked against sign-off's extraction:
 * The routed repair acts on sign-off's own misses only, leaves setup and
   hold to threshold-voltage swaps, and starts no router when no wire
   changed. When nets change, only those are routed, in a scratch session
-  that holds every other wire (run er01).
+  that holds every other wire (run er01). That session holds only windows
+  10 um around the changed nets, one session a window, and routed run
+  s02's 16 changed nets on the whole die in 19 min at 3.3 GB (run er02).
 * The late change. Free rows and 240 spare cells stand beside each port
   intake and the register block (`flow/spares.tcl`, integration notes,
   section 8).
