@@ -222,3 +222,6 @@ database's timing, its fill and its sign-off are untested. On s02 the
 route took 18.5 to 19 min at 10 um and 14.5 min at 3 um, more than a few
 minutes, of which 5.3 to 5.6 min was the router's check, and the group's
 memory stayed at 3.3 GB. The tail clock marker of section 4 stands.
+DRT-1231 did not occur in any trial, so its branch is still not exercised.
+No trial ran ``ECO_ROUTE = all``, whose windows would cover the die and
+whose check would call the router's check once for each of its tiles.
