@@ -94,3 +94,43 @@ Its repair round then found 50 setup and 26 hold endpoints below the
 margins and left setup at +30.6 ps and hold at +12.0 ps at the estimate.
 Global route ended without overflow (M2 45.9%, M3 38.4%, M4 45.2%), with
 1,163,073 um of wire.
+
+4. Sign-off's other checks on s02's base, and the detailed route killed
+=======================================================================
+
+To find what else a whole sign-off run would fail, the checks that the
+routed design had not yet met in this flow were run on s02's routed base
+beside s03's detailed route (``--only size,equiv,rtl,structure,crossings,
+placement,macros,grid,routing,antenna,drc,lvs,power,ir,...``, two jobs).
+Two failed before the run was stopped::
+
+   FAIL  grid         6 of 7 items passed, 107 s
+           fail pins: 580 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_registers_tie_45/VDD, ...
+   FAIL  lvs          6 of 7 items passed, 334 s
+           fail wells: 5 n-wells reach no tap (fill every row): 145.368,6.21 um, 145.368,5.13 um, ...
+
+Size, structure, placement and crossings passed. The spare cells are
+made in the database after the grid and are dont_touch, which
+global_connect skips (ODB-0383); the free rows' blockages kept the fill
+out of them, which cut the rows' n-wells beside intake 1's free rows. The
+final report step now removes the free rows' blockages, fills them, and
+connects every standard cell's supply pins with dont_touch lifted for the
+call (commit 38e3991). On s02's ``6_1_fill.odb`` (trial t05) it placed
+4,873 fillers and left no supply pin without a net; before dont_touch was
+lifted, its own count of unconnected pins stopped the step at 580.
+
+Those checks, trial t05 and a helper's trial took memory beside the
+detailed route, and at 20:54 the kernel killed the router (signal 9) 15 min
+41 s into its first iteration, at 33.8 GB. The trial was stopped, and the
+router was started again at 21:07 on the same global-routed database with
+the ORFS steps of the route target run by hand (``do-5_2_route``, then
+``do-5_3_fillcell do-5_route do-5_route.sdc``), so that the global route
+step, whose inputs had not changed, was not run a second time. The clone
+was brought to commit 53d6ef4 before ``make signoff`` resumed; from the
+tree stage on, its stage inputs are those of that commit.
+
+A ``make -n signoff`` in the clone, run to read the route target's
+commands, ran the sign-off line itself, since that line holds
+``$(MAKE)``: sign-off ran at 21:00 on the incomplete build and rewrote the
+clone's ``runs/signoff.csv``, which was restored from git. Its function
+checks passed on the way (design, bench, coverage, mutants).

@@ -103,6 +103,19 @@ on estimates checked against sign-off's extraction:
   section 8).
 * scan_en is timed in shift mode against the shift clock and its port
   budget; it had been held by case analysis in both modes.
+* Reset tree. The core reset synchronizer's second stage takes its clock
+  about 100 ps earlier after the tree (`OEIRAS_RESET_EARLY`), since s02's
+  reset paths lost 60 ps of data path and 24 ps of capture clock from the
+  global-route estimate to sign-off's extraction (run c02).
+* Clock gates. A tree net takes at most four moved clock gates a pass; run
+  s03's first start had hung 18 on one delay net, and its 119 ps of slew
+  left u_walker's response registers 120 ps late.
+* Port registers are measured again after global route's repair
+  (`flow/grt_post.tcl`): gates beyond 25 ps and registers beyond 32 ps of
+  the mean are moved and routed again globally before the detailed route.
+* The final report step fills the free rows and connects every standard
+  cell's supply pins, spares included (sign-off's grid and LVS checks
+  failed on s02's base without it).
 
 Run s01 is `make signoff` of commit 3dc7160 from a clean clone at eight
 threads. Its detailed route took 3 h 33 min 45 s (45,469 violations after
