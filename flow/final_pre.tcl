@@ -61,7 +61,19 @@ foreach blockage [$block getBlockages] {
     }
   }
 }
-filler_placement $::env(FILL_CELLS)
+# ORFS gives FILL_CELLS to the route stage only: here the fill takes the
+# masters that the route stage's fill placed.
+set fill_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP)} $master] && $master ni $fill_cells} {
+    lappend fill_cells $master
+  }
+}
+if {[llength $fill_cells] == 0} {
+  utl::error FLW 986 "No fill cell in the database to fill the free rows with."
+}
+filler_placement $fill_cells
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 # global_connect skips dont_touch instances (ODB-0383), which every spare is.
