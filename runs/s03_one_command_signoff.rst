@@ -134,3 +134,50 @@ commands, ran the sign-off line itself, since that line holds
 ``$(MAKE)``: sign-off ran at 21:00 on the incomplete build and rewrote the
 clone's ``runs/signoff.csv``, which was restored from git. Its function
 checks passed on the way (design, bench, coverage, mutants).
+
+5. Detailed route
+=================
+
+Started again at 21:07 UTC at fourteen threads under jemalloc. By
+iteration, against run s02:
+
+=========  ==============  ============  ==============  ============
+Iteration  s03 violations  s03 elapsed   s02 violations  s02 elapsed
+=========  ==============  ============  ==============  ============
+0          41,165          20 min 36 s   44,997          22 min 58 s
+1          6,172           29 min 26 s   8,754           31 min 49 s
+2          4,852           24 min 29 s   7,397           29 min 15 s
+3          109             14 min 36 s   598             17 min 43 s
+4          1               2 min 31 s    125             5 min 55 s
+5          0               6 s           54 to 0 in 22   1 h 6 min
+                                         more
+=========  ==============  ============  ==============  ============
+
+The router ended clean after 1 h 31 min 48 s (s02: 2 h 29 min 37 s), the
+step after 1 h 34 min 47 s at 37.0 GB peak (36.1 GB in the router's own
+count), with 974,316 um of wire and 1,149,923 vias. No violation stood
+above the intakes' free rows, where s01's and s02's last ones had stayed
+for up to 20 minutes: the free rows are now blocked before global
+placement (run fr01). The first iteration by rule and layer::
+
+   [INFO DRT-0199]   Number of violations = 41165.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    697      0    452      0     98      0     41      0
+   EOL                  0      0   2118      0    332      0    360      0     41      0     16      0      1
+   Metal Spacing      177      0    931      0   2108      0   1440      0    181      0    136      0      2
+   Recheck             23      0   5457      0   3787      0   1388      0    367      0    118      0     18
+   Short                0      2   3046    108    776     33   1333     51    172     36    287     14     25
+   eolKeepOut           0      0  11727      0   1162      0   1872      0    177      0     51      0      3
+
+6. Final stages
+===============
+
+``make signoff`` resumed at 22:42 UTC and stopped in the final report
+step, whose new fill read ``FILL_CELLS``, a variable that ORFS gives the
+route stage only::
+
+   Error: final_report.tcl, 5 can't read "::env(FILL_CELLS)": no such variable
+
+The step now fills with the masters that the route stage's fill placed
+(commit 200386b), and ``make signoff`` was started again at 22:46 UTC;
+route and the stages before it stood.
