@@ -181,3 +181,13 @@ route stage only::
 The step now fills with the masters that the route stage's fill placed
 (commit 200386b), and ``make signoff`` was started again at 22:46 UTC;
 route and the stages before it stood.
+
+7. Pictures
+===========
+
+``s03_routed.png`` is the routed base database (``6_final.odb``, drawn by
+``flow/layout_image.tcl``), and ``s03_congestion_m4.png`` M4's
+global-route usage per gcell from ``5_1_grt.odb``
+(``flow/congestion_image.tcl`` with ``CONGESTION_LAYERS = M4``): 55,564
+gcells full and none over capacity, against s02's picture of the same
+layer.
