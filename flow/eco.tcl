@@ -208,6 +208,32 @@ foreach pin $input_loads {
 }
 utl::info FLW 995 "Buffered $input_buffers input hold endpoints."
 
+# A register input below 0 ps of hold whose path has no cell left to slow
+# stays below it after the threshold-voltage repair: run s01 kept -5.5 ps
+# that way, and run s03 -0.9 ps at g_bank[0].u_bank.fill_data_word[1]. So
+# every other endpoint below 0 ps gets a buffer at its pin too.
+set buffered [dict create]
+foreach pin $input_loads {
+  dict set buffered [get_full_name $pin] 1
+}
+set hold_buffers 0
+set hold_loads {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [$path pin]
+  if {[dict exists $buffered [get_full_name $pin]] || [$pin is_top_level_port]} { continue }
+  lappend hold_loads $pin
+}
+foreach pin $hold_loads {
+  if {[get_property $pin slack_max] < 60} {
+    utl::warn FLW 944 "[get_full_name $pin] misses hold but has too little setup slack for a buffer."
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+    -buffer_name eco_holdbuf_r$hold_buffers -net_name eco_holdnet_r$hold_buffers
+  incr hold_buffers
+}
+utl::info FLW 945 "Buffered $hold_buffers register hold endpoints below 0 ps."
+
 # Setup and hold are left to the threshold-voltage repair. On sign-off's
 # extraction of run s01's routed database, 21 endpoints missed setup at
 # func/SS (worst -29.1 ps) and 18 missed hold at FF (worst -6.3 ps); this
