@@ -47,11 +47,12 @@ proc eco_report {label} {
 }
 
 # The specification limits clock slew to 60 ps at the typical corner. The
-# flow has no typical corner, so the slow corner is held to 78 ps: on
+# flow has no typical corner, so the slow corner is held to 62 ps. On
 # sign-off's extraction of run s01, clock pins behind long leaf wires read
-# 1.39 times their TT slew at SS (100.7 against 72.3 ps), so 60 ps at TT
-# is about 83 ps at SS there.
-set ::eco_clock_slew 78.0
+# 1.39 times their TT slew at SS (100.7 against 72.3 ps), but on run s03's
+# two pins 58 um from their leaf driver read 77.9 ps at SS and 71.5 ps at
+# TT, 1.09 times, where the wire and not the driver sets the edge.
+set ::eco_clock_slew 62.0
 eco_report "Routed"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
