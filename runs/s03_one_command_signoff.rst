@@ -191,3 +191,83 @@ global-route usage per gcell from ``5_1_grt.odb``
 (``flow/congestion_image.tcl`` with ``CONGESTION_LAYERS = M4``): 55,564
 gcells full and none over capacity, against s02's picture of the same
 layer.
+
+8. Routed repair and threshold-voltage repair
+=============================================
+
+The final report step took 4 min 52 s: 4,899 fillers went into the free
+rows (181 blockages removed) and no supply pin was left without a net.
+Sign-off's extraction of the routed base took 8 min 40 s. The routed
+repair read it::
+
+   [INFO FLW-0990] Routed: setup -34.6 ps, hold -0.9 ps, 14 clock pins over 78 ps.
+   [INFO FLW-0991] Buffered 1 clock leaf nets.
+   [INFO FLW-0977] core_clk: worst register +26.1 ps off the mean at the slow corner; 0 clock gates moved.
+   [INFO FLW-0958] core_clk: 851 port registers, 0 early and 0 late beyond their limits (scan 48 ps, functional 48 ps), one at a time.
+   [INFO FLW-0943] axi_clk at the crossing registers: -1.4 ps slow, 10.0 ps fast below core_clk.
+
+No port register needed a move, where s02's repair had found 18 beyond
+45 ps. The one leaf buffer went ahead of the reset synchronizer's second
+stage, which the tree stage had hung on a tree net far from it. Its two
+nets were routed by the windowed route (run er02) in one window over 9.3%
+of the die::
+
+   [INFO FLW-0611] Scratch route 1, window 1: 2 nets took 59 s.
+   [INFO FLW-0622] 91616 kept nets, 0 of them changed; 2 routed nets, 0 pins not reached, 0 shapes outside the windows.
+   [INFO FLW-0615] Router's check: 44 violations in 22 tiles, 0 of them at routed nets or their cells (213 s).
+
+The threshold-voltage repair then read the repaired database at three
+corners::
+
+   [INFO FLW-0961] Hold round 1: 8 endpoints below 3.0 ps, 0 cells slowed.
+   [INFO FLW-0968] Setup round 1: 33 endpoints below 3.0 ps, 27 cells made faster.
+   [INFO FLW-0960] After setup swaps: setup 3.3 ps (0 endpoints below 0), hold -0.9 ps (1 endpoints below 0), three corners.
+
+9. Sign-off of s03
+==================
+
+``make signoff`` ended at 00:06 UTC, 1 h 19 min 53 s after its last
+start (final report, extraction, both repairs with their reports and
+GDS, sign-off and the own checks beside it). Sign-off: 26 checks passed,
+two failed::
+
+   FAIL  slack        34 of 36 items passed, 265 s
+           fail hold/func/FF: -0.000859 ns (at least 0), u_walker.fill[128]$_DFFE_PP_/QN to g_bank[0].u_bank.fill_data_word[1]$_DFF_P_/D; 1 of 37170 endpoints miss, by 0.000859 ns in all
+   FAIL  clocks       14 of 16 items passed, 928 s
+           fail slew/func/TT: 71.47 ps (at most 60), g_bank[0].u_bank.g_arrival[0].u_queue.entries[148]$_DFF_P_/CLK; 2 of 17582 pins over
+   SIGNOFF FAIL oeiras_iommu (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+DRC (0 violations), LVS, grid, routing, rtl, equiv, gatesim, power and IR
+passed, as did the own checks (every chain flushes, every output known
+after reset, utilization, SLVT share, the axi_clk balance). The lock
+check had no ``../shared/lock`` beside the clone to compare with.
+
+The figures against run e07, the last signed-off design (sign-off's own,
+func mode; e07 from runs/e07_routed_repair_port_registers.rst):
+
+==============================  ===================  ===================
+Figure                          e07                  s03
+==============================  ===================  ===================
+Setup, SS                       +3.4 ps              +3.3 ps
+Setup, TT / FF                  +176 / +252 ps       +171 / +235 ps
+Hold, SS / TT                   +9.8 / +9.4 ps       +10.7 / +7.8 ps
+Hold, FF                        +1.6 ps              -0.9 ps (1 endpoint)
+Port skew, core_clk, SS         41.0 ps              26.9 ps
+Clock pin slew, TT              58.2 ps              71.5 ps (2 pins)
+IR drop                         0.77% VDD            0.86% (6.0 mV, VSS)
+Power, workload at TT           149.8 mW             150.6 mW
+Utilization                     61.3%                59.4%
+SLVT share                      3.2%                 3.7%
+Placed cells                    107,172              91,118
+Wire                            902,907 um           974,303 um
+==============================  ===================  ===================
+
+Both misses have no cell a threshold-voltage swap can mend. The hold
+path runs from one register's output straight to another's input, and
+the two clock pins sit 55 and 58 um from their leaf buffer, whose wire
+sets the edge: on the same extraction they read 77.9 ps at SS, against
+the repair's limit of 78 ps, and 71.5 ps at TT, 1.09 times rather than
+the 1.39 that run s01 had measured behind a long leaf. So the routed
+repair now buffers every register input below 0 ps of hold (commit
+1f90f64) and every clock leaf with a pin over 62 ps at SS (commit
+6e5ea52).
