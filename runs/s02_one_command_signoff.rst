@@ -63,11 +63,13 @@ of the glibc trial (same inputs, placement estimate, slow corner), 24 clock
 pins stood over 50 ps: the 19 SRAM clock pins, which sign-off's clock slew
 check leaves out, and 5 flops.
 
-The platform's delay cells changed the hold repair most. After the tree,
-4,762 endpoints missed hold and 113 cells (with 32 resized) mended all of
-them to the 12 ps margin. At global route, 705 endpoints missed and 220
-buffers went in. Hold cells in all: 337, against 7,515 in s01 and 21,479
-in r02. Global route ended with no overflow (M2 44.6%, M3 38.6%, M4 44.9%
+After the tree, 4,762 endpoints missed hold and the repair, with the
+platform's delay cells freed, mended all of them to the 12 ps margin; at
+global route, 705 endpoints missed. The repair's own summary lines
+(RSZ-0032) give 113 and 220 inserted cells, but they do not count the
+delay cells: counted in s02's ``5_1_grt.odb`` after the run (trial t05 of
+run s03), 6,322 cells are named ``hold*``, against 7,515 in s01 and
+21,479 in r02. An earlier version of this record gave 337. Global route ended with no overflow (M2 44.6%, M3 38.6%, M4 44.9%
 of their derated capacity) and setup at +30.0 ps, the margin.
 
 Twenty port registers of intake 0's tail gate stood 48 to 50.6 ps late at

@@ -132,7 +132,8 @@ left to slow.
 
 Run s02 is `make signoff` of commit 78e672e at fourteen threads
 (runs/s02_one_command_signoff.rst). Its stages to detailed routing took
-43 min, with 337 hold cells against s01's 7,515. Its detailed route ended
+43 min, with 6,322 hold cells against s01's 7,515 (counted in its
+global-routed database; the repair's own summary lines gave 337). Its detailed route ended
 clean after 2 h 30 min (s01: 3 h 34 min), peak 37.4 GB, of which one M3
 spacing miss above intake 2's free rows, where s01's last misses lay too,
 took the last 20 min. The final database stood 3 h 23 min after the start.
