@@ -82,8 +82,10 @@ platform's delay cells, took the 4,554 endpoints below the 12 ps margin to
 +12.0 ps for 1.4% more cell area.
 
 The global route step took 15 min 59 s at 4.2 GB. Its own repair found
-634 endpoints below the setup margin and 976 below the hold margin (1,086
-hold buffers; s02: 220). The hook then moved one gate and buffered 57
+634 endpoints below the setup margin and 976 below the hold margin. Counted
+in the databases afterwards, 4,060 cells named ``hold*`` stood after the
+tree stage and 5,167 after global route (s02: 6,322), among 89,797 and
+91,136 cells; the repair's own RSZ-0032 lines leave the delay cells out. The hook then moved one gate and buffered 57
 early port registers, most of them u_walker's fabric request registers::
 
    [INFO FLW-0975] g_port\[2\].u_intake.u_head_gate.u_cell: 62 registers +35.3 ps off the mean, clock taken from clknet_leaf_40_core_clk.
