@@ -149,6 +149,24 @@ section 7). The intakes' free rows are now blocked before
 global placement, which thinned the band above intake 2 from 71% to 58%
 of cell area in a placement trial (run fr01).
 
+Run s03 (runs/s03_one_command_signoff.rst) is `make signoff` at fourteen
+threads from a clean clone, started at commit f576d50 and brought forward
+twice when a stage stopped: at the global route hook (EST-0104) and at the
+final report step's fill (FILL_CELLS). Each time the stages before the
+stop stood by their sums, and the detailed route, killed once by the
+kernel while trials ran beside it, was started again from the same global
+route. Its stages: synthesis to placement 16 min, the tree 9 min 23 s,
+global route 15 min 59 s, the detailed route clean after 5 iterations in
+1 h 31 min 48 s at 37.0 GB (41,165 violations after the first), the final
+report 4 min 52 s, and the extraction, both repairs, sign-off and the own
+checks 1 h 19 min 53 s. After the reset stage's early clock and the
+tree's gate cap, the routed repair moved no port register (port skew
+26.9 ps at SS, s02: 53.0 ps) and routed its two new nets in one window in
+59 s. Sign-off passed 26 checks, DRC, LVS, rtl and gatesim among them, and
+failed hold at FF by 0.9 ps on one endpoint and clock pin slew at TT on
+two pins (71.5 ps) 58 um from their leaf buffer; setup passed at +3.3 ps.
+The routed repair now buffers both kinds (run s03, section 9).
+
 ## Closed and open
 
 Closed: the specification and interface documents (doc/), the design review
