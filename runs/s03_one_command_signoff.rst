@@ -273,3 +273,31 @@ the 1.39 that run s01 had measured behind a long leaf. So the routed
 repair now buffers every register input below 0 ps of hold (commit
 1f90f64) and every clock leaf with a pin over 62 ps at SS (commit
 6e5ea52).
+
+10. Run s03f: the routed repair again, on s03's routed base
+===========================================================
+
+To sign off within the session, s03's build was copied into a second
+clone at commit 1f90f64 (the sums' paths rewritten, their times kept, so
+that every stage to the final report and the base's extraction stood), and
+``make signoff`` ran the routed repair, the threshold-voltage repair and
+sign-off again. A first start was stopped when s03's clock slew miss was
+read, and the clone was brought to 6e5ea52; the run started again at
+00:04:36 UTC::
+
+   [INFO FLW-0990] Routed: setup -34.6 ps, hold -0.9 ps, 36 clock pins over 62 ps.
+   [INFO FLW-0991] Buffered 7 clock leaf nets.
+   [INFO FLW-0945] Buffered 2 register hold endpoints below 0 ps.
+   [INFO FLW-0992] Repair added or resized 9 cells and swapped the threshold voltage of 0.
+   [INFO FLW-0625] Scratch route 1: 2 windows, 16.9% of the die.
+   [INFO FLW-0618] Scratch route 1: kept net net17703 is routed again.
+   [INFO FLW-0622] 91607 kept nets, 0 of them changed; 19 routed nets, 0 pins not reached, 0 shapes outside the windows.
+   [INFO FLW-0615] Router's check: 96 violations in 49 tiles, 5 of them at routed nets or their cells (528 s).
+   [INFO FLW-0968] Setup round 1: 33 endpoints below 3.0 ps, 26 cells made faster.
+   [INFO FLW-0960] After setup swaps: setup 3.4 ps (0 endpoints below 0), hold 0.7 ps (0 endpoints below 0), three corners.
+
+The counts of clock pins over 62 ps include the SRAM clock pins, which
+the repair leaves on their leaves and sign-off's slew check leaves out.
+The first scratch route left 5 violations with a kept net, which the
+second took in and routed clean. The router's own check is slow on the
+larger windows (528 s for 49 tiles).
