@@ -301,3 +301,41 @@ the repair leaves on their leaves and sign-off's slew check leaves out.
 The first scratch route left 5 violations with a kept net, which the
 second took in and routed clean. The router's own check is slow on the
 larger windows (528 s for 49 tiles).
+
+Sign-off of s03f (``make signoff`` 1 h 18 min 30 s)::
+
+   PASS  slack        36 of 36 items passed, 248 s
+   PASS  clocks       16 of 16 items passed, 885 s
+   FAIL  routing      5 of 7 items passed, 1420 s
+           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _016770_ and clknet_3_7__leaf_g_bank[0].u_bank.g_arrival[1].u_queue.g_entry[2].entry_clk at 198.349 16.371 um
+           fail rules/Corner_Spacing/M3: 4 in .../routing/violations.txt: _059007_ and eco_clknet_120738 at 202.383 13.085 um, ...
+   FAIL  drc          3 of 4 items passed, 1197 s
+           fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (230.82, 15.25) in oeiras_iommu, (184.31, 14.68) in oeiras_iommu; stock blocks have none
+   SIGNOFF FAIL oeiras_iommu (not signed off): 26 passed; failed: routing, drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +3.4 ps and hold +0.7 ps at FF now pass in every mode and corner
+(hold +10.8 ps at SS, +6.4 ps at TT), and the worst clock pin slew at TT
+is 55.4 ps. Port skew 27.0 ps at SS, IR drop 0.86%, power 150.6 mW,
+utilization 59.4%, SLVT share 3.7%, 91,126 placed cells (9 added, 26
+resized by the two repairs, 19 nets routed again). The own checks pass.
+The lock check, run on its own in the main checkout, passes.
+
+The five routing markers are corner spacings between the nets that the
+windowed route routed again (the clock leaves that took a buffer) and
+their kept neighbours; two of them are the DRC deck's M3.S.6 hits. The
+repair's own router check had named all five (``5 of them at routed nets
+or their cells``) and only counted them, as run er02 had decided for the
+zero-height corner markers it saw on gcd. They are real: the repair must
+treat a marker at a routed net as a violation, release the kept net it
+names and route again, as it does with the router's own last-iteration
+violations. That was not done in this session; the three misses stand in
+signoff/pending.
+
+11. Not run
+===========
+
+No uninterrupted ``make signoff`` of one commit ran this session. The
+stage times of s03 add up to about 3 h 45 min (synthesis to the final
+report 2 h 25 min, extraction, repairs, sign-off and own checks 1 h 20 min),
+within the 5 h of the closure issue, but that has not been shown in one
+run. The hand-off views were not built.
