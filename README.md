@@ -16,8 +16,12 @@ PASS, 29 checks passed and none pending (flow of commit 8b1a742). That
 result came from a base flow of 5 h and a routed repair that routes every
 net again, about 8 h 50 min in all, so it has not been rebuilt in one run.
 The flow has since been changed to close before detailed routing and route
-once (section "Closure in one route" below); its first one-command
-`make signoff` from a clean checkout, run s01, is recorded there. The table below gives each target of the specification with the
+once (section "Closure in one route" below). The latest build, runs s03
+and s03f (runs/s03_one_command_signoff.rst, commit 6e5ea52 for the
+repairs), passes 26 checks with setup +3.4 ps and hold +0.7 ps, port skew
+27.0 ps and clock pin slew 55.4 ps, and fails routing and DRC on five
+corner spacings that the routed repair's windowed route left at the clock
+leaves it routed again (signoff/pending). The table below gives each target of the specification with the
 best measured figure, the run that produced it and the commit it was
 measured on.
 
@@ -184,11 +188,10 @@ The routed repair of run e07 and its whole sign-off run (SIGNOFF PASS; run
 e07's paragraph below) close the routed design.
 
 Open: `make signoff` from a clean checkout as one command within 5 h and
-ending in SIGNOFF PASS (run s01 above), and routing only the changed nets
-in the routed repair (`ECO_ROUTE = changed`, the default). That route now
-runs in a scratch session in which every kept wire is held as a special
-wire (run er01). It was clean on the west end of s01's repair and has not
-been run on the whole repair or through `make eco`. Thin
+ending in SIGNOFF PASS. Run s03's stages add up to about 3 h 45 min, but
+it ran in three starts, and its routed repair's windowed route (run er02)
+left five corner spacings at the clock leaves it routed again, which the
+repair's own check named and did not act on (signoff/pending). Thin
 margins that pass: the clock pin slew of u_walker.fab_req_addr[22], which
 e07's repair moved onto a tree net about 62 um away, is 58.2 ps at TT
 against 60 ps, and hold at FF is +1.6 ps (run e07).
