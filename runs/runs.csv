@@ -30,3 +30,6 @@ er01_changed_net_route,route of s01's placed repair in a scratch session (west 4
 s02_one_command_signoff,base 6_final (make signoff of 78e672e from a clean clone; 14 threads; stopped at the routed repair's route),-39.0 at sign-off (func/SS),n/a,-1.1 at sign-off (FF),0,0 after iteration 27 in 2 h 30 min (44997 after iteration 0),n/a
 fr01_free_rows_before_placement,3_place of s02 floorplan with the intakes free rows blocked before global placement (scratch; not routed),n/a,n/a,n/a,n/a,n/a,n/a
 er02_windowed_eco_route,route of s02's placed repair in windows (whole die; 17 nets in 3 windows; s01 not routed: one window over 93.7% of its die),n/a,n/a,n/a,n/a,1 from the router (NDR spacing of intake 0's tail clock to a VSS pad); router's check 2 corner spacing markers beyond the placed repair's 119 in the same tiles,n/a
+c02_estimate_against_extraction,s02 5_1_grt with the global-route estimate against sign-off's extraction (scratch),+36.5 estimated / -39.0 extracted on the reset path,n/a,n/a,n/a,n/a,n/a
+s03_one_command_signoff,eco_vt 6_final (make signoff at 14 threads from a clean clone; three starts; commits f576d50 to 200386b),+3.3 at sign-off (func/SS),n/a,-0.9 at sign-off (FF; 1 endpoint),0,0 after iteration 5 in 1 h 32 min (41165 after iteration 0),14276.6
+s03f_routed_repair_again,eco_vt 6_final (s03's routed base; routed repair and threshold-voltage repair of 6e5ea52),+3.4 at sign-off (func/SS),n/a,+0.7 at sign-off (FF),0,5 corner spacings at rerouted clock leaves (sign-off routing; 2 in the DRC deck),n/a
