@@ -387,7 +387,8 @@ On a clean clone of 01f9411 with an empty HOME it passed in 885 s, while
 (run r02); on a clean clone of b41140e with an empty HOME, in 975 s
 (after run e07); on a clean clone of 65b93f3 with an empty HOME, in
 1,139 s, beside run s01; on a clean clone of e02279d with an empty HOME,
-in 943 s, beside a sign-off reading of run s02 at twelve threads.
+in 943 s, beside a sign-off reading of run s02 at twelve threads; on a
+clean clone of f36039f with an empty HOME, in 1,074 s, after run s03f.
 
 | Command          | What it does                                                        |
 |------------------|---------------------------------------------------------------------|
