@@ -63,8 +63,14 @@ write_db $route_dir/eco_placed.odb
 # ------------------------------------------------------------------------------
 # A kept net that the router names in a violation it leaves, or in DRT-1231
 # (a pin without access point), is routed again with the changed nets in
-# the next scratch route, cropped afresh from the same database, at most
-# three times. Its held wire can stand in the way of a new or moved cell.
+# the next scratch route, cropped afresh from the same database. Its held
+# wire can stand in the way of a new or moved cell. Once a scratch route
+# leaves no such net, its wires are encoded into this database and the
+# router's check reads the merged wires (below). A kept net that the check
+# names beside a routed net is released in the same way: in run s03f the
+# scratch routes ended clean, but the merged wires held 5 corner spacings
+# between routed clock leaves and kept nets, which sign-off failed. There
+# are at most ECO_ROUTE_ATTEMPTS scratch routes.
 set ::env(ECO_ROUTE_DB)      $route_dir/eco_placed.odb
 set ::env(ECO_ROUTE_DEF)     $route_dir/eco_window.def
 set ::env(ECO_ROUTE_WINDOWS) $route_dir/windows.txt
@@ -72,6 +78,7 @@ set tech    [[ord::get_db] getTech]
 set encoder [odb::dbWireEncoder]
 set die     [$block getDieArea]
 set margin  [expr {round($::env(ECO_ROUTE_MARGIN) * [$block getDbUnitsPerMicron])}]
+set attempts $::env(ECO_ROUTE_ATTEMPTS)
 set finished [dict create]
 for {set attempt 1} {1} {incr attempt} {
 
@@ -190,8 +197,8 @@ for {set attempt 1} {1} {incr attempt} {
     set stem  $route_dir/route_${attempt}_$index
     set key   [concat [lrange $window 0 3] [lsort $names]]
     if {[dict exists $finished $key]} {
-      utl::info FLW 629 "$label: [llength $names] nets keep their wires of [file tail [dict get $finished $key]]."
-      lappend wire_files [dict get $finished $key]
+      utl::info FLW 629 "$label: [llength $names] nets keep their wires of [file tail [lindex [dict get $finished $key] 0]]."
+      lappend wire_files {*}[dict get $finished $key]
       continue
     }
     set before [llength $released]
@@ -215,7 +222,7 @@ for {set attempt 1} {1} {incr attempt} {
     set failed [catch {exec env LD_PRELOAD=$::env(ECO_ROUTE_MALLOC) $::env(OPENROAD_EXE) -no_init -no_splash -exit \
                           -log $stem.log $::env(OEIRAS_ROOT)/flow/eco_route_scratch.tcl >@ stdout 2>@ stderr} message]
     utl::info FLW 611 "$label: [llength $names] nets took [expr {[clock seconds] - $start}] s."
-    lappend wire_files $stem.wires
+    lappend wire_files $stem.wires eco_route_${attempt}_$index
 
     set file [open $stem.log]
     set text [read $file]
@@ -247,303 +254,330 @@ for {set attempt 1} {1} {incr attempt} {
         }
       }
       if {[llength $released] == $before} {
-        dict set finished $key $stem.wires
+        dict set finished $key [list $stem.wires eco_route_${attempt}_$index]
       }
     }
   }
 
   set released [lsort -unique $released]
-  if {[llength $released] == 0} {
-    break
-  }
-  if {$attempt == 3} {
-    if {$crashed > 0} {
-      utl::error FLW 617 "Scratch route $attempt failed with DRT-1231 on kept nets."
-    }
-    utl::warn FLW 619 "[llength $released] kept nets still meet violations after three scratch routes."
-    break
-  }
-  foreach name $released {
-    if {![dict exists $kept_sums $name]} {
-      utl::error FLW 624 "Scratch route $attempt: DRT-1231 names routed net $name."
-    }
-    dict unset kept_sums $name
-    dict set route_nets $name 1
-    utl::info FLW 618 "Scratch route $attempt: kept net $name is routed again."
-  }
-}
-
-# ------------------------------------------------------------------------------
-#  Encode the new wires
-# ------------------------------------------------------------------------------
-# Junction identifiers of the scratch wire map to those the encoder
-# gives, so that branches start from the same shapes. Block vias that a
-# scratch route made take the window's number into their name, since each
-# window's router names its own from the same start.
-set encoded 0
-set index   0
-foreach wire_file $wire_files {
-  incr index
-  set file [open $wire_file]
-  while {[gets $file line] >= 0} {
-    set arguments [lrange $line 1 end]
-    switch [lindex $line 0] {
-      net {
-        if {$encoded > 0} {
-          $encoder end
-        }
-        set net [$block findNet [lindex $line 1]]
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        $encoder begin [odb::dbWire_create $net]
-        set junctions [dict create]
-        incr encoded
+  if {[llength $released] > 0} {
+    if {$attempt == $attempts} {
+      if {$crashed > 0} {
+        utl::error FLW 617 "Scratch route $attempt failed with DRT-1231 on kept nets."
       }
-      blockvia {
-        lassign $arguments name boxes
-        set name eco_route_${index}_$name
-        if {[$block findVia $name] eq "NULL"} {
-          set via [odb::dbVia_create $block $name]
-          foreach box $boxes {
-            lassign $box layer x1 y1 x2 y2
-            odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
+      utl::warn FLW 619 "[llength $released] kept nets still meet violations after $attempt scratch routes."
+    } else {
+      foreach name $released {
+        if {![dict exists $kept_sums $name]} {
+          utl::error FLW 624 "Scratch route $attempt: DRT-1231 names routed net $name."
+        }
+        dict unset kept_sums $name
+        dict set route_nets $name 1
+        utl::info FLW 618 "Scratch route $attempt: kept net $name is routed again."
+      }
+      continue
+    }
+  }
+
+  # ------------------------------------------------------------------------------
+  #  Encode the new wires
+  # ------------------------------------------------------------------------------
+  # Junction identifiers of the scratch wire map to those the encoder
+  # gives, so that branches start from the same shapes. Block vias that a
+  # scratch route made take the scratch route's and the window's number into
+  # their name, since each window's router names its own from the same start.
+  set encoded 0
+  foreach {wire_file prefix} $wire_files {
+    set file [open $wire_file]
+    while {[gets $file line] >= 0} {
+      set arguments [lrange $line 1 end]
+      switch [lindex $line 0] {
+        net {
+          if {$encoded > 0} {
+            $encoder end
+          }
+          set net [$block findNet [lindex $line 1]]
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+          $encoder begin [odb::dbWire_create $net]
+          set junctions [dict create]
+          incr encoded
+        }
+        blockvia {
+          lassign $arguments name boxes
+          set name ${prefix}_$name
+          if {[$block findVia $name] eq "NULL"} {
+            set via [odb::dbVia_create $block $name]
+            foreach box $boxes {
+              lassign $box layer x1 y1 x2 y2
+              odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
+            }
           }
         }
-      }
-      path {
-        lassign $arguments layer type rule
-        set layer [$tech findLayer $layer]
-        if {$rule eq ""} {
-          $encoder newPath $layer $type
-        } else {
-          $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
-        }
-      }
-      junction {
-        lassign $arguments junction layer type rule
-        set junction [dict get $junctions $junction]
-        if {$rule eq ""} {
-          $encoder newPath $junction $type
-        } else {
-          $encoder newPath $junction $type \
-            [[$block findNonDefaultRule $rule] getLayerRule [$tech findLayer $layer]]
-        }
-      }
-      point {
-        lassign $arguments junction x y extension
-        if {$extension eq ""} {
-          dict set junctions $junction [$encoder addPoint $x $y]
-        } else {
-          dict set junctions $junction [$encoder addPoint $x $y $extension]
-        }
-      }
-      techvia {
-        lassign $arguments junction name
-        dict set junctions $junction [$encoder addTechVia [$tech findVia $name]]
-      }
-      via {
-        lassign $arguments junction name
-        dict set junctions $junction [$encoder addVia [$block findVia eco_route_${index}_$name]]
-      }
-      rect {
-        lassign $arguments junction x1 y1 x2 y2
-        dict set junctions $junction [$encoder addRect $x1 $y1 $x2 $y2]
-      }
-    }
-  }
-  close $file
-}
-if {$encoded > 0} {
-  $encoder end
-}
-utl::info FLW 614 "Encoded the wires of $encoded nets."
-
-# ------------------------------------------------------------------------------
-#  Kept wires and routed pins
-# ------------------------------------------------------------------------------
-set changed 0
-dict for {name sum} $kept_sums {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [wire_checksum $wire] != $sum} {
-    utl::warn FLW 620 "$name held its wires in the scratch route but they differ here."
-    incr changed
-  }
-}
-
-# Window that holds a box wholly, or -1
-proc window_of {windows x1 y1 x2 y2} {
-  set index 0
-  foreach window $windows {
-    lassign $window u1 v1 u2 v2
-    if {$u1 <= $x1 && $x2 <= $u2 && $v1 <= $y1 && $y2 <= $v2} {
-      return $index
-    }
-    incr index
-  }
-  return -1
-}
-
-# A pin counts as reached when a segment, via or patch of its net's wire
-# overlaps one of its shapes on the same layer. Every segment and via must
-# lie inside a window, where the scratch block held all that the repaired
-# database holds.
-set path_iterator [odb::dbWirePathItr]
-set path          [odb::dbWirePath]
-set path_shape    [odb::dbWirePathShape]
-set unreached 0
-set outside   0
-set routed_shapes {}
-foreach name [dict keys $route_nets] {
-  set net  [$block findNet $name]
-  set wire [$net getWire]
-  set shapes [dict create]
-  if {$wire ne "NULL"} {
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set rects {}
-          foreach box [$via getBoxes] {
-            set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                           [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-            dict lappend shapes [[$box getTechLayer] getName] $rect
-            lappend rects $rect
-          }
-        } else {
-          set box  [$shape getBox]
-          set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          dict lappend shapes [[$shape getTechLayer] getName] $rect
-          set rects [list $rect]
-        }
-        foreach rect $rects {
-          set index [window_of $windows {*}$rect]
-          if {$index < 0} {
-            utl::warn FLW 626 "$name has a shape outside the windows at ($rect)."
-            incr outside
+        path {
+          lassign $arguments layer type rule
+          set layer [$tech findLayer $layer]
+          if {$rule eq ""} {
+            $encoder newPath $layer $type
           } else {
-            lappend routed_shapes $rect
+            $encoder newPath $layer $type [[$block findNonDefaultRule $rule] getLayerRule $layer]
+          }
+        }
+        junction {
+          lassign $arguments junction layer type rule
+          set junction [dict get $junctions $junction]
+          if {$rule eq ""} {
+            $encoder newPath $junction $type
+          } else {
+            $encoder newPath $junction $type \
+              [[$block findNonDefaultRule $rule] getLayerRule [$tech findLayer $layer]]
+          }
+        }
+        point {
+          lassign $arguments junction x y extension
+          if {$extension eq ""} {
+            dict set junctions $junction [$encoder addPoint $x $y]
+          } else {
+            dict set junctions $junction [$encoder addPoint $x $y $extension]
+          }
+        }
+        techvia {
+          lassign $arguments junction name
+          dict set junctions $junction [$encoder addTechVia [$tech findVia $name]]
+        }
+        via {
+          lassign $arguments junction name
+          dict set junctions $junction [$encoder addVia [$block findVia ${prefix}_$name]]
+        }
+        rect {
+          lassign $arguments junction x1 y1 x2 y2
+          dict set junctions $junction [$encoder addRect $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+    close $file
+  }
+  if {$encoded > 0} {
+    $encoder end
+  }
+  utl::info FLW 614 "Encoded the wires of $encoded nets."
+
+  # ------------------------------------------------------------------------------
+  #  Kept wires and routed pins
+  # ------------------------------------------------------------------------------
+  set changed 0
+  dict for {name sum} $kept_sums {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [wire_checksum $wire] != $sum} {
+      utl::warn FLW 620 "$name held its wires in the scratch route but they differ here."
+      incr changed
+    }
+  }
+
+  # Window that holds a box wholly, or -1
+  proc window_of {windows x1 y1 x2 y2} {
+    set index 0
+    foreach window $windows {
+      lassign $window u1 v1 u2 v2
+      if {$u1 <= $x1 && $x2 <= $u2 && $v1 <= $y1 && $y2 <= $v2} {
+        return $index
+      }
+      incr index
+    }
+    return -1
+  }
+
+  # A pin counts as reached when a segment, via or patch of its net's wire
+  # overlaps one of its shapes on the same layer. Every segment and via must
+  # lie inside a window, where the scratch block held all that the repaired
+  # database holds.
+  set path_iterator [odb::dbWirePathItr]
+  set path          [odb::dbWirePath]
+  set path_shape    [odb::dbWirePathShape]
+  set unreached 0
+  set outside   0
+  set routed_shapes {}
+  foreach name [dict keys $route_nets] {
+    set net  [$block findNet $name]
+    set wire [$net getWire]
+    set shapes [dict create]
+    if {$wire ne "NULL"} {
+      $path_iterator begin $wire
+      while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set rects {}
+            foreach box [$via getBoxes] {
+              set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                             [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+              dict lappend shapes [[$box getTechLayer] getName] $rect
+              lappend rects $rect
+            }
+          } else {
+            set box  [$shape getBox]
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict lappend shapes [[$shape getTechLayer] getName] $rect
+            set rects [list $rect]
+          }
+          foreach rect $rects {
+            set index [window_of $windows {*}$rect]
+            if {$index < 0} {
+              utl::warn FLW 626 "$name has a shape outside the windows at ($rect)."
+              incr outside
+            } else {
+              lappend routed_shapes $rect
+            }
           }
         }
       }
     }
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set boxes {}
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer rect
-      lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
-    lappend pins [$iterm getName] $boxes
-  }
-  foreach bterm [$net getBTerms] {
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set boxes {}
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
       }
+      lappend pins [$iterm getName] $boxes
     }
-    lappend pins [$bterm getName] $boxes
-  }
-  if {[llength $pins] < 4} {
-    continue
-  }
-  foreach {pin boxes} $pins {
-    set reached 0
-    foreach box $boxes {
-      lassign $box layer x1 y1 x2 y2
-      if {![dict exists $shapes $layer]} {
-        continue
+    foreach bterm [$net getBTerms] {
+      set boxes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
       }
-      foreach shape [dict get $shapes $layer] {
-        lassign $shape u1 v1 u2 v2
-        if {$u1 <= $x2 && $x1 <= $u2 && $v1 <= $y2 && $y1 <= $v2} {
-          set reached 1
+      lappend pins [$bterm getName] $boxes
+    }
+    if {[llength $pins] < 4} {
+      continue
+    }
+    foreach {pin boxes} $pins {
+      set reached 0
+      foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        if {![dict exists $shapes $layer]} {
+          continue
+        }
+        foreach shape [dict get $shapes $layer] {
+          lassign $shape u1 v1 u2 v2
+          if {$u1 <= $x2 && $x1 <= $u2 && $v1 <= $y2 && $y1 <= $v2} {
+            set reached 1
+            break
+          }
+        }
+        if {$reached} {
           break
         }
       }
-      if {$reached} {
-        break
+      if {!$reached} {
+        utl::warn FLW 621 "$name does not reach pin $pin."
+        incr unreached
       }
     }
-    if {!$reached} {
-      utl::warn FLW 621 "$name does not reach pin $pin."
-      incr unreached
+  }
+  utl::info FLW 622 "[dict size $kept_sums] kept nets, $changed of them changed; [dict size $route_nets] routed nets, $unreached pins not reached, $outside shapes outside the windows."
+  if {$changed > 0 || $unreached > 0 || $outside > 0} {
+    utl::error FLW 623 "The merged wires do not match the scratch route."
+  }
+
+  # ------------------------------------------------------------------------------
+  #  Router's check of the merged wires
+  # ------------------------------------------------------------------------------
+  # The router's own check flags some shapes that it leaves while routing
+  # (corner spacing at its own line ends, also on the base route of the
+  # platform's gcd), so only its markers at routed nets or their cells are
+  # acted on: the kept nets that such a marker names are routed again. It
+  # covers every 10 um tile within 2 um of a routed wire, in a
+  # session of its own (flow/eco_route_check.tcl) that cuts the block down to
+  # those tiles. The check's memory grows with the area that one call
+  # covers: on run s02's merged database a 20 um square took 3.2 GB and a
+  # 10 um square 2.1 GB.
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  set tile  [expr {10 * [$block getDbUnitsPerMicron]}]
+  set tiles [dict create]
+  foreach rect $routed_shapes {
+    lassign $rect x1 y1 x2 y2
+    set x1 [expr {max($x1 - $reach, [$die xMin])}]
+    set y1 [expr {max($y1 - $reach, [$die yMin])}]
+    set x2 [expr {min($x2 + $reach, [$die xMax] - 1)}]
+    set y2 [expr {min($y2 + $reach, [$die yMax] - 1)}]
+    for {set column [expr {$x1 / $tile}]} {$column <= $x2 / $tile} {incr column} {
+      for {set row [expr {$y1 / $tile}]} {$row <= $y2 / $tile} {incr row} {
+        dict set tiles [list $column $row] 1
+      }
     }
   }
-}
-utl::info FLW 622 "[dict size $kept_sums] kept nets, $changed of them changed; [dict size $route_nets] routed nets, $unreached pins not reached, $outside shapes outside the windows."
-if {$changed > 0 || $unreached > 0 || $outside > 0} {
-  utl::error FLW 623 "The merged wires do not match the scratch route."
-}
-
-# ------------------------------------------------------------------------------
-#  Router's check of the merged wires
-# ------------------------------------------------------------------------------
-# The router's own check flags some shapes that it leaves while routing
-# (corner spacing at its own line ends, also on the base route of the
-# platform's gcd), so its count is reported beside the router's and not
-# acted on. It covers every 10 um tile within 2 um of a routed wire, in a
-# session of its own (flow/eco_route_check.tcl) that cuts the block down to
-# those tiles. The check's memory grows with the area that one call
-# covers: on run s02's merged database a 20 um square took 3.2 GB and a
-# 10 um square 2.1 GB.
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set tile  [expr {10 * [$block getDbUnitsPerMicron]}]
-set tiles [dict create]
-foreach rect $routed_shapes {
-  lassign $rect x1 y1 x2 y2
-  set x1 [expr {max($x1 - $reach, [$die xMin])}]
-  set y1 [expr {max($y1 - $reach, [$die yMin])}]
-  set x2 [expr {min($x2 + $reach, [$die xMax] - 1)}]
-  set y2 [expr {min($y2 + $reach, [$die yMax] - 1)}]
-  for {set column [expr {$x1 / $tile}]} {$column <= $x2 / $tile} {incr column} {
-    for {set row [expr {$y1 / $tile}]} {$row <= $y2 / $tile} {incr row} {
-      dict set tiles [list $column $row] 1
-    }
+  set file [open $route_dir/check_tiles.txt w]
+  foreach key [dict keys $tiles] {
+    lassign $key column row
+    puts $file [list [expr {max($column * $tile, [$die xMin])}] [expr {max($row * $tile, [$die yMin])}] \
+                     [expr {min(($column + 1) * $tile, [$die xMax])}] [expr {min(($row + 1) * $tile, [$die yMax])}]]
   }
-}
-set file [open $route_dir/check_tiles.txt w]
-foreach key [dict keys $tiles] {
-  lassign $key column row
-  puts $file [list [expr {max($column * $tile, [$die xMin])}] [expr {max($row * $tile, [$die yMin])}] \
-                   [expr {min(($column + 1) * $tile, [$die xMax])}] [expr {min(($row + 1) * $tile, [$die yMax])}]]
-}
-close $file
-write_db $route_dir/eco_merged.odb
+  close $file
+  write_db $route_dir/eco_merged.odb
 
-set start [clock seconds]
-set ::env(ECO_ROUTE_DB)    $route_dir/eco_merged.odb
-set ::env(ECO_ROUTE_BOXES) $route_dir/check_tiles.txt
-set ::env(ECO_ROUTE_CHECK) $route_dir/check.rpt
-if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -log $route_dir/check.log \
-              $::env(OEIRAS_ROOT)/flow/eco_route_check.tcl >@ stdout 2>@ stderr} message]} {
-  utl::error FLW 631 "Router's check failed: $message"
-}
-set markers [drc_markers $route_dir/check.rpt]
-set new_markers 0
-foreach marker $markers {
-  set new 0
-  foreach source [lindex $marker 1] {
-    lassign [split $source :] kind name
-    if {$kind eq "net" && [dict exists $route_nets $name]} {
-      set new 1
-    } elseif {$kind eq "inst" && [set inst [$block findInst $name]] ne "NULL"} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [dict exists $route_nets [[$iterm getNet] getName]]} {
-          set new 1
+  set start [clock seconds]
+  set ::env(ECO_ROUTE_DB)    $route_dir/eco_merged.odb
+  set ::env(ECO_ROUTE_BOXES) $route_dir/check_tiles.txt
+  set ::env(ECO_ROUTE_CHECK) $route_dir/check.rpt
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -log $route_dir/check.log \
+                $::env(OEIRAS_ROOT)/flow/eco_route_check.tcl >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 631 "Router's check failed: $message"
+  }
+  set markers [drc_markers $route_dir/check.rpt]
+  file copy -force $route_dir/check.rpt $route_dir/check_$attempt.rpt
+  set new_markers 0
+  set check_kept  {}
+  foreach marker $markers {
+    set new 0
+    foreach source [lindex $marker 1] {
+      lassign [split $source :] kind name
+      if {$kind eq "net" && [dict exists $route_nets $name]} {
+        set new 1
+      } elseif {$kind eq "inst" && [set inst [$block findInst $name]] ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [dict exists $route_nets [[$iterm getNet] getName]]} {
+            set new 1
+          }
+        }
+      }
+    }
+    incr new_markers $new
+    if {$new} {
+      foreach source [lindex $marker 1] {
+        lassign [split $source :] kind name
+        if {$kind eq "net" && [dict exists $kept_sums $name]} {
+          lappend check_kept $name
         }
       }
     }
   }
-  incr new_markers $new
+  utl::info FLW 615 [format "Router's check: %d violations in %d tiles, %d of them at routed nets or their cells (%d s)." \
+                       [llength $markers] [dict size $tiles] $new_markers [expr {[clock seconds] - $start}]]
+
+  # Kept nets beside routed nets at the check's markers
+  set released [lsort -unique $check_kept]
+  if {[llength $released] == 0} {
+    if {$new_markers > 0} {
+      utl::warn FLW 634 "$new_markers markers of the router's check at routed nets name no kept net, so no net is released."
+    }
+    break
+  }
+  if {$attempt == $attempts} {
+    utl::warn FLW 632 "$new_markers markers of the router's check at routed nets remain after $attempt scratch routes."
+    break
+  }
+  foreach name $released {
+    dict unset kept_sums $name
+    dict set route_nets $name 1
+    utl::info FLW 633 "Scratch route $attempt: the router's check names kept net $name beside a routed net; it is routed again."
+  }
 }
-utl::info FLW 615 [format "Router's check: %d violations in %d tiles, %d of them at routed nets or their cells (%d s)." \
-                     [llength $markers] [dict size $tiles] $new_markers [expr {[clock seconds] - $start}]]

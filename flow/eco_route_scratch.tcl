@@ -132,16 +132,20 @@ utl::info FLW 601 "Routing $guided of [dict size $routed] listed nets."
 # ------------------------------------------------------------------------------
 #  Route
 # ------------------------------------------------------------------------------
-# The route ends with iteration 3, ahead of the stubborn tiles iterations.
-# On the west end of run s01's repair two shorts against held wires stood
-# from iteration 2 to iteration 11, and iteration 4 alone took 80 s at one
-# thread, longer than the four before it, and passed 9.5 GB half way on a
-# wider window. flow/eco_route.tcl routes again the held nets that the
-# remaining violations name. With no wire held (ECO_ROUTE = all) the
-# router keeps its own schedule.
+# The route ends with iteration ECO_ROUTE_END_ITER, ahead of most of the
+# stubborn tiles iterations. On the west end of run s01's repair two shorts
+# against held wires stood from iteration 2 to iteration 11, and iteration
+# 4 alone took 80 s at one thread, longer than the four before it, and
+# passed 9.5 GB half way on a wider window; flow/eco_route.tcl routes again
+# the held nets that the remaining violations name. At 3, the end set after
+# s01, the second to fourth scratch routes of run s03f's repair (run er03,
+# eight threads) each ended with 1 to 5 violations that iterations 2 and 3
+# had cut from 8 in 10 and 5 s; one was a spacing to VDD, which no release
+# mends. With no wire held (ECO_ROUTE = all) the router keeps its own
+# schedule.
 set route_options {}
 if {$kept > 0} {
-  lappend route_options -droute_end_iter 3
+  lappend route_options -droute_end_iter $::env(ECO_ROUTE_END_ITER)
 }
 detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 {*}$route_options
 
