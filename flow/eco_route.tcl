@@ -67,10 +67,12 @@ write_db $route_dir/eco_placed.odb
 # wire can stand in the way of a new or moved cell. Once a scratch route
 # leaves no such net, its wires are encoded into this database and the
 # router's check reads the merged wires (below). A kept net that the check
-# names beside a routed net is released in the same way: in run s03f the
-# scratch routes ended clean, but the merged wires held 5 corner spacings
-# between routed clock leaves and kept nets, which sign-off failed. There
-# are at most ECO_ROUTE_ATTEMPTS scratch routes.
+# names beside a routed net is routed alone in the next scratch route, on
+# the merged wires. The router takes held wires as special shapes and does
+# not see corner spacing to their corners: in run s03f its scratch routes
+# ended clean, but the merged wires held 5 corner spacings between routed
+# clock leaves and kept nets, which sign-off failed. There are at most
+# ECO_ROUTE_ATTEMPTS scratch routes.
 set ::env(ECO_ROUTE_DB)      $route_dir/eco_placed.odb
 set ::env(ECO_ROUTE_DEF)     $route_dir/eco_window.def
 set ::env(ECO_ROUTE_WINDOWS) $route_dir/windows.txt
@@ -79,7 +81,8 @@ set encoder [odb::dbWireEncoder]
 set die     [$block getDieArea]
 set margin  [expr {round($::env(ECO_ROUTE_MARGIN) * [$block getDbUnitsPerMicron])}]
 set attempts $::env(ECO_ROUTE_ATTEMPTS)
-set finished [dict create]
+set finished   [dict create]
+set all_routed $route_nets
 for {set attempt 1} {1} {incr attempt} {
 
   # Guides of the nets to route
@@ -273,6 +276,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
         dict unset kept_sums $name
         dict set route_nets $name 1
+        dict set all_routed $name 1
         utl::info FLW 618 "Scratch route $attempt: kept net $name is routed again."
       }
       continue
@@ -575,9 +579,22 @@ for {set attempt 1} {1} {incr attempt} {
     utl::warn FLW 632 "$new_markers markers of the router's check at routed nets remain after $attempt scratch routes."
     break
   }
+  # The next scratch route starts from the merged wires and routes only the
+  # released nets. In trial er03, where every changed net was routed again
+  # with them, each round left about five new corner spacings elsewhere.
+  foreach name [dict keys $route_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      dict set kept_sums $name [wire_checksum $wire]
+    }
+  }
+  set route_nets [dict create]
+  set finished   [dict create]
   foreach name $released {
     dict unset kept_sums $name
     dict set route_nets $name 1
+    dict set all_routed $name 1
     utl::info FLW 633 "Scratch route $attempt: the router's check names kept net $name beside a routed net; it is routed again."
   }
 }
+utl::info FLW 635 "[dict size $all_routed] nets routed again in $attempt scratch routes."
