@@ -89,9 +89,9 @@ LATE_VARIANT   := late
 LATE_WORK      := build/eco/late
 LATE_RESULTS    = $(FLOW_WORK)/results/asap7/oeiras_iommu/$(LATE_VARIANT)
 LATE_NETLIST    = $(LATE_RESULTS)/1_2_yosys.v
-LATE_FROZEN    ?= $(FLOW_RESULTS)/1_2_yosys.v
 ECO_START      ?= $(FLOW_RESULTS)/6_final.odb
 ECO_START_SDC  ?= $(basename $(ECO_START)).sdc
+LATE_FROZEN    ?= $(dir $(ECO_START))1_2_yosys.v
 LATE_CORES     ?= 2
 LATE_RTL        = $(shell python3 -c 'import json; print(" ".join("$(CURDIR)/" + f for f in json.load(open("$(ECO_DESIGN)"))["files"]))')
 LATE_SCRIPTS   := eco/late_cones.py eco/late_netlist.py

@@ -26,6 +26,20 @@ utl::info FLW 700 "Patch: [llength $late_cells] logic cells, [llength $late_flop
   [llength $late_gates] clock gates, [llength $late_sinks] pins and [llength $late_ports] ports to move."
 
 # ------------------------------------------------------------------------------
+#  Filler cells
+# ------------------------------------------------------------------------------
+# A routed start has every free site filled, its free rows too, so the
+# filler and decap cells go before placement and the routed ECO fills again.
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+utl::info FLW 730 "Removed $fillers filler and decap cells."
+
+# ------------------------------------------------------------------------------
 #  Start state
 # ------------------------------------------------------------------------------
 # The database escapes the brackets of instance names, the patch does not.
