@@ -92,6 +92,7 @@ LATE_NETLIST    = $(LATE_RESULTS)/1_2_yosys.v
 ECO_START      ?= $(FLOW_RESULTS)/6_final.odb
 ECO_START_SDC  ?= $(basename $(ECO_START)).sdc
 LATE_FROZEN    ?= $(dir $(ECO_START))1_2_yosys.v
+LATE_POINTS    := eco/late_points.txt
 LATE_CORES     ?= 2
 LATE_RTL        = $(shell python3 -c 'import json; print(" ".join("$(CURDIR)/" + f for f in json.load(open("$(ECO_DESIGN)"))["files"]))')
 LATE_SCRIPTS   := eco/late_cones.py eco/late_netlist.py
@@ -128,8 +129,11 @@ $(LATE_WORK)/start.dump: $(ECO_START) flow/late_dump.tcl eco/late_start.tcl
 	ECO_START=$(abspath $(ECO_START)) LATE_DUMP=$(abspath $@) OEIRAS_ROOT=$(CURDIR) \
 	  openroad -no_init -no_splash -exit eco/late_start.tcl > $(LATE_WORK)/start_dump.log 2>&1
 
-$(LATE_WORK)/patch.tcl: $(LATE_WORK)/match.json $(LATE_WORK)/start.dump eco/late_patch.py $(LATE_SCRIPTS)
-	python3 eco/late_patch.py $(LATE_FROZEN) $(LATE_NETLIST) $(LATE_WORK)/match.json $(LATE_WORK)/start.dump $@
+# The patch rewrites the start at the points of LATE_POINTS, then copies
+# from the late netlist the cone ends that the points leave unproven.
+$(LATE_WORK)/patch.tcl: $(LATE_WORK)/match.json $(LATE_WORK)/start.dump $(LATE_POINTS) eco/late_patch.py \
+                        eco/late_rectify.py $(LATE_SCRIPTS)
+	python3 eco/late_patch.py $(LATE_NETLIST) $(LATE_WORK)/match.json $(LATE_WORK)/start.dump $(LATE_POINTS) $@
 
 late-change-place: $(LATE_RESULTS)/late_placed.odb
 
@@ -149,3 +153,4 @@ late-change-check: $(LATE_RESULTS)/late_placed.odb
 # The check must fail on each fault planted in a copy of the patched dump.
 late-change-faults: late-change-check
 	tests/cases/late_check_bad_input.sh $(LATE_WORK) $(LATE_NETLIST) $(LATE_RESULTS)/late_placed.dump
+

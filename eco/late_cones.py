@@ -403,8 +403,12 @@ def check(late_path, start_dump, patched_dump, match_json, out):
     for key in missing[:20]:
         say(f"  missing {key}")
 
-    # Untouched cone ends, structurally
+    # Untouched cone ends, structurally. The patch lists the unchanged cone
+    # ends whose cone its gates reach, and those are proven instead.
     patched_set = set(match["changed"]) | set(match["new"])
+    touched = os.path.join(os.path.dirname(os.path.abspath(match_json)), "patch.touched.json")
+    if os.path.exists(touched):
+        patched_set |= set(json.load(open(touched)))
     start_hash = start.hashes()
     patched_hash = patched.hashes()
     kept = [k for k in late_sinks if k in start_sinks and k in patched_sinks and k not in patched_set]

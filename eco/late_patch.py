@@ -2,7 +2,7 @@
 # ============================================================================
 # late_patch.py : netlist patch of the late change for the database
 # ============================================================================
-"""Usage: late_patch.py FROZEN LATE MATCH.json START.dump PATCH.tcl
+"""Usage: late_patch.py LATE MATCH.json START.dump POINTS PATCH.tcl
 
 PATCH.tcl holds Tcl lists for flow/late_change.tcl:
 
@@ -25,8 +25,9 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from late_cones import LOGIC_LIBS, draw, prove, read_netlist  # noqa: E402
+from late_cones import LIBERTY, LOGIC_LIBS, draw, prove, read_netlist  # noqa: E402
 from late_netlist import Netlist, Simulator, function_class, liberty_functions  # noqa: E402
+from late_rectify import Cofactor, Rectifier, Trial, read_points  # noqa: E402
 
 
 def unit_of(name):
@@ -85,45 +86,62 @@ def unit_centres(database):
     return {unit: (x / count, y / count) for unit, (x, y, count) in sums.items()}
 
 
-def main(frozen_path, late_path, match_json, start_dump, out_tcl):
+def main(late_path, match_json, start_dump, points_path, out_tcl):
     work = os.path.dirname(os.path.abspath(out_tcl))
-    frozen = read_netlist(frozen_path, work, "frozen")
     late = read_netlist(late_path, work, "late")
     match = json.load(open(match_json))
     pairs = match["pairs"]
-    frozen.alias = {old: new for old, new in pairs.items() if old != new}
     database = Netlist.from_dump(start_dump)
-
-    frozen_registers = frozen.registers()
+    database.alias = {old: new for old, new in pairs.items() if old != new}
+    functions = liberty_functions(LOGIC_LIBS)
+    late_simulator = Simulator(late, functions)
     late_registers = late.registers()
+    added = set(match["added"]) | set(match["gates_added"])
 
     # A new register or clock gate whose name a start register holds (a
     # packed structure's shifted bit) is named apart.
     renames = {}
     for name, cell in late_registers.items():
-        if cell.kind != "macro" and cell.name in database.cells and \
-                (name in match["added"] or name in match["gates_added"]):
+        if cell.kind != "macro" and cell.name in database.cells and name in added:
             base = re.sub(r"(\$_[A-Z0-9_]+_)?$", "", cell.name, count=1)
             renames[cell.name] = base + "_late" + cell.name[len(base):]
 
     def new_name(cell_name):
         return renames.get(cell_name, cell_name)
 
-    added = set(match["added"]) | set(match["gates_added"])
+    # ------------------------------------------------------------------------
+    # Points
+    # ------------------------------------------------------------------------
+    late_sinks = dict(late.sinks())
+    kept = sorted(set(dict(database.sinks())) & set(late_sinks))
+    changed_ends = set(match["changed"])
+    registers = database.registers()
+    point_rows, cofactor_rows = read_points(points_path)
+    rectifier = Rectifier(database, late, new_name)
+    late_values = {}
 
-    # Nets of the frozen netlist by cone, with the database net of each
-    frozen_hash = frozen.hashes()
-    late_hash = late.hashes()
-    by_hash = {}
-    for net, (cell_name, pin) in frozen.driver.items():
-        if cell_name == "port" or frozen.boundary(net) is not None:
-            continue
-        cell = database.cells.get(cell_name)
-        if cell is None or pin not in cell.pins:
-            continue
-        if function_class(cell.type) != function_class(frozen.cells[cell_name].type):
-            continue
-        by_hash.setdefault(frozen_hash[net], cell.pins[pin])
+    def trial(netlist, simulator):
+        return Trial(netlist, simulator, late, late_simulator, kept, draw, late_values)
+
+    rectifier.run(point_rows, lambda netlist: Simulator(netlist, functions), trial)
+
+    # Cone ends that the points reach are proven against the late netlist
+    start_sinks = dict(database.sinks())
+    touched = rectifier.touched_ends(start_sinks)
+    database_words = signatures(database, Simulator(database, functions))
+    late_words = signatures(late, late_simulator)
+    candidates = sorted(key for key in (changed_ends | touched) & set(kept)
+                        if database_words[start_sinks[key]] == late_words[late_sinks[key]])
+    unproven = set()
+    for first in range(0, len(candidates), 3000):
+        unproven |= prove(database, late, start_sinks, late_sinks, candidates[first:first + 3000],
+                          os.path.join(work, "points"), f"points_{first}")
+    fixed = set(candidates) - unproven
+    broken = touched - changed_ends - fixed
+    rectifier.report.append(f"cone ends reached by the points {len(touched)}, of which changed "
+                            f"{len(touched & changed_ends)}; changed ends proven equal {len(fixed & changed_ends)} "
+                            f"of {len(changed_ends)}, unchanged ends the points broke {len(broken)}")
+    remaining = (changed_ends - fixed) | broken
 
     # Input ports behind their input buffer
     port_nets = {}
@@ -134,25 +152,49 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
             if function_class(buffer.type) == "BUF":
                 net = buffer.pins[next(iter(buffer.outputs))]
         port_nets[port] = net
+    rectifier.port_nets = port_nets
 
-    # Nets of the frozen netlist by value under simulation. A late net with
-    # the value of a frozen one is a candidate to reuse, taken only once ABC
-    # proves the two the same function.
-    functions = liberty_functions(LOGIC_LIBS)
-    frozen_words = signatures(frozen, Simulator(frozen, functions))
-    late_words = signatures(late, Simulator(late, functions))
+    # Cofactors of what the points left
+    cofactor = Cofactor(rectifier, late, late_sinks, draw, lambda netlist: Simulator(netlist, functions),
+                        LIBERTY, os.path.join(work, "cofactors"))
+    cofactor.run(cofactor_rows, remaining)
+    start_sinks = dict(database.sinks())
+    keys = sorted(cofactor.ends)
+    unproven = prove(database, late, start_sinks, late_sinks, keys, os.path.join(work, "cofactors"),
+                     "proof") if keys else set()
+    rectifier.report += cofactor.report
+    rectifier.report.append(f"cofactor ends proven equal {len(keys) - len(unproven)} of {len(keys)}")
+    remaining = sorted(remaining - (set(keys) - unproven))
+    for line in rectifier.report:
+        print(line, flush=True)
+
+    # ------------------------------------------------------------------------
+    # Nets of the rectified start to reuse
+    # ------------------------------------------------------------------------
+    database_words = signatures(database, Simulator(database, functions))
+    database_hash = database.hashes(normalized=True)
+    late_hash = late.hashes(normalized=True)
+    by_hash = {}
+    for net, (cell_name, pin) in database.driver.items():
+        if cell_name == "port" or database.boundary(net) is not None:
+            continue
+        by_hash.setdefault(database_hash[net], net)
+
+    # Nets by value under simulation. A late net with the value of a start
+    # net is a candidate to reuse, taken only once ABC proves the two the
+    # same function.
     centres = unit_centres(database)
     by_value = {}
-    for net, (cell_name, pin) in frozen.driver.items():
-        if cell_name == "port" or frozen.boundary(net) is not None:
+    for net, (cell_name, pin) in database.driver.items():
+        if cell_name == "port" or database.boundary(net) is not None:
             continue
-        cell = database.cells.get(cell_name)
-        if cell is None or pin not in cell.pins or \
-                function_class(cell.type) != function_class(frozen.cells[cell_name].type):
-            continue
-        by_value.setdefault(frozen_words[net], []).append((net, cell.pins[pin], cell.x, cell.y))
+        cell = database.cells[cell_name]
+        x, y = (cell.x, cell.y) if cell.x is not None else centres.get(unit_of(cell_name), (0, 0))
+        by_value.setdefault(database_words[net], []).append((net, net, x, y))
 
-    # The frozen net nearest the unit that no proof has refused
+    modules = {}
+
+    # The start net nearest the unit that no proof has refused
     def nearest(net, unit):
         x, y = centres.get(unit, (0, 0))
         options = [option for option in by_value[late_words[net]] if (net, option[0]) not in refused]
@@ -167,6 +209,12 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
         origins = collections.Counter()
         origin = [""]
         new_nets = {}
+        used = set()
+        modules.clear()
+
+        def start_net(net):
+            used.add(net)
+            return rectifier.reference(net)
 
         def reference(net, unit):
             boundary = late.boundary(net)
@@ -180,27 +228,27 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
                     if register in added:
                         return ("flop", new_name(late_registers[register].name))
                     reused["register"] += 1
-                    return ("net", database.cells[frozen_registers[register].name].pins[pin])
+                    return start_net(registers[register].pins[pin])
                 if kind == "P":
                     if name == "scan_en":
                         return ("scan_enable",)
                     reused["port"] += 1
-                    return ("net", port_nets[name])
+                    return start_net(port_nets[name])
                 if kind == "M":
                     instance, pin = name.split("/", 1)
                     reused["macro"] += 1
-                    return ("net", database.cells[instance].pins[pin])
+                    return start_net(database.cells[instance].pins[pin])
                 raise ValueError(f"clock {boundary} used as data")
             if late_hash[net] in by_hash:
                 reused["logic"] += 1
-                return ("net", by_hash[late_hash[net]])
+                return start_net(by_hash[late_hash[net]])
             option = None
             if late_words[net] in by_value and net not in copied:
                 option = nearest(net, unit)
             if option is not None:
                 candidates.add((net, option[0]))
                 reused["value"] += 1
-                return ("net", option[1])
+                return start_net(option[1])
             driver_name, pin = late.driver[net]
             if driver_name not in cells:
                 cells[driver_name] = None
@@ -213,20 +261,20 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
                     pins[output_pin] = ("new", new_nets.setdefault(driver.pins[output_pin], len(new_nets)))
                 cells[driver_name] = (driver.type, unit, pins)
                 origins[origin[0]] += 1
+                modules["late" + driver_name] = origin[0][0]
             return ("new", new_nets[net])
 
         sys.setrecursionlimit(100000)
 
-        # Changed and new cone ends
-        late_sinks = dict(late.sinks())
+        # Changed cone ends that the points left, and new cone ends
         sinks = []
         ports = []
         flops = []
         gates = []
-        for key in match["changed"] + match["new"]:
+        for key in remaining + match["new"]:
             kind, name = key.split(":", 1)
             unit = unit_of(name)
-            origin[0] = module_of(name)
+            origin[0] = (module_of(name), "changed" if key in changed_ends else "new")
             target = reference(late_sinks[key], unit)
             if kind == "D":
                 cell = late_registers[name]
@@ -236,7 +284,7 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
                         clock = "G:" + new_name(clock[2:])
                     flops.append((new_name(cell.name), scan_master(cell.type), unit, clock, {"D": target}))
                 else:
-                    sinks.append((database.cells[frozen_registers[name].name].raw, "D", target))
+                    sinks.append((registers[name].raw, "D", target))
             elif kind == "E":
                 cell = late_registers[name]
                 if name in added:
@@ -244,14 +292,14 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
                     gates.append((new_name(cell.name), cell.type, unit, clock,
                                   {"ENA": target, "SE": ("scan_enable",)}))
                 else:
-                    sinks.append((database.cells[name].raw, "ENA", target))
+                    sinks.append((registers[name].raw, "ENA", target))
             elif kind == "I":
                 instance, pin = name.split("/", 1)
                 sinks.append((database.cells[instance].raw, pin, target))
             elif kind == "O":
                 ports.append((name, target))
 
-        return cells, reused, sinks, ports, flops, gates, candidates, origins
+        return cells, reused, sinks, ports, flops, gates, candidates, origins, used
 
     # Each candidate pair is proven once. A refused pair is not taken again,
     # and a late net refused twice is copied, which brings its inputs in as
@@ -261,14 +309,14 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
     proven = set()
     failures = collections.Counter()
     for attempt in range(1, 21):
-        cells, reused, sinks, ports, flops, gates, candidates, origins = build()
+        cells, reused, sinks, ports, flops, gates, candidates, origins, used = build()
         fresh = sorted(pair for pair in candidates if pair not in proven)
         keys = [f"N:{index}" for index in range(len(fresh))]
-        frozen_nets = {key: pair[1] for key, pair in zip(keys, fresh)}
+        start_nets = {key: pair[1] for key, pair in zip(keys, fresh)}
         late_nets = {key: pair[0] for key, pair in zip(keys, fresh)}
         unproven = set()
         for first in range(0, len(keys), 3000):
-            unproven |= prove(frozen, late, frozen_nets, late_nets, keys[first:first + 3000],
+            unproven |= prove(database, late, start_nets, late_nets, keys[first:first + 3000],
                               os.path.join(work, "reuse"), f"reuse_{attempt}_{first}")
         print(f"attempt {attempt}: {len(cells)} new cells, {len(candidates)} pairs reused by value, "
               f"{len(fresh)} of them new, {len(unproven)} not proven", flush=True)
@@ -284,6 +332,21 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
     else:
         raise RuntimeError("nets reused by value still not proven after twenty attempts")
 
+    # Gates of the points that still serve: those in the cone of a cone end
+    # that keeps its start cells, or of a start net that the copy reuses
+    copied_pins = {(instance, pin) for instance, pin, _ in sinks}
+    copied_keys = set(remaining)
+    live = database.cone([start_sinks[key] for key in kept if key not in copied_keys] + sorted(used))
+    point_cells = [entry for entry in rectifier.cells if entry[0] in live]
+    live_outputs = {entry[3]["Y"][1] for entry in point_cells}
+    point_moves = [(instance, pin, target) for instance, pin, target, _ in rectifier.moves
+                   if target[1] in live_outputs and (instance, pin) not in copied_pins]
+    live_points = {entry[0] for entry in point_cells}
+    touched = rectifier.touched_ends(start_sinks, live_points)
+    extra_ends = sorted(touched - changed_ends)
+    print(f"point gates {len(rectifier.cells)}, still serving {len(point_cells)}, readers moved "
+          f"{len(point_moves)}; cone ends copied from the late netlist {len(remaining)}", flush=True)
+
     # Output
     def reference_text(value):
         return "{" + " ".join(tcl(part) for part in value) + "}"
@@ -293,6 +356,8 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
 
     with open(out_tcl, "w") as handle:
         handle.write("set late_cells {\n")
+        for name, master, module, pins in point_cells:
+            handle.write(f"  {{{tcl(name)} {master} {unit_of(module)} {pins_text(pins)}}}\n")
         for name, (master, unit, pins) in sorted(cells.items()):
             handle.write(f"  {{{tcl('late' + name)} {master} {unit} {pins_text(pins)}}}\n")
         handle.write("}\n\nset late_flops {\n")
@@ -302,15 +367,23 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
         for name, master, unit, clock, pins in gates:
             handle.write(f"  {{{tcl(name)} {master} {unit} {tcl(clock)} {pins_text(pins)}}}\n")
         handle.write("}\n\nset late_sinks {\n")
-        for instance, pin, target in sinks:
+        for instance, pin, target in point_moves + sinks:
             handle.write(f"  {{{tcl(instance)} {pin} {reference_text(target)}}}\n")
         handle.write("}\n\nset late_ports {\n")
         for port, target in ports:
             handle.write(f"  {{{tcl(port)} {reference_text(target)}}}\n")
         handle.write("}\n\nset late_summary {\n")
         by_unit = collections.Counter(unit for _, unit, _ in cells.values())
+        by_unit.update(unit_of(module) for _, _, module, _ in point_cells)
+        origins.update((module, "changed") for _, _, module, _ in point_cells)
         summary = {
-            "logic_cells": len(cells),
+            "logic_cells": len(cells) + len(point_cells),
+            "point_cells": len(point_cells),
+            "point_readers": len(point_moves),
+            "copied_cells": len(cells),
+            "changed_ends_at_points": len(fixed & changed_ends),
+            "changed_ends_copied": len(remaining),
+            "unchanged_ends_reached": len(extra_ends),
             "flops": len(flops),
             "gates": len(gates),
             "sinks": len(sinks),
@@ -325,8 +398,8 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
         }
         for unit, count in sorted(by_unit.items()):
             summary[f"logic_cells_{unit}"] = count
-        for module, count in sorted(origins.items()):
-            summary[f"logic_cells_for_{module}"] = count
+        for (module, kind), count in sorted(origins.items()):
+            summary[f"logic_cells_for_{kind}_{module}"] = count
         for key, value in summary.items():
             handle.write(f"  {key} {value}\n")
         handle.write("}\n")
@@ -334,6 +407,16 @@ def main(frozen_path, late_path, match_json, start_dump, out_tcl):
         print(f"{key:28s} {value}")
     with open(os.path.splitext(out_tcl)[0] + ".renames.json", "w") as handle:
         json.dump(renames, handle, indent=1)
+    with open(os.path.splitext(out_tcl)[0] + ".touched.json", "w") as handle:
+        json.dump(extra_ends, handle, indent=1)
+
+    # The unit of each new cell, for the counts by unit
+    for name, _, module, _ in point_cells:
+        modules[name] = module
+    for name, *_ in flops + gates:
+        modules[name] = module_of(name)
+    with open(os.path.splitext(out_tcl)[0] + ".modules.json", "w") as handle:
+        json.dump(modules, handle, indent=1)
 
 
 if __name__ == "__main__":

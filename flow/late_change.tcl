@@ -470,6 +470,9 @@ while {[llength $loose_names] > 0} {
     if {[$master isBlock] || [$driver isDoNotTouch] || [regexp {^(SDF|DFF|ICG|TAP)} [$master getName]]} {
       continue
     }
+    if {[dict exists $created_names [$driver getName]]} {
+      continue
+    }
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend loose_names [[$iterm getNet] getName] }
     }
@@ -891,3 +894,12 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -to $new_inputs -format full_clock_expanded
 report_checks -path_delay max -corner slow -through $new_outputs -format full_clock_expanded
+
+# Paths through the gates that rewrite start nets, which sit on frozen
+# paths (the dispatch to the banks and the response unit's input select)
+set point_outputs [get_pins -quiet {late_rect_*/Y late_cof_*/Y}]
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -through $point_outputs -group_path_count 5 -format end
+  report_checks -path_delay min -corner $corner -through $point_outputs -group_path_count 5 -format end
+}
+report_checks -path_delay max -corner slow -through $point_outputs -format full_clock_expanded

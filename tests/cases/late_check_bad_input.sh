@@ -10,7 +10,7 @@ netlist=${2:-build/flow/results/asap7/oeiras_iommu/late/1_2_yosys.v}
 patched=${3:-build/flow/results/asap7/oeiras_iommu/late/late_placed.dump}
 work=$late/bad_input
 mkdir -p "$work"
-cp "$late/match.json" "$late/patch.renames.json" "$work/"
+cp "$late/match.json" "$late/patch.renames.json" "$late/patch.touched.json" "$work/"
 status=0
 
 # Each case: fault, line that the check must print
@@ -45,6 +45,10 @@ elif fault == "touched_cell":
     cells = [i for i, line in enumerate(lines) if line.startswith("inst\t") and "\tINVx" in line
              and fields(i)[1] in start and "\tY=" in line and pin(i, "Y")[2:] in data]
     first, second = cells[0], cells[1]
+    lines[first] = lines[first].replace(pin(first, "A"), pin(second, "A"))
+elif fault == "moved_point":
+    gates = [i for i, line in enumerate(lines) if line.startswith("inst\tlate_rect_") and "\tOR2x" in line]
+    first, second = gates[0], gates[1]
     lines[first] = lines[first].replace(pin(first, "A"), pin(second, "A"))
 elif fault == "moved_clock":
     axi = next(i for i, line in enumerate(lines) if line.startswith("inst\tu_regs.u_axi_front")
@@ -81,6 +85,7 @@ fi
 
 expect_failure moved_input "not proven D:"
 expect_failure touched_cell ": [1-9][0-9]* differ from the start database"
+expect_failure moved_point "not proven D:"
 expect_failure moved_clock "registers on another clock source than in the late netlist: [1-9]"
 
 exit $status
