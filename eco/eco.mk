@@ -83,7 +83,7 @@ eco-trial-synth: $(ECO_SOURCE_DIR)/.patched
 # its cones are compared with the frozen synthesis, and the changed and new
 # ones are copied into the start database. ECO_START is the signed-off
 # routed database unless named, with its SDC beside it.
-.PHONY: late-synth late-measure late-change-place late-change-check late-change-faults
+.PHONY: late-synth late-measure late-change-place late-change-check late-change-faults late-change-counts
 
 LATE_VARIANT   := late
 LATE_WORK      := build/eco/late
@@ -154,3 +154,7 @@ late-change-check: $(LATE_RESULTS)/late_placed.odb
 late-change-faults: late-change-check
 	tests/cases/late_check_bad_input.sh $(LATE_WORK) $(LATE_NETLIST) $(LATE_RESULTS)/late_placed.dump
 
+# Cells, flops, clock gates, removed cells and changed nets by unit
+late-change-counts: $(LATE_RESULTS)/late_placed.odb
+	python3 eco/late_counts.py $(LATE_WORK)/start.dump $(LATE_RESULTS)/late_placed.dump \
+	  $(LATE_RESULTS)/late_touched.txt $(LATE_WORK)/patch.modules.json
