@@ -72,7 +72,8 @@ def main(start_dump, patched_dump, touched_path, modules_path):
         if not line:
             continue
         fields = line.split()
-        name = fields[0].replace("\\[", "[").replace("\\]", "]")
+        # Instance names are read unescaped, net names as the database holds them
+        name = fields[0] if section == "nets" else fields[0].replace("\\[", "[").replace("\\]", "]")
         {"added": added, "removed": removed, "nets": nets}[section].append((name, fields[1:]))
 
     counts = collections.defaultdict(collections.Counter)

@@ -229,14 +229,20 @@ dict for {unit cells} $by_unit {
   set total 0
   foreach cell $cells { incr total [lindex $cell 1] }
   set rows [expr {($y_high - $y_low) / $row_height}]
-  if {1.25 * $total > double($x_high - $x_low) * $rows} {
+
+  # Cells are set a quarter of their width apart where the rows allow it,
+  # closer where they do not, and the rows are widened only when the
+  # cells do not fit side by side.
+  set capacity [expr {double($x_high - $x_low) * $rows}]
+  set spacing [expr {min(1.25, max(1.0, 0.98 * $capacity / $total))}]
+  if {$spacing * $total > $capacity} {
     set half [expr {($x_high - $x_low) / 2}]
     set x_low  [expr {max([$core xMin], $x_low - $half)}]
     set x_high [expr {min([$core xMax], $x_high + $half)}]
     set x_low  [expr {$x_low - ($x_low - [$core xMin]) % $site_width}]
   }
   set width [expr {$x_high - $x_low}]
-  set needed [expr {int(ceil(1.25 * $total / double($width)))}]
+  set needed [expr {int(ceil($spacing * $total / double($width)))}]
   set extra [expr {max(0, $needed - $rows)}]
   set first_row [expr {max([$core yMin], $y_low - ($extra / 2) * $row_height)}]
   set x $x_low
@@ -248,12 +254,12 @@ dict for {unit cells} $by_unit {
       set y [expr {$y + $row_height}]
     }
     dict set places $name [list $x $y]
-    set x [expr {$x + int(1.25 * $cell_width / $site_width) * $site_width}]
+    set x [expr {$x + int($spacing * $cell_width / $site_width) * $site_width}]
   }
   unset -nocomplain bank
-  utl::info FLW 704 [format "Unit %s: %d new cells, %.1f um of width in %d rows of %.1f um." \
+  utl::info FLW 704 [format "Unit %s: %d new cells, %.1f um of width in %d rows of %.1f um, spaced %.2f." \
     $unit [llength $cells] [expr {$total / double($dbu)}] [expr {max($rows, $needed)}] \
-    [expr {$width / double($dbu)}]]
+    [expr {$width / double($dbu)}] $spacing]
 }
 
 # ------------------------------------------------------------------------------
@@ -896,10 +902,14 @@ report_checks -path_delay max -corner slow -to $new_inputs -format full_clock_ex
 report_checks -path_delay max -corner slow -through $new_outputs -format full_clock_expanded
 
 # Paths through the gates that rewrite start nets, which sit on frozen
-# paths (the dispatch to the banks and the response unit's input select)
-set point_outputs [get_pins -quiet {late_rect_*/Y late_cof_*/Y}]
-foreach corner {slow fast} {
-  report_checks -path_delay max -corner $corner -through $point_outputs -group_path_count 5 -format end
-  report_checks -path_delay min -corner $corner -through $point_outputs -group_path_count 5 -format end
+# paths (the dispatch to the banks, the response unit's input select and
+# the register read data)
+foreach pattern {late_rect_* late_cof_*} {
+  set outputs [get_pins -quiet $pattern/Y]
+  if {[llength $outputs] == 0} { continue }
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -through $outputs -group_path_count 5 -format end
+    report_checks -path_delay min -corner $corner -through $outputs -group_path_count 5 -format end
+  }
+  report_checks -path_delay max -corner slow -through $outputs -format full_clock_expanded
 }
-report_checks -path_delay max -corner slow -through $point_outputs -format full_clock_expanded
