@@ -345,16 +345,22 @@ rules and changes of the test plan, section 2.9, and adds `+test=blocking`
 pass in `make eco-bench`, with 2000 hits per 1,000 cycles at a hit latency of
 7 cycles in the workload run, and the new runs fail on the frozen RTL.
 
-The physical ECO is a prototype (run l01, `make late-change-place`): it
-synthesizes the changed design, finds the 1,868 of 20,078 cone ends whose
-function changed (structure, simulation, then an ABC proof), copies those
-cones into a start database onto proven nets and sweeps the dead gates. On
-run b01's global-routed database it added 12,672 cells and removed 5,443,
-moved no start cell, and every patched end is proven equal to the changed
-netlist; it is neither repaired nor routed (setup -2,154 ps at the
-placement estimate), and the patch, half of it the response queues' input
-muxes that synthesis rebuilt, is larger than the free rows
-(runs/l01_late_change_patch_prototype.rst).
+The physical ECO is a prototype (`make late-change-place`). It synthesizes
+the changed design and finds the 1,868 of 20,078 cone ends whose function
+changed (structure, simulation, then an ABC proof). Run l01 copied those
+cones whole into the start database, 12,672 cells added and 5,443 removed,
+half of them the response units' input multiplexers
+(runs/l01_late_change_patch_prototype.rst). Run l02 rewrites the start at
+the few nets that `eco/late_points.txt` names instead: the intake head's
+bypass and page-number bits, each gated by the new blocked bit, and the
+register read data, ORed with the new read-out. Only the 48 cone ends left
+and the new ones are copied. On run s03f's routed base database it added
+6,680 cells (5,006 of them logic, 62 a response unit) and removed 99,
+moved no start cell, fits the length of every unit's free rows, and every
+patched cone end is proven equal to the changed netlist. It is neither
+repaired nor routed (setup -1,084 ps at the placement estimate), and the
+start's filler cells were removed for it
+(runs/l02_late_change_patch_rectified.rst).
 
 ## RTL freeze
 
@@ -403,6 +409,8 @@ clean clone of f36039f with an empty HOME, in 1,074 s, after run s03f.
 | `make eco-source` | the requester-blocking ECO's sources: the frozen `rtl/`, `tb/` and `model/` copied to `build/eco/source` and patched from `eco/` |
 | `make eco-bench` | every testbench run of `eco/design.json` on those sources              |
 | `make eco-trial-synth` | Yosys trial synthesis of the frozen and the ECO RTL at the slow corner |
+| `make late-change-faults` | the late-change netlist patch placed into `ECO_START` (the routed database), its proof against the late netlist and the check's planted faults |
+| `make late-change-counts` | that patch counted by unit: logic cells, flops, clock gates, removed cells, changed nets |
 | `make handoff`   | the hand-off views (GDS, DEF, netlists, LEF, Liberty, SPEF, SDC, pin list, scan chains) of the variant that sign-off judges, in `build/handoff`, with their checks (integration notes, section 7) |
 
 Required tools, as installed on the build machine: `signoff` (the project's
