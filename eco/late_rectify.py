@@ -271,10 +271,10 @@ class Rectifier:
     references, and the readers moved to their outputs.
     """
 
-    def __init__(self, netlist, late, late_names):
+    def __init__(self, netlist, late, new_name):
         self.netlist = netlist
         self.late = late
-        self.late_names = late_names
+        self.new_name = new_name
         self.cells = []
         self.moves = []
         self.signals = {}
@@ -301,7 +301,7 @@ class Rectifier:
         self.netlist.cells[stand_in.name] = stand_in
         self.netlist.alias[register_name(stand_in.name)] = key
         self.netlist.driver[net] = (stand_in.name, pin)
-        self.signals[key] = (net, pin, self.late_names(cell.name))
+        self.signals[key] = (net, pin, self.new_name(cell.name))
         return self.signals[key]
 
     def inverter(self, key, unit):
@@ -349,7 +349,7 @@ class Rectifier:
                 scope = None if loads == "all" else expand(loads, port)[0]
                 for point in expand(point_pattern, port):
                     instances.append((point, signal_key, scope))
-            plans.append(self.plan_row(point_pattern, pin, instances, reach))
+            plans.append(self.plan_row(pin, instances, reach))
         simulator = simulator_factory(self.netlist)
         trial = trial_factory(self.netlist, simulator)
 
@@ -398,7 +398,7 @@ class Rectifier:
                                "with other units left")
             self.insert(row_plans, function)
 
-    def plan_row(self, label, pin, instances, reach):
+    def plan_row(self, pin, instances, reach):
         # Points are named as the start database names its registers
         registers = {register_name(cell.name): cell for cell in self.netlist.cells.values()
                      if cell.kind == "register"}
