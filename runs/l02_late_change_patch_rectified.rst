@@ -25,9 +25,9 @@ copied into ``build/eco/start``. The commands were, at two threads::
    make late-change-counts ECO_START=build/eco/start/6_final.odb
 
 The late synthesis took 2 min 55 s and the cone comparison about
-5 min 30 s, the patch about 3 min, and placement, check and planted
-faults 5 min 22 s together. The largest process (OpenROAD on the patch)
-peaked at 2.75 GB.
+5 min 30 s. The patch, placement, check and planted faults took 9 min 35 s
+together, and the largest process (OpenROAD on the patch) peaked at
+2.75 GB.
 
 2. Method
 =========
@@ -181,15 +181,19 @@ bank 0 / 1    80.0 /      37.7 /      none         nearest the bank's cells
 ============  ==========  ==========  ===========  =========================
 
 Every unit's patch now fits the length of its free rows. Intakes 1 to 3
-leave a third of their rows free. Intake 0 holds the shared table-copy logic as well and is
-87% full, and the register block is 93% full. The placement sets new cells
-a quarter of their width apart where the rows allow it and closer where
-they do not (1.10 at intake 0, 1.06 at the register block), and widens the
-rows only when the cells do not fit side by side. Spaced at 1.25 as in
-l01, the rows of intake 0 and of the register block were widened and
-2,236 new cells stood outside the free rows. No spare cell of
-``flow/spares.tcl`` is used. The point gates are 36 OR gates a port, and a
-spare cluster holds no OR gate and at most six cells of a kind.
+leave a third of their rows free. Intake 0 holds the shared table-copy
+logic as well and is 87% full, and the register block is 93% full, where
+the specification (section 13) expects 81% for each intake and 85% for the
+register block.
+
+The placement sets new cells a quarter of their width apart where the
+rows allow it and closer where they do not (1.10 at intake 0, 1.06 at the
+register block), and widens the rows only when the cells do not fit side
+by side. Spaced at 1.25 as in l01, the rows of intake 0 and of the
+register block were widened and 2,236 new cells stood outside the free
+rows. No spare cell of ``flow/spares.tcl`` is used. The point gates are
+36 OR gates a port, and a spare cluster holds no OR gate and at most six
+cells of a kind.
 
 5. Check
 ========
@@ -266,8 +270,9 @@ The read-out path runs from the table's entries through the 16-entry RID
 multiplexer of x1 cells into ``ack_rdata``. The point gate on the bypass
 bit adds 112 ps to the intake-to-bank dispatch and to the response unit's
 valid path, on paths that had at least 7.8 ps of slack in the start at
-the same estimate, so the routed ECO must size that gate or move it. The hold misses are shift
-paths into the first flop of a spliced run, as in l01.
+the same estimate, so the routed ECO must size that gate or move it. The
+hold misses are shift paths into the first flop of a spliced run, as in
+l01.
 
 7. What failed on the way
 =========================
@@ -279,7 +284,7 @@ paths into the first flop of a spliced run, as in l01.
   functions are now chosen together.
 * The cofactor's first synthesis read only the LVT Liberty files, so the
   late cone's RVT and SLVT cells stood as black boxes and nothing was
-  held at 0 (828 cells for 843). All files are now read for the cells'
+  held at 0 (828 cells for the cone's 843). All files are now read for the cells'
   functions and LVT alone is mapped to (441 cells).
 * A cofactor row for ``ack_error`` combined with no function (its start
   end ANDed or ORed with the cofactor never matched), and was dropped.
@@ -288,8 +293,9 @@ paths into the first flop of a spliced run, as in l01.
   placement and was stopped: the filler and decap cells filled every free
   row. They are now removed before placement (130,952 cells), and the
   routed ECO must fill again.
-* The cone comparison ran twice more than needed, because its make rule
-  depended on ``eco/late_rectify.py``. It no longer does.
+* A cone comparison started again for nothing, because its make rule
+  depended on ``eco/late_rectify.py``, and was stopped. It no longer
+  depends on it.
 
 8. Open
 =======
@@ -297,8 +303,9 @@ paths into the first flop of a spliced run, as in l01.
 * The routed ECO: repair of the new nets and the point gates' paths,
   clock-gate balance and hold of the spliced shift paths, fill (the
   removed fillers and decaps), routing of the changed nets, GDS.
-* The status bit of each response entry (25 cells a port), the intakes'
-  blocked bits and four register block ends are still copied. Intake 0
+* The status bit of each response entry (25 cells a port), the intake
+  head's bypass bit and tail's blocked bit and four register block ends
+  are still copied. Intake 0
   holds 743 cells of table-copy logic that synthesis shares among the
   four intakes, and drives intakes 1 to 3 from there.
 * The ECO's sign-off configuration (``[files]``, ``[frozen]``) and the
