@@ -349,7 +349,7 @@ The physical ECO is a prototype (`make late-change-place`). It synthesizes
 the changed design and finds the 1,868 of 20,078 cone ends whose function
 changed (structure, simulation, then an ABC proof). Run l01 copied those
 cones whole into the start database, 12,672 cells added and 5,443 removed,
-half of them the response units' input multiplexers
+and half of the added logic rebuilt the response units' input multiplexers
 (runs/l01_late_change_patch_prototype.rst). Run l02 rewrites the start at
 the few nets that `eco/late_points.txt` names instead: the intake head's
 bypass and page-number bits, each gated by the new blocked bit, and the
