@@ -72,7 +72,9 @@ write_db $route_dir/eco_placed.odb
 # not see corner spacing to their corners: in run s03f its scratch routes
 # ended clean, but the merged wires held 5 corner spacings between routed
 # clock leaves and kept nets, which sign-off failed. There are at most
-# ECO_ROUTE_ATTEMPTS scratch routes.
+# ECO_ROUTE_ATTEMPTS scratch routes, and ECO_ROUTE_CHECK_ROUNDS of them
+# after a check: in trial er03 the check's count at routed nets went from
+# 5 to 9 to 11 over two such rounds.
 set ::env(ECO_ROUTE_DB)      $route_dir/eco_placed.odb
 set ::env(ECO_ROUTE_DEF)     $route_dir/eco_window.def
 set ::env(ECO_ROUTE_WINDOWS) $route_dir/windows.txt
@@ -83,6 +85,7 @@ set margin  [expr {round($::env(ECO_ROUTE_MARGIN) * [$block getDbUnitsPerMicron]
 set attempts $::env(ECO_ROUTE_ATTEMPTS)
 set finished   [dict create]
 set all_routed $route_nets
+set check_rounds 0
 for {set attempt 1} {1} {incr attempt} {
 
   # Guides of the nets to route
@@ -575,10 +578,11 @@ for {set attempt 1} {1} {incr attempt} {
     }
     break
   }
-  if {$attempt == $attempts} {
+  if {$attempt == $attempts || $check_rounds >= $::env(ECO_ROUTE_CHECK_ROUNDS)} {
     utl::warn FLW 632 "$new_markers markers of the router's check at routed nets remain after $attempt scratch routes."
     break
   }
+  incr check_rounds
   # The next scratch route starts from the merged wires and routes only the
   # released nets. In trial er03, where every changed net was routed again
   # with them, each round left about five new corner spacings elsewhere.

@@ -182,6 +182,10 @@ ECO_ROUTE_MARGIN ?= 10
 ECO_ROUTE_ATTEMPTS ?= 6
 # Last iteration of a scratch route that holds kept wires.
 ECO_ROUTE_END_ITER ?= 8
+# Scratch routes after the router's check of the merged wires, each routing
+# the kept nets that it names beside a routed net. They did not converge in
+# trial er03, so none is run.
+ECO_ROUTE_CHECK_ROUNDS ?= 0
 ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
                $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_skew.tcl $(FLOW_ROOT)/flow/port_skew_registers.tcl $(FLOW_ROOT)/flow/axi_balance.tcl \
                $(FLOW_ROOT)/flow/final_pre.tcl $(FLOW_ROOT)/flow/flow.mk \
@@ -221,7 +225,7 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum $(ECO_SIGNOFF)/parasitics/SS.sp
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_MALLOC=$(FLOW_MALLOC) \
 	  ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
-	  ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
+	  ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_CHECK_ROUNDS=$(ECO_ROUTE_CHECK_ROUNDS) \
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -93,16 +93,34 @@ B, net wire type FIXED    0 violations at 20% after 2 min   10.2 GB
                           47 s
 C, their global-route     not reached: pin access not       9 GB
 guides given              done after 13 min
+D, as C for the 5,815     822 violations at 30%, 1,868 at   7.5 GB
+within 0.3 um of the      90% after 8 min 47 s
+routed nets' guides
 ========================  ================================  ================
 
-All three were stopped by hand, A because it was not converging, B and C
-because run s05's detailed route had started and they would not fit in
-memory beside it (8 GB left at C's stop). B's net-level FIXED type did
+All four were stopped by hand: A and D because they were not converging,
+B and C because run s05's detailed route had started and they would not
+fit in memory beside it (8 GB left at C's stop). D ran after s05's route,
+beside its final stages. B's net-level FIXED type did
 not reach the DEF, whose wires stayed ROUTED, so B ran as A. Whether the
 router keeps regular wires in place and checks corner spacing to them was
 not seen. With every inside net regular, pin access alone covers some
 26,000 nets a window, so a route held that way costs far more than the
-special crop.
+special crop. With guides, the router took the regular nets as its own
+to route again: D's violations came in the parts of the window where the
+regular nets lie, and a route that moves thousands of kept nets is no
+longer a changed-net route.
+
+So none of the four is a cure. What is left for the routed repair:
+
+* A route of the whole database with every wire regular (the first form
+  of the repair, which on run s01 took 39 min 47 s and 42.1 GB for its
+  first iteration at eight threads), or
+* no new wires after the detailed route: clock leaves with far sinks
+  buffered at the tree stage, and the last hold misses mended by swaps of
+  the launching flop's threshold voltage, which keep the layout. In s03
+  the repair's two new nets (one leaf buffer) routed without a marker;
+  s03f's 19 nets left 5.
 
 5. Not done
 ===========

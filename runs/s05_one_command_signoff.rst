@@ -1,0 +1,73 @@
+=====================================================================
+s05: make signoff of one commit from a clean clone, in one start
+=====================================================================
+
+1. Run
+======
+
+A clean clone of commit 5a07d5e with its build folder a new, empty link,
+fourteen flow threads, the detailed router under jemalloc, started at
+03:23:31 UTC and not touched afterwards::
+
+   /usr/bin/time -v make signoff
+
+Against run s03's last flow, the commit changes only the routed repair's
+windowed route: a kept net that the router's check names beside a routed
+net is routed alone in the next scratch route, and a scratch route runs
+to iteration 8 (trial er03). An earlier start of the same kind (s04, commit
+f714780) was stopped by hand in placement once trial er03 showed that its
+releases did not converge.
+
+Trials er03 and er04 and a CI run (``.ci/run`` of 0a9c302, nice 19) ran
+beside it on the same machine, so its stage times from the tree stage on
+are longer than s03's and are not the flow's own.
+
+2. Stages
+=========
+
+Every database up to the detailed route matches run s03's, although s03 was
+built in three starts from commits f576d50 to 200386b: the synthesized
+netlist, ``3_place.odb`` and ``4_cts.odb`` are byte for byte the same, the
+global route's hook logged the same lines (57 early port registers, 59
+clock buffers), and the detailed route went through the same counts to the
+same wires::
+
+   Number of violations = 41165.  6172.  4852.  109.  1.  0.
+   Total wire length = 974316 um.
+   Total number of vias = 1149923.
+
+The global-routed database itself differs from s03's in its bytes, not in
+any figure read here. Stage times and peak memory, against s03:
+
+=======================  ==========  ==========  ==============
+Stage                    s05         s03         s05 peak
+=======================  ==========  ==========  ==============
+Synthesis                3:10        2:53        0.9 GB
+Floorplan                1:07        1:06        1.2 GB
+Placement                13:45       10:46       2.1 GB
+Clock tree               13:05       9:23        2.6 GB
+Global route             27:48       15:59       4.2 GB
+Detailed route           2:08:19     1:34:47     37.0 GB
+Fill                     0:34        not read    1.2 GB
+=======================  ==========  ==========  ==============
+
+The clock tree, global route and detailed route ran beside trials er03
+and er04 at eight threads, and the detailed route's last two hours beside
+the CI run as well.
+
+3. Routed repair
+================
+
+The final report step, sign-off's extraction of the routed base, the
+routed repair with its windowed route, the threshold-voltage repair and
+sign-off had not ended when this record was written (07:40 UTC). Trial
+er03, on the same placed repair, had the windowed route's check count 5,
+9 and 11 corner spacings at routed nets in its first three rounds, so
+this run is expected to end in SIGNOFF FAIL on routing and DRC, as s03f
+did.
+
+4. Not run
+==========
+
+No stage of this run was started again or changed by hand. Its sign-off
+figures are not in this record.

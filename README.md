@@ -21,7 +21,12 @@ and s03f (runs/s03_one_command_signoff.rst, commit 6e5ea52 for the
 repairs), passes 26 checks with setup +3.4 ps and hold +0.7 ps, port skew
 27.0 ps and clock pin slew 55.4 ps, and fails routing and DRC on five
 corner spacings that the routed repair's windowed route left at the clock
-leaves it routed again (signoff/pending). The table below gives each target of the specification with the
+leaves it routed again (signoff/pending). The windowed route holds every
+other wire as a special shape, and the router keeps no corner spacing to
+those, so releasing the named neighbours did not converge (trial er03).
+Run s05 (runs/s05_one_command_signoff.rst) is the first `make signoff` of
+one commit in one start; it rebuilt s03's routed base exactly, and its
+sign-off had not ended when this page was last written. The table below gives each target of the specification with the
 best measured figure, the run that produced it and the commit it was
 measured on.
 
@@ -102,6 +107,10 @@ on estimates checked against sign-off's extraction:
   that holds every other wire (run er01). That session holds only windows
   10 um around the changed nets, one session a window, and routed run
   s02's 16 changed nets on the whole die in 19 min at 3.3 GB (run er02).
+  A kept net that the router's check of the merged wires names beside a
+  routed net is routed again alone (commit 5a07d5e). This does not close:
+  the router keeps no corner spacing to the held special wires, and in
+  trial er03 the check's count at routed nets went from 5 to 9 to 11.
 * The late change. Free rows and 240 spare cells stand beside each port
   intake and the register block (`flow/spares.tcl`, integration notes,
   section 8).
@@ -171,6 +180,18 @@ failed hold at FF by 0.9 ps on one endpoint and clock pin slew at TT on
 two pins (71.5 ps) 58 um from their leaf buffer; setup passed at +3.3 ps.
 The routed repair now buffers both kinds (run s03, section 9).
 
+Run s05 (runs/s05_one_command_signoff.rst) is `make signoff` of commit
+5a07d5e from a clean clone at fourteen threads, in one start that was not
+touched. Its synthesized netlist, placed and tree databases are byte for
+byte s03's, and its detailed route went through the same violation counts
+(41,165 after the first iteration, clean after the fifth) to the same
+974,316 um of wire and 1,149,923 vias, so the base flow rebuilds exactly
+at a fixed thread count. Its stage times from the tree stage on (tree
+13 min 5 s, global route 27 min 48 s, detailed route 2 h 8 min 19 s at
+37.0 GB) are longer than s03's because trials and a CI run shared the
+machine. Its routed repair and sign-off had not ended when this page was
+last written.
+
 ## Closed and open
 
 Closed: the specification and interface documents (doc/), the design review
@@ -188,10 +209,15 @@ The routed repair of run e07 and its whole sign-off run (SIGNOFF PASS; run
 e07's paragraph below) close the routed design.
 
 Open: `make signoff` from a clean checkout as one command within 5 h and
-ending in SIGNOFF PASS. Run s03's stages add up to about 3 h 45 min, but
-it ran in three starts, and its routed repair's windowed route (run er02)
-left five corner spacings at the clock leaves it routed again, which the
-repair's own check named and did not act on (signoff/pending). Thin
+ending in SIGNOFF PASS. Run s05 ran as one command and rebuilt s03's
+routed base exactly, but the routed repair's windowed route (run er02)
+leaves corner spacings at the nets it routes again, since the router keeps
+no corner spacing to held special wires (signoff/pending, trial er03).
+Neither releasing the named nets, a wider spacing rule for the routed nets
+nor held regular wires cured it in trials er03 and er04. What remains is a
+route of the whole database with every wire regular, or no new wire after
+the detailed route (far clock sinks buffered at the tree stage, the last
+hold misses mended by threshold-voltage swaps of the launching flop). Thin
 margins that pass: the clock pin slew of u_walker.fab_req_addr[22], which
 e07's repair moved onto a tree net about 62 um away, is 58.2 ps at TT
 against 60 ps, and hold at FF is +1.6 ps (run e07).
@@ -394,7 +420,9 @@ On a clean clone of 01f9411 with an empty HOME it passed in 885 s, while
 (after run e07); on a clean clone of 65b93f3 with an empty HOME, in
 1,139 s, beside run s01; on a clean clone of e02279d with an empty HOME,
 in 943 s, beside a sign-off reading of run s02 at twelve threads; on a
-clean clone of f36039f with an empty HOME, in 1,074 s, after run s03f.
+clean clone of f36039f with an empty HOME, in 1,074 s, after run s03f; on
+a clean clone of 0a9c302 with an empty HOME, at the lowest priority beside
+run s05's detailed route, in 1 h 8 min 34 s.
 
 | Command          | What it does                                                        |
 |------------------|---------------------------------------------------------------------|
