@@ -66,7 +66,43 @@ er03, on the same placed repair, had the windowed route's check count 5,
 this run is expected to end in SIGNOFF FAIL on routing and DRC, as s03f
 did.
 
-4. Not run
+4. Margins by class
+===================
+
+The flow's own margin of each class, the loss from the global-route
+estimate to sign-off's extraction of the routed base, and the margin left
+at sign-off are given in the following table. They come from run s03's
+records (s05's base is the same), where the routed figures are the routed
+repair's own reading of sign-off's extraction, and from s03f's sign-off.
+Only the reset path's and the port registers' margins were set from a
+measured loss (run c02); the others stand as before.
+
+=====================  ================  ===================  ==================
+Class                  Flow margin       Loss, estimate to    Sign-off margin
+                                         routed extraction    (s03f)
+=====================  ================  ===================  ==================
+Setup, func/SS         30 ps             65.2 ps (+30.6 to    +3.4 ps, after the
+                                         -34.6 ps)            threshold-voltage
+                                                              repair (3.0 ps)
+Hold, FF               12 ps             12.9 ps (+12.0 to    +0.7 ps
+                                         -0.9 ps)
+Port skew, core_clk    32 ps at global   worst register       27.0 ps against
+                       route, 48 ps      +26.1 ps off the     50 ps
+                       after routing     mean after routing
+Clock pin slew         62 ps at SS in    71.5 ps at TT on     55.4 ps at TT
+                       the routed repair two pins before the  against 60 ps
+                                         repair
+Reset tree setup       stage clocked     60.4 ps data, 24.2   in setup above
+                       about 100 ps      ps capture (c02)
+                       early
+=====================  ================  ===================  ==================
+
+The setup loss of 65 ps exceeds the 30 ps margin, so the routed repair's
+threshold-voltage swaps close it (26 cells in s03f). Hold loses about its
+margin, and the routed repair's buffers and swaps take the rest, which
+adds the new wires that the windowed route cannot yet leave clean.
+
+5. Not run
 ==========
 
 No stage of this run was started again or changed by hand. Its sign-off
