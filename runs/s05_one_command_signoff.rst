@@ -58,13 +58,24 @@ the CI run as well.
 3. Routed repair
 ================
 
-The final report step, sign-off's extraction of the routed base, the
-routed repair with its windowed route, the threshold-voltage repair and
-sign-off had not ended when this record was written (07:40 UTC). Trial
-er03, on the same placed repair, had the windowed route's check count 5,
-9 and 11 corner spacings at routed nets in its first three rounds, so
-this run is expected to end in SIGNOFF FAIL on routing and DRC, as s03f
-did.
+The final report step ended at 06:37 and sign-off's extraction of the
+routed base at 06:48. The routed repair then began as s03f's had (setup
+-34.6 ps, hold -0.9 ps, 7 clock leaves and 2 hold endpoints buffered, 9
+cells added or resized), and its windowed route, with commit 5a07d5e's
+release rounds, went as trial er03's version c did, then further::
+
+   [INFO FLW-0615] Router's check: 96 violations in 49 tiles, 5 of them at routed nets or their cells (714 s).
+   [INFO FLW-0615] Router's check: 68 violations in 20 tiles, 9 of them at routed nets or their cells (262 s).
+   [INFO FLW-0615] Router's check: 62 violations in 26 tiles, 11 of them at routed nets or their cells (329 s).
+   [INFO FLW-0615] Router's check: 100 violations in 24 tiles, 35 of them at routed nets or their cells (311 s).
+   [WARNING FLW-0632] 35 markers of the router's check at routed nets remain after 6 scratch routes.
+   [INFO FLW-0635] 40 nets routed again in 6 scratch routes.
+
+The repair's own extraction then read setup -38.1 ps and hold +0.7 ps
+before the threshold-voltage repair. The threshold-voltage repair and
+sign-off had not ended when this record was written (08:00 UTC); with 35
+markers at routed nets, sign-off is expected to fail routing and DRC.
+Commit d737e9c turns the release rounds off.
 
 4. Margins by class
 ===================
