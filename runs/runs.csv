@@ -35,4 +35,4 @@ s03_one_command_signoff,eco_vt 6_final (make signoff at 14 threads from a clean 
 s03f_routed_repair_again,eco_vt 6_final (s03's routed base; routed repair and threshold-voltage repair of 6e5ea52),+3.4 at sign-off (func/SS),n/a,+0.7 at sign-off (FF),0,5 corner spacings at rerouted clock leaves (sign-off routing; 2 in the DRC deck),n/a
 l02_late_change_patch_rectified,late_placed (netlist patch rectified at start nets; s03f base 6_final; placement estimate; not repaired or routed),-1083.6,-684569.8,-218.9,n/a,n/a,15424
 er03_check_markers_released,scratch changed-net route of s03f's placed repair (trial; releases of the check's kept nets; not merged into a GDS),n/a,n/a,n/a,n/a,"router's check at routed nets: 5, then 9, then 11 corner spacings after releases (version c); 5 and 5 (version b)",n/a
-s05_one_command_signoff,5_route (make signoff of 5a07d5e from a clean clone at 14 threads in one start; routed repair and sign-off not ended at this row),n/a,n/a,n/a,0,0 after iteration 5 (41165 after iteration 0; the same as s03),n/a
+s05_one_command_signoff,eco_vt 6_final (make signoff of 5a07d5e from a clean clone at 14 threads in one start; 5 h 24 min),+4.5 at sign-off (func/SS),n/a,+0.7 at sign-off (FF),0,"30 corner spacings and 5 other markers at the nets that the routed repair routed again (sign-off routing; 20 in the DRC deck); base route 0 after iteration 5",n/a

@@ -72,12 +72,49 @@ release rounds, went as trial er03's version c did, then further::
    [INFO FLW-0635] 40 nets routed again in 6 scratch routes.
 
 The repair's own extraction then read setup -38.1 ps and hold +0.7 ps
-before the threshold-voltage repair. The threshold-voltage repair and
-sign-off had not ended when this record was written (08:00 UTC); with 35
-markers at routed nets, sign-off is expected to fail routing and DRC.
-Commit d737e9c turns the release rounds off.
+before the threshold-voltage repair. Commit d737e9c turns the release
+rounds off.
 
-4. Margins by class
+4. Sign-off
+===========
+
+``make signoff`` ended at 08:47:57 UTC, 5 h 24 min 26 s after its start
+(exit 2), beyond the 5 h of the closure target with the trials beside it
+and six scratch routes in its repair::
+
+   FAIL  drc          3 of 5 items passed, 1259 s
+           fail rule/M2.S.6: 6 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (232.58, 14.79) ...
+           fail rule/M3.S.6: 14 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (238.42, 12.28) ...
+   FAIL  routing      5 of 10 items passed, 1272 s
+           fail rules/Corner_Spacing/M2: 8, rules/Corner_Spacing/M3: 21, rules/Corner_Spacing/M4: 1,
+                rules/Lef58EolKeepOut/M2: 3, rules/Metal_Spacing/M2: 1 (all at nets the repair routed again)
+   SIGNOFF FAIL oeiras_iommu (not signed off): 26 passed; failed: routing, drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every other check passed, and its figures against s03f's, with the same
+base, are given in the following table.
+
+==============================  ===================  ===================
+Figure (sign-off, func)         s03f                 s05
+==============================  ===================  ===================
+Setup, SS / TT                  +3.4 / +171 ps       +4.5 / +171 ps
+Hold, SS / TT / FF              +10.8 / +6.4 / +0.7  +10.6 / +6.4 / +0.7
+                                ps                   ps
+Port skew, core_clk, SS         27.0 ps              26.7 ps
+Clock pin slew, TT              55.4 ps              55.4 ps
+IR drop                         0.86%                0.86%
+Power, workload at TT           150.6 mW             150.6 mW
+Utilization / SLVT share        59.4% / 3.7%         59.4% / 3.7%
+Wire                            974,252 um           974,271 um
+Corner spacings (routing)       5                    30 and 5 other
+                                                     markers
+==============================  ===================  ===================
+
+The own checks passed (chains, reset, utilization, SLVT share, axi_clk
+balance, throughput and latency). signoff/pending keeps s03f's rows, the
+misses of the flow with the release rounds off, which is what the
+repository now builds.
+
+5. Margins by class
 ===================
 
 The flow's own margin of each class, the loss from the global-route
@@ -113,8 +150,8 @@ threshold-voltage swaps close it (26 cells in s03f). Hold loses about its
 margin, and the routed repair's buffers and swaps take the rest, which
 adds the new wires that the windowed route cannot yet leave clean.
 
-5. Not run
+6. Not run
 ==========
 
-No stage of this run was started again or changed by hand. Its sign-off
-figures are not in this record.
+No stage of this run was started again or changed by hand. The flow of
+d737e9c (release rounds off) has not run from a clean clone.

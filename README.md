@@ -25,8 +25,10 @@ leaves it routed again (signoff/pending). The windowed route holds every
 other wire as a special shape, and the router keeps no corner spacing to
 those, so releasing the named neighbours did not converge (trial er03).
 Run s05 (runs/s05_one_command_signoff.rst) is the first `make signoff` of
-one commit in one start; it rebuilt s03's routed base exactly, and its
-sign-off had not ended when this page was last written. The table below gives each target of the specification with the
+one commit in one start, 5 h 24 min with trials beside it; it rebuilt
+s03's routed base exactly, passed 26 checks with setup +4.5 ps and hold
++0.7 ps, and failed routing and DRC on 30 corner spacings after its
+repair's release rounds, which are now off. The table below gives each target of the specification with the
 best measured figure, the run that produced it and the commit it was
 measured on.
 
@@ -189,8 +191,11 @@ byte s03's, and its detailed route went through the same violation counts
 at a fixed thread count. Its stage times from the tree stage on (tree
 13 min 5 s, global route 27 min 48 s, detailed route 2 h 8 min 19 s at
 37.0 GB) are longer than s03's because trials and a CI run shared the
-machine. Its routed repair and sign-off had not ended when this page was
-last written.
+machine. Its routed repair's release rounds ended at 35 markers of the
+router's check at routed nets, and sign-off failed routing and DRC on 30
+corner spacings and 5 other markers there; every other check passed
+(setup +4.5 ps at SS, hold +0.7 ps at FF, port skew 26.7 ps, clock pin
+slew 55.4 ps). The whole run took 5 h 24 min 26 s.
 
 ## Closed and open
 
