@@ -122,7 +122,19 @@ So none of the four is a cure. What is left for the routed repair:
   the repair's two new nets (one leaf buffer) routed without a marker;
   s03f's 19 nets left 5.
 
-5. Not done
+5. Whole die with every wire regular (er05)
+===========================================
+
+Trial er05 ran ``detailed_route`` once on s03f's whole placed repair
+(18 nets to route, 91,608 nets with wires and no guides), six threads
+under jemalloc, from 07:12 UTC beside run s05's routed repair and
+sign-off. Its first iteration stood at 709 violations at 30% after about
+25 minutes and at 1,532 at 90% after about 80; it was stopped by hand at
+08:40 so as not to slow s05's sign-off, with 33.2 GB peak. As on run s01,
+the router took the kept wires as its own to route again, and a single
+iteration over the die costs about as much as the base route's first.
+
+6. Not done
 ===========
 
 The releases of commits f714780 and 5a07d5e stand in the flow, and run

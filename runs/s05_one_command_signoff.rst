@@ -109,7 +109,9 @@ Corner spacings (routing)       5                    30 and 5 other
                                                      markers
 ==============================  ===================  ===================
 
-The own checks passed (chains, reset, utilization, SLVT share, axi_clk
+``s05_routed_repair.png`` is the repaired database that sign-off judged
+(variant eco_vt), drawn by ``flow/layout_image.tcl``; the floorplan and
+placement are s03's. The own checks passed (chains, reset, utilization, SLVT share, axi_clk
 balance, throughput and latency). signoff/pending keeps s03f's rows, the
 misses of the flow with the release rounds off, which is what the
 repository now builds.
