@@ -37,6 +37,13 @@ at the registers that cross between them. The AXI4-Lite ports and
 ``err_irq`` are timed against axi_clk at the boundary, so the AXI master must
 be clocked by axi_clk or a clock of the same phase.
 
+The block is signed off with the two clock pins aligned, and with no
+allowance for skew between them beyond the 30 ps setup and 8 ps hold
+uncertainty of every path. The Liberty views have no arc for the register
+crossing, because it runs between two internal registers. Die timing must
+therefore check the crossing with the block flat (netlist and SPEF) and the
+die's own arrival at each clock pin.
+
 Both clocks must run while their resets are low, because the reset
 synchronizers have no asynchronous path. In scan shift both clocks run at
 10 ns, driven by the die's test clock.
@@ -61,9 +68,10 @@ Pin            Minimum low time            Clears
 ============== =========================== ==================================
 
 Either reset may be applied alone, and the two may overlap in any way.
-An AXI reset alone leaves translation running. A core reset alone completes
-any AXI transfer in progress with SLVERR and holds the AXI readies low until
-the core is out of reset.
+An AXI reset alone leaves translation running. A core reset alone lowers the
+AXI readies within two core_clk cycles of the core entering reset and holds
+them low until the core is out of reset. It completes with SLVERR every AXI
+transfer in progress at its start or accepted before the readies fall.
 
 3.2 Core reset against the fabric
 ---------------------------------
@@ -104,19 +112,24 @@ the port registers. The column "inside" is what remains in the block for the
 path between pin and register after the external delay and the 30 ps setup
 uncertainty.
 
-=================== ========== ============= ========== ======== ==========
-Interface           Clock      External      Inside     Driver   Load
-=================== ========== ============= ========== ======== ==========
-root ports          core_clk   400 ps        570 ps     BUFx4    10 fF
-fabric              core_clk   500 ps        470 ps     BUFx4    15 fF
-AXI4-Lite, err_irq  axi_clk    900 ps        1070 ps    BUFx4    10 fF
-scan, test, reset   core_clk   500 ps        470 ps     BUFx4    10 fF
-=================== ========== ============= ========== ======== ==========
+============================================== ======== ======== ======= ====== =====
+Interface                                      Clock    External Inside  Driver Load
+============================================== ======== ======== ======= ====== =====
+root ports                                     core_clk 400 ps   570 ps  BUFx4  10 fF
+fabric                                         core_clk 500 ps   470 ps  BUFx4  15 fF
+AXI4-Lite, ``err_irq``                         axi_clk  900 ps   1070 ps BUFx4  10 fF
+scan chains 0 to 6, ``scan_en``, ``test_mode`` core_clk 500 ps   470 ps  BUFx4  10 fF
+scan chain 7                                   axi_clk  500 ps   1470 ps BUFx4  10 fF
+``core_rst_n``                                 none     none     1000 ps BUFx4  none
+``axi_rst_n``                                  none     none     2000 ps BUFx4  none
+============================================== ======== ======== ======= ====== =====
 
-In scan shift every port has 30% of the 10 ns period outside the block. The
-root-port budgets assume the controllers stand next to the block's south
-edge, and the fabric budget assumes the mesh stop across one channel to the
-north.
+In the functional mode the reset pins are asynchronous and timed against no
+clock. Their figure in the table is a bound on the delay from the pin, and
+their hold is not checked. In scan shift every port, the reset pins
+included, has 30% of the 10 ns period outside the block. The root-port
+budgets assume the controllers stand next to the block's south edge, and the
+fabric budget assumes the mesh stop across one channel to the north.
 
 5. Pins
 =======

@@ -384,15 +384,22 @@ KIND  Command                       Clears
 
 Every command also clears the IOTLB ways and walk-cache ways in its scope
 whose tag is uncorrectable, and lifts the quarantine of the entries that it
-clears. STATUS.CMD_BUSY is set from the write's response until the command
-completes. After completion, no response is given and no entry is held that
-was derived from a fabric response returned before the CMD write's response.
-A command restarts every walk in flight, whatever its scope. Only timing
-shows the restart, as extra fabric reads and WALK_COUNT.
+clears. A by-requester or by-page command logs each uncorrectable IOTLB tag
+that it clears as KIND 1 with the command's RID. The logged IOVA is the
+command's page, or for a by-requester command the bank and set in IOVA[20:12]
+with the other bits zero. Invalidate all, and the clear of an uncorrectable
+walk-cache word, log nothing.
 
-A CMD write while CMD_BUSY is set is answered SLVERR and has no effect. A CMD
-write that issues no command is answered OKAY and has no effect. A read of CMD
-returns {RID, 14'b0, KIND} of the last command issued.
+STATUS.CMD_BUSY is set from the write's response until the command completes.
+After completion, no response is given and no entry is held that was derived
+from a fabric response returned before the CMD write's response. A command
+restarts every walk in flight, whatever its scope. Only timing shows the
+restart, as extra fabric reads and WALK_COUNT.
+
+A CMD write while CMD_BUSY is set, also one that issues no command, is
+answered SLVERR and has no effect. Any other CMD write that issues no command
+is answered OKAY and has no effect. A read of CMD returns {RID, 14'b0, KIND}
+of the last command issued.
 
 8.4 Error injection
 -------------------
@@ -428,7 +435,9 @@ that meets the take of an arm bit in the same cycle leaves the written value.
 
 The first uncorrectable error, residue mismatch or poisoned fabric response
 sets ERR_STATUS.VALID and records the fields in the following table. The log
-then holds until ERR_CLEAR, and each later error increments ERR_COUNT.
+then holds until ERR_CLEAR, and each later error increments ERR_COUNT. A
+poisoned response that a stale walk discards, or that the drain after a core
+reset drops, is neither logged nor counted.
 
 ========== ================================================================
 Field      Value
@@ -439,7 +448,8 @@ SOURCE     0 bank 0, 1 bank 1, 2 context cache, 3 level-1 cache, 4 level-2
            cache, 5 walker
 WAY        IOTLB way 0 to 3, walk-cache way 0 or 1, zero for SOURCE 5
 SET        IOTLB set 0 to 255, walk-cache set 0 to 63, zero for SOURCE 5
-IOVA, RID  the page and requester of the request or walk that met the error
+IOVA, RID  the page and requester of the request or walk that met the error,
+           or those of the command that cleared it (section 8.3)
 ========== ================================================================
 
 The sets that SET reports are chosen as in the following table, where the
@@ -559,7 +569,8 @@ that section 8.6 names are checked.
      - POISONED
      - not logged
      - POISONED until invalidated
-   * - uncorrectable context or walk-cache word
+   * - uncorrectable context or walk-cache word, in either way of the set,
+       whichever key it holds
      - POISONED
      - 3, cache
      - walk again (way invalidated)
@@ -598,11 +609,12 @@ alone does what is listed below.
   OFF), including the error log, the counters and the blocked-requester
   table.
 * While the core is in reset, ``rpN_req_ready``, ``rpN_rsp_valid``,
-  ``fab_req_valid`` and ``fab_rsp_ready`` are low, and so are
-  ``axi_awready``, ``axi_wready`` and ``axi_arready``.
-* An AXI transfer in progress when the core reset starts is completed with
-  SLVERR (a read returns zero), and a write has no effect that survives the
-  reset.
+  ``fab_req_valid`` and ``fab_rsp_ready`` are low.
+* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from at most two
+  core_clk cycles after the core enters reset until it leaves reset.
+* An AXI transfer in progress when the core reset starts, or accepted before
+  those readies fall, is completed with SLVERR (a read returns zero), and a
+  write has no effect that survives the reset.
 * For ``FAB_DRAIN`` cycles after the core reset ends, ``fab_req_valid`` stays
   low and ``fab_rsp_ready`` is high, and every fabric response is accepted and
   dropped. The fabric must return every response to a read accepted before the
@@ -670,7 +682,10 @@ are correct.
        the command clears the entry when it is in scope.
    * - commands in series against walks
      - a command's stall waits until every walk restarted by the previous
-       command has answered its request, so misses always progress
+       command has answered its request, so misses always progress. A walk
+       counts as restarted from the first time it starts again from the
+       context lookup. A stale walk that has not started again, such as one
+       still waiting for its outstanding read, is not waited for.
    * - CTX_BASE written with walks in flight
      - walks in flight may use the old, the new or a mixed base. Software must
        issue invalidate all after changing CTX_BASE, and once that completes

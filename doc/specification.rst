@@ -194,7 +194,7 @@ wrote, and place the page in two ways.
 The way is chosen in the order below.
 
 1. The way whose tag matches the fill's page, when it is not quarantined.
-2. An invalid way.
+2. The lowest-numbered invalid way.
 3. The way that the set's 3-bit tree pseudo-LRU names among the ways that are
    neither quarantined nor holding uncorrectable data.
 
@@ -229,7 +229,7 @@ between them. The way is chosen at that read, in the order below.
 1. A valid way whose tag matches the fill's key.
 2. A valid way whose word is uncorrectable, because its unreadable tag may
    hold the same key.
-3. An invalid way, from the valid flops.
+3. The lowest-numbered invalid way, from the valid flops.
 4. Either way.
 
 The other way's 128 bits are written back exactly as read, never re-encoded,
@@ -262,7 +262,10 @@ The flush controller runs the three commands of the interface document
 1. The command is accepted, and CMD_BUSY is set.
 2. The controller waits until every walk restarted by the previous command
    has answered its request. Without this wait, a stream of commands could
-   restart the same walks forever and starve every miss.
+   restart the same walks forever and starve every miss. A walk counts as
+   restarted from the first time it starts again from the context lookup. A
+   stale walk that has not started again, such as one still waiting for its
+   outstanding read, is not waited for.
 3. The stall is issued. In that cycle the stale bit of every busy walk slot
    is set, and from then on the walker starts no walk and no walk-cache
    access. The stall and the clear are registered once near each bank before

@@ -91,10 +91,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # extraction, over the 3,443 endpoints that repair had left within 8 to
 # 14 ps (run r02): 1.8% lost more than 10 ps, 3.8% more than 8 and 7.6%
 # more than 5. At 8 ps, run s01's routed database missed hold at FF on 18
-# endpoints by up to 6.3 ps at sign-off (a loss of up to 14.3 ps), so the
-# margin is 12: the routed repair swaps threshold voltages and adds no
+# endpoints by up to 6.3 ps at sign-off (a loss of up to 14.3 ps). At 12,
+# run s05 lost up to 12.9 ps, and its routed repair still added two hold
+# buffers, whose wires it must route into the finished database. The
+# margin is 16: the routed repair swaps threshold voltages and adds no
 # hold buffer where it can.
-export HOLD_SLACK_MARGIN      = 12
+export HOLD_SLACK_MARGIN      = 16
 # The first routed database lost up to 41 ps of setup slack and met the
 # 320 ps slew limit at the estimate on pins that missed it once extracted
 # (run p07). Repair aims 30 ps above zero slack and 30% inside the slew
@@ -110,6 +112,10 @@ export OEIRAS_CLOCK_LEAF_SLEW = 50
 # buffer of its own (run s01: one buffer for sinks 100 um apart left them
 # at 72.3 ps at TT).
 export OEIRAS_CLOCK_LEAF_SPAN = 25
+# Register sinks further than this from their leaf driver, in um (x plus
+# y), get a buffer too (cts_post.tcl): the two pins that the routed
+# repair of run s03 buffered lay 58 um from theirs.
+export OEIRAS_CLOCK_LEAF_REACH = 40
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The core reset synchronizer's second stage takes its clock this many ps
 # earlier at the slow corner (cts_post.tcl): its reset tree lost 60 ps of

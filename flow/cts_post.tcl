@@ -91,14 +91,35 @@ estimate_parasitics -placement
 # routed (run p07). Sinks over the flow's limit at the slow corner get a
 # buffer of their own at their centre, before the crossing and port budgets
 # are measured.
+#
+# The placement estimate reads long leaf wires short: the two pins that
+# the routed repair of run s03 buffered lay 58 um from their leaf driver
+# and read 77.9 ps at SS on sign-off's extraction, after standing under
+# the limit here, and s05's repair buffered seven leaf nets. Register
+# sinks further than OEIRAS_CLOCK_LEAF_REACH from their leaf driver are
+# therefore buffered too, so that the routed repair adds no clock wire.
 set dbu [$block getDbUnitsPerMicron]
 set leaf_slew_limit $::env(OEIRAS_CLOCK_LEAF_SLEW)
+set leaf_reach [expr {$::env(OEIRAS_CLOCK_LEAF_REACH) * $dbu}]
 set leaves [dict create]
+set far_sinks 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $leaf_slew_limit} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  set net [$db_pin getNet]
+  set far 0
+  if {$net ne "NULL" && ![[[$db_pin getInst] getMaster] isBlock]} {
+    set box [[$db_pin getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [driver_distance $net $x $y]
+    set far [expr {$distance < 1e12 && $distance > $leaf_reach}]
+  }
+  if {$far || [get_property $pin slew_max] > $leaf_slew_limit} {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    incr far_sinks $far
   }
 }
+utl::info FLW 967 "$far_sinks clock sinks lie over $::env(OEIRAS_CLOCK_LEAF_REACH) um from their leaf driver."
 
 # One buffer for all of a net's slow sinks left them over 60 ps at TT on
 # sign-off's extraction of run s01 where they lay apart: clock_leaf_net_29

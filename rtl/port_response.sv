@@ -154,6 +154,25 @@ module port_response
   end
 
   // ==========================================================================
+  // Bank responses held
+  // ==========================================================================
+  // Only responses that came from a bank hold up a drain. The intake answers
+  // bypassed and refused requests itself, even during a command's stall, so
+  // counting those would keep a port that answers them every cycle busy.
+  logic [DEPTH-1:0] from_bank;
+  logic             output_from_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      from_bank        <= '0;
+      output_from_bank <= 1'b0;
+    end else begin
+      from_bank        <= (write_enable & (slot[0] | slot[1])) | (from_bank & ~write_enable);
+      output_from_bank <= pop ? ((head & occupied & from_bank) != '0) : (bypass_first[0] | bypass_first[1]);
+    end
+  end
+
+  // ==========================================================================
   // Output register
   // ==========================================================================
   // The response fields hold their last value while rsp_valid is low.
@@ -190,7 +209,7 @@ module port_response
   assign rsp_tag    = output_response.tag;
   assign rsp_status = output_response.status;
   assign rsp_sent   = rsp_valid;
-  assign idle       = empty & !rsp_valid;
+  assign idle       = ((occupied & from_bank) == '0) & !output_from_bank;
 
   // Queue bound
   always_ff @(posedge clk) begin

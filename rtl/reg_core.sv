@@ -152,6 +152,8 @@ module reg_core
   logic [31:0]  cmd_iova_low_word;
   logic [31:0]  cmd_iova_high_word;
   logic [31:0]  inject_word;
+  logic [INJ_W-1:0] inject_armed;
+  logic [INJ_W-1:0] inject_rearm;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]  ctx_low_merged;
   logic [31:0]  ctx_high_merged;
@@ -163,7 +165,7 @@ module reg_core
   assign ctx_high_word        = {12'b0, ctx_high};
   assign cmd_iova_low_word    = {cmd_iova_low, 12'b0};
   assign cmd_iova_high_word   = {16'b0, cmd_iova_high};
-  assign inject_word          = {16'b0, inject_arm, inject_mask};
+  assign inject_word          = {16'b0, inject_armed, inject_mask};
   assign ctx_low_merged       = merge(ctx_low_word, wdata, wstrb);
   assign ctx_high_merged      = merge(ctx_high_word, wdata, wstrb);
   assign cmd_iova_low_merged  = merge(cmd_iova_low_word, wdata, wstrb);
@@ -200,22 +202,29 @@ module reg_core
   // ==========================================================================
   // Injection
   // ==========================================================================
-  // A write wins over an arm bit taken in the same cycle.
+  // A write wins over an arm bit taken in the same cycle. An arm bit that
+  // such a write sets again is dropped at the outputs for one cycle, since
+  // the units ignore a taken arm until they see it low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_mask <= '0;
-      inject_arm  <= '0;
+      inject_mask  <= '0;
+      inject_armed <= '0;
+      inject_rearm <= '0;
     end else begin
       if (write & at_inject & wstrb[0]) begin
         inject_mask <= wdata[7:0];
       end
       if (write & at_inject & wstrb[1]) begin
-        inject_arm <= wdata[15:8];
+        inject_armed <= wdata[15:8];
+        inject_rearm <= wdata[15:8] & inject_taken;
       end else begin
-        inject_arm <= inject_arm & ~inject_taken;
+        inject_armed <= inject_armed & ~inject_taken;
+        inject_rearm <= '0;
       end
     end
   end
+
+  assign inject_arm = inject_armed & ~inject_rearm;
 
   // ==========================================================================
   // Commands

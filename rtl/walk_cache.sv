@@ -513,7 +513,7 @@ module walk_cache
     end else begin
       result_valid <= lookup_done || write_pending;
       result_fill  <= write_pending;
-      corrected    <= (lookup_done || fill_done) && ((valid_now & fixed) != '0);
+      corrected    <= lookup_done && ((valid_now & fixed) != '0);
     end
   end
 
