@@ -4,6 +4,7 @@
 
 SHELL          := /bin/bash
 CONFIG         := signoff/oeiras_iommu.toml
+ECO_CONFIG     := signoff/oeiras_iommu_eco.toml
 # make signoff has the machine to itself: sign-off takes twelve threads, and
 # its own checks run beside it.
 SIGNOFF_CORES  ?= 12
@@ -53,8 +54,14 @@ ci:
 	echo "ci: function checks exit $$function, flow checks exit $$flow"; \
 	test $$function -eq 0 && test $$flow -eq 0
 
-ci-function:
-	signoff run $(CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci-function
+# The ECO's configuration judges the patched sources in the same way, so a
+# landing that breaks its function, its bench or the fit of its patches to
+# the frozen files fails too.
+ci-function: eco-source
+	signoff run $(CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci-function; frozen=$$?; \
+	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff-ci-eco-function; eco=$$?; \
+	echo "ci-function: frozen configuration exit $$frozen, ECO configuration exit $$eco"; \
+	test $$frozen -eq 0 && test $$eco -eq 0
 
 ci-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff-ci-early
