@@ -510,6 +510,11 @@ table. Figures in brackets are those of seed 6 (``make eco-bench``).
        BLOCK_CLEAR of one entry is queued. The write is never answered
        SLVERR, the entry is cleared wholly or not at all (always when OKAY),
        nothing else changes, and the ID then answers as the table says
+   * - ``command_under_blocked_stream``
+     - port 0 offers a request of a blocked ID in every cycle, each answered
+       POISONED at intake, while invalidate all runs and port 1 sends 7 hits
+       of an unblocked ID into its stall. CMD_BUSY falls within 100 cycles,
+       and the hits are answered within 500
 
 No case holds a poisoned response behind eight others in its port's queue,
 the case that R21 was found with. ``clear_meets_entry_N`` meets the clear
@@ -662,6 +667,35 @@ nearest to each one.
    * - ``walk_cache_fill_over_uncorrectable_way``
      - not in the bench
 
+The run ends with three cases that hold the design to rules of the
+interface document at the ports, listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Checks
+   * - ``command_under_bypass_stream``
+     - In BYPASS, port 0 offers a request in every cycle, so a bypass answer
+       leaves in every cycle, while invalidate all is written twice. Each CMD
+       write is answered OKAY, CMD_BUSY falls within 100 cycles of its write
+       response, and every answer is the bypass answer (sections 8.2 and 8.3)
+   * - ``inject_meets_take_ARM``
+     - For each of the eight arm bits, INJECT is written again with the value
+       that armed it while the walk of a new requester takes the bit. The
+       request moves by one cycle over nine leads against a write issued at
+       a fixed axi_clk edge, so that the write lands before the take at the
+       first leads and at or after it at the last. After that walk the bit
+       must read zero, or the next walk must take it (POISONED for the
+       residue arm) and it must then read zero. Both outcomes must occur,
+       and the case prints the leads of each (section 8.4)
+   * - ``fill_read_not_counted_CACHE``
+     - For the context, level-1 and level-2 caches, a one-bit injection
+       leaves a corrected word in one way, and a walk of another key of that
+       set looks the set up and fills it. CE_COUNT rises by 1, since the
+       fill's own read of the set is not a lookup (sections 8.6 and 9)
+
 4. Other cases not in the bench
 ===============================
 
@@ -676,8 +710,6 @@ design review and are not yet written in the bench.
      - Check
    * - CTX_BASE changed with walks in flight
      - after invalidate all completes, every walk uses the new base
-   * - INJECT write meeting an arm take
-     - the written value stands
    * - ERR_CLEAR meeting a new error
      - the new error is the first of the new log
    * - errors of several sources in one cycle
@@ -722,7 +754,3 @@ test or a change.
        the bank's registered-select assertions fire in the first cycle,
        before the reset synchronizer output has fallen. Sign-off's bench
        runs do not use that option, so no run fails on it.
-   * - corrected words read by a fill
-     - A walk-cache fill's own read counts a corrected word in CE_COUNT,
-       where the interface document counts only words read by a lookup.
-       No bench case separates the two.

@@ -2127,6 +2127,205 @@
     clear_error_log();
   endtask
 
+  // ==========================================================================
+  // Faults found at the ports
+  // ==========================================================================
+  // Port 0 offers a bypass request in every cycle while invalidate all runs
+  // twice. Bypass answers are not lookups, so the drain must not wait for
+  // them.
+  task automatic case_command_under_bypass();
+    bit [1:0] response;
+    bit       done;
+    int       handle;
+    int       accepted_before;
+    longint   start;
+    begin_case("command_under_bypass_stream");
+    quiet_ports();
+    reg_write(CTRL, {30'd0, MODE_BYPASS});
+    clear_traffic();
+    for (int index = 0; index < 16; index++) begin
+      traffic_rid[0].push_back(16'(random_word()));
+      traffic_page[0].push_back({random_word(), 16'h0000});
+    end
+    accept_check    = CHECK_BYPASS;
+    traffic_port[0] = 1'b1;
+    traffic_on      = 1'b1;
+    wait_cycles(40);
+
+    for (int round = 0; round < 2; round++) begin
+      start           = cycle;
+      accepted_before = accepted_count[0];
+      handle          = model.command_issue(CMD_ALL, 16'h0, 36'h0);
+      axi_write(CMD, {30'd0, CMD_ALL}, 4'hF, ORDER_TOGETHER, response);
+      if (response != AXI_OKAY) begin
+        fail($sformatf("CMD %0d under a bypass stream answered %0d, expected OKAY", round,
+                       response));
+        model.command_dropped(handle);
+        continue;
+      end
+      wait_command_done(100, done);
+      $display("command %0d in bypass: CMD_BUSY %0d, port 0 accepted %0d requests in %0d cycles",
+               round, !done, accepted_count[0] - accepted_before, cycle - start);
+
+      // Without the stream the command must end, so that later cases start clean
+      if (!done) begin
+        stop_traffic();
+        wait_quiet();
+        wait_command_done(2000, done);
+        traffic_port[0] = 1'b1;
+        traffic_on      = 1'b1;
+        wait_cycles(40);
+      end
+      if (done) begin
+        model.command_done(handle);
+      end
+    end
+
+    quiet_ports();
+    accept_check = -1;
+    clear_traffic();
+    reg_write(CTRL, {30'd0, MODE_TRANSLATE});
+  endtask
+
+  // INJECT is written again with its own value while the arm bit is taken.
+  // An AXI write lands in a fixed axi_clk phase, so the request is moved one
+  // core cycle per lead against a write queued at an axi_clk edge, `lead`
+  // cycles after the request. The write lands before the take at the first
+  // leads and at or after it at the last ones.
+  task automatic case_inject_meets_take(input string name, input int arm, input bit [7:0] mask,
+                                        input bit bank, input int lead_first, input int lead_last);
+    bit [31:0] value;
+    bit [31:0] after;
+    bit [15:0] rid;
+    bit [47:0] page;
+    bit [1:0]  response;
+    int        walks;
+    int        id;
+    int        second;
+    int        ticket;
+    int        write_step;
+    int        request_step;
+    int        gap;
+    string     cleared_gaps;
+    string     armed_gaps;
+    begin_case(name);
+    fabric_setup(3, 3, 100);
+    value        = inject_value(arm, mask);
+    walks        = 0;
+    cleared_gaps = "";
+    armed_gaps   = "";
+    for (int lead = lead_first; lead <= lead_last; lead++) begin
+      rid  = 16'h3000 | (16'(arm) << 8) | 16'(walks);
+      page = fresh_page(rid, bank, 8'(random_word()));
+      walks++;
+      reg_write(INJECT, value);
+
+      // Request and write, timed from one axi_clk edge
+      write_step   = (lead > 0) ? lead + lead % 2 : 0;
+      request_step = write_step - lead;
+      @(posedge axi_clk);
+      for (int step = 0; step <= write_step || step <= request_step; step++) begin
+        if (step == write_step) begin
+          ticket = axi_write_begin(INJECT, value, 4'hF, ORDER_TOGETHER);
+        end
+        @(negedge core_clk);
+        if (step == request_step) begin
+          id = send(0, rid, with_offset(page), 1'b0, CHECK_OR, POISONED);
+        end
+        @(posedge core_clk);
+      end
+      axi_write_end(ticket, response);
+      if (response != AXI_OKAY) begin
+        fail($sformatf("INJECT write at lead %0d answered %0d, expected OKAY", lead, response));
+      end
+      gap = int'(axi_write_handshake);
+      wait_answered(id);
+      gap -= int'(requests[id].accept_cycle);
+      if (arm == ARM_RESIDUE) begin
+        expect_status(id, POISONED, $sformatf("walk that meets the residue arm, lead %0d", lead));
+        model.quarantine(rid, page[47:12]);
+      end
+
+      // An arm bit still set must be taken by the next walk
+      wait_cycles(20);
+      reg_read(INJECT, after);
+      if (!after[arm]) begin
+        cleared_gaps = {cleared_gaps, $sformatf(" %0d", gap)};
+        continue;
+      end
+      armed_gaps = {armed_gaps, $sformatf(" %0d", gap)};
+      rid  = 16'h3000 | (16'(arm) << 8) | 16'(walks);
+      page = fresh_page(rid, bank, 8'(random_word()));
+      walks++;
+      translate(2, rid, with_offset(page), 1'b0, second, CHECK_OR, POISONED);
+      if (arm == ARM_RESIDUE) begin
+        expect_status(second, POISONED,
+                      $sformatf("walk after INJECT was set again, lead %0d", lead));
+        model.quarantine(rid, page[47:12]);
+      end
+      wait_cycles(20);
+      reg_read(INJECT, after);
+      if (after[15:8] != 8'h00) begin
+        fail($sformatf("INJECT %h after one more walk, lead %0d (write at acceptance + %0d)",
+                       after, lead, gap));
+        reg_write(INJECT, {24'd0, mask});
+      end
+    end
+
+    $display("%s: arm clear after the first walk with the write handshake at acceptance +%s",
+             name, cleared_gaps);
+    $display("%s: arm set after the first walk with the write handshake at acceptance +%s",
+             name, armed_gaps);
+    if (cleared_gaps == "" || armed_gaps == "") begin
+      fail($sformatf("leads %0d to %0d did not reach both sides of the take of arm bit %0d",
+                     lead_first, lead_last, arm));
+    end
+    run_command(CMD_ALL, 16'h0, 48'h0);
+    clear_error_log();
+  endtask
+
+  // A walk-cache fill reads its set before writing it. Only the lookup's
+  // read of the corrected word may count in CE_COUNT.
+  task automatic case_fill_read_not_counted();
+    string     names [3];
+    bit [15:0] rid;
+    bit [15:0] partner;
+    bit [47:0] page;
+    bit [47:0] second;
+    bit [31:0] corrected;
+    int        id;
+    names = '{"context", "level1", "level2"};
+    fabric_setup(3, 3, 100);
+    for (int cache = 0; cache < 3; cache++) begin
+      begin_case($sformatf("fill_read_not_counted_%s", names[cache]));
+      run_command(CMD_ALL, 16'h0, 48'h0);
+      rid     = 16'h2D05 + 16'(cache);
+      partner = rid;
+      page    = page_at(27'(random_word()), 8'(random_word()), 1'(random_word()));
+
+      // Same set of the cache under test, another key
+      case (cache)
+        0: begin
+          partner = rid ^ 16'h0040;
+          second  = page;
+        end
+        1:       second = {~page[47:45], page[44:0]};
+        default: second = {page[47:39], ~page[38:36], page[35:0]};
+      endcase
+      model.map_page(rid, page, random_ppn());
+      model.map_page(partner, second, random_ppn());
+
+      reg_write(INJECT, inject_value(ARM_CONTEXT + cache, 8'h01));
+      translate(0, rid, with_offset(page), 1'b0, id);
+      reg_expect(INJECT, 32'h0000_0001, "walk-cache arm taken by the first walk");
+      reg_read(CE_COUNT, corrected);
+      translate(1, partner, with_offset(second), 1'b0, id);
+      expect_status(id, OK, "walk of another key in the set");
+      expect_corrected(corrected, 1, "lookup and fill of a set holding a corrected word");
+      expect_no_error("corrected walk-cache word");
+    end
+  endtask
+
   task automatic test_counterexamples();
     program_translation();
     stale_response_sweep("inval_page_fill_waiting_b0", CMD_PAGE, 4, 12);
@@ -2143,5 +2342,15 @@
     case_fill_meets_bad_data();
     case_walk_cache_two_keys();
     case_context_set_sharing();
+    case_command_under_bypass();
+    case_inject_meets_take("inject_meets_take_residue", ARM_RESIDUE, 8'h00, 1'b0, 7, 15);
+    case_inject_meets_take("inject_meets_take_bank0_data", ARM_BANK0_DATA, 8'h03, 1'b0, 73, 81);
+    case_inject_meets_take("inject_meets_take_bank0_tag", ARM_BANK0_TAG, 8'h01, 1'b0, 73, 81);
+    case_inject_meets_take("inject_meets_take_bank1_data", ARM_BANK1_DATA, 8'h01, 1'b1, 73, 81);
+    case_inject_meets_take("inject_meets_take_bank1_tag", ARM_BANK1_TAG, 8'h01, 1'b1, 73, 81);
+    case_inject_meets_take("inject_meets_take_context", ARM_CONTEXT, 8'h01, 1'b0, 24, 32);
+    case_inject_meets_take("inject_meets_take_level1", ARM_LEVEL1, 8'h01, 1'b1, 36, 44);
+    case_inject_meets_take("inject_meets_take_level2", ARM_LEVEL2, 8'h01, 1'b0, 48, 56);
+    case_fill_read_not_counted();
     case_fab_drain("reset_response_after_core_reset", 1);
   endtask
