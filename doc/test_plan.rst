@@ -121,7 +121,7 @@ response_queue_mode_switches   every port sends hits to both banks at full
                                a later one takes the new mode's. Bank
                                responses and local answers meet, so each
                                port's queue takes up to three responses in a
-                               cycle and every slot is used
+                               cycle
 ============================== ===============================================
 
 2.3 invalidate
@@ -667,7 +667,7 @@ nearest to each one.
    * - ``walk_cache_fill_over_uncorrectable_way``
      - not in the bench
 
-The run ends with three cases that hold the design to rules of the
+The run ends with four cases that hold the design to rules of the
 interface document at the ports, listed in the following table.
 
 .. list-table::
@@ -695,6 +695,18 @@ interface document at the ports, listed in the following table.
        leaves a corrected word in one way, and a walk of another key of that
        set looks the set up and fills it. CE_COUNT rises by 1, since the
        fill's own read of the set is not a lookup (sections 8.6 and 9)
+   * - ``three_responses_rounds``
+     - Three pages in each bank are filled first. Invalidate by requester
+       then holds both banks while every port queues three hits for each
+       bank, MODE is written to BYPASS, and every port offers a bypass
+       request in every cycle. When the command ends, each port takes a hit
+       from each bank and a bypass answer in one cycle, once with its
+       response queue empty and twice with answers waiting in it. The round
+       is repeated 16 times, with the stream running 0 to 7 cycles past the
+       hits, so that the queue writes two and three answers in one cycle at
+       each of its positions. Every request must be answered exactly once,
+       the hits as the model translates them and the others with the bypass
+       answer (sections 4 and 8.2)
 
 4. Other cases not in the bench
 ===============================

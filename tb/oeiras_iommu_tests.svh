@@ -2326,6 +2326,132 @@
     end
   endtask
 
+  // Invalidate by requester holds both banks while every port queues three
+  // hits for each bank and MODE goes to BYPASS. Each port then offers a
+  // bypass request in every cycle. When the command ends, both banks serve
+  // the ports in the same turn, so a port takes a hit from each bank and a
+  // bypass answer in one cycle, first with its queue empty and then twice
+  // with answers waiting in it. The stream runs on for 0 to 7 cycles after
+  // the hits, a different count in each round, so that over 16 rounds the
+  // queue's write position takes every value at these cycles whatever the
+  // number of entries written in a round.
+  task automatic case_three_responses();
+    bit [15:0] rid;
+    bit [15:0] command_rid;
+    bit [47:0] pages [2][3];
+    bit [1:0]  response;
+    bit        done;
+    bit        streaming;
+    int        handle;
+    int        id;
+    int        hits [PORTS][6];
+    int        pending;
+    int        extra [PORTS];
+    int        held_least;
+    int        held_most;
+    int        bypass_count;
+    longint    start;
+
+    begin_case("three_responses_setup");
+    quiet_ports();
+    rid = 16'h6A00 + 16'(random_below(256));
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int index = 0; index < 3; index++) begin
+        pages[bank][index] = fresh_page(rid, 1'(bank), 8'(index * 40 + bank * 7 + 16));
+        translate(index, rid, with_offset(pages[bank][index]), 1'b0, id);
+      end
+    end
+
+    // Both banks last serve port 3, so that both start the next turn at port 0
+    id = send(3, rid, with_offset(pages[0][0]), 1'b0);
+    id = send(3, rid, with_offset(pages[1][0]), 1'b0);
+    wait_quiet();
+
+    begin_case("three_responses_rounds");
+    held_least   = 100000;
+    held_most    = 0;
+    bypass_count = 0;
+    for (int round = 0; round < 16; round++) begin
+      command_rid = 16'h6E00 + 16'(round);
+      handle      = model.command_issue(CMD_RID, command_rid, 36'h0);
+      axi_write(CMD, {command_rid, 14'd0, CMD_RID}, 4'hF, ORDER_TOGETHER, response);
+      if (response != AXI_OKAY) begin
+        fail($sformatf("CMD of round %0d answered %0d, expected OKAY", round, response));
+        model.command_dropped(handle);
+        continue;
+      end
+      wait_cycles(4);
+
+      // Hits behind the stall, alternating banks
+      for (int port = 0; port < PORTS; port++) begin
+        for (int index = 0; index < 6; index++) begin
+          hits[port][index] = send(port, rid, with_offset(pages[index % 2][index / 2]), chance(30));
+        end
+      end
+      start   = cycle;
+      pending = 1;
+      while (pending > 0 && cycle - start < 200) begin
+        @(posedge core_clk);
+        pending = 0;
+        foreach (hits[port, index]) begin
+          pending += requests[hits[port][index]].accepted ? 0 : 1;
+        end
+      end
+      if (pending > 0) begin
+        fail($sformatf("%0d hits of round %0d not accepted within 200 cycles", pending, round));
+      end
+      reg_write(CTRL, {30'd0, MODE_BYPASS});
+
+      // Bypass stream until a port's hits are answered, then `extra` cycles more
+      for (int port = 0; port < PORTS; port++) begin
+        extra[port] = -1;
+      end
+      start     = cycle;
+      streaming = 1'b1;
+      while (streaming && cycle - start < 3000) begin
+        streaming = 1'b0;
+        for (int port = 0; port < PORTS; port++) begin
+          pending = 0;
+          for (int index = 0; index < 6; index++) begin
+            pending += requests[hits[port][index]].answered ? 0 : 1;
+          end
+          if (extra[port] < 0 && pending == 0) begin
+            extra[port] = round % 8;
+          end
+          if (extra[port] != 0) begin
+            streaming = 1'b1;
+            while (waiting[port].size() < 2) begin
+              id = send(port, 16'(random_word()), {random_word(), 16'(random_word())},
+                        chance(50), CHECK_BYPASS);
+              bypass_count++;
+            end
+          end
+          if (extra[port] > 0) begin
+            extra[port]--;
+          end
+        end
+        @(posedge core_clk);
+      end
+      wait_quiet(2000);
+      wait_command_done(2000, done);
+      if (done) begin
+        model.command_done(handle);
+      end
+      reg_write(CTRL, {30'd0, MODE_TRANSLATE});
+
+      foreach (hits[port, index]) begin
+        if (latency_of(hits[port][index]) < held_least) begin
+          held_least = latency_of(hits[port][index]);
+        end
+        if (latency_of(hits[port][index]) > held_most) begin
+          held_most = latency_of(hits[port][index]);
+        end
+      end
+    end
+    $display("three responses: hits answered %0d to %0d cycles after acceptance, %0d bypass requests",
+             held_least, held_most, bypass_count);
+  endtask
+
   task automatic test_counterexamples();
     program_translation();
     stale_response_sweep("inval_page_fill_waiting_b0", CMD_PAGE, 4, 12);
@@ -2352,5 +2478,6 @@
     case_inject_meets_take("inject_meets_take_level1", ARM_LEVEL1, 8'h01, 1'b1, 36, 44);
     case_inject_meets_take("inject_meets_take_level2", ARM_LEVEL2, 8'h01, 1'b0, 48, 56);
     case_fill_read_not_counted();
+    case_three_responses();
     case_fab_drain("reset_response_after_core_reset", 1);
   endtask
