@@ -98,92 +98,18 @@ estimate_parasitics -placement
 # the limit here, and s05's repair buffered seven leaf nets. Register
 # sinks further than OEIRAS_CLOCK_LEAF_REACH from their leaf driver are
 # therefore buffered too, so that the routed repair adds no clock wire.
-set dbu [$block getDbUnitsPerMicron]
+source $::env(OEIRAS_ROOT)/flow/clock_leaves.tcl
 set leaf_slew_limit $::env(OEIRAS_CLOCK_LEAF_SLEW)
-set leaf_reach [expr {$::env(OEIRAS_CLOCK_LEAF_REACH) * $dbu}]
-set leaves [dict create]
-set far_sinks 0
-foreach pin [all_registers -clock_pins] {
-  set db_pin [sta::sta_to_db_pin $pin]
-  set net [$db_pin getNet]
-  set far 0
-  if {$net ne "NULL" && ![[[$db_pin getInst] getMaster] isBlock]} {
-    set box [[$db_pin getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance [driver_distance $net $x $y]
-    set far [expr {$distance < 1e12 && $distance > $leaf_reach}]
-  }
-  if {$far || [get_property $pin slew_max] > $leaf_slew_limit} {
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-    incr far_sinks $far
-  }
-}
-utl::info FLW 967 "$far_sinks clock sinks lie over $::env(OEIRAS_CLOCK_LEAF_REACH) um from their leaf driver."
-
-# One buffer for all of a net's slow sinks left them over 60 ps at TT on
-# sign-off's extraction of run s01 where they lay apart: clock_leaf_net_29
-# fed data_read_b1 and b2 of three ways of bank 1 from their centre, up to
-# 72.3 ps at TT. The sinks are therefore split into groups no wider than
-# OEIRAS_CLOCK_LEAF_SPAN in x or y, each with a buffer at its centre.
-proc pin_location {pin} {
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc leaf_groups {pins span} {
-  set xs [lmap pin $pins { lindex [pin_location $pin] 0 }]
-  set ys [lmap pin $pins { lindex [pin_location $pin] 1 }]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] < 2 || ($width <= $span && $height <= $span)} {
-    return [list $pins]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -real -index 1 [lmap pin $pins { list $pin [lindex [pin_location $pin] $axis] }]]
-  set half [expr {[llength $sorted] / 2}]
-  set low  [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 0 }]
-  set high [lmap item [lrange $sorted $half end] { lindex $item 0 }]
-  return [concat [leaf_groups $low $span] [leaf_groups $high $span]]
-}
-
-set leaf_span $::env(OEIRAS_CLOCK_LEAF_SPAN)
-set leaf_buffers 0
-set leaf_nets 0
-dict for {net pins} $leaves {
-  incr leaf_nets
-  foreach group [leaf_groups $pins $leaf_span] {
-    set x 0.0
-    set y 0.0
-    foreach pin $group {
-      lassign [pin_location $pin] pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    set x [expr {$x / [llength $group]}]
-    set y [expr {$y / [llength $group]}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $group -location [list $x $y] \
-      -buffer_name clock_leaf_buffer_${leaf_buffers}_ -net_name clock_leaf_net_${leaf_buffers}_
-    # insert_buffer may append a number to the names it is given, so the new
-    # net is taken from a load pin, and its driver must be a new buffer.
-    set new_net [[sta::sta_to_db_pin [lindex $group 0]] getNet]
-    set driver [[lindex [lmap iterm [$new_net getITerms] {
-      if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0] getInst]
-    if {![string match clock_leaf_buffer* [$driver getName]]} {
-      utl::error FLW 966 "Clock leaf net [$new_net getName] is driven by [$driver getName], not by a new buffer."
-    }
-    $new_net setSigType CLOCK
-    incr leaf_buffers
-  }
-}
+set leaf_reach      $::env(OEIRAS_CLOCK_LEAF_REACH)
+set leaf_span       $::env(OEIRAS_CLOCK_LEAF_SPAN)
+::clock_leaves::buffer $leaf_slew_limit $leaf_reach $leaf_span clock_leaf
+utl::info FLW 967 "$::clock_leaves::far clock sinks lie over $leaf_reach um from their leaf driver."
 estimate_parasitics -placement
 set still_over 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $leaf_slew_limit} { incr still_over }
 }
-utl::info FLW 965 "Buffered $leaf_nets clock leaf nets over [format %.0f $leaf_slew_limit] ps at the slow corner with $leaf_buffers buffers; $still_over clock pins remain over it."
+utl::info FLW 965 "Buffered $::clock_leaves::nets clock leaf nets over [format %.0f $leaf_slew_limit] ps at the slow corner with $::clock_leaves::added buffers; $still_over clock pins remain over it."
 
 # ------------------------------------------------------------------------------
 #  Scan chains by clock leaf
@@ -411,4 +337,20 @@ source $::env(OEIRAS_SDC)
 set_propagated_clock [all_clocks]
 
 detailed_placement
+
+# ------------------------------------------------------------------------------
+#  Far clock sinks after the moves
+# ------------------------------------------------------------------------------
+# The gate and register moves above, the reset stage's early clock and the
+# legalizer after the hold repair leave some sinks far from their leaf
+# driver again. In run s06 the routed repair buffered the reset stage,
+# 96 um from the tree net that it had been given, and bank 0's
+# fill_q[113:114] and compare_key[15], 95 to 99 um from theirs. Every
+# register sink beyond the reach now gets a buffer of its own.
+::clock_leaves::buffer 1e9 $leaf_reach $leaf_span clock_far
+utl::info FLW 971 "Buffered $::clock_leaves::far clock sinks over $leaf_reach um from their driver after the moves, with $::clock_leaves::added buffers."
+if {$::clock_leaves::added > 0} {
+  estimate_parasitics -placement
+  detailed_placement
+}
 check_placement -verbose

@@ -64,9 +64,9 @@ FLOORPLAN_INPUTS = $(FLOW_SETTINGS) $(FLOW_RESULTS)/1_synth.odb \
 PLACE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/2_floorplan.odb \
                    $(addprefix $(FLOW_ROOT)/flow/,free_rows.tcl global_place_post.tcl scan_stitch.tcl spares.tcl)
 CTS_INPUTS       = $(FLOW_SETTINGS) $(FLOW_RESULTS)/3_place.odb \
-                   $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl port_skew.tcl scan_reorder.tcl eco_scan_ports.tcl)
+                   $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_leaves.tcl port_skew.tcl scan_reorder.tcl eco_scan_ports.tcl)
 ROUTE_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/4_cts.odb \
-                   $(addprefix $(FLOW_ROOT)/flow/,grt_pre.tcl grt_post.tcl port_skew.tcl eco_scan_ports.tcl)
+                   $(addprefix $(FLOW_ROOT)/flow/,grt_pre.tcl grt_post.tcl clock_leaves.tcl port_skew.tcl eco_scan_ports.tcl)
 FINAL_INPUTS     = $(FLOW_SETTINGS) $(FLOW_RESULTS)/5_route.odb $(FLOW_ROOT)/flow/final_pre.tcl
 
 # $(1) stage, $(2) its inputs
