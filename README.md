@@ -86,16 +86,16 @@ routed database needs only threshold-voltage swaps:
   stitched by location into 8 chains, then reordered by clock leaf after
   the tree (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`,
   `flow/scan_reorder.tcl`).
-* The 19 SRAMs stand in the north row (`flow/macros.tcl`). Free rows and 240 spare cells stand beside each port intake and the
-  register block for a late change (`flow/macros.tcl`, `flow/spares.tcl`,
-  integration notes, section 8).
+* The 19 SRAMs stand in the north row (`flow/macros.tcl`). Free rows and
+  240 spare cells stand beside each port intake and the register block
+  for a late change (`flow/spares.tcl`, integration notes, section 8).
 * Clock tree (`flow/cts_post.tcl`, `flow/clock_leaves.tcl`). The SRAM
   clock pins hang on the register tree's nearest leaf. Register sinks over
   50 ps at SS, or over 40 um from their leaf driver, get a leaf buffer of
   their own, in groups no wider than 25 um, and far sinks are buffered
-  again after the moves below and at global route. Clock gates more than 20 ps off the clock's mean are
-  moved once, at most four onto one tree net, and each port register is
-  then held within 30 ps of the mean. A buffer chain brings axi_clk's mean
+  again after the moves below and at global route. Clock gates more than
+  20 ps off the clock's mean are moved once, at most four onto one tree
+  net, and each port register is then held within 30 ps of the mean. A buffer chain brings axi_clk's mean
   insertion to within 30 ps of core_clk's. The core reset synchronizer's
   second stage takes its clock about 100 ps early, for its long reset
   tree.
@@ -111,19 +111,19 @@ routed database needs only threshold-voltage swaps:
 * The routed repair (`flow/eco.tcl`) reads sign-off's extraction at all
   three corners and acts on sign-off's own misses only: clock leaf sinks
   over 62 ps at SS, clock gates beyond 45 ps and port registers beyond
-  48 ps of the mean, slew, and hold below 0 ps. Nets that it changes are routed in windows of 10 um around them,
-  one scratch session a window, with every other wire held
-  (`flow/eco_route.tcl`). The threshold-voltage repair (`flow/eco_vt.tcl`)
+  48 ps of the mean, slew, and hold below 0 ps. Nets that it changes are
+  routed in windows of 10 um around them, one scratch session a window,
+  with every other wire held (`flow/eco_route.tcl`). The threshold-voltage repair (`flow/eco_vt.tcl`)
   then swaps cells between flavours of one layout for setup and hold, so
   no cell moves and no wire changes.
 
 ## RTL freeze
 
-The RTL was frozen at commit 03fde78. Since then it has changed only for
-failing bench cases: commit 54f435a mends a command that never completed
-while an intake answered locally in every cycle, an INJECT write that
-left its arm bit set for good, and a walk-cache fill read counted in
-CE_COUNT, each with its bench case (test plan, section 3).
+The RTL was frozen at commit 03fde78. Commit 54f435a mends three faults
+seen at the ports: a command that never completed while an intake
+answered locally in every cycle, an INJECT write that left its arm bit
+set for good, and a walk-cache fill read counted in CE_COUNT. Each has a
+bench case that fails without the mend (test plan, section 3).
 
 ## Requester-blocking ECO
 
@@ -132,7 +132,8 @@ patches in `eco/` that `make eco-source` applies to a copy of the frozen
 files, so `rtl/`, `tb/` and `model/` stay as frozen and `make final` still
 builds the frozen database. `eco/design.json` describes the patched copy,
 and `signoff/oeiras_iommu_eco.toml` judges it against the same limits. Its
-sources pass lock, design, bench, coverage and mutants in CI. The bench of
+sources pass lock, design, bench, coverage and mutants (`make ci-function`
+on 1bdedea), which CI runs. The bench of
 the ECO sources repeats the nine frozen runs with the blocking rules of the
 test plan, section 2.9, and adds `+test=blocking` and
 `+test=blocking_traffic`.
@@ -158,7 +159,6 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the
 frozen configuration and then on the ECO's patched sources, beside the flow
 through global placement, then `signoff run --early` on the placed database
 and the floorplan and scan target check with its bad-input test.
-
 
 | Command          | What it does                                                        |
 |------------------|---------------------------------------------------------------------|
