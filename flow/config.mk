@@ -116,10 +116,6 @@ export OEIRAS_CLOCK_LEAF_SPAN = 25
 # y), get a buffer too (cts_post.tcl): the two pins that the routed
 # repair of run s03 buffered lay 58 um from theirs.
 export OEIRAS_CLOCK_LEAF_REACH = 40
-# Signal wires longer than this, in um, are buffered at global route
-# (grt_post.tcl): run s06's routed repair buffered five nets of 95 to
-# 144 um for slew.
-export OEIRAS_MAX_WIRE_LENGTH = 80
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The core reset synchronizer's second stage takes its clock this many ps
 # earlier at the slow corner (cts_post.tcl): its reset tree lost 60 ps of

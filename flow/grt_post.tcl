@@ -121,24 +121,17 @@ if {$moved > 0} {
 utl::info FLW 994 "Port registers at global route: $::port_skew::added buffers ahead of early gates, $moved registers moved to an earlier tree net, $::eco_scan_ports::added clock buffers ahead of early registers, $::eco_scan_ports::removed tree buffers left without a load removed."
 
 # ------------------------------------------------------------------------------
-#  Far clock sinks and long signal wires
+#  Far clock sinks
 # ------------------------------------------------------------------------------
 # In run s06 the legalizer's retry here (FLW-0970) and the moves above left
-# clock sinks far from their leaf driver, and five signal nets of 95 to
-# 144 um between a placement buffer and its loads met the slew limit at this
-# estimate but not on sign-off's extraction. The routed repair then added
-# 8 buffers, whose wires its windowed route left with 18 markers. Clock
-# sinks beyond the tree stage's reach get a buffer of their own here, and
-# signal wires longer than OEIRAS_MAX_WIRE_LENGTH are buffered.
+# clock sinks far from their leaf driver, and the routed repair buffered
+# three of them. Clock sinks beyond the tree stage's reach get a buffer of
+# their own here.
 source $::env(OEIRAS_ROOT)/flow/clock_leaves.tcl
 ::oeiras_grt_round clock_far_sinks {
   ::clock_leaves::buffer 1e9 $::env(OEIRAS_CLOCK_LEAF_REACH) $::env(OEIRAS_CLOCK_LEAF_SPAN) clock_far_grt
 }
 utl::info FLW 972 "Buffered $::clock_leaves::far clock sinks over $::env(OEIRAS_CLOCK_LEAF_REACH) um from their driver at global route, with $::clock_leaves::added buffers."
-::oeiras_grt_round long_wires {
-  repair_design -max_wire_length $::env(OEIRAS_MAX_WIRE_LENGTH) \
-    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-}
 
 # Hold and setup on the changed paths
 ::oeiras_grt_round port_skew_repair {

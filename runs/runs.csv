@@ -37,3 +37,4 @@ l02_late_change_patch_rectified,late_placed (netlist patch rectified at start ne
 er03_check_markers_released,scratch changed-net route of s03f's placed repair (trial; releases of the check's kept nets; not merged into a GDS),n/a,n/a,n/a,n/a,"router's check at routed nets: 5, then 9, then 11 corner spacings after releases (version c); 5 and 5 (version b)",n/a
 s05_one_command_signoff,eco_vt 6_final (make signoff of 5a07d5e from a clean clone at 14 threads in one start; 5 h 24 min),+4.5 at sign-off (func/SS),n/a,+0.7 at sign-off (FF),0,"30 corner spacings and 5 other markers at the nets that the routed repair routed again (sign-off routing; 20 in the DRC deck); base route 0 after iteration 5",n/a
 s06_one_command_signoff,eco_vt 6_final (make signoff of 54f435a from a clean clone at 14 threads in one start; 4 h 29 min),+3.1 at sign-off (func/SS),n/a,+0.3 at sign-off (FF),0,"18 corner spacings at the 18 nets of the routed repair (sign-off routing; 8 in the DRC deck); base route 0 after iteration 5",14624
+t07_far_sinks_global_route,5_1_grt (stopped in the hook; clean clone of 9034e62 at 4 threads; trial),n/a,n/a,n/a,n/a,n/a,n/a

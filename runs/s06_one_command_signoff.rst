@@ -105,10 +105,10 @@ eco_holdbuf_r0           one register hold endpoint below 0 ps
 The reach rule ran before the tree stage's gate and register moves, its
 reset step and its legalization (maximum displacement 41 um), and global
 route's legalizer was retried with a wider window (FLW-0970), so sinks
-came to lie far from their driver after the rule had run. Commit 9034e62
-applies the rule again after those steps and at global route, and buffers
-signal wires over 80 um at global route. The net of 71 close loads is a
-matter of load, which that rule does not cover.
+came to lie far from their driver after the rule had run. The flow now
+applies the rule again after those steps and at global route. The long
+signal nets are not answered: a wire-length rule at 80 um put in 2,052
+buffers in trial t07 and was taken out again.
 
 4. Sign-off
 ===========
@@ -163,5 +163,5 @@ figures (``--record``).
 
 No stage of this run was started again or changed by hand. The function
 checks of the bench cases that landed after 54f435a (commits 1bdedea and
-999ef0c) ran in ``make ci-function``, not in this run. Commit 9034e62 was
-judged only to global route (run t07).
+999ef0c) ran in ``make ci-function``, not in this run. The far-sink rule
+after the moves was judged only to global route (run t07).

@@ -63,10 +63,9 @@ The items below are open, and each stands in signoff/pending.
   wires are routed in windows that hold every other wire as a special
   shape, and the router keeps no corner spacing to those, so the merged
   wires break corner spacing (runs/er03_check_markers_released.rst). The
-  flow of commit 9034e62 buffers far clock sinks again after the tree
-  stage's moves and at global route, and signal wires over 80 um at global
-  route, so that the repair finds less to add. It was judged to global
-  route only (run t07).
+  flow now buffers far clock sinks again after the tree stage's moves and
+  at global route, which was judged to global route only (run t07). The
+  long signal nets are not yet answered.
 * Die area. The outline is sized from the synthesized netlist at 54%
   utilization, and the repaired RTL grew it past the specification's
   limit. A fixed outline of the plan's core (505.12 x 100.98 um, a die of
