@@ -58,9 +58,15 @@ export SYNTH_ARGS             = -noabc -nofsm -nordff
 # ------------------------------------------------------------------------------
 #  Floorplan
 # ------------------------------------------------------------------------------
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 0.2
-export CORE_MARGIN       = 2.16
+# The outline is fixed, as the plan fixes it at RTL freeze (Floorplan): a
+# core of 505.116 x 100.98 um (9,354 sites by 374 rows) with 2.16 um to
+# the die's edge all round, a die of 509.436 x 105.30 um (53,643.6 um2).
+# The core is the one that 54% utilization gave the frozen netlist (run
+# p09: 505.17 um wide), taken down to a whole number of sites. Sized from
+# the netlist instead, the repaired RTL widened it to 505.548 um and the
+# die passed the specification's 53,680 um2 (run s06: 53,765.0 um2).
+export DIE_AREA          = 0 0 509.436 105.30
+export CORE_AREA         = 2.16 2.16 507.276 103.14
 
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -79,7 +79,8 @@ proc place_row {names edge centre pitch} {
 # Port groups sit at 1/8, 3/8, 5/8 and 7/8 of the width. With the narrow
 # fallback floorplan the walk caches take the centre, so groups 1 and 2 move
 # out to 1/4 and 3/4.
-set narrow [expr {($die_ux - $die_lx) < 450.0 + 2 * $::env(CORE_MARGIN)}]
+set core_box [[ord::get_db_block] getCoreArea]
+set narrow [expr {[$core_box dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) < 450.0}]
 if {$narrow} {
   set port_centres {0.125 0.25 0.75 0.875}
 } else {

@@ -182,10 +182,34 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Utilization and outline
 # ----------------------------------------------------------------------------
-# Taps and placement repair add a few points to the starting figure. More
-# than the allowed growth means the outline no longer fits the logic.
+# The plan fixes the outline at RTL freeze, so the flow gives DIE_AREA and
+# CORE_AREA and no CORE_UTILIZATION, and the database must hold that
+# outline. Taps and placement repair then add a few points to the planned
+# starting utilization; more than the allowed growth means the outline no
+# longer fits the logic.
+proc outline_of {name} {
+  set values [setting $name]
+  if {[llength $values] != 4 || [catch {foreach value $values { expr {double($value)} }}]} {
+    error "$name is not four numbers ($values)"
+  }
+  return $values
+}
+
+measure outline {
+  global settings
+  set die_set  [outline_of DIE_AREA]
+  set core_set [outline_of CORE_AREA]
+  set sized [dict exists $settings CORE_UTILIZATION]
+  set passed [expr {!$sized}]
+  foreach set_value [concat $die_set $core_set] held [list $die_lx $die_ly $die_ux $die_uy $core_lx $core_ly $core_ux $core_uy] {
+    if {![near $set_value $held 0.001]} { set passed 0 }
+  }
+  report outline $passed [format "die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um; DIE_AREA {%s}, CORE_AREA {%s}%s" \
+    $die_width [expr {$die_uy - $die_ly}] [expr {$die_width * ($die_uy - $die_ly)}] $core_width $core_height \
+    $die_set $core_set [expr {$sized ? ", and CORE_UTILIZATION is set" : ""}]]
+}
+
 measure utilization {
-  set start [setting CORE_UTILIZATION]
   set cell_area 0.0
   foreach inst $cells {
     set master [$inst getMaster]
@@ -199,16 +223,17 @@ measure utilization {
   }
   set core_area [expr {$core_width * $core_height}]
   set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  set passed [expr {$start == $planned_utilization && $used >= $start - 1.0 && $used <= $start + $utilization_growth}]
-  report utilization $passed [format "%.1f%% (cells %.0f + macros %.0f of %.0f um2); CORE_UTILIZATION %s, planned %d, allowed %d to %d" \
-    $used $cell_area $macro_area $core_area $start $planned_utilization [expr {$start - 1}] [expr {$start + $utilization_growth}]]
+  set low  [expr {$planned_utilization - 1}]
+  set high [expr {$planned_utilization + $utilization_growth}]
+  set passed [expr {$used >= $low && $used <= $high}]
+  report utilization $passed [format "%.1f%% (cells %.0f + macros %.0f of %.0f um2); planned %d, allowed %d to %d" \
+    $used $cell_area $macro_area $core_area $planned_utilization $low $high]
 }
 
 measure aspect {
-  set ratio [setting CORE_ASPECT_RATIO]
   set measured [expr {$core_width / $core_height}]
-  set passed [expr {[near $measured $planned_aspect [expr {$planned_aspect * $aspect_tolerance}]] && [near $ratio [expr {1.0 / $planned_aspect}] 1e-6]}]
-  report aspect $passed [format "core %.2f x %.2f um, %.3f:1; CORE_ASPECT_RATIO %s" $core_width $core_height $measured $ratio]
+  set passed [near $measured $planned_aspect [expr {$planned_aspect * $aspect_tolerance}]]
+  report aspect $passed [format "core %.2f x %.2f um, %.3f:1, planned %.1f:1" $core_width $core_height $measured $planned_aspect]
 }
 
 # ----------------------------------------------------------------------------

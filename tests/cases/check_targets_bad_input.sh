@@ -33,13 +33,14 @@ expect_failure() {
 
 # The clean database must pass the targets that the faults break.
 scripts/check_targets.tcl "$placed" > "$work/clean.log" 2>&1
-for target in macro_orient pins_south keepouts scan_flops; do
+for target in outline macro_orient pins_south keepouts scan_flops; do
   if ! grep -q "^PASS  $target " "$work/clean.log"; then
     echo "FAIL  clean database: $target does not pass (see $work/clean.log)"
     status=1
   fi
 done
 
+expect_failure widened_die outline
 expect_failure rotated_macro macro_orient
 expect_failure moved_pin pins_south
 expect_failure softened_blockage keepouts

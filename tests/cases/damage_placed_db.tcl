@@ -49,6 +49,11 @@ switch $fault {
     $data connect [[$source findITerm QN] getNet]
     puts "fed [$spare getName]/D from [$source getName]"
   }
+  widened_die {
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 2 * $dbu}] [$die yMax]]
+    puts "widened the die by 2 um to [expr {([$die xMax] + 2 * $dbu) / double($dbu)}] um"
+  }
   default {
     error "unknown fault $fault"
   }
