@@ -187,3 +187,62 @@ proc ::axi_balance::balance {{limit_ps 30.0} {start_ps 0.0}} {
   }
   return [list $slow $fast]
 }
+
+# The delay chain that the tree stage built (axi_clk_delay_*), by name
+proc ::axi_balance::chain {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match axi_clk_delay_* [$inst getName]]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  return [lsort -dictionary $buffers]
+}
+
+# A cell's flavour one step slower (LVT to RVT, SLVT to LVT) or faster
+# (RVT to LVT, LVT to SLVT), or "" where the libraries have none. A swap
+# keeps the cell's layout and pins. The routed repair uses it too.
+proc ::axi_balance::flavour {cell slower} {
+  set order {SL L R}
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $cell -> base vt]} { return "" }
+  set index [expr {[lsearch $order $vt] + ($slower ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} { return "" }
+  set next ${base}_ASAP7_75t_[lindex $order $index]
+  if {[llength [get_lib_cells -quiet */$next]] == 0} { return "" }
+  return $next
+}
+
+# Trims the gap at the crossing registers by swapping the threshold voltage
+# of the chain's buffers, one at a time: a swap keeps the cell's layout,
+# pins and place, so no wire of the routed database changes. A swap is kept
+# while it brings the slow corner's gap nearer zero and the fast corner's
+# stays within the limit. Returns {slow fast swaps}.
+proc ::axi_balance::trim {{limit_ps 30.0}} {
+  set crossing [crossing]
+  set slow [gap $crossing slow]
+  set fast [gap $crossing fast]
+  utl::info FLW 830 [format "axi_clk at the crossing registers before the chain's swaps: %.1f ps slow, %.1f ps fast below core_clk." $slow $fast]
+  set swaps 0
+  # axi_clk early (gap above zero) wants slower buffers, late wants faster.
+  set slower [expr {$slow > 0}]
+  foreach name [chain] {
+    set inst [get_cells $name]
+    set cell [get_property $inst ref_name]
+    set next [flavour $cell $slower]
+    if {$next eq ""} { continue }
+    replace_cell $inst $next
+    set new_slow [gap $crossing slow]
+    set new_fast [gap $crossing fast]
+    if {abs($new_slow) >= abs($slow) || abs($new_fast) > $limit_ps} {
+      replace_cell $inst $cell
+      break
+    }
+    utl::info FLW 831 [format "%s: %s to %s, %.1f ps slow, %.1f ps fast below core_clk." $name $cell $next $new_slow $new_fast]
+    set slow $new_slow
+    set fast $new_fast
+    incr swaps
+  }
+  utl::info FLW 832 [format "Swapped %d axi_clk delay buffers: %.1f ps slow, %.1f ps fast below core_clk at the crossing registers." $swaps $slow $fast]
+  return [list $slow $fast $swaps]
+}
+

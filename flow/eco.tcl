@@ -90,6 +90,9 @@ global_route -start_incremental
 # Clock nets are estimated on M5, as after the tree (flow/cts_pre.tcl):
 # the platform's clock wire is 51 ohm/um, M5's 19.
 set_wire_rc -clock -layer M5
+# Swaps between threshold-voltage flavours (::axi_balance::flavour)
+source $::env(OEIRAS_ROOT)/flow/axi_balance.tcl
+
 source $::env(OEIRAS_ROOT)/flow/eco_estimate.tcl
 ::eco_estimate::start $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST) $out
 
@@ -109,6 +112,36 @@ foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $::eco_clock_slew} {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
   }
+}
+# A faster flavour of the leaf's driver is tried first, since a swap keeps
+# the layout and sends no net to the router: in run s06 the three buffers
+# added here were among the nine cells whose wires the windowed route left
+# corner to corner with kept wires.
+set clock_swaps 0
+foreach net [dict keys $leaves] {
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
+  if {[llength $driver] != 1} { continue }
+  set inst [get_cells -of_objects $driver]
+  set cell [get_property $inst ref_name]
+  set next [::axi_balance::flavour $cell 0]
+  if {$next eq ""} { continue }
+  replace_cell $inst $next
+  set over 0
+  foreach pin [dict get $leaves $net] {
+    if {[get_property $pin slew_max] > $::eco_clock_slew} { incr over }
+  }
+  if {$over} {
+    replace_cell $inst $cell
+  } else {
+    incr clock_swaps
+    dict unset leaves $net
+  }
+}
+utl::info FLW 833 "Swapped the leaf driver of $clock_swaps clock leaf nets to a faster flavour."
+# A swap made by replace_cell leaves the estimator's state behind the
+# netlist, and the next resizer command stops with EST-0104 (trial t08).
+if {$clock_swaps > 0} {
+  ::eco_estimate::refresh
 }
 dict for {net pins} $leaves {
   set x 0.0
@@ -171,8 +204,13 @@ if {[::eco_scan_ports::move $late] > 0} {
 # run s01's routed database lay 18.1 ps below, and none of its sign-off
 # misses crossed between the clocks (the worst five of each mode and corner
 # read).
-source $::env(OEIRAS_ROOT)/flow/axi_balance.tcl
-::axi_balance::balance 30.0 25.0
+# The chain's buffers are first swapped to a slower or faster flavour,
+# which moves no wire: in run s06 this step read 23.0 ps, added nothing,
+# and the own check read 31 ps on the final database.
+lassign [::axi_balance::trim 30.0] trim_slow trim_fast trim_swaps
+if {abs($trim_slow) > 25.0 || abs($trim_fast) > 30.0} {
+  ::axi_balance::balance 30.0 25.0
+}
 ::eco_estimate::refresh
 eco_constraints
 eco_report "Clock network repaired"
@@ -185,6 +223,59 @@ eco_report "Clock network repaired"
 # so the repairs here act on sign-off's own misses only, with no margin;
 # what a threshold-voltage swap can mend is left to the second repair
 # (flow/eco_vt.tcl), which changes no wire.
+# The drivers of pins over their slew limit first get a faster flavour
+# (two rounds), which keeps the layout; repair_design then buffers what is
+# left. In run s06 it buffered five nets of 94 to 144 um, and their wires
+# were among those that the windowed route left corner to corner with
+# kept wires.
+proc eco_slew_violators {} {
+  # The timer's reports bypass Tcl's output, so with_output_to_variable
+  # reads nothing (trial t08); they are redirected to a string instead,
+  # and the pins read must number the timer's own count of violations.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {[llength $pin] == 1} {
+        lappend pins $pin
+      } else {
+        utl::error FLW 834 "Cannot read a slew violation: $line"
+      }
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {$count != [llength $pins]} {
+    utl::error FLW 834 "The timer counts $count slew violations, and [llength $pins] were read from its report."
+  }
+  return $pins
+}
+set slew_swaps 0
+for {set round 1} {$round <= 2} {incr round} {
+  set violators [eco_slew_violators]
+  utl::info FLW 835 "Slew round $round: [llength $violators] pins over their limit."
+  set seen [dict create]
+  foreach pin $violators {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} { continue }
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    if {[dict exists $seen $name]} { continue }
+    dict set seen $name 1
+    set cell [get_property $inst ref_name]
+    set next [::axi_balance::flavour $cell 0]
+    if {$next eq "" || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} { continue }
+    replace_cell $inst $next
+    incr slew_swaps
+  }
+  if {[dict size $seen] == 0} { break }
+}
+utl::info FLW 836 "Swapped $slew_swaps slew drivers to a faster flavour; [llength [eco_slew_violators]] pins over their limit remain."
+if {$slew_swaps > 0} {
+  ::eco_estimate::refresh
+}
 repair_design -slew_margin 0 -cap_margin 0
 
 # Sign-off takes an input's hold budget from a register of its own choice,
@@ -210,16 +301,24 @@ foreach pin $input_loads {
 utl::info FLW 995 "Buffered $input_buffers input hold endpoints."
 
 # A register input below 0 ps of hold whose path has no cell left to slow
-# stays below it after the threshold-voltage repair: run s01 kept -5.5 ps
-# that way, and run s03 -0.9 ps at g_bank[0].u_bank.fill_data_word[1]. So
-# every other endpoint below 0 ps gets a buffer at its pin too.
+# stayed below it after the threshold-voltage repair of runs s01 (-5.5 ps)
+# and s03 (-0.9 ps at g_bank[0].u_bank.fill_data_word[1]), which slowed
+# logic cells only. That repair now also slows the launching register of
+# an endpoint still below 0 ps (flow/eco_vt.tcl); an LVT to RVT swap of
+# SDFHx1 adds 6.5 to 9.4 ps to its clock-to-QN fall at the fast corner
+# (the kit's Liberty tables, the four smallest loads at the smallest clock
+# slew). So only endpoints below -5 ps get a
+# buffer at their pin here: in run s06 one endpoint at -0.3 ps got one, and
+# its wires were among those that the windowed route left corner to
+# corner with kept wires.
+set ::eco_hold_buffer_below -5.0
 set buffered [dict create]
 foreach pin $input_loads {
   dict set buffered [get_full_name $pin] 1
 }
 set hold_buffers 0
 set hold_loads {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $::eco_hold_buffer_below -group_path_count 1000 -endpoint_path_count 1] {
   set pin [$path pin]
   if {[dict exists $buffered [get_full_name $pin]] || [$pin is_top_level_port]} { continue }
   lappend hold_loads $pin
@@ -233,7 +332,7 @@ foreach pin $hold_loads {
     -buffer_name eco_holdbuf_r$hold_buffers -net_name eco_holdnet_r$hold_buffers
   incr hold_buffers
 }
-utl::info FLW 945 "Buffered $hold_buffers register hold endpoints below 0 ps."
+utl::info FLW 945 "Buffered $hold_buffers register hold endpoints below $::eco_hold_buffer_below ps."
 
 # Setup and hold are left to the threshold-voltage repair. On sign-off's
 # extraction of run s01's routed database, 21 endpoints missed setup at

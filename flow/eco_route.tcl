@@ -539,8 +539,119 @@ for {set attempt 1} {1} {incr attempt} {
                 $::env(OEIRAS_ROOT)/flow/eco_route_check.tcl >@ stdout 2>@ stderr} message]} {
     utl::error FLW 631 "Router's check failed: $message"
   }
-  set markers [drc_markers $route_dir/check.rpt]
   file copy -force $route_dir/check.rpt $route_dir/check_$attempt.rpt
+  set check_seconds [expr {[clock seconds] - $start}]
+
+  # Corner spacings between routed and kept wires are mended by line-end
+  # patches (flow/eco_route_patch.tcl). Each marker's patch is first put on
+  # the routed net, and where the router's check then finds a marker at the
+  # patched nets near it, on the kept net, and then nowhere. The check runs
+  # in a session of its own that applies the patches to its copy and
+  # covers the tiles of every marker, and the patches chosen are then put
+  # into this database. The markers read are the first check's outside
+  # those tiles and the last check's.
+  set markers [drc_markers $route_dir/check.rpt]
+  set ::env(ECO_ROUTE_PATCHES) ""
+  if {$::env(ECO_ROUTE_PATCH) eq "1"} {
+    source $::env(OEIRAS_ROOT)/flow/eco_route_patch.tcl
+    set candidates [::eco_route_patch::candidates $block $route_dir/check.rpt $route_nets]
+    utl::info FLW 644 "[llength $candidates] corner spacings at routed nets can be patched, $::eco_route_patch::skipped cannot."
+  } else {
+    set candidates {}
+  }
+  if {[llength $candidates] > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set near [expr {round(0.2 * $dbu)}]
+    set patch_tiles [dict create]
+    set choices {}
+    foreach candidate $candidates {
+      lappend choices 0
+      lassign [lindex $candidate 1] x1 y1 x2 y2
+      for {set column [expr {max($x1 - $reach, [$die xMin]) / $tile}]} {$column <= min($x2 + $reach, [$die xMax] - 1) / $tile} {incr column} {
+        for {set row [expr {max($y1 - $reach, [$die yMin]) / $tile}]} {$row <= min($y2 + $reach, [$die yMax] - 1) / $tile} {incr row} {
+          dict set patch_tiles [list $column $row] 1
+        }
+      }
+    }
+    set patch_boxes {}
+    foreach key [dict keys $patch_tiles] {
+      lassign $key column row
+      lappend patch_boxes [list [expr {max($column * $tile, [$die xMin])}] [expr {max($row * $tile, [$die yMin])}] \
+                                [expr {min(($column + 1) * $tile, [$die xMax])}] [expr {min(($row + 1) * $tile, [$die yMax])}]]
+    }
+    set file [open $route_dir/patch_tiles.txt w]
+    puts $file [join $patch_boxes \n]
+    close $file
+    for {set round 1} {1} {incr round} {
+      set patches {}
+      foreach candidate $candidates choice $choices {
+        if {$choice < 2} {
+          lappend patches [lindex $candidate [expr {2 + $choice}]]
+        }
+      }
+      ::eco_route_patch::write_patches $route_dir/patches_${attempt}_$round.txt $patches
+      set patch_start [clock seconds]
+      set ::env(ECO_ROUTE_DB)      $route_dir/eco_merged.odb
+      set ::env(ECO_ROUTE_BOXES)   $route_dir/patch_tiles.txt
+      set ::env(ECO_ROUTE_CHECK)   $route_dir/check_patched.rpt
+      set ::env(ECO_ROUTE_PATCHES) $route_dir/patches_${attempt}_$round.txt
+      if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -log $route_dir/check_patched.log \
+                    $::env(OEIRAS_ROOT)/flow/eco_route_check.tcl >@ stdout 2>@ stderr} message]} {
+        utl::error FLW 645 "Router's check of the patched tiles failed: $message"
+      }
+      set ::env(ECO_ROUTE_PATCHES) ""
+      set report $route_dir/check_patched_${attempt}_$round.rpt
+      file copy -force $route_dir/check_patched.rpt $report
+      set found [::eco_route_patch::markers $report]
+      # A choice fails where a marker names a routed net or a patched net
+      # within 0.2 um of its marker.
+      set patched_nets [dict create]
+      foreach patch $patches {
+        dict set patched_nets [lindex $patch 0] 1
+      }
+      set failed 0
+      set index 0
+      foreach candidate $candidates choice $choices {
+        lassign [lindex $candidate 1] x1 y1 x2 y2
+        set bad 0
+        foreach marker $found {
+          lassign [lmap value [lindex $marker 2] { expr {round($value * $dbu)} }] u1 v1 u2 v2
+          if {$u2 < $x1 - $near || $u1 > $x2 + $near || $v2 < $y1 - $near || $v1 > $y2 + $near} { continue }
+          foreach source [lindex $marker 1] {
+            lassign [split $source :] kind name
+            if {$kind eq "net" && ([dict exists $route_nets $name] || [dict exists $patched_nets $name])} {
+              set bad 1
+            }
+          }
+        }
+        if {$bad && $choice < 2} {
+          lset choices $index [expr {$choice + 1}]
+          incr failed
+        }
+        incr index
+      }
+      utl::info FLW 646 [format "Patch round %d: %d patches, router's check of %d tiles %d violations, %d choices failed (%d s)." \
+                           $round [llength $patches] [llength $patch_boxes] [llength $found] $failed [expr {[clock seconds] - $patch_start}]]
+      if {$failed == 0 || $round == 3} {
+        break
+      }
+    }
+    # After three rounds the last failed choices stand as checked; they
+    # count among the markers below.
+    ::eco_route_patch::apply $block $patches
+    utl::info FLW 649 "Put [llength $patches] line-end patches into the database."
+    write_db $route_dir/eco_merged.odb
+    set outside {}
+    foreach marker [::eco_route_patch::markers $route_dir/check.rpt] {
+      lassign [lindex $marker 2] x1 y1 x2 y2
+      set column [expr {int(round($x1 * $dbu)) / $tile}]
+      set row    [expr {int(round($y1 * $dbu)) / $tile}]
+      if {![dict exists $patch_tiles [list $column $row]]} {
+        lappend outside [lrange $marker 0 1]
+      }
+    }
+    set markers [concat $outside [drc_markers $report]]
+  }
   set new_markers 0
   set check_kept  {}
   foreach marker $markers {
@@ -568,7 +679,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   utl::info FLW 615 [format "Router's check: %d violations in %d tiles, %d of them at routed nets or their cells (%d s)." \
-                       [llength $markers] [dict size $tiles] $new_markers [expr {[clock seconds] - $start}]]
+                       [llength $markers] [dict size $tiles] $new_markers $check_seconds]
 
   # Kept nets beside routed nets at the check's markers
   set released [lsort -unique $check_kept]

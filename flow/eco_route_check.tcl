@@ -10,6 +10,15 @@ read_db $::env(ECO_ROUTE_DB)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
+# Line-end patches to judge (flow/eco_route_patch.tcl), applied to this
+# session's copy only
+if {[info exists ::env(ECO_ROUTE_PATCHES)] && $::env(ECO_ROUTE_PATCHES) ne ""} {
+  source $::env(OEIRAS_ROOT)/flow/eco_route_patch.tcl
+  set patches [::eco_route_patch::read_patches $::env(ECO_ROUTE_PATCHES)]
+  ::eco_route_patch::apply $block $patches
+  utl::info FLW 648 "Applied [llength $patches] line-end patches."
+}
+
 set boxes {}
 set file [open $::env(ECO_ROUTE_BOXES)]
 foreach line [split [string trim [read $file]] \n] {

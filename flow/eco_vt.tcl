@@ -251,6 +251,82 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 vt_report "After hold swaps"
+
+# An endpoint still below 0 ps whose worst path has no logic cell left to
+# slow, such as a scan flop's output straight into the next flop's scan
+# input, gets its launching register one flavour slower. The new clock pin
+# capacitance moves the arrivals of its leaf's other sinks, so the setup
+# slack at the register's outputs must stay at or above the margin, and
+# the setup and hold slack at every data pin of the leaf's sinks may not
+# fall below both its old value and the margin. At most 50 registers: on
+# p09, slowing 1,621 launching scan flops at once moved an SRAM address
+# path from +9.1 to -4.0 ps of setup.
+proc leaf_data_pins {register} {
+  set clock_pin [get_pins -quiet "[get_full_name $register]/CLK"]
+  if {[llength $clock_pin] != 1} { return {} }
+  set pins {}
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==input"] {
+    foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction!=input"] {
+      lappend pins $pin
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction==input"] {
+      if {[get_full_name $pin] ne [get_full_name $load]} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+set register_swaps 0
+foreach end_pin [lmap end [find_timing_paths -path_delay min -slack_max 0 \
+                             -group_path_count 100000 -endpoint_path_count 1] { $end pin }] {
+  if {$register_swaps >= 50} { break }
+  if {[$end_pin is_top_level_port] || [get_property $end_pin slack_min] >= 0} { continue }
+  set worst [lindex [find_timing_paths -path_delay min -to $end_pin -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$worst eq ""} { continue }
+  set launch ""
+  foreach pin [[$worst path] pins] {
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      set launch [get_cells -of_objects $pin]
+      break
+    }
+  }
+  if {$launch eq "" || ![dict exists $registers [get_full_name $launch]]} { continue }
+  set cell [get_property $launch ref_name]
+  set next [slower $cell]
+  if {$next eq ""} { continue }
+  set outputs [get_pins -of_objects $launch -filter "direction==output"]
+  set watched [leaf_data_pins $launch]
+  set hold_before [get_property $end_pin slack_min]
+  set hold_old  [lmap watch $watched { get_property $watch slack_min }]
+  set setup_old [lmap watch $watched { get_property $watch slack_max }]
+  replace_cell $launch $next
+  set worse 0
+  foreach watch $watched old_hold $hold_old old_setup $setup_old {
+    set new_hold  [get_property $watch slack_min]
+    set new_setup [get_property $watch slack_max]
+    if {($new_hold < $old_hold && $new_hold < $hold_margin)
+        || ($new_setup < $old_setup && $new_setup < $setup_margin)} {
+      set worse 1
+    }
+  }
+  foreach output $outputs {
+    if {[get_property $output slack_max] < $setup_margin || [get_property $output slew_max] > $slew_ceiling} {
+      set worse 1
+    }
+  }
+  set hold_after [get_property $end_pin slack_min]
+  if {$worse || $hold_after <= $hold_before} {
+    replace_cell $launch $cell
+    utl::info FLW 837 [format "%s: launching register %s kept, hold %.1f ps." \
+      [get_full_name $end_pin] [get_full_name $launch] $hold_before]
+  } else {
+    incr register_swaps
+    incr hold_swaps
+    utl::info FLW 837 [format "%s: launching register %s %s to %s, hold %.1f to %.1f ps." \
+      [get_full_name $end_pin] [get_full_name $launch] $cell $next $hold_before $hold_after]
+  }
+}
+utl::info FLW 838 "Slowed $register_swaps launching registers."
+vt_report "After launching-register swaps"
 set fresh 0
 dict for {end_name slack} [hold_failures] {
   if {![dict exists $hold_failures_before $end_name]} {

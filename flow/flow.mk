@@ -186,12 +186,16 @@ ECO_ROUTE_END_ITER ?= 8
 # the kept nets that it names beside a routed net. They did not converge in
 # trial er03, so none is run.
 ECO_ROUTE_CHECK_ROUNDS ?= 0
+# Corner spacings between routed and kept wires that the router's check
+# names are mended by line-end patches on the routed nets
+# (flow/eco_route_patch.tcl), and their tiles are checked again.
+ECO_ROUTE_PATCH ?= 1
 ECO_INPUTS   = $(FLOW_SETTINGS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
                $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/port_skew.tcl $(FLOW_ROOT)/flow/port_skew_registers.tcl $(FLOW_ROOT)/flow/axi_balance.tcl \
                $(FLOW_ROOT)/flow/final_pre.tcl $(FLOW_ROOT)/flow/flow.mk \
                $(FLOW_ROOT)/flow/eco_estimate.tcl $(FLOW_ROOT)/flow/eco_scan_ports.tcl $(FLOW_ROOT)/flow/spef_merge.py \
                $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/eco_route_window.tcl $(FLOW_ROOT)/flow/eco_route_scratch.tcl \
-               $(FLOW_ROOT)/flow/eco_route_check.tcl
+               $(FLOW_ROOT)/flow/eco_route_check.tcl $(FLOW_ROOT)/flow/eco_route_patch.tcl
 
 $(eval $(call flow_sum,eco,$(ECO_INPUTS)))
 
@@ -226,6 +230,7 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum $(ECO_SIGNOFF)/parasitics/SS.sp
 	  ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE=$(ECO_ROUTE) ECO_ROUTE_MALLOC=$(FLOW_MALLOC) \
 	  ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
 	  ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_CHECK_ROUNDS=$(ECO_ROUTE_CHECK_ROUNDS) \
+	  ECO_ROUTE_PATCH=$(ECO_ROUTE_PATCH) \
 	  ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

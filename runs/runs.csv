@@ -38,3 +38,4 @@ er03_check_markers_released,scratch changed-net route of s03f's placed repair (t
 s05_one_command_signoff,eco_vt 6_final (make signoff of 5a07d5e from a clean clone at 14 threads in one start; 5 h 24 min),+4.5 at sign-off (func/SS),n/a,+0.7 at sign-off (FF),0,"30 corner spacings and 5 other markers at the nets that the routed repair routed again (sign-off routing; 20 in the DRC deck); base route 0 after iteration 5",n/a
 s06_one_command_signoff,eco_vt 6_final (make signoff of 54f435a from a clean clone at 14 threads in one start; 4 h 29 min),+3.1 at sign-off (func/SS),n/a,+0.3 at sign-off (FF),0,"18 corner spacings at the 18 nets of the routed repair (sign-off routing; 8 in the DRC deck); base route 0 after iteration 5",14624
 t07_far_sinks_global_route,5_1_grt (stopped in the hook; clean clone of 9034e62 at 4 threads; trial),n/a,n/a,n/a,n/a,n/a,n/a
+t08_routed_repair_swaps_and_patches,eco (routed repair of run s06's routed database with the working tree of the commit carrying the record; trial at 4 threads),-40.1 before the repair (extraction),n/a,+2.1 after the clock steps (extraction),n/a,"18 corner spacings at routed nets after the windowed route; 0 after 18 line-end patches (router's check, 107 tiles)",n/a

@@ -107,13 +107,20 @@ routed database needs only threshold-voltage swaps:
   adjustments are 0.40 on M2 and 0.35 on M3.
 * The detailed router runs at fourteen threads under jemalloc, which
   halves its time; every step that times paths stays under glibc.
-* The routed repair (`flow/eco.tcl`) reads sign-off's extraction at all
-  three corners and acts on sign-off's own misses only: clock leaf sinks
-  over 62 ps at SS, clock gates beyond 45 ps and port registers beyond
-  48 ps of the mean, slew, and hold below 0 ps. Nets that it changes are
-  routed in windows of 10 um around them, one scratch session a window,
-  with every other wire held (`flow/eco_route.tcl`). The threshold-voltage repair (`flow/eco_vt.tcl`)
-  then swaps cells between flavours of one layout for setup and hold, so
+* The routed repair (`flow/eco.tcl`) reads sign-off's extraction and
+  acts on sign-off's own misses only: clock leaf sinks over 62 ps at SS,
+  clock gates beyond 45 ps and port registers beyond 48 ps of the mean,
+  the axi_clk balance, slew, and hold below -5 ps. Each is first met by a
+  swap between threshold-voltage flavours, which keeps the layout, and
+  only then by a new or resized cell. Nets that it changes are routed in
+  windows of 10 um around them, one scratch session a window, with every
+  other wire held (`flow/eco_route.tcl`). The scratch router keeps no
+  corner spacing to held wires, so each corner spacing that the router's
+  check then finds at a routed net gets a line-end patch on the routed
+  (or else the kept) net, judged by the check before it is kept
+  (`flow/eco_route_patch.tcl`). The threshold-voltage repair
+  (`flow/eco_vt.tcl`) then swaps cells between flavours of one layout for
+  setup and hold, the launching register of a last hold miss included, so
   no cell moves and no wire changes.
 
 ## RTL freeze
