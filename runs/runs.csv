@@ -39,3 +39,5 @@ s05_one_command_signoff,eco_vt 6_final (make signoff of 5a07d5e from a clean clo
 s06_one_command_signoff,eco_vt 6_final (make signoff of 54f435a from a clean clone at 14 threads in one start; 4 h 29 min),+3.1 at sign-off (func/SS),n/a,+0.3 at sign-off (FF),0,"18 corner spacings at the 18 nets of the routed repair (sign-off routing; 8 in the DRC deck); base route 0 after iteration 5",14624
 t07_far_sinks_global_route,5_1_grt (stopped in the hook; clean clone of 9034e62 at 4 threads; trial),n/a,n/a,n/a,n/a,n/a,n/a
 t08_routed_repair_swaps_and_patches,eco (routed repair of run s06's routed database with the working tree of the commit carrying the record; trial at 4 threads),-40.1 before the repair (extraction),n/a,+2.1 after the clock steps (extraction),n/a,"18 corner spacings at routed nets after the windowed route; 0 after 18 line-end patches (router's check, 107 tiles)",n/a
+t08b_routed_repair_patched,eco_vt 6_final (routed repair and VT repair of c23e583 on run s06's routed database; trial at 4 threads),+3.2 (VT repair on extraction; three corners),n/a,+2.1 (same),n/a,"sign-off routing: no corner spacing; DRC: no M2.S.6 or M3.S.6 in 113 of 561 windows",n/a
+s07_signoff,eco_vt 6_final (make signoff from a clean clone: started at e95dbb4 and again at c23e583 after the detailed route; 5 h 35 min),+6.5 at sign-off (func/SS),n/a,+3.4 at sign-off (FF),0,"0 (sign-off routing and DRC); base route 0 after iteration 8; 3 corner spacings of the repair patched",14571

@@ -121,10 +121,33 @@ The violations that remain are the router check's flags on kept wires
 away from the routed nets, which the base route also gives (run er02)
 and sign-off does not report.
 
-5. Not run
+5. Sign-off's routing and DRC on the patched database (t08b)
+===========================================================
+
+The whole repair of commit c23e583 was then run again on the same
+database (``ECO_CORES=4 make eco-vt``, with the clone's ``flow/flow.mk``
+given ECO_ROUTE_PATCH = 1 by hand, since the newer one names inputs of
+earlier stages that s06's clone lacks), and sign-off's routing and DRC
+checks were run on its threshold-voltage repair::
+
+   signoff run signoff/oeiras_iommu.toml --only routing,drc -j 3 --out build/signoff-t08b
+
+The repair again patched 18 corner spacings, all on the routed nets, and
+the router's check of the merged wires named none at routed nets (199
+violations in 107 tiles, 1,604 s). The threshold-voltage repair ended at
+setup +3.2 ps and hold +2.1 ps over the three corners on sign-off's
+extraction, with 43 swaps for setup.
+
+Sign-off's routing check found no corner spacing: its only failures were
+the pending rows of run s06 for Corner_Spacing on M2 and M3, under which
+nothing failed. Its DRC deck ran on 113 of the die's 561 windows and
+found no M2.S.6 or M3.S.6 marker; its only failure was the pending row
+for M3.S.6, under which nothing failed (2,156 s). Whether those windows
+held the 18 patches was not read.
+
+6. Not run
 ==========
 
-The patched database was not merged into a GDS or judged by sign-off,
-and the DRC deck has not seen a patch. The trial's own repair ran the
-first version of the patch module (1 of 18 patched); its
-threshold-voltage repair and sign-off were not read for this record.
+The trial's first repair ran the first version of the patch module (1 of
+18 patched); its threshold-voltage repair and sign-off were not read for
+this record. Sign-off's other checks were not run on t08b.

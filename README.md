@@ -8,70 +8,65 @@ contains every uncorrectable fault with a poisoned response, and runs
 invalidation commands from an AXI4-Lite register port. It is built flat in
 ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![Routed layout of run s06](runs/s06_routed.png)
+![Routed layout of run s07](runs/s07_routed.png)
 
-The design is not signed off. Run s06, `make signoff` of commit 54f435a
-from a clean clone in one start (4 h 29 min), ends in SIGNOFF FAIL: 25
-checks pass, and three do not. Routing and DRC find 18 corner spacings
-(8 in the DRC deck) at the 18 nets that the routed repair added and routed
-in its windows, and the die is 53,765 um2 against the specification's
-53,680. The own checks fail the axi_clk balance at the slow corner by
-1 ps. The requester-blocking ECO has no database yet. Each miss of both
-sign-off configurations stands in signoff/pending with its figure.
+The frozen configuration is signed off: run s07 ends in SIGNOFF PASS,
+with 28 checks passed and lock, antenna, rebuilt, levels, faults and
+record not applicable, and the own checks pass. It is `make signoff` from
+a clean clone, started at commit e95dbb4 and started again between stages
+at c23e583, after its detailed route, so that the repair of that commit
+ran; sign-off read the pending rows of 3698854. The two starts took 5 h
+35 min in all, beside trials that slowed the detailed route, so the
+one-command target (one start within 5 h) is not yet met. The
+requester-blocking ECO has no database, and each of its physical checks
+stands in signoff/pending.
 
 ## Targets and results
 
 Each target of the specification is given in the following table with the
-figure of the latest run that measured it. Run s06 is `make signoff` of
-commit 54f435a from a clean clone in one start
-(runs/s06_one_command_signoff.rst). Its figures are sign-off's on the
-final database, or the own checks' where noted. Timing and power that
-involve the SRAMs are estimates, since their views are typical only.
+figure of the latest run that measured it. Run s07 is `make signoff` from
+a clean clone in two starts (runs/s07_signoff.rst). Its figures are
+sign-off's on the final database, or the own checks' where noted. Timing and power that involve the SRAMs
+are estimates, since their views are typical only.
 
-| Target                              | Limit                 | Measured (run s06 unless noted)   |
+| Target                              | Limit                 | Measured (run s07 unless noted)   |
 |-------------------------------------|-----------------------|-----------------------------------|
 | Clock                               | 1.0 GHz (core_clk), 500 MHz (axi_clk) | met at both           |
-| Setup, sign-off, every mode and corner | >= 0               | +3.1 ps at func/SS; +194.5 ps at TT, +266.7 ps at FF; shift +5.28 ns and more |
-| Hold, sign-off, every mode and corner | >= 0                | +0.3 ps at FF; +5.6 ps at SS, +7.2 ps at TT |
-| Port registers against the mean clock arrival | 50 ps core_clk, 100 ps axi_clk | 38.6 ps and 49.2 ps at SS |
-| Clock pin slew                      | <= 60 ps at TT        | 50.8 ps                           |
+| Setup, sign-off, every mode and corner | >= 0               | +6.5 ps at func/SS; +204.9 ps at TT, +271.7 ps at FF; shift +5.28 ns and more |
+| Hold, sign-off, every mode and corner | >= 0                | +3.4 ps at FF; +9.5 ps at SS, +7.4 ps at TT |
+| Port registers against the mean clock arrival | 50 ps core_clk, 100 ps axi_clk | 29.1 ps and 43.8 ps at SS |
+| Clock pin slew                      | <= 60 ps at TT        | 53.6 ps                           |
 | Signal slew, capacitance            | Liberty's and the SDC's limits | pass (electrical)        |
 | Static IR drop per rail             | <= 3%                 | 0.77% (5.38 mV) at 150.4 mW       |
-| Routing, DRC                        | clean                 | 18 corner spacings (routing), 8 in the DRC deck, all at the routed repair's nets; the base route is clean after 5 iterations |
+| Routing, DRC                        | clean                 | clean (routing; DRC deck 0 judged markers) |
 | LVS, equivalence, rtl, gate-level bench | pass              | pass                              |
-| Die area                            | <= 53,680 um2         | 53,765.0 um2 (509.916 x 105.439 um) |
-| Utilization, routed                 | 53 to 70%             | 60.0% (own check)                 |
+| Die area                            | <= 53,680 um2         | 53,643.6 um2 (509.436 x 105.30 um) |
+| Utilization, routed                 | 53 to 70%             | 59.9% (own check)                 |
 | SLVT share of cells                 | <= 32%                | 4.0% (own check)                  |
-| axi_clk against core_clk at the crossing registers | within 30 ps | -31 ps at SS, -28 ps at FF (own check) |
-| Cells at synthesis                  | about 50,000 (limit 100,000) | 82,648; 94,100 placed with buffers and the tree |
+| axi_clk against core_clk at the crossing registers | within 30 ps | -5 ps at SS, -12 ps at FF (own check) |
+| Cells at synthesis                  | about 50,000 (limit 100,000) | 82,648; 93,789 placed with buffers and the tree |
 | Signal layers                       | M1 to M7              | no wire above M7                  |
 | Hit throughput                      | >= 2000 hits per 1,000 cycles | 2000                      |
 | Hit latency                         | <= 8 cycles           | 7                                 |
 | Line and branch coverage            | >= 90%                | 100% lines, 99.5% branches        |
-| Mutants caught                      | 85% of 30, 70% of 20 control | 27 of 30 and 19 of 20 (run s06); the ECO's draw 27 of 30 and 19 of 20 with the bench of 999ef0c |
+| Mutants caught                      | 85% of 30, 70% of 20 control | 27 of 30 and 19 of 20; the ECO's draw 27 of 30 and 19 of 20 with the bench of 999ef0c |
 | Scan chains, four-state reset       | every chain shifts, no unknown control output | pass (own checks) |
-| Whole run                           | SIGNOFF PASS within 5 h | SIGNOFF FAIL after 4 h 29 min   |
+| Whole run                           | SIGNOFF PASS within 5 h | SIGNOFF PASS after two starts, 5 h 35 min |
 
 ## Open items
 
-The items below are open, and each stands in signoff/pending.
+The items below are open.
 
-* Routed repair wires. The routed repair reads sign-off's extraction and
-  adds cells where the routed database misses a limit. In run s06 it
-  added 9: three clock leaf buffers for sinks 95 to 99 um from their tree
-  net, five slew buffers for long signal nets and one hold buffer. Their
-  wires are routed in windows that hold every other wire as a special
-  shape, and the router keeps no corner spacing to those, so the merged
-  wires break corner spacing (runs/er03_check_markers_released.rst). The
-  flow now buffers far clock sinks again after the tree stage's moves and
-  at global route, which was judged to global route only (run t07). The
-  long signal nets are not yet answered.
-* Die area. The outline is sized from the synthesized netlist at 54%
-  utilization, and the repaired RTL grew it past the specification's
-  limit. A fixed outline of the plan's core (505.12 x 100.98 um, a die of
-  53,643 um2) needs the floorplan target check to follow it.
-* axi_clk balance. The tree stage aims axi_clk's delay chain at its
-  estimate, and the routed crossing registers came out 31 ps apart at SS.
+* One-command sign-off. Run s07 passed in two starts (3 h 35 min to the
+  routed base, then 2 h 0 min from its final report to sign-off), and its
+  detailed route took 2 h 38 min beside trials where run s06's took
+  1 h 48 min alone. A single start of the current flow with the machine
+  to itself has not been run.
+* The routed repair still adds a cell where swaps do not reach a slew
+  limit: long nets from placement buffers read up to 3.8 times their
+  global-route estimate once extracted (run t08). Its wires are routed in
+  windows and mended by line-end patches, which cleared every corner
+  spacing in runs t08b and s07.
 * Requester-blocking ECO: no database (section below).
 
 ## How the flow closes
@@ -85,6 +80,9 @@ routed database needs only threshold-voltage swaps:
   stitched by location into 8 chains, then reordered by clock leaf after
   the tree (`flow/scan_swap.tcl`, `flow/scan_stitch.tcl`,
   `flow/scan_reorder.tcl`).
+* The outline is fixed to the plan's core, 505.116 x 100.98 um, by
+  DIE_AREA and CORE_AREA (`flow/config.mk`), and the floorplan target
+  check requires it.
 * The 19 SRAMs stand in the north row (`flow/macros.tcl`). Free rows and
   240 spare cells stand beside each port intake and the register block
   for a late change (`flow/spares.tcl`, integration notes, section 8).
@@ -152,8 +150,8 @@ copies only the cone ends left unproven. Run l02 placed it on run s03f's
 routed base (commit 1baedb2): 6,680 cells added and 99 removed, every
 patched cone end proven equal to the changed netlist, setup -1,084 ps at
 the placement estimate, neither repaired nor routed
-(runs/l02_late_change_patch_rectified.rst). It has not been run on run
-s06's base.
+(runs/l02_late_change_patch_rectified.rst). It has not been run on the
+signed-off base of run s07.
 
 ## Using the repository
 
