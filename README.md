@@ -163,8 +163,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the
 frozen configuration and then on the ECO's patched sources, beside the flow
 through global placement, then `signoff run --early` on the placed database
 and the floorplan and scan target check with its bad-input test. On a
-clean clone of commit 7fa8d26 with an empty HOME, `.ci/run` passed in
-1,208 s.
+clean clone of commit fc1d292 with an empty HOME, `.ci/run` passed in
+1,266 s.
 
 | Command          | What it does                                                        |
 |------------------|---------------------------------------------------------------------|
